@@ -1,0 +1,251 @@
+.. ===========================================================================
+.. spec.rst  Stilt-ACQ block specification
+.. ===========================================================================
+
+================================
+Stilt-ACQ specification
+================================
+
+1 Design
+========
+
+Stilt-ACQ is the acquisition and carrier-tracking engine of a four-branch
+troposcatter modem, built on IHP SG13G2 at 115.2 MHz. One hardened
+partition, ``acq_branch``, is placed four times (``u_branch0`` to
+``u_branch3``) in the top level ``stilt_acq``. Each branch derotates,
+wipes and pre-integrates its samples, transforms 256-point segments, keeps
+the last 16 power spectra and sweeps them along 16 Doppler-rate tracks. The
+top adds the branches' partial sums into a map of 4,096 hypotheses (16
+rates by 256 bins), picks the peak, checks its neighbors and hands off to
+frequency- and phase-lock loops that steer all four NCOs. The ports and
+registers are given in the Stilt-ACQ interface document.
+
+The sizing parameter is ``SWEEP_LANES`` (L), in ``stilt_pkg``, with legal
+values 2, 4 and 8.
+
+2 Number formats
+================
+
+All values are two's complement unless named unsigned. ``>>>`` is an
+arithmetic right shift (floor). ``sat16`` limits a value to -32768 to
+32767 and ``usat16`` to 0 to 65535.
+
+3 Branch data path
+==================
+
+3.1 Latencies
+-------------
+
+The front end runs at one sample per cycle. Measured from the top input
+edge E_s of a valid sample, the table gives the edge at which each step's
+register loads.
+
+========== ========================================================
+edge       step
+========== ========================================================
+E_s        top sample input register
+E_s+1      top sample output register
+E_s+2      branch input register (with NCO control and commands)
+E_s+3..6   ``nco_derotator`` stages 1 to 4, derotated sample at E_s+6
+E_s+7      ``pilot_wipe`` stage 1, wiped sample
+E_s+8      ``pilot_wipe`` stage 2, pre-integration sum
+E_s+9      ``pilot_wipe`` stage 3, FFT input and discriminator registers
+E_s+10     working store input write (the macro's clock edge)
+========== ========================================================
+
+Steps 9 and 10 happen for the fourth sample of each group only.
+
+3.2 NCO derotator
+-----------------
+
+The NCO holds a 32-bit phase, a 32-bit frequency word ``freq`` and a 16-bit
+phase correction ``corr``. ``freq`` and ``corr`` are the branch's NCO input
+registers, loaded by ``nco_load`` at E_s+2 of the cycle in which it
+arrives. At stage 1 of each valid sample::
+
+    angle = (phase[31:22] + corr[15:6]) mod 1024
+    phase = phase + freq                          (mod 2^32)
+
+The phase is cleared only by reset. The quarter-wave table holds 256
+entries::
+
+    T[k] = floor(2047 * sin(2 * pi * (k + 0.5) / 1024) + 0.5),  k = 0..255
+
+With q = angle[9:8] and k = angle[7:0], the sine s and cosine c are:
+
+=== ============ ============
+q   s            c
+=== ============ ============
+0   T[k]         T[255-k]
+1   T[255-k]     -T[k]
+2   -T[k]        -T[255-k]
+3   -T[255-k]    T[k]
+=== ============ ============
+
+The sample x = (xi, xq) is multiplied by exp(-j * angle), with 13-bit
+results::
+
+    yi = (xi * c + xq * s + 1024) >>> 11
+    yq = (xq * c - xi * s + 1024) >>> 11
+
+3.3 Pilot wipe-off and pre-integration
+--------------------------------------
+
+A 15-bit pilot register is set to 0x7FFF by reset and at the acquisition's
+first sample, and advances once for every valid sample::
+
+    chip  = pilot[14]
+    pilot = {pilot[13:0], pilot[14] ^ pilot[13]}
+
+The wiped sample is w = y when chip is 0 and w = -y when chip is 1. Four
+consecutive wiped samples form one pre-integrated value
+p = (pi, pq) = w0 + w1 + w2 + w3, 16 bits each. Groups count from the
+acquisition's first sample, and from the first sample after reset before
+any acquisition.
+
+The discriminators use p of the group and the previous group's p', which
+is zero after reset and at the acquisition's first sample::
+
+    disc_phase = (pi >= 0) ? pq : -pq
+    disc_freq  = sat16((pi' * pq - pq' * pi) >>> 12)
+
+Both are registered at stage 3 with ``disc_valid`` and run whether or not
+an acquisition or the loops are active.
+
+3.4 Segment collection
+----------------------
+
+During an acquisition, segment m (m = 0, 1, ...) is formed by groups 256m
+to 256m+255 of the acquisition. Its input word n (0 to 255) is written to
+working store address {h, n}, where h = m mod 2. Bits 15 to 0 of a word hold
+pq, bits 31 to 16 pi. The transform of segment m runs in half h while
+segment m+1 is collected in the other half.
+
+3.5 Segment FFT
+---------------
+
+The transform is a 256-point radix-4 decimation-in-frequency FFT, in place,
+in four passes. Pass p (0 to 3) has span Np = 256 / 4^p and quarter
+qp = Np / 4. Butterfly u (0 to 63) of pass p has group g = u div qp and
+offset n = u mod qp, and reads and writes the words::
+
+    i_t = g * Np + n + t * qp,   t = 0..3
+
+From inputs a_t it forms::
+
+    b0 = (a0 + a1 + a2 + a3) >>> 2
+    b1 = (a0 - j*a1 - a2 + j*a3) >>> 2
+    b2 = (a0 - a1 + a2 - a3) >>> 2
+    b3 = (a0 + j*a1 - a2 - j*a3) >>> 2
+
+component by component. In passes 0 to 2 the outputs are rotated by
+W^e with e = t * n * 4^p, using the twiddle table::
+
+    Wr[e] = floor(16384 * cos(2 * pi * e / 256) + 0.5)
+    Wi[e] = -floor(16384 * sin(2 * pi * e / 256) + 0.5)
+
+    out_r = sat16((br * Wr - bi * Wi + 8192) >>> 14)
+    out_i = sat16((br * Wi + bi * Wr + 8192) >>> 14)
+
+and written back to i_t. Pass 3 writes nothing back: its butterfly u gives
+bins k, k+64, k+128 and k+192 as b0 to b3, where k is u with its three
+base-4 digits reversed.
+
+3.6 Transform schedule
+----------------------
+
+The working store makes one access per cycle, and an input write has
+priority. The transform of a segment advances in steps: its steps are the
+clock edges after the segment's last input write at which the working store
+takes no input write. The FFT pipeline and the power stage advance on steps
+only. Counting steps from 0:
+
+=============== =====================================================
+steps           access
+=============== =====================================================
+520p + 8f + t   pass p (0 to 2), read of word t of butterfly f
+520p + 8f + 4+t pass p (0 to 2), write of word t of butterfly f-1
+1560 + 4u + t   pass 3, read of word t of butterfly u
+1568 + 4u       power store write of butterfly u of pass 3
+=============== =====================================================
+
+Here f runs from 0 to 64, reads exist for f below 64 and writes for f of 1
+and more. A spectrum's first store word is written at step 1,568 and its
+last at step 1,820. A read's data is captured at the next clock edge,
+whether or not that edge is a step.
+
+3.7 Power stage
+---------------
+
+For each pass-3 butterfly the power of each output is::
+
+    P_t = usat16((b_t.re^2 + b_t.im^2) >> POWER_SHIFT)
+
+and the store word {P3, P2, P1, P0} (P0 in bits 15 to 0) is written to
+power bank k[5] at address {slot, k[4:0]}.
+
+3.8 Dwells, freeze and sweep
+----------------------------
+
+Each stored spectrum takes the next slot, from 0 to 15, and records its
+segment number m. A dwell ends when slot 15 is written. The sweep's read
+window starts at the edge after that write and lasts exactly 65,536 / L
+edges with no stall; ``sweep_start`` is registered at its first edge. The
+power store is frozen during the window. A spectrum whose first store
+word falls at an edge inside the window is dropped whole, and the next dwell
+starts at slot 0 with the first spectrum stored after the window. m counts
+every segment of the acquisition, dropped ones included.
+
+The sweep reads, in order, rate r = 0 to 15, group g = 0 to 256/L - 1, slot
+s = 0 to 15. Lane j of group g serves bin g + j * 256 / L. The track offset
+of rate r in slot s is::
+
+    off(r, s) = ((SLOPE[r] * m_s + 128) >>> 8) mod 256
+
+with m_s the segment number of slot s. The word read is
+k = (g + off) mod 64 (and k + 32 mod 64 in the other bank at L = 8), and
+lane j takes the bin (g + j * 256 / L + off) mod 256 from it. Each lane
+sums its 16 powers into 20 bits. For a group whose last read is at edge R
+the read register loads at R+1, the accumulators at R+2 and the beat at
+R+3. At L = 8 the second beat follows at R+4.
+
+``acq_stop`` ends the acquisition in the branch at once: a sweep in
+progress stops without further beats, and no spectrum is stored until the
+next ``acq_start``.
+
+4 Top data path
+===============
+
+4.1 Partial sums and map
+------------------------
+
+The top captures the four branches' beats at R+4, adds them lane by lane
+into 22 bits at R+5 and updates the map. The map entry (r, b) is in macro
+b[7:6] at address {r, b[5:1]}, in bits 31 to 0 for even b and 63 to 32 for
+odd b. A ``sweep_start`` or ``psum_valid`` that is not the same on all four
+branches sets IRQ_STATUS.LOCKSTEP and ends the acquisition as STOP does.
+
+5 Tracking loops
+================
+
+At each update the top takes disc_phase dp_b and disc_freq df_b of the four
+branches, with KF, KP and KI from LOOP_GAIN::
+
+    E         = df_0 + df_1 + df_2 + df_3
+    fll       = fll + (E <<< KF)                      (mod 2^32)
+    pll_b     = pll_b + (dp_b <<< KI)                 (mod 2^32)
+    nco_freq_b = fll + pll_b                          (mod 2^32)
+    nco_corr_b = (dp_b <<< KP) mod 2^16
+
+``dmd_freq`` is fll and ``dmd_corr_b`` is nco_corr_b. At the hand-off fll
+is set to SEED_FREQ and every pll_b to 0, and the seed is sent to the
+branches with correction 0. Outside tracking the NCOs hold BASE_FREQ with
+correction 0.
+
+6 Clocks
+========
+
+The SoC delivers ``clk`` and ``aclk`` from one source. Their rising edges
+must coincide at the ports within 0.15 ns over all corners. The constraints
+add this skew to the setup and hold uncertainty of every path between the
+two clocks.
