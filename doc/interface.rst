@@ -195,6 +195,8 @@ offset  name         type reset       fields
 0x034   SEED_FREQ    RO   0           [31:0] hand-off frequency word
 0x038   SEGMENTS     RO   0           [15:0] segments elapsed at the
                                       hand-off (m_h)
+0x03C   SWEEP_CYCLES RO   0           [31:0] read window of the last
+                                      completed sweep, in edges
 0x040   SLOPE0..15   RW   0           [15:0] signed slope of rate r, in
 + 4r                                  1/256 bin per segment
 0x4000  MAP          RO   unknown     entry (rate, bin) at

@@ -242,10 +242,105 @@ is set to SEED_FREQ and every pll_b to 0, and the seed is sent to the
 branches with correction 0. Outside tracking the NCOs hold BASE_FREQ with
 correction 0.
 
-6 Clocks
-========
+6 Clocks and resets
+===================
 
 The SoC delivers ``clk`` and ``aclk`` from one source. Their rising edges
 must coincide at the ports within 0.15 ns over all corners. The constraints
 add this skew to the setup and hold uncertainty of every path between the
 two clocks.
+
+Both resets are synchronized in assertion and release (``reset_sync``),
+so the registers' reset pins change only at clock edges and are timed as
+recovery and removal. The core reset runs through eight stages, so it
+asserts after the AXI side has lowered its ready outputs (Stilt-ACQ
+interface, section 5). Single-bit levels between the domains cross through
+``sync_bit``. Requests from ``aclk`` to ``clk`` cross as toggles with held
+payloads, and responses come back the same way, so each path between the
+clocks has one core period.
+
+7 Memories
+==========
+
+Every macro is a kit single-port SRAM behind a wrapper, with one access per
+cycle and its read data registered next to the macro. The table lists all
+16.
+
+================ ================================= ===== ==============================
+memory           macro                             count organization
+================ ================================= ===== ==============================
+working store    RM_IHPSG13_1P_512x32_c2_bm_bist   4     two halves of 256 words {pi, pq}
+power store      RM_IHPSG13_1P_512x64_c2_bm_bist   8     bank k[5], address {slot, k[4:0]}
+hypothesis map   RM_IHPSG13_1P_512x64_c2_bm_bist   4     macro b[7:6], address {r, b[5:1]}
+================ ================================= ===== ==============================
+
+The working store and the power store write whole words, so their bit masks
+are tied high. The map writes 32-bit halves. A_DLY is tied to 1 and the
+BIST inputs are tied inactive.
+
+7.1 SRAM timing budget
+----------------------
+
+The macro's clock-to-DOUT at the slow corner is 6.42 to 6.66 ns (the
+Liberty tables over load and slew). The read path to the capture register
+therefore leaves::
+
+    8.680 - 1.05 * 6.50 - 0.30 (uncertainty) - 0.12 (setup) = 1.43 ns
+
+for the wire, so the capture register sits within 100 um of the pin edge.
+Address and data setup is negative, but hold is 0.85 ns on the address and
+1.05 ns on data and mask at the slow corner. The SRAM clock pins are
+therefore clocked about 0.5 ns early, which also lengthens the read path,
+and delay cells cover the rest of the hold.
+
+8 Floorplan
+===========
+
+The die is a 2:1 rectangle with a keep-out square at its north-east
+corner, of side a quarter of the die height, for the SoC's fuse bank. The
+keep-out holds no cells and no routing on Metal1 to Metal5. The four
+branches sit in two rows, with a spine between the rows and an east region
+up to the keep-out.
+
+============== ============== ===========================================
+instance       orientation    place
+============== ============== ===========================================
+``u_branch0``  MX             north row, west
+``u_branch1``  R180           north row, east
+``u_branch2``  R0             south row, west
+``u_branch3``  MY             south row, east
+============== ============== ===========================================
+
+The orientations bring every branch's pin cluster to the centre of the
+spine, where the partial-sum adders and the loop filter sit, so the
+320-bit bus converges over a few hundred microns. Channels between the
+branches of a row are at most 40 um. The east region holds the AXI logic
+at its south end beside the AXI pins, the four map macros above it as two
+face-to-face pairs with a channel of at least 120 um, and the peak check at
+its north end below the keep-out. Samples enter on the west edge, the
+demodulator outputs leave on the east edge, and AXI, ``irq`` and the test
+ports are on the south edge.
+
+Inside a branch (R0 view, pins at the east end of the north edge) the two
+power macros sit face to face at the west end, bank 0 at the south edge in
+MX and bank 1 above it in R0, with a channel of at least 120 um between
+their pin edges that holds only read registers, hold delays and ties. The
+sweep lanes sit at the channel's east mouth. The working store sits at the
+south edge at the east end with its pins up, the FFT above it and the
+front end next to the pins.
+
+A branch routes signals on Metal1 to Metal5 and builds its grid on Metal5
+and TopMetal1, with its supply pins on TopMetal1 and Metal5 straps across
+every SRAM. The top routes signals up to TopMetal1 and adds TopMetal2 for
+power. The static IR-drop limit of 2.5% per rail is split as 1.5% in a
+branch and 1.0% at the top, because the drops of the two levels add.
+
+9 Test
+======
+
+Scan is full, with the kit's scan flops, in eight chains per branch and
+eight of the top's own, 40 at the top's ports. Chains are stitched by
+location after placement. No chain mixes ``clk`` and ``aclk``, and none
+ends on a synchronizer's first stage. ``test_mode`` opens every clock gate
+through its test enable and passes both resets from their ports. In
+``shift`` both clocks run at 40 ns.

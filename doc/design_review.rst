@@ -1,0 +1,123 @@
+.. ===========================================================================
+.. design_review.rst  Review findings and the tests that cover them
+.. ===========================================================================
+
+================================
+Stilt-ACQ design review
+================================
+
+1 Findings of the plan review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases by hand. Each finding below was fixed in the
+plan or in the specification. The last column names the testbench run
+(``test=...``) or flow run that covers the finding, and says so where that
+coverage does not exist yet.
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+R1   serious  A dwell that ends on the 16th          Dwells count stored spectra.   ``test=workload`` (maps of the
+              segment's last sample sweeps slot 15   The sweep starts the edge      first and a later dwell against
+              about 1,900 cycles before it is        after the 16th spectrum's last the model), ``test=freeze``
+              written, and sweep reads meet power    word. The store is frozen for  (a sample missing just before
+              stage writes.                          the window, and a spectrum     the freeze). Four-state
+                                                     starting inside it is dropped. simulation: not written yet.
+R2   serious  The track offset restarted each dwell, Offset from m, which counts    ``test=workload`` (three dwells,
+              so later dwells smeared a moving       every segment since the        nonzero Doppler rate, peak and
+              carrier and the seed was 140 kHz off.  acquisition's first; the seed  seed against the model).
+                                                     adds slope times m_h.
+R3   serious  ``sweep_cycles`` was undefined and,    The figure is the store read   ``test=workload`` prints
+              counted to the last map write, broke   window, read from the          ``FIGURE sweep_cycles`` from
+              the 65,536 goal at L = 4.              SWEEP_CYCLES register.         SWEEP_CYCLES; DONE's edge
+                                                                                    against the model covers fill
+                                                                                    and drain.
+R4   serious  A core reset during a map read lost    Resets synchronized in both    ``test=reset_core``,
+              RVALID; an AXI reset near a core edge  edges, core reset delayed 8    ``test=reset_axi``,
+              let a half-cleared word through.       edges behind the AXI side's    ``test=reset_both``.
+                                                     ready, SLVERR for an
+                                                     unanswered request.
+R5   serious  A one-``aclk`` strobe is seen twice    Requests cross as toggles,     ``test=axi_phase``.
+              by ``clk``: W1C clears its own event   levels are held two core
+              and one map read becomes two.          cycles.
+R6   serious  A 60 um power-macro channel is 118%    Channel of at least 120 um     Placement of ``acq_branch`` and
+              full.                                  with read registers, hold      the floorplan check in CI.
+                                                     delays and ties only.
+R7   serious  SRAM input hold is 0.85 to 1.05 ns     Early SRAM clocks and delay    Routed hold at both corners: not
+              at the slow corner.                    cells.                         run yet (no routed database).
+R8   moderate ``irq`` from a ``clk`` register cannot ``irq`` and every ``axi_*``    Sign-off timing of the AXI port
+              meet its 8.7 ns budget.                output leave ``aclk``          budgets: placed timing only so
+                                                     registers.                     far.
+R9   moderate Port groups constrained in one mode    Every port constrained in both ``signoff run --early`` on both
+              only.                                  modes; branch views without    levels in CI.
+                                                     case analysis.
+R10  moderate A full-scale entry wraps after 1,025   Dwells 1 to 1,024, saturating  ``test=saturate`` checks the
+              dwells.                                map adds.                      clamp; the 1,024-dwell run is
+                                                                                    beyond the bench budget (see
+                                                                                    F2).
+R11  moderate The map address wrapped the rate, so   Rates do not wrap, bins do.    ``test=peaks``.
+              rate 15 was checked against rate 0.
+R12  moderate An NCO loading only on ``smp_valid``   Load on arrival; five cycles   ``test=roundtrip``.
+              made the round trip 12 cycles.         from discriminator to NCO.
+R13  moderate The size ratio allowed three times     ``size_ratio = 1.0`` in the    ``signoff run`` size check: not
+              the estimate.                          limits.                        run yet.
+R14  minor    At L = 8 the bus grew to 640 bits.     80 bits per branch, two beats  Specification and first
+                                                     per group at L = 8.            synthesis.
+R15  minor    The power macros do not fit the west   West end.                      Floorplan of ``acq_branch``.
+              half of a branch.
+R16  note     Clocks from two ports count as         ``related_clocks`` in the      ``signoff run`` crossings at
+              unrelated unless related.              top's configuration.           the top: not run yet.
+==== ======== ====================================== ============================== ==================================
+
+2 Findings of the second plan review
+====================================
+
+A second reading of the plan raised the cases below. Each was settled in
+the specification or the interface document before the RTL was written.
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+S1   serious  A core reset alone after an odd number Toggles on both sides are      ``test=reset_core`` and
+              of requests repeats the last request;  cleared only by the core reset ``test=reset_axi`` with odd and
+              an AXI reset alone makes a new one.    path; ``aresetn`` alone leaves even request counts.
+                                                     them and the core unchanged.
+S2   serious  A second acquisition seeds from NCOs   START stops the loops and      ``test=reacquire``.
+              left at the old carrier and hands off  loads BASE_FREQ into every
+              1.125 MHz away.                        NCO before the first segment;
+                                                     the seed adds BASE_FREQ.
+S3   serious  An asynchronous reset assertion near   Both resets synchronized in    By construction: no register
+              a clock edge sends a half-cleared      assertion and release; every   takes an asynchronous reset from
+              request across.                        register changes on an edge.   a port. Recovery and removal are
+                                                                                    timed.
+S4   moderate Equal map entries are normal and no    Tie rule by value, smallest    ``test=peaks`` (equal peaks at
+              rule picked among them; a strict       slope magnitude, rate, bin;    three rates) and the model's own
+              neighbor check rejected a steady       neighbor check by ratio, which test.
+              carrier.                               equal neighbors pass.
+S5   moderate No budget for skew between the         0.15 ns port skew, added to    Constraints; integration notes.
+              ``clk`` and ``aclk`` ports.            inter-clock uncertainty.
+S6   serious  AXI accepted requests while the core   Ready falls by the AXI side's  ``test=reset_core``.
+              was already in reset.                  third edge; the core enters
+                                                     reset at its eighth.
+==== ======== ====================================== ============================== ==================================
+
+3 Findings of the specification work
+====================================
+
+Writing the specification and the model raised these further points.
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+F1   moderate The global maximum always exceeds or   Neighbor check by ratio to the ``test=peaks``.
+              equals its neighbors, so a plain       neighbor sum, with a
+              neighbor comparison rejects nothing.   threshold.
+F2   note     At 1,024 full-scale dwells an entry    None needed in the design. The ``test=saturate`` covers the
+              reaches 4,294,901,760, below           1,024-dwell run needs about 88 clamp only; the saturating add
+              0xFFFFFFFF, so saturation is a guard   million cycles, beyond the     at full scale is not reached by
+              that legal settings never reach.       bench's 40 s budget.           a test yet.
+F3   moderate The sweep start and the freeze depend  Transform schedule fixed in    Unit test of ``segment_fft``
+              on when the FFT finishes, which        steps with the input write's   and ``test=workload`` against
+              varies with input-write stalls.        stalls counted.                the model's edges.
+==== ======== ====================================== ============================== ==================================
