@@ -1,0 +1,186 @@
+# ==========================================================================
+# common.tcl  Views, constraints and checks shared by the stages
+# ==========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/kit.tcl
+
+set level    $::env(LEVEL)
+set out_dir  $::env(OUT_DIR)
+file mkdir $out_dir/reports
+set_thread_count $::env(THREADS)
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return [string trim $::env($name)]
+  }
+  return {}
+}
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+proc read_physical_views {} {
+  global tech_lef cell_lef sram_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  foreach lef [env_list BLOCK_LEFS] {
+    read_lef $lef
+  }
+}
+
+# One corner per session. Blocks' timing views come in BLOCK_LIBS_<corner>.
+proc read_timing_views {corner} {
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  foreach lib [env_list BLOCK_LIBS_$corner] {
+    read_liberty $lib
+  }
+}
+
+proc load_checkpoint {odb corner} {
+  read_physical_views
+  read_db $odb
+  read_timing_views $corner
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+proc read_constraints {} {
+  if {![info exists ::env(SIGNOFF_MODE)]} {
+    set ::env(SIGNOFF_MODE) func
+  }
+  read_sdc $::env(SDC_FILE)
+  set_timing_derate -early 0.95 -cell_delay -net_delay
+  set_timing_derate -late  1.05 -cell_delay -net_delay
+}
+
+proc set_routing_rules {} {
+  global level
+  if {$level eq "acq_branch"} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  } else {
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+  }
+
+  # Metal2 carries most pin access, so it is derated hardest
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  if {$level ne "acq_branch"} {
+    set_global_routing_layer_adjustment TopMetal1 0.15
+  }
+}
+
+proc load_wire_models {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+proc fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc macro_insts {} {
+  set macros {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Inside the core, on the manufacturing grid, and no overlap
+proc check_macros {} {
+  set core [[block] getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [macro_insts]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      fail "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      fail "macro $name is off the manufacturing grid"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set box [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set other [[lindex $macros $j] getBBox]
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+          [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      }
+    }
+  }
+  puts "Macros legal: [llength $macros]"
+}
+
+# Every supply pin of every instance is on a supply net
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+          if {$open < 20} {
+            puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+          }
+          incr open
+        }
+      }
+    }
+  }
+  if {$open} {
+    fail "$open supply pins are not connected"
+  }
+}
+
+proc check_grid {args} {
+  check_supply_pins
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args -error_file $::out_dir/reports/grid_$net.rpt} message]} {
+      fail "supply $net: $message"
+    }
+  }
+  puts "Supply grid connected"
+}
+
+proc check_constrained {} {
+  set report $::out_dir/reports/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+    -generated_clocks > $report
+  set handle [open $report]
+  set text [string trim [read $handle]]
+  close $handle
+  if {$text ne ""} {
+    puts $text
+    fail "check_setup found unconstrained or unclocked logic, see $report"
+  }
+  puts "All endpoints constrained"
+}

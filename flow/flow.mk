@@ -1,0 +1,151 @@
+# ==========================================================================
+# flow.mk  Implementation targets for both levels
+# ==========================================================================
+
+LEVEL       ?= acq_branch
+THREADS     ?= 4
+BUILD_ROOT  ?= build
+PKG_FILE    ?= rtl/stilt_pkg.sv
+CLOCK_PERIOD_PS ?= 8680
+
+SDC_acq_branch ?= flow/sdc/acq_branch.sdc
+SDC_stilt_acq  ?= flow/sdc/stilt_acq.sdc
+
+design_json_acq_branch ?= designs/acq_branch.json
+design_json_stilt_acq  ?= design.json
+
+FLOW_DIR    := flow
+STAGE       := $(FLOW_DIR)/stage.sh
+OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS       := TMPDIR=/tmp yosys
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+branch_units := acq_branch branch_ctrl nco_derotator nco_sine_rom pilot_wipe \
+                segment_fft fft_twiddle_rom power_stage sweep_engine
+branch_fallback := rtl/stilt_pkg.sv $(sort $(wildcard rtl/kit/ihp/*.sv)) \
+                   $(addprefix rtl/,$(addsuffix .sv,$(branch_units)))
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# rtl_files(level): the design file's list, with the package copy of a variant
+rtl_files = $(subst rtl/stilt_pkg.sv,$(PKG_FILE),$(if $(wildcard $(design_json_$(1))),$(call json_files,$(design_json_$(1))),$(if $(filter acq_branch,$(1)),$(branch_fallback),$(error $(design_json_$(1)) is missing))))
+
+blackboxes_stilt_acq := acq_branch
+
+# --------------------------------------------------------------------------
+# Branch views used by the top
+# --------------------------------------------------------------------------
+
+branch_abstract := $(BUILD_ROOT)/acq_branch/abstract
+branch_lef      := $(branch_abstract)/acq_branch.lef
+branch_libs     := $(foreach corner,slow typ fast,$(branch_abstract)/acq_branch_$(corner).lib)
+
+block_env_stilt_acq := BLOCK_LEFS="$(branch_lef)" \
+  BLOCK_LIBS_slow="$(branch_abstract)/acq_branch_slow.lib" \
+  BLOCK_LIBS_typ="$(branch_abstract)/acq_branch_typ.lib" \
+  BLOCK_LIBS_fast="$(branch_abstract)/acq_branch_fast.lib"
+
+openroad_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) \
+  SDC_FILE=$(SDC_$(1)) $(block_env_$(1))
+
+common_scripts := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/common.tcl
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+$(BUILD_ROOT)/%/synth.v: FORCE
+	@$(STAGE) synth $(BUILD_ROOT)/$* \
+	  -i $(call rtl_files,$*) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/kit.tcl \
+	  -o $@ -- \
+	  env LEVEL=$* OUT_DIR=$(BUILD_ROOT)/$* CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  BLACKBOXES="$(blackboxes_$*)" RTL_FILES="$(call rtl_files,$*)" \
+	  $(YOSYS) -c $(FLOW_DIR)/synth.tcl
+
+$(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/synth.v FORCE
+	@$(STAGE) floorplan $(BUILD_ROOT)/$* \
+	  -i $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/$*/floorplan.tcl $(common_scripts) \
+	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
+	  -o $@ -- \
+	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
+
+$(BUILD_ROOT)/%/grid.odb: $(BUILD_ROOT)/%/floorplan.odb FORCE
+	@$(STAGE) grid $(BUILD_ROOT)/$* \
+	  -i $< $(FLOW_DIR)/grid.tcl $(FLOW_DIR)/$*/grid.tcl $(common_scripts) \
+	     $(if $(filter stilt_acq,$*),$(branch_lef)) \
+	  -o $@ -- \
+	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/grid.tcl
+
+$(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/grid.odb FORCE
+	@$(STAGE) place $(BUILD_ROOT)/$* \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(common_scripts) \
+	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
+	  -o $@ -- \
+	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/place.tcl
+
+$(BUILD_ROOT)/%/reports/place_timing_slow.rpt: $(BUILD_ROOT)/%/place.odb FORCE
+	@$(STAGE) timing_slow $(BUILD_ROOT)/$* \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/timing.tcl $(common_scripts) \
+	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
+	  -o $@ -- \
+	  $(call openroad_env,$*) CORNER=slow STAGE_NAME=place $(OPENROAD) $(FLOW_DIR)/timing.tcl
+
+$(BUILD_ROOT)/%/reports/place_timing_fast.rpt: $(BUILD_ROOT)/%/place.odb FORCE
+	@$(STAGE) timing_fast $(BUILD_ROOT)/$* \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/timing.tcl $(common_scripts) \
+	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
+	  -o $@ -- \
+	  $(call openroad_env,$*) CORNER=fast STAGE_NAME=place $(OPENROAD) $(FLOW_DIR)/timing.tcl
+
+# Each corner's view is written in a session with that corner alone, because
+# with several loaded every view takes the slow clock-to-output.
+$(branch_abstract)/acq_branch_%.lib: $(BUILD_ROOT)/acq_branch/place.odb FORCE
+	@$(STAGE) abstract_$* $(BUILD_ROOT)/acq_branch \
+	  -i $< $(SDC_acq_branch) $(FLOW_DIR)/abstract.tcl $(common_scripts) \
+	  -o $@ -- \
+	  $(call openroad_env,acq_branch) CORNER=$* $(OPENROAD) $(FLOW_DIR)/abstract.tcl
+
+$(branch_lef): $(BUILD_ROOT)/acq_branch/place.odb FORCE
+	@$(STAGE) abstract_lef $(BUILD_ROOT)/acq_branch \
+	  -i $< $(FLOW_DIR)/abstract.tcl $(common_scripts) \
+	  -o $@ -- \
+	  $(call openroad_env,acq_branch) CORNER=lef $(OPENROAD) $(FLOW_DIR)/abstract.tcl
+
+$(BUILD_ROOT)/%/reports/place.png: $(BUILD_ROOT)/%/place.odb FORCE
+	@$(STAGE) picture $(BUILD_ROOT)/$* \
+	  -i $< $(FLOW_DIR)/picture.tcl $(common_scripts) \
+	  -o $@ -- \
+	  $(call openroad_env,$*) xvfb-run -a $(OPENROAD) -gui $(FLOW_DIR)/picture.tcl
+
+# --------------------------------------------------------------------------
+# Reference synthesis
+# --------------------------------------------------------------------------
+
+ref_files = $(subst rtl/kit/ihp/,rtl/kit/sky130/,$(call rtl_files,stilt_acq))
+
+$(BUILD_ROOT)/ref/stilt_acq_sky130.v: FORCE
+	@$(STAGE) ref $(BUILD_ROOT)/ref \
+	  -i $(ref_files) $(FLOW_DIR)/ref_synth.tcl \
+	  -o $@ -- \
+	  env OUT_DIR=$(BUILD_ROOT)/ref RTL_FILES="$(ref_files)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(YOSYS) -c $(FLOW_DIR)/ref_synth.tcl
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+level_dir := $(BUILD_ROOT)/$(LEVEL)
+
+.PHONY: synth floorplan grid place timing abstract picture ref FORCE
+synth:     $(level_dir)/synth.v
+floorplan: $(level_dir)/floorplan.odb
+grid:      $(level_dir)/grid.odb
+timing:    $(level_dir)/reports/place_timing_slow.rpt $(level_dir)/reports/place_timing_fast.rpt
+place:     $(level_dir)/place.odb timing
+abstract:  $(branch_lef) $(branch_libs)
+picture:   $(level_dir)/reports/place.png
+ref:       $(BUILD_ROOT)/ref/stilt_acq_sky130.v
+FORCE:
