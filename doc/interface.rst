@@ -245,14 +245,22 @@ A = C+19 branches capture both; the acquisition's first sample is the
 STOP at edge C stops the loops, clears BUSY and TRACKING, and sends
 ``acq_stop`` and ``nco_load`` (BASE_FREQ, correction 0) at C+1.
 
+After START or STOP at edge C, ``dmd_track`` falls at C+2, and a loop
+update whose filter edge is at or after C is dropped. STATUS.DWELLS_DONE
+is cleared at START and counts each dwell as the top captures its last
+beat. SWEEP_CYCLES keeps its value across START.
+
 Each branch collects 256-point segments, stores 16 spectra per dwell and
-sweeps them (specification, section 4). The top adds the four branches'
+sweeps them (specification, section 3.8). The top adds the four branches'
 partial sums into the map: the first dwell writes each entry, later dwells
 add to it, saturating at 0xFFFFFFFF. When the top captures the last beat of
 dwell DWELLS at edge B it sends ``acq_stop`` at B+1, and the decision is
 made at edge B+40: PEAK, PEAK_VALUE and STATUS.DETECT are written, BUSY is
-cleared and IRQ_STATUS.DONE is set. On a detection the loops start at B+40
-and ``dmd_handoff``, ``dmd_update`` and ``dmd_track`` rise at B+42.
+cleared and IRQ_STATUS.DONE is set. PEAK.VALID is set at every decision,
+and SEED_FREQ and SEGMENTS are written only on a detection. On a detection
+the loops start at B+40 and ``dmd_handoff``, ``dmd_update`` and
+``dmd_track`` rise at B+42. A loop update whose filter edge is B+40 is
+dropped.
 
 4.2 Peak and neighbor check
 ---------------------------

@@ -166,13 +166,16 @@ steps           access
 520p + 8f + t   pass p (0 to 2), read of word t of butterfly f
 520p + 8f + 4+t pass p (0 to 2), write of word t of butterfly f-1
 1560 + 4u + t   pass 3, read of word t of butterfly u
-1568 + 4u       power store write of butterfly u of pass 3
+1565 + 4u       pass 3, butterfly u complete in the FFT's output register
+1572 + 4u       power store write of butterfly u of pass 3
 =============== =====================================================
 
 Here f runs from 0 to 64, reads exist for f below 64 and writes for f of 1
-and more. A spectrum's first store word is written at step 1,568 and its
-last at step 1,820. A read's data is captured at the next clock edge,
-whether or not that edge is a step.
+and more. The transform lasts 1,825 steps (0 to 1,824). A spectrum's first
+store word is written at step 1,572 and its last at step 1,824. A read's
+data is captured at the next clock edge, whether or not that edge is a
+step. The power stage computes one of the four powers of a butterfly per
+step, so it needs the six steps from 1,566 + 4u to the write.
 
 3.7 Power stage
 ---------------

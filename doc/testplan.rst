@@ -368,22 +368,19 @@ block 100   POWER_SHIFT 8, DWELLS 3, THRESHOLD 186A0, NBR_RATIO 4,
 
 **peaks**
 
-=============== ===========================================================
-parameter       value
-=============== ===========================================================
-F0              0x40000000
-steps           (done.2 + 1000, 1)
-END             done.4 + 600
-block 100       IRQ_ENABLE 7, POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 18,
-                LOOP_GAIN 81A, BASE_FREQ 40000000, TIE_LOW_RATE
-block done.1    NBR_RATIO 4, BASE_FREQ 40400000, TIE_MAGNITUDE
-+ 1500
-block done.2    NBR_RATIO 18, BASE_FREQ 60000000, RATE15
-+ 1500
-block done.3    NBR_RATIO F, BASE_FREQ 30000000, SPREAD
-+ 1500
-writes          IRQ_STATUS = 0x1 at done.i + 0, for i = 1 to 4
-=============== ===========================================================
+=================== ========================================================
+parameter           value
+=================== ========================================================
+F0                  0x40000000
+steps               (done.2 + 1000, 1)
+END                 done.4 + 600
+block 100           IRQ_ENABLE 7, POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO
+                    18, LOOP_GAIN 81A, BASE_FREQ 40000000, TIE_LOW_RATE
+block done.1 + 1500 NBR_RATIO 4, BASE_FREQ 40400000, TIE_MAGNITUDE
+block done.2 + 1500 NBR_RATIO 18, BASE_FREQ 60000000, RATE15
+block done.3 + 1500 NBR_RATIO F, BASE_FREQ 30000000, SPREAD
+writes              IRQ_STATUS = 0x1 at done.i + 0, for i = 1 to 4
+=================== ========================================================
 
 The neighbor ratios sit between the limits for five and for eight
 neighbors. At (0, 0) and (15, 128) the peak and its five neighbors give
@@ -456,19 +453,18 @@ IRQ_STATUS.end is 0x2.
 
 **track**
 
-=============== ===========================================================
-parameter       value
-=============== ===========================================================
-F0              0xFCBC2A00
-D               -768 (16 * SPREAD[6])
-steps           (done.1 + 400, 1), (done.1 + 800, 1), (done.1 + 1200, 1),
-                (done.1 + 1600, 1)
-END             done.2 + 1500
-block 100       POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, LOOP_GAIN 81A,
-                BASE_FREQ 0ABC0000, SPREAD
-block done.1    BASE_FREQ F0100000
-+ 2400
-=============== ===========================================================
+=================== ========================================================
+parameter           value
+=================== ========================================================
+F0                  0xFCBC2A00
+D                   -768 (16 * SPREAD[6])
+steps               (done.1 + 400, 1), (done.1 + 800, 1), (done.1 + 1200,
+                    1), (done.1 + 1600, 1)
+END                 done.2 + 1500
+block 100           POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, LOOP_GAIN
+                    81A, BASE_FREQ 0ABC0000, SPREAD
+block done.1 + 2400 BASE_FREQ F0100000
+=================== ========================================================
 
 The first acquisition puts the carrier at bin 200 (-56). The second START
 arrives while the loops track, so the NCOs must return to the new

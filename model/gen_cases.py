@@ -10,7 +10,7 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from stilt_model import DMD_FIELDS, REGISTERS, Model  # noqa: E402
+from stilt_model import REGISTERS, Model  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 

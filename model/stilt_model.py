@@ -13,8 +13,8 @@ RATES = 16
 BINS = 256
 SLOTS = 16
 SEGMENT_WORDS = 256
-STEP_FIRST_STORE = 1568
-STEP_LAST_STORE = 1820
+STEP_FIRST_STORE = 1572
+STEP_LAST_STORE = 1824
 SAMPLES_PER_SEGMENT = 1024
 MAP_MAX = 0xFFFFFFFF
 FOREVER = 1 << 62
@@ -196,7 +196,6 @@ class Transform:
 class Acquisition:
 
     def __init__(self, command, config):
-        self.command = command
         self.start = command + 19
         self.config = config
         self.started = False
@@ -209,7 +208,6 @@ class Acquisition:
         self.window = None
         self.dwells = 0
         self.sweep = None
-        self.first_sample = None
 
 
 # ---------------------------------------------------------------------------
@@ -220,7 +218,6 @@ class Model:
 
     def __init__(self, run, lanes=4):
         assert lanes in (2, 4, 8)
-        self.run = run
         self.lanes = lanes
         self.window_length = 65536 // lanes
         self.stimulus = Stimulus(run)
@@ -329,7 +326,6 @@ class Model:
             when, _, _, epoch, action, args = heapq.heappop(self.heap)
             if epoch is not None and epoch != self.epoch:
                 continue
-            self.now = when
             action(when, *args)
 
     # -----------------------------------------------------------------------
@@ -344,7 +340,6 @@ class Model:
         if acquisition is not None and not acquisition.started and capture >= acquisition.start \
                 and capture < acquisition.end:
             acquisition.started = True
-            acquisition.first_sample = capture
             self.pilot = 0x7FFF
             self.group_count = 0
             self.group_sum = [[0, 0] for _ in range(4)]
@@ -628,12 +623,6 @@ class Model:
         values["CTRL"] = 0
         return values
 
-    def read(self, address):
-        for name, offset in REGISTERS:
-            if offset == address:
-                return self._register_values()[name]
-        return None
-
     def _write(self, edge, address, data, strobes):
         names = {offset: name for name, offset in REGISTERS}
         name = names.get(address)
@@ -699,7 +688,7 @@ class Model:
             for edge in edges:
                 loads.append((edge, DMD_FIELDS.index(field), field, 1))
                 if edge + 1 not in edges:
-                    loads.append((edge + 1, DMD_FIELDS.index(field), field, 0, ))
+                    loads.append((edge + 1, DMD_FIELDS.index(field), field, 0))
         for edge, level in self.track_levels:
             loads.append((edge, 0, "dmd_track", level))
         loads.sort(key=lambda item: (item[0], item[1]))

@@ -7,6 +7,7 @@ import math
 MASK32 = 0xFFFFFFFF
 CTRL = 0x004
 GOLDEN = 0x9E3779B9
+RUN_LIMIT = 4000000
 
 
 # ---------------------------------------------------------------------------
@@ -73,11 +74,6 @@ class Timed:
             return events[self.base] + self.delta
         return None
 
-    def text(self):
-        if self.base is None:
-            return str(self.delta)
-        return "%s %+d" % (self.base, self.delta)
-
 
 def write_edge(target):
     # Largest even edge at or before the target
@@ -102,7 +98,6 @@ class Slot:
 class Stimulus:
 
     def __init__(self, run):
-        self.run = run
         self.end_timed = Timed(run["end"])
         self.amplitude = run.get("amp", [1000] * 4)
         self.offset = run.get("pofs", [0, 256, 512, 768])
@@ -124,6 +119,7 @@ class Stimulus:
         self.index = 0
         self.edge = run.get("s0", 400)
         self.last_edge = -1
+        self.last_presented = -(1 << 40)
         self.in_window = False
 
     def resolve(self, name, edge):
@@ -158,6 +154,8 @@ class Stimulus:
         end = self.end()
         if end is not None and edge > end:
             return None
+        if end is None and edge > RUN_LIMIT:
+            raise RuntimeError("END not resolved by edge %d" % RUN_LIMIT)
 
         presented = not any(self._hits(timed, edge) for timed in self.missing)
         window = False
@@ -216,5 +214,3 @@ class Stimulus:
         self.index += 1
         self.edge = edge + 4 + delay
         return slot
-
-    last_presented = -(1 << 40)

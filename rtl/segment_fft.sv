@@ -67,7 +67,7 @@ module segment_fft (
   assign step_en       = running & ~fft_in_valid;
   assign last_pass     = (pass == 2'd3);
   assign pass_end      = ~last_pass & (pass_step == 10'd519);
-  assign transform_end = last_pass & (pass_step == 10'd260);
+  assign transform_end = last_pass & (pass_step == 10'd264);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

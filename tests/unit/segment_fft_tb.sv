@@ -6,8 +6,8 @@
 
 module segment_fft_tb;
 
-  localparam int      MAX_SEGMENTS    = 16;
-  localparam int      TRANSFORM_STEPS = 1821;
+  localparam int      SEGMENTS        = 12;
+  localparam int      TRANSFORM_STEPS = 1825;
   localparam realtime PERIOD          = 8.68ns;
 
   // ==========================================================================
@@ -51,9 +51,9 @@ module segment_fft_tb;
   // Expected values
   // ==========================================================================
 
-  logic [31:0]  input_words  [MAX_SEGMENTS * 256];
-  logic [31:0]  pass_words   [MAX_SEGMENTS * 768];
-  logic [127:0] output_words [MAX_SEGMENTS * 64];
+  logic [31:0]  input_words  [SEGMENTS * 256];
+  logic [31:0]  pass_words   [SEGMENTS * 768];
+  logic [127:0] output_words [SEGMENTS * 64];
 
   // Segment of the word on fft_in_data
   int feed_segment = 0;
@@ -316,7 +316,7 @@ module segment_fft_tb;
     $readmemh({data_folder, "/pass.hex"}, pass_words);
     $readmemh({data_folder, "/bfly.hex"}, output_words);
     file = $fopen({data_folder, "/segments.txt"}, "r");
-    if (file == 0 || $fscanf(file, "%d", segment_count) != 1 || segment_count < 12) begin
+    if (file == 0 || $fscanf(file, "%d", segment_count) != 1 || segment_count != SEGMENTS) begin
       $fatal(1, "expected values missing in %s", data_folder);
     end
     $fclose(file);

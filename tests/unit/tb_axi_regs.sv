@@ -129,7 +129,7 @@ module tb_axi_regs;
     .overrun (overrun), .lockstep_error (lockstep_error), .final_beat_now (1'b0),
     .decide (decide), .accept (1'b0), .sweeping (1'b0), .dwells_done (11'd0),
     .tracking (1'b0), .peak_word (32'd0), .peak_value (32'd0), .seed_freq (32'd0),
-    .segments (16'd0),
+    .segments (16'd0), .sweep_cycles (20'd16384),
     .acq_begin (acq_begin), .acq_end (acq_end), .armed (armed),
     .count_restart (count_restart), .base_load (base_load), .base_load_freq (base_load_freq),
     .dwells_copy (dwells_copy), .base_copy (base_copy), .slope_copy (slope_copy),
@@ -317,11 +317,14 @@ module tb_axi_regs;
     axi_write(15'h000, 32'hFFFF_FFFF, 4'hF, resp);
     check("write ID resp", 64'(resp), 64'd0);
     read_expect(15'h000, 32'h5341_4351, 2'b00);
-    read_expect(15'h03C, 32'd0, 2'b10);
+    read_expect(15'h03C, 32'd16384, 2'b00);
     read_expect(15'h080, 32'd0, 2'b10);
     read_expect(15'h100, 32'd0, 2'b10);
     axi_write(15'h03C, 32'd1, 4'hF, resp);
-    check("write 0x03C resp", 64'(resp), 64'd2);
+    check("write 0x03C resp", 64'(resp), 64'd0);
+    read_expect(15'h03C, 32'd16384, 2'b00);
+    axi_write(15'h080, 32'd1, 4'hF, resp);
+    check("write 0x080 resp", 64'(resp), 64'd2);
     axi_write(15'h4000, 32'd1, 4'hF, resp);
     check("map write resp", 64'(resp), 64'd2);
     check("map write latency", 64'(last_response - last_handshake), 64'd2);

@@ -57,6 +57,7 @@ module tb_map_peak;
   logic              final_beat;
   logic              sweeping;
   logic [10:0]       dwells_done;
+  logic [19:0]       sweep_cycles;
   logic [31:0]       peak_value;
   logic [3:0]        peak_rate;
   logic [7:0]        peak_bin;
@@ -75,7 +76,7 @@ module tb_map_peak;
     .cap_valid (cap_valid), .cap_sweep_start (cap_sweep_start), .sum_data (sum_data),
     .acq_begin (acq_begin), .acq_end (acq_end), .armed (armed), .dwells (dwells),
     .slope (slope), .final_beat_now (final_beat_now), .final_beat (final_beat),
-    .sweeping (sweeping), .dwells_done (dwells_done),
+    .sweeping (sweeping), .dwells_done (dwells_done), .sweep_cycles (sweep_cycles),
     .peak_value (peak_value), .peak_rate (peak_rate), .peak_bin (peak_bin),
     .peak_req (peak_req), .peak_entry (peak_entry), .peak_grant (peak_grant),
     .peak_read_valid (peak_read_valid), .peak_read_data (peak_read_data),
@@ -170,7 +171,8 @@ module tb_map_peak;
     #1 sweep_start = 4'hF;
     @(posedge clk);
     #1 sweep_start = 4'h0;
-    repeat (15) @(posedge clk);
+    // First beat at W+18 for sweep_start registered at W
+    repeat (17) @(posedge clk);
     for (int r = 0; r < 16; r++) begin
       for (int g = 0; g < GROUPS; g++) begin
         for (int h = 0; h < PSUM_BEATS; h++) begin
@@ -355,6 +357,7 @@ module tb_map_peak;
     dwell_value[0][0]    = 0;
     dwell_value[15][255] = 1;
     check("dwells done after first", dwells_done, 1);
+    check("sweep cycles", sweep_cycles, 65536 / SWEEP_LANES);
     run_dwell(1'b0);
     check_decision("two dwells", -1);
     compare_map("second dwell");
