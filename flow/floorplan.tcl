@@ -16,10 +16,11 @@ link_design $level
 # Synthesis buffers are dropped here and placement buffers the nets again
 remove_buffers
 
-set tie_cell [lindex $tie_low 0]
-repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/[lindex $tie_low 1]]
-set tie_cell [lindex $tie_high 0]
-repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/[lindex $tie_high 1]]
+# One tie cell for each tied pin
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie tie_cell tie_port
+  repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/$tie_port]
+}
 
 # --------------------------------------------------------------------------
 # Area
@@ -97,16 +98,18 @@ proc pin_edge {inst} {
   return E
 }
 
-proc find_macro {master_pattern inst_pattern} {
+# The one macro of a master whose name holds a fragment (brackets unescaped)
+proc find_macro {master_pattern fragment} {
   set found {}
   foreach inst [macro_insts] {
+    set name [string map {\\ {}} [$inst getName]]
     if {[string match $master_pattern [[$inst getMaster] getName]] &&
-        [string match $inst_pattern [$inst getName]]} {
+        [string first $fragment $name] >= 0} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    fail "expected one macro $master_pattern at $inst_pattern, found [llength $found]"
+    fail "expected one macro $master_pattern named *$fragment*, found [llength $found]"
   }
   return [lindex $found 0]
 }
@@ -118,18 +121,58 @@ proc halo_blockage {inst halo} {
     [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]
 }
 
-# Pins in order along an edge, from x_start (um) toward the west when step is
-# negative. Returns the x after the last pin.
-proc place_pin_row {names layer edge x_start step} {
+# Pins in order along an edge, from start (um) in steps of step: along x on
+# the north and south edges, along y on the east and west edges. Returns the
+# position after the last pin.
+proc place_pin_row {names layer edge start step} {
   set die [[block] getDieArea]
-  set y [expr {$edge eq "N" ? [$die yMax] / double($::dbu) - 0.5 : [$die yMin] / double($::dbu) + 0.5}]
-  set x $x_start
+  set position $start
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.2 1.0} \
+    switch $edge {
+      N { set location [list $position [expr {[$die yMax] / double($::dbu) - 0.5}]] }
+      S { set location [list $position [expr {[$die yMin] / double($::dbu) + 0.5}]] }
+      E { set location [list [expr {[$die xMax] / double($::dbu) - 0.5}] $position] }
+      W { set location [list [expr {[$die xMin] / double($::dbu) + 0.5}] $position] }
+    }
+    set size [expr {$edge in {N S} ? {0.2 1.0} : {1.0 0.2}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary -placed_status
-    set x [expr {$x + $step}]
+    set position [expr {$position + $step}]
   }
-  return $x
+  return $position
+}
+
+# Ports matching any pattern, in the order of the patterns, each once
+proc ports_matching {patterns {exclude {}}} {
+  set ports [lsort -dictionary [lmap bterm [[block] getBTerms] {$bterm getName}]]
+  set names {}
+  foreach pattern $patterns {
+    foreach port $ports {
+      if {[string match $pattern $port] && $port ni $names && $port ni $exclude} {
+        lappend names $port
+      }
+    }
+  }
+  return $names
+}
+
+# Every port must have found a place
+proc check_ports_placed {} {
+  set missing {}
+  foreach bterm [[block] getBTerms] {
+    set placed 0
+    foreach pin [$bterm getBPins] {
+      if {[$pin getPlacementStatus] ne "NONE"} {
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    fail "ports in no pin group: $missing"
+  }
 }
 
 set floorplan_notes {}
@@ -179,7 +222,7 @@ puts $handle [format "%-28s %.0f" synth_cell_area_um2 $cell_area]
 puts $handle [format "%-28s %.0f" scan_area_um2 $scan_area]
 puts $handle [format "%-28s %.0f" macro_area_um2 $macro_area]
 puts $handle [format "%-28s %.0f" core_area_um2 $core_area]
-puts $handle [format "%-28s %.1f" utilization_pct [expr {100.0 * $placed_area / $core_area}]]
+puts $handle [format "%-28s %.1f" core_utilization_pct [expr {100.0 * $placed_area / $core_area}]]
 puts $handle [format "%-28s %d" cells [llength [[block] getInsts]]]
 foreach line $floorplan_notes {
   puts $handle $line

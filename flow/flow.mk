@@ -3,7 +3,7 @@
 # ==========================================================================
 
 LEVEL       ?= acq_branch
-THREADS     ?= 4
+FLOW_THREADS ?= 4
 BUILD_ROOT  ?= build
 PKG_FILE    ?= rtl/stilt_pkg.sv
 CLOCK_PERIOD_PS ?= 8680
@@ -16,7 +16,7 @@ design_json_stilt_acq  ?= design.json
 
 FLOW_DIR    := flow
 STAGE       := $(FLOW_DIR)/stage.sh
-OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD    := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 YOSYS       := TMPDIR=/tmp yosys
 
 # --------------------------------------------------------------------------
@@ -48,7 +48,7 @@ block_env_stilt_acq := BLOCK_LEFS="$(branch_lef)" \
   BLOCK_LIBS_typ="$(branch_abstract)/acq_branch_typ.lib" \
   BLOCK_LIBS_fast="$(branch_abstract)/acq_branch_fast.lib"
 
-openroad_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) \
+openroad_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(FLOW_THREADS) \
   SDC_FILE=$(SDC_$(1)) $(block_env_$(1))
 
 common_scripts := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/common.tcl
@@ -114,11 +114,23 @@ $(branch_lef): $(BUILD_ROOT)/acq_branch/place.odb FORCE
 	  -o $@ -- \
 	  $(call openroad_env,acq_branch) CORNER=lef $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 
+kit_lefs := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x*_c2_bm_bist.lef)
+
 $(BUILD_ROOT)/%/reports/place.png: $(BUILD_ROOT)/%/place.odb FORCE
 	@$(STAGE) picture $(BUILD_ROOT)/$* \
-	  -i $< $(FLOW_DIR)/picture.tcl $(common_scripts) \
+	  -i $(BUILD_ROOT)/$*/place.def $(FLOW_DIR)/picture.py \
 	  -o $@ -- \
-	  $(call openroad_env,$*) xvfb-run -a $(OPENROAD) -gui $(FLOW_DIR)/picture.tcl
+	  klayout -zz -r $(FLOW_DIR)/picture.py -rd def_file=$(BUILD_ROOT)/$*/place.def \
+	    -rd lefs="$(kit_lefs) $(if $(filter stilt_acq,$*),$(branch_lef))" \
+	    -rd out_file=$@ -rd width=1400 -rd height=760
+
+# The top is built on the branch's views
+top_dir := $(BUILD_ROOT)/stilt_acq
+$(top_dir)/floorplan.odb $(top_dir)/place.odb: $(branch_lef) $(branch_libs)
+$(top_dir)/grid.odb $(top_dir)/reports/place.png: $(branch_lef)
+$(top_dir)/reports/place_timing_slow.rpt $(top_dir)/reports/place_timing_fast.rpt: $(branch_libs)
 
 # --------------------------------------------------------------------------
 # Reference synthesis
@@ -128,7 +140,7 @@ ref_files = $(subst rtl/kit/ihp/,rtl/kit/sky130/,$(call rtl_files,stilt_acq))
 
 $(BUILD_ROOT)/ref/stilt_acq_sky130.v: FORCE
 	@$(STAGE) ref $(BUILD_ROOT)/ref \
-	  -i $(ref_files) $(FLOW_DIR)/ref_synth.tcl \
+	  -i $(ref_files) $(FLOW_DIR)/ref_synth.tcl $(FLOW_DIR)/sky130_sram_stub.v \
 	  -o $@ -- \
 	  env OUT_DIR=$(BUILD_ROOT)/ref RTL_FILES="$(ref_files)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  $(YOSYS) -c $(FLOW_DIR)/ref_synth.tcl

@@ -1,49 +1,84 @@
 # ==========================================================================
-# picture.py  Layout picture of a placed level
+# picture.py  Placement picture of a level, flops coloured by unit
 # ==========================================================================
 
+import re
 import pya
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs.split()
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK"
-config.produce_regions = False
-config.produce_routing = True
-config.produce_special_routing = True
+# Master sizes from the LEF files, placed instances and blockages from DEF
+sizes = {}
+for lef in lefs.split():
+    text = open(lef).read()
+    for name, size_x, size_y in re.findall(r"\nMACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+        sizes[name] = (float(size_x), float(size_y))
+
+text = open(def_file).read()
+units_per_um = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(v) / units_per_um for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components)
+blockages = []
+if "\nBLOCKAGES" in text:
+    section = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+    for entry in section.split(";"):
+        if "PLACEMENT" in entry and "PARTIAL" not in entry:
+            for box in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", entry):
+                blockages.append([float(v) / units_per_um for v in box])
+
+layout = pya.Layout()
+layout.dbu = 0.01
+canvas = layout.create_cell("placement")
+groups = {}
+for name, master, x, y, orient in placed:
+    if master not in sizes:
+        continue
+    size_x, size_y = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        size_x, size_y = size_y, size_x
+    x0, y0 = float(x) / units_per_um, float(y) / units_per_um
+    if master.startswith("RM_") or master == "acq_branch":
+        group = "macro"
+    elif "_reg" in name and "." in name:
+        group = name.split(".")[0]
+    elif "_reg" in name:
+        group = "registers"
+    else:
+        group = "cells"
+    groups.setdefault(group, []).append(pya.DBox(x0, y0, x0 + size_x, y0 + size_y))
+
+palette = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b",
+           "#e377c2", "#17becf", "#bcbd22", "#393b79"]
+order = ["cells"] + sorted(g for g in groups if g not in ("cells", "macro")) + ["macro"]
+colours = {"cells": "#d8d8d8", "macro": "#505050", "blockage": "#d03030", "die": "#000000"}
+for number, group in enumerate(g for g in order[1:-1]):
+    colours[group] = palette[number % len(palette)]
+layer_of = {}
+for number, group in enumerate(order + ["blockage", "die"]):
+    layer_of[group] = layout.layer(number + 1, 0, group)
+for group in order:
+    for box in groups.get(group, []):
+        canvas.shapes(layer_of[group]).insert(box)
+for box in blockages:
+    canvas.shapes(layer_of["blockage"]).insert(pya.DBox(*box))
+canvas.shapes(layer_of["die"]).insert(pya.DBox(*die))
 
 view = pya.LayoutView()
+view.show_layout(layout, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-index = view.load_layout(def_file, options, True)
+view.set_config("cell-box-visible", "false")
 view.max_hier()
-layout = view.cellview(index).layout()
-
-# Cell outlines dim, macros and blockages strong, supply straps faint
-styles = {
-    "OUTLINE": ("#2050b0", 1),
-    "PLACEMENT_BLK": ("#d03030", 5),
-    "Metal4": ("#808080", 9),
-    "Metal4.PIN": ("#000000", 0),
-    "Metal5": ("#e07000", 1),
-    "TopMetal1": ("#c8a000", 9),
-}
 iterator = view.begin_layers()
 while not iterator.at_end():
     props = iterator.current().dup()
-    name = props.source_name if props.source_name else ""
-    key = name.split(" ")[0] if name.split(" ")[0] in styles else None
-    props.visible = key is not None
-    if key:
-        props.fill_color = props.frame_color = int(styles[key][0][1:], 16)
-        props.dither_pattern = styles[key][1]
+    group = props.source_name.split(" ")[0]
+    colour = int(colours.get(group, "#000000")[1:], 16)
+    props.fill_color = props.frame_color = colour
+    props.dither_pattern = {"blockage": 5, "die": 1}.get(group, 0)
+    props.visible = True
     view.set_layer_properties(iterator, props)
     iterator.next()
-
 view.zoom_fit()
 view.save_image(out_file, int(width), int(height))
+print("groups:", ", ".join("%s %d" % (g, len(groups.get(g, []))) for g in order))

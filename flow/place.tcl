@@ -15,9 +15,23 @@ set_dont_use $dont_use_cells
 # Global placement
 # --------------------------------------------------------------------------
 
+# At the top the routability model spreads each net's demand over the
+# branches, which have no capacity, and inflates cells without end, so it
+# serves the branch only
 set place_density 0.60
-global_placement -density $place_density -timing_driven -routability_driven \
-  -pad_left 1 -pad_right 1
+set place_modes -timing_driven
+if {$level eq "acq_branch"} {
+  lappend place_modes -routability_driven
+}
+global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 1
+
+# Partial blockages steer global placement only. The detailed placer takes
+# them as hard and would empty the SRAM channels, so they turn soft here.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    $blockage setSoft
+  }
+}
 
 # --------------------------------------------------------------------------
 # Scan chains
@@ -39,11 +53,18 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -max_passes 10
 
-global_connect
 detailed_placement
-check_placement -verbose -report_file_name $out_dir/reports/check_placement.rpt
+
+# Repeaters planned on a straight line across a branch or macro are moved to
+# its edge by legalization, so their nets are repaired again where they are
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
 optimize_mirroring
+global_connect
+check_placement -verbose -report_file_name $out_dir/reports/check_placement.rpt
 
 # --------------------------------------------------------------------------
 # Checks

@@ -5,6 +5,11 @@
 # The RTL leaves the level's own scan inputs unread and ties its own scan
 # outputs low. Each clock gets the chain numbers listed for it.
 
+# Timing repair may size a scan flop up, so any drive strength counts
+proc is_scan_flop {inst} {
+  return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
+}
+
 proc port_net {name} {
   set bterm [[block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -58,7 +63,7 @@ proc first_stage {inst domain} {
     return 0
   }
   set source [$driver getInst]
-  if {[[$source getMaster] getName] eq $::scan_flop && [clock_source $source] ne $domain} {
+  if {[is_scan_flop $source] && [clock_source $source] ne $domain} {
     return 1
   }
   return 0
@@ -112,7 +117,7 @@ proc remove_tie_driver {net} {
 proc stitch_scan_chains {chain_ports report} {
   set flops {}
   foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::scan_flop} {
+    if {[is_scan_flop $inst]} {
       lappend flops $inst
     }
   }

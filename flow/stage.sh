@@ -2,11 +2,6 @@
 # ==========================================================================
 # stage.sh  Run one flow stage when its inputs changed
 # ==========================================================================
-#
-# stage.sh NAME LEVEL_DIR -i INPUT... -o OUTPUT... -- COMMAND...
-#
-# The stage is skipped when every output exists and the stamp, a hash of the
-# command line and of the inputs' contents, is unchanged.
 
 set -u -o pipefail
 
@@ -31,7 +26,8 @@ mkdir -p "$level_dir/stamps" "$level_dir/logs" "$level_dir/reports"
 stamp=$level_dir/stamps/$name.sha256
 log=$level_dir/logs/$name.log
 
-# Stamp
+# Stamp: a hash of the command line and of the inputs' contents. The stage
+# is skipped while it and every output are unchanged.
 for file in "${inputs[@]}"; do
   if [ ! -f "$file" ]; then
     echo "$name: input $file is missing" >&2

@@ -39,9 +39,11 @@ module dmd_out (
   // Loop words
   logic word_clk;
 
+  // Gates are open during reset so that gated registers also reset in a
+  // two-state simulation, where the reset may never see a falling edge.
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (out_update),
+    .enable      (out_update | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (word_clk)
   );

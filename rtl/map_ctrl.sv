@@ -22,6 +22,7 @@ module map_ctrl import stilt_pkg::*; (
   output logic                              final_beat,
   output logic                              sweeping,
   output logic [10:0]                       dwells_done,
+  output logic [19:0]                       sweep_cycles,
 
   // Running peak of the final dwell
   output logic [31:0]                       peak_value,
@@ -70,9 +71,10 @@ module map_ctrl import stilt_pkg::*; (
   assign last_beat      = beat_take & (&beat_index);
   assign first_dwell    = (dwells_done == 11'd0);
   assign final_dwell    = (dwells_done == dwells - 11'd1);
-  assign final_beat_now = last_beat & final_dwell & ~acq_end;
+  assign final_beat_now = last_beat & final_dwell;
   assign sweeping       = in_sweep;
 
+  // A beat at the edge of a START or STOP still completes its dwell
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_sweep    <= 1'b0;
@@ -80,11 +82,9 @@ module map_ctrl import stilt_pkg::*; (
       dwells_done <= '0;
       final_beat  <= 1'b0;
     end else begin
-      final_beat <= final_beat_now;
+      final_beat <= final_beat_now & ~acq_end;
 
-      if (acq_end) begin
-        in_sweep <= 1'b0;
-      end else if (cap_sweep_start & armed) begin
+      if (cap_sweep_start & armed) begin
         in_sweep   <= 1'b1;
         beat_index <= '0;
       end else if (beat_take) begin
@@ -95,8 +95,31 @@ module map_ctrl import stilt_pkg::*; (
         end
       end
 
+      if (acq_end) begin
+        in_sweep <= 1'b0;
+      end
       if (acq_begin) begin
         dwells_done <= '0;
+      end
+    end
+  end
+
+  // Read window: sweep_start is captured one edge after the first read, the
+  // last beat PSUM_BEATS + 3 edges after the last read
+  logic [19:0] sweep_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_edges  <= '0;
+      sweep_cycles <= '0;
+    end else begin
+      if (cap_sweep_start & armed) begin
+        sweep_edges <= '0;
+      end else if (in_sweep & ~(&sweep_edges)) begin
+        sweep_edges <= sweep_edges + 20'd1;
+      end
+      if (last_beat) begin
+        sweep_cycles <= sweep_edges - 20'(PSUM_BEATS);
       end
     end
   end
@@ -172,17 +195,20 @@ module map_ctrl import stilt_pkg::*; (
   // ---------------------------------------------------------------------------
 
   // Sweep updates hold their slots: read when the op leaves the queue,
-  // capture, add, and write three edges after the read. Beats for one macro
-  // are 16 cycles apart, so reads and writes never meet.
+  // capture, select the half word, add, and write four edges after the read.
+  // Beats for one macro are 16 cycles apart, so reads and writes never meet.
   logic [3:0][OPS-1:0] queue_valid;
   op_t  [3:0][OPS-1:0] queue;
   logic [3:0]          s1_valid;
   logic [3:0]          s2_valid;
   logic [3:0]          s3_valid;
+  logic [3:0]          s4_valid;
   op_t  [3:0]          s1;
   op_t  [3:0]          s2;
   op_t  [3:0]          s3;
-  logic [3:0][31:0]    s3_sum;
+  op_t  [3:0]          s4;
+  logic [3:0][31:0]    s3_half;
+  logic [3:0][31:0]    s4_sum;
 
   logic [3:0]          bank_men;
   logic [3:0]          bank_wen;
@@ -195,11 +221,14 @@ module map_ctrl import stilt_pkg::*; (
   logic                pipe_active;
   logic                pipe_clk;
 
-  assign pipe_active = meta_valid | (|queue_valid) | (|s1_valid) | (|s2_valid) | (|s3_valid);
+  assign pipe_active = meta_valid | (|queue_valid) | (|s1_valid) | (|s2_valid) | (|s3_valid)
+                     | (|s4_valid);
 
+  // Gates are open during reset so that gated registers also reset in a
+  // two-state simulation, where the reset may never see a falling edge.
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (pipe_active),
+    .enable      (pipe_active | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (pipe_clk)
   );
@@ -210,6 +239,7 @@ module map_ctrl import stilt_pkg::*; (
       s1_valid    <= '0;
       s2_valid    <= '0;
       s3_valid    <= '0;
+      s4_valid    <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
         if (|op_hit[m]) begin
@@ -221,19 +251,21 @@ module map_ctrl import stilt_pkg::*; (
       end
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue  <= '0;
-      s1     <= '0;
-      s2     <= '0;
-      s3     <= '0;
-      s3_sum <= '0;
+      queue   <= '0;
+      s1      <= '0;
+      s2      <= '0;
+      s3      <= '0;
+      s4      <= '0;
+      s3_half <= '0;
+      s4_sum  <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        logic [31:0] half_word;
         logic [32:0] total;
 
         if (|op_hit[m]) begin
@@ -246,16 +278,18 @@ module map_ctrl import stilt_pkg::*; (
         s1[m] <= queue[m][0];
         s2[m] <= s1[m];
         s3[m] <= s2[m];
+        s4[m] <= s3[m];
+
+        s3_half[m] <= s2[m].odd ? read_word[m][63:32] : read_word[m][31:0];
 
         // Later dwells add with saturation
-        half_word = s2[m].odd ? read_word[m][63:32] : read_word[m][31:0];
-        total     = {1'b0, half_word} + 33'(s2[m].value);
-        if (s2[m].first) begin
-          s3_sum[m] <= 32'(s2[m].value);
+        total = {1'b0, s3_half[m]} + 33'(s3[m].value);
+        if (s3[m].first) begin
+          s4_sum[m] <= 32'(s3[m].value);
         end else if (total[32]) begin
-          s3_sum[m] <= 32'hFFFF_FFFF;
+          s4_sum[m] <= 32'hFFFF_FFFF;
         end else begin
-          s3_sum[m] <= total[31:0];
+          s4_sum[m] <= total[31:0];
         end
       end
     end
@@ -276,16 +310,16 @@ module map_ctrl import stilt_pkg::*; (
   // Priority: sweep update, then neighbor read, then AXI read
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      sweep_busy[m] = s3_valid[m] | queue_valid[m][0];
+      sweep_busy[m] = s4_valid[m] | queue_valid[m][0];
       peak_go[m]    = ~sweep_busy[m] & peak_req & (peak_entry[7:6] == 2'(m));
       axi_go[m]     = ~sweep_busy[m] & ~peak_go[m] & axi_pending & (axi_entry[7:6] == 2'(m));
 
-      bank_wen[m]   = s3_valid[m];
-      bank_men[m]   = s3_valid[m] | (queue_valid[m][0] & ~queue[m][0].first) | peak_go[m] | axi_go[m];
-      bank_wmask[m] = s3[m].odd ? 2'b10 : 2'b01;
+      bank_wen[m]   = s4_valid[m];
+      bank_men[m]   = s4_valid[m] | (queue_valid[m][0] & ~queue[m][0].first) | peak_go[m] | axi_go[m];
+      bank_wmask[m] = s4[m].odd ? 2'b10 : 2'b01;
 
-      if (s3_valid[m]) begin
-        bank_addr[m] = s3[m].addr;
+      if (s4_valid[m]) begin
+        bank_addr[m] = s4[m].addr;
       end else if (queue_valid[m][0]) begin
         bank_addr[m] = queue[m][0].addr;
       end else if (peak_go[m]) begin
@@ -317,14 +351,14 @@ module map_ctrl import stilt_pkg::*; (
       .wen   (bank_wen[m]),
       .wmask (bank_wmask[m]),
       .addr  (bank_addr[m]),
-      .din   ({s3_sum[m], s3_sum[m]}),
+      .din   ({s4_sum[m], s4_sum[m]}),
       .dout  (bank_dout[m])
     );
 
     // Read data goes to a register before any logic
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (read_done[m]),
+      .enable      (read_done[m] | ~rst_n),
       .test_enable (test_mode),
       .gated_clk   (read_clk)
     );
@@ -420,7 +454,7 @@ module map_ctrl import stilt_pkg::*; (
 
   clock_gate u_tree_gate (
     .clk         (clk),
-    .enable      ((|cand_valid) | (|pair_valid)),
+    .enable      ((|cand_valid) | (|pair_valid) | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (tree_clk)
   );
@@ -432,7 +466,7 @@ module map_ctrl import stilt_pkg::*; (
       best_valid <= 1'b0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        cand_valid[m] <= s3_valid[m] & s3[m].last & ~acq_end;
+        cand_valid[m] <= s4_valid[m] & s4[m].last & ~acq_end;
       end
       pair_valid[0] <= (cand_valid[0] | cand_valid[1]) & ~acq_end;
       pair_valid[1] <= (cand_valid[2] | cand_valid[3]) & ~acq_end;
@@ -445,9 +479,9 @@ module map_ctrl import stilt_pkg::*; (
       cand <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        cand[m].value <= s3_sum[m];
-        cand[m].rate  <= s3[m].addr[8:5];
-        cand[m].bin   <= {2'(m), s3[m].addr[4:0], s3[m].odd};
+        cand[m].value <= s4_sum[m];
+        cand[m].rate  <= s4[m].addr[8:5];
+        cand[m].bin   <= {2'(m), s4[m].addr[4:0], s4[m].odd};
       end
     end
   end
@@ -494,7 +528,7 @@ module map_ctrl import stilt_pkg::*; (
 
   clock_gate u_peak_gate (
     .clk         (clk),
-    .enable      (peak_take),
+    .enable      (peak_take | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (peak_clk)
   );

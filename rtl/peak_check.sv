@@ -64,7 +64,8 @@ module peak_check (
     end
   end
 
-  assign decide = (step == STEP_DECIDE) & ~acq_end;
+  // A START or STOP at the decision edge takes effect after the decision
+  assign decide = (step == STEP_DECIDE);
 
   // ---------------------------------------------------------------------------
   // Neighbor reads
@@ -210,9 +211,11 @@ module peak_check (
 
   logic result_clk;
 
+  // Gates are open during reset so that gated registers also reset in a
+  // two-state simulation, where the reset may never see a falling edge.
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (decide),
+    .enable      (decide | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (result_clk)
   );

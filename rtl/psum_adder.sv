@@ -40,9 +40,11 @@ module psum_adder import stilt_pkg::*; (
   for (genvar b = 0; b < 4; b++) begin : g_capture
     logic capture_clk;
 
+    // Gates are open during reset so that gated registers also reset in a
+    // two-state simulation, where the reset may never see a falling edge.
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (psum_valid[b]),
+      .enable      (psum_valid[b] | ~rst_n),
       .test_enable (test_mode),
       .gated_clk   (capture_clk)
     );
@@ -81,7 +83,7 @@ module psum_adder import stilt_pkg::*; (
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (valid_q[0]),
+    .enable      (valid_q[0] | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (sum_clk)
   );

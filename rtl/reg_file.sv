@@ -42,6 +42,7 @@ module reg_file (
   input  logic [31:0]       peak_value,
   input  logic [31:0]       seed_freq,
   input  logic [15:0]       segments,
+  input  logic [19:0]       sweep_cycles,
 
   // Acquisition control
   output logic              acq_begin,
@@ -56,6 +57,7 @@ module reg_file (
   output logic [31:0]       threshold_next,
   output logic [7:0]        nbr_ratio_next,
   output logic [11:0]       loop_gain,
+  output logic [11:0]       loop_gain_next,
 
   // Branch configuration and commands
   output logic              cfg_valid,
@@ -83,6 +85,7 @@ module reg_file (
   localparam logic [5:0] R_PEAK_VALUE  = 6'd12;
   localparam logic [5:0] R_SEED_FREQ   = 6'd13;
   localparam logic [5:0] R_SEGMENTS    = 6'd14;
+  localparam logic [5:0] R_SWEEP       = 6'd15;
 
   function automatic logic [31:0] merge(input logic [31:0] old_word,
                                         input logic [31:0] new_word,
@@ -110,11 +113,11 @@ module reg_file (
   assign write_now = req_new & req_write;
   assign read_now  = req_new & req_read;
 
-  // Registers are words 0 to 14 and 16 to 31; the map is the upper half
+  // Registers are words 0 to 31; the map is the upper half
   assign windex  = req_waddr[7:2];
   assign rindex  = req_raddr[7:2];
-  assign wmapped = (req_waddr[14:8] == 7'd0) & ~windex[5] & (windex != 6'd15);
-  assign rmapped = (req_raddr[14:8] == 7'd0) & ~rindex[5] & (rindex != 6'd15);
+  assign wmapped = (req_waddr[14:8] == 7'd0) & ~windex[5];
+  assign rmapped = (req_raddr[14:8] == 7'd0) & ~rindex[5];
   assign rmap    = req_raddr[14];
 
   logic reg_write;
@@ -155,15 +158,16 @@ module reg_file (
                            | write_base_freq | write_threshold | write_nbr_ratio
                            | write_loop_gain | write_slope;
 
+  // The clamp applies to the 11-bit field
   logic [31:0] dwells_word;
   logic [10:0] dwells_clamped;
 
   assign dwells_word = merge({21'd0, dwells}, req_wdata, req_wstrb);
 
   always_comb begin
-    if (dwells_word == 32'd0) begin
+    if (dwells_word[10:0] == 11'd0) begin
       dwells_clamped = 11'd1;
-    end else if (dwells_word > 32'd1024) begin
+    end else if (dwells_word[10:0] > 11'd1024) begin
       dwells_clamped = 11'd1024;
     end else begin
       dwells_clamped = dwells_word[10:0];
@@ -188,14 +192,17 @@ module reg_file (
   assign power_shift_word = merge({28'd0, power_shift}, req_wdata, req_wstrb);
   assign base_freq_word   = merge(base_freq, req_wdata, req_wstrb);
   assign loop_gain_word   = merge({20'd0, loop_gain}, req_wdata, req_wstrb);
+  assign loop_gain_next   = write_loop_gain ? loop_gain_word[11:0] : loop_gain;
   assign slope_word       = merge({16'd0, slope[windex[3:0]]}, req_wdata, req_wstrb);
   assign nbr_ratio_next = write_nbr_ratio ? nbr_ratio_word[7:0] : nbr_ratio;
 
   logic config_clk;
 
+  // Gates are open during reset so that gated registers also reset in a
+  // two-state simulation, where the reset may never see a falling edge.
   clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (config_write),
+    .enable      (config_write | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (config_clk)
   );
@@ -259,7 +266,7 @@ module reg_file (
 
   clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (start_cmd),
+    .enable      (start_cmd | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (copy_clk)
   );
@@ -394,6 +401,7 @@ module reg_file (
         R_PEAK_VALUE:  read_word = peak_value;
         R_SEED_FREQ:   read_word = seed_freq;
         R_SEGMENTS:    read_word = {16'd0, segments};
+        R_SWEEP:       read_word = {12'd0, sweep_cycles};
         default:       read_word = 32'd0;
       endcase
     end
@@ -417,8 +425,16 @@ module reg_file (
       core_up      <= 1'b1;
       map_read_req <= read_now & rmap;
 
+      // Both acknowledge toggles follow every request, so that neither can
+      // match a later request of the other kind before it is answered
       if (req_new) begin
         req_seen <= req_toggle;
+        if (!req_write) begin
+          wack_toggle <= req_toggle;
+        end
+        if (!req_read) begin
+          rack_toggle <= req_toggle;
+        end
       end
 
       if (write_now) begin

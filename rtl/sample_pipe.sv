@@ -54,9 +54,11 @@ module sample_pipe (
 
   logic data_clk;
 
+  // Gates are open during reset so that gated registers also reset in a
+  // two-state simulation, where the reset may never see a falling edge.
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (data_clk)
   );

@@ -259,6 +259,7 @@ module stilt_acq import stilt_pkg::*; (
   logic              final_beat;
   logic              sweeping;
   logic [10:0]       dwells_done;
+  logic [19:0]       sweep_cycles;
   logic [31:0]       peak_value;
   logic [3:0]        peak_rate;
   logic [7:0]        peak_bin;
@@ -288,6 +289,7 @@ module stilt_acq import stilt_pkg::*; (
     .final_beat      (final_beat),
     .sweeping        (sweeping),
     .dwells_done     (dwells_done),
+    .sweep_cycles    (sweep_cycles),
     .peak_value      (peak_value),
     .peak_rate       (peak_rate),
     .peak_bin        (peak_bin),
@@ -346,6 +348,7 @@ module stilt_acq import stilt_pkg::*; (
   logic [31:0] base_load_freq;
   logic [31:0] base_copy;
   logic [11:0] loop_gain;
+  logic [11:0] loop_gain_next;
   logic        out_update;
   logic        out_handoff;
   logic        out_track;
@@ -372,6 +375,7 @@ module stilt_acq import stilt_pkg::*; (
     .base_load      (base_load),
     .base_load_freq (base_load_freq),
     .loop_gain      (loop_gain),
+    .loop_gain_next (loop_gain_next),
     .count_restart  (count_restart),
     .sample_valid   (branch_valid),
     .nco_load       (nco_load),
@@ -504,6 +508,7 @@ module stilt_acq import stilt_pkg::*; (
     .peak_value      (peak_word_value),
     .seed_freq       (seed_freq),
     .segments        (segments),
+    .sweep_cycles    (sweep_cycles),
     .acq_begin       (acq_begin),
     .acq_end         (acq_end),
     .armed           (armed),
@@ -516,6 +521,7 @@ module stilt_acq import stilt_pkg::*; (
     .threshold_next  (threshold_next),
     .nbr_ratio_next  (nbr_ratio_next),
     .loop_gain       (loop_gain),
+    .loop_gain_next  (loop_gain_next),
     .cfg_valid       (cfg_valid),
     .cfg_addr        (cfg_addr),
     .cfg_data        (cfg_data),

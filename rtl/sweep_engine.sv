@@ -219,7 +219,7 @@ module sweep_engine
     .gated_clk   (offset_clk)
   );
 
-  // SLOPE * m modulo 2^16 from three 8x8 products, one stage each side
+  // SLOPE * m modulo 2^16 as three 8x8 products, summed in the next stage
   logic [15:0] operand_slope;
   logic [15:0] operand_segment;
   logic [3:0]  operand_slot;

@@ -24,6 +24,7 @@ module track_loop (
   input  logic              base_load,
   input  logic [31:0]       base_load_freq,
   input  logic [11:0]       loop_gain,
+  input  logic [11:0]       loop_gain_next,
   input  logic              count_restart,
   input  logic              sample_valid,
 
@@ -103,9 +104,11 @@ module track_loop (
     end
   end
 
+  // Gates are open during reset so that gated registers also reset in a
+  // two-state simulation, where the reset may never see a falling edge.
   clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (seed_active | seed_begin),
+    .enable      (seed_active | seed_begin | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (seed_clk)
   );
@@ -156,7 +159,7 @@ module track_loop (
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (handoff),
+    .enable      (handoff | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (result_clk)
   );
@@ -175,13 +178,15 @@ module track_loop (
   // Loop pipeline
   // ---------------------------------------------------------------------------
 
+  // The shifts are formed at the combine edge from the gains that the filter
+  // edge will see, a LOOP_GAIN write at the combine edge included
   logic [3:0] kf;
   logic [3:0] kp;
   logic [3:0] ki;
 
-  assign kf = loop_gain[3:0];
+  assign kf = loop_gain_next[3:0];
   assign kp = loop_gain[7:4];
-  assign ki = loop_gain[11:8];
+  assign ki = loop_gain_next[11:8];
 
   logic            capture_valid;
   logic            combine_valid;
@@ -189,10 +194,18 @@ module track_loop (
   logic            handoff_q;
   logic [3:0][15:0] capture_phase;
   logic [3:0][15:0] capture_freq;
-  logic [17:0]      error;
+  logic [31:0]      error_step;
+  logic [3:0][31:0] phase_step;
   logic [3:0][15:0] combine_phase;
   logic [3:0][31:0] pll;
   logic [3:0][15:0] corr;
+
+  // Discriminator outputs run through capture and combine at all times. An
+  // update is applied at the filter edge only while tracking, so the first
+  // one after a hand-off at B+40 is filtered at B+41.
+  logic filter_apply;
+
+  assign filter_apply = combine_valid & tracking & ~acq_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,9 +220,9 @@ module track_loop (
       end else if (handoff) begin
         tracking <= 1'b1;
       end
-      capture_valid <= disc_valid[0] & tracking & ~acq_end;
-      combine_valid <= capture_valid & ~acq_end;
-      filter_valid  <= combine_valid & ~acq_end;
+      capture_valid <= disc_valid[0];
+      combine_valid <= capture_valid;
+      filter_valid  <= filter_apply;
       handoff_q     <= handoff;
     end
   end
@@ -219,7 +232,7 @@ module track_loop (
 
   clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (disc_valid[0] & tracking),
+    .enable      (disc_valid[0] | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (capture_clk)
   );
@@ -239,18 +252,26 @@ module track_loop (
 
   clock_gate u_combine_gate (
     .clk         (clk),
-    .enable      (capture_valid),
+    .enable      (capture_valid | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (combine_clk)
   );
 
+  logic [17:0] error;
+
+  assign error = 18'($signed(capture_freq[0])) + 18'($signed(capture_freq[1]))
+               + 18'($signed(capture_freq[2])) + 18'($signed(capture_freq[3]));
+
   always_ff @(posedge combine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      error         <= '0;
+      error_step    <= '0;
+      phase_step    <= '0;
       combine_phase <= '0;
     end else begin
-      error <= 18'($signed(capture_freq[0])) + 18'($signed(capture_freq[1]))
-             + 18'($signed(capture_freq[2])) + 18'($signed(capture_freq[3]));
+      error_step <= 32'($signed(error)) << kf;
+      for (int b = 0; b < 4; b++) begin
+        phase_step[b] <= 32'($signed(capture_phase[b])) << ki;
+      end
       combine_phase <= capture_phase;
     end
   end
@@ -259,11 +280,11 @@ module track_loop (
   logic filter_load;
   logic loop_clk;
 
-  assign filter_load = (combine_valid & ~acq_end) | handoff;
+  assign filter_load = filter_apply | handoff;
 
   clock_gate u_loop_gate (
     .clk         (clk),
-    .enable      (filter_load),
+    .enable      (filter_load | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (loop_clk)
   );
@@ -278,9 +299,9 @@ module track_loop (
       pll  <= '0;
       corr <= '0;
     end else begin
-      fll <= fll + (32'($signed(error)) << kf);
+      fll <= fll + error_step;
       for (int b = 0; b < 4; b++) begin
-        pll[b]  <= pll[b] + (32'($signed(combine_phase[b])) << ki);
+        pll[b]  <= pll[b] + phase_step[b];
         corr[b] <= combine_phase[b] << kp;
       end
     end
@@ -290,11 +311,11 @@ module track_loop (
   logic nco_take;
   logic nco_clk;
 
-  assign nco_take = base_load | ((filter_valid | handoff_q) & ~acq_end);
+  assign nco_take = base_load | filter_valid | handoff_q;
 
   clock_gate u_nco_gate (
     .clk         (clk),
-    .enable      (nco_take),
+    .enable      (nco_take | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (nco_clk)
   );
@@ -307,8 +328,8 @@ module track_loop (
       out_track   <= 1'b0;
     end else begin
       nco_load    <= nco_take;
-      out_update  <= (filter_valid | handoff_q) & ~acq_end & ~base_load;
-      out_handoff <= handoff_q & ~acq_end & ~base_load;
+      out_update  <= (filter_valid | handoff_q) & ~base_load;
+      out_handoff <= handoff_q & ~base_load;
       out_track   <= tracking;
     end
   end

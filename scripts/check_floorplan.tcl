@@ -782,6 +782,9 @@ run_check scan_chains {
     lappend problems "$flop_count of $scan_flops scan flops are on the level's own chains"
   }
   set clocks [join [lmap {root count} $domains {expr {"$count on $root"}}] ", "]
+  if {$clocks eq ""} {
+    set clocks "none traced"
+  }
   set figure "$total_chains chains, $flop_count flops on the own chains ($clocks)"
   report [expr {[llength $problems] ? "FAIL" : "PASS"}] scan_chains $figure $problems
 }

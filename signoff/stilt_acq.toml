@@ -9,6 +9,10 @@ design  = "design.json"
 # rising edges coincide at the ports
 related_clocks = [["clk", "aclk"]]
 
+# Branch views, which -D branch_views=DIR points at another set
+[vars]
+branch_views = "build/acq_branch/abstract"
+
 # ===========================================================================
 # Modes
 # ===========================================================================
@@ -22,6 +26,93 @@ name = "shift"
 sdc  = ["flow/sdc/stilt_acq.sdc"]
 
 # ===========================================================================
+# Port budgets
+# ===========================================================================
+
+# Every port is timed in both modes. In shift the functional ports keep
+# their functional budgets, and in func the test ports are timed on their
+# chain's clock.
+
+[[timing.port]]
+name      = "smp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "dmd_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.9]
+load_ff   = 20
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 8.7]
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+
+# The resets are asynchronous in func, with a bound in place of a budget.
+# In shift the tester drives them like the scan inputs.
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "aresetn"
+modes     = ["func"]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "aresetn"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "clk"
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "aclk"
+driver    = "sg13g2_buf_4"
+
+# ===========================================================================
 # Macros
 # ===========================================================================
 
@@ -33,9 +124,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "acq_branch"
-lef  = "build/acq_branch/abstract/acq_branch.lef"
+lef  = "$branch_views/acq_branch.lef"
 gds  = "build/acq_branch/final.gds"
-lib  = { slow = "build/acq_branch/abstract/acq_branch_slow.lib", typical = "build/acq_branch/abstract/acq_branch_typ.lib", fast = "build/acq_branch/abstract/acq_branch_fast.lib" }
+lib  = { slow = "$branch_views/acq_branch_slow.lib", typical = "$branch_views/acq_branch_typ.lib", fast = "$branch_views/acq_branch_fast.lib" }
 
 # ===========================================================================
 # Crossings
@@ -45,7 +136,7 @@ lib  = { slow = "build/acq_branch/abstract/acq_branch_slow.lib", typical = "buil
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "asynchronous reset ports, each taken through a two-stage synchronizer in every domain that it resets"
+reason = "asynchronous reset ports, each taken through a synchronizer in every domain that it resets before it reaches any other register"
 
 [[crossing]]
 scheme = "other"

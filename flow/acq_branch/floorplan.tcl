@@ -34,9 +34,9 @@ set core_y1 [expr {$die_height - $margin_y}]
 
 # Power store halves face each other across the read channel at the west end.
 # The macros' pins are on their bottom edge in R0, so PS0 is mirrored.
-set power_store_0 [find_macro RM_IHPSG13_1P_512x64* *u_ps0*]
-set power_store_1 [find_macro RM_IHPSG13_1P_512x64* *u_ps1*]
-set working_store [find_macro RM_IHPSG13_1P_512x32* *u_work*]
+set power_store_0 [find_macro RM_IHPSG13_1P_512x64* u_ps0]
+set power_store_1 [find_macro RM_IHPSG13_1P_512x64* u_ps1]
+set working_store [find_macro RM_IHPSG13_1P_512x32* u_work]
 
 set macro_height  [expr {[[$power_store_0 getMaster] getHeight] / double($dbu)}]
 set min_channel   120.0
@@ -96,29 +96,18 @@ set pin_pitch  1.92
 set group_gap  9.6
 set corner_gap 19.2
 
-set ports [lsort -dictionary [lmap bterm [[block] getBTerms] {$bterm getName}]]
 set placed {}
 set x [expr {floor(($die_width - $corner_gap) / $site_width) * $site_width}]
 set cluster_east $x
 foreach {group patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach port $ports {
-      if {[string match $pattern $port] && [lsearch -exact $placed $port] < 0} {
-        lappend names $port
-        lappend placed $port
-      }
-    }
-  }
+  set names [ports_matching $patterns $placed]
+  lappend placed {*}$names
   set x [place_pin_row $names Metal4 N $x -$pin_pitch]
   lappend floorplan_notes [format "%-28s %d" pins_$group [llength $names]]
   set x [expr {$x - $group_gap}]
 }
-set cluster_west [expr {$x + $group_gap - $pin_pitch}]
-if {[llength $placed] != [llength $ports]} {
-  set missing [lmap port $ports {expr {[lsearch -exact $placed $port] < 0 ? $port : [continue]}}]
-  fail "ports in no pin group: $missing"
-}
+set cluster_west [expr {$x + $group_gap + $pin_pitch}]
+check_ports_placed
 
 lappend floorplan_notes [format "%-28s %.2f" power_store_channel_um $channel]
 lappend floorplan_notes [format "%-28s %.2f to %.2f" pin_cluster_x_um $cluster_west $cluster_east]

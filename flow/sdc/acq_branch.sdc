@@ -6,13 +6,18 @@
 # Mode
 # ===========================================================================
 
-if {[info exists ::SIGNOFF_MODE]} {
-  set mode $::SIGNOFF_MODE
-} elseif {[info exists ::env(SIGNOFF_MODE)]} {
-  set mode $::env(SIGNOFF_MODE)
-} else {
-  set mode func
+# Settings come as Tcl globals or from the environment
+proc sdc_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
 }
+
+set mode [sdc_setting SIGNOFF_MODE func]
 if {$mode ni {func shift}} {
   error "acq_branch.sdc: unknown mode '$mode', expected func or shift"
 }
@@ -36,16 +41,13 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 # Test mode
 # ===========================================================================
 
-# Timing views are written with TIMING_VIEW set to 1 and both test inputs
-# left free, so that the top times both of its modes through one view
-set timing_view 0
-if {[info exists ::TIMING_VIEW]} {
-  set timing_view $::TIMING_VIEW
-} elseif {[info exists ::env(TIMING_VIEW)]} {
-  set timing_view $::env(TIMING_VIEW)
-}
+# Timing views (TIMING_VIEW) and the flow's repair (TEST_INPUTS_FREE) leave
+# both test inputs free, so that one view or one repair pass covers every
+# mode
+set timing_view [sdc_setting TIMING_VIEW 0]
+set test_free [expr {$timing_view || [sdc_setting TEST_INPUTS_FREE 0]}]
 
-if {!$timing_view} {
+if {!$test_free} {
   if {$mode eq "func"} {
     # Scan shift is off in functional operation
     set_case_analysis 0 [get_ports scan_en]

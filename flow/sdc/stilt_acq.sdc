@@ -6,13 +6,18 @@
 # Mode
 # ===========================================================================
 
-if {[info exists ::SIGNOFF_MODE]} {
-  set mode $::SIGNOFF_MODE
-} elseif {[info exists ::env(SIGNOFF_MODE)]} {
-  set mode $::env(SIGNOFF_MODE)
-} else {
-  set mode func
+# Settings come as Tcl globals or from the environment
+proc sdc_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
 }
+
+set mode [sdc_setting SIGNOFF_MODE func]
 if {$mode ni {func shift}} {
   error "stilt_acq.sdc: unknown mode '$mode', expected func or shift"
 }
@@ -47,16 +52,13 @@ foreach {launch capture} {clk aclk aclk clk} {
 # Test mode
 # ===========================================================================
 
-# Timing views are written with TIMING_VIEW set to 1 and both test inputs
-# left free, so that one view serves every mode
-set timing_view 0
-if {[info exists ::TIMING_VIEW]} {
-  set timing_view $::TIMING_VIEW
-} elseif {[info exists ::env(TIMING_VIEW)]} {
-  set timing_view $::env(TIMING_VIEW)
-}
+# Timing views (TIMING_VIEW) and the flow's repair (TEST_INPUTS_FREE) leave
+# both test inputs free, so that one view or one repair pass covers every
+# mode
+set timing_view [sdc_setting TIMING_VIEW 0]
+set test_free [expr {$timing_view || [sdc_setting TEST_INPUTS_FREE 0]}]
 
-if {!$timing_view} {
+if {!$test_free} {
   if {$mode eq "func"} {
     # Scan shift is off in functional operation
     set_case_analysis 0 [get_ports scan_en]
@@ -125,10 +127,9 @@ set_output_delay {*}$at_aclk -max 8.7 $axi_outputs
 set_output_delay {*}$at_aclk -min 0.0 $axi_outputs
 
 # Test (south)
-# Bits 7 to 0 are the top's own chains. The stitcher hands them out by
-# clock name, and the aclk registers fill one chain, so chain 0 is on aclk
+# Bits 7 to 0 are the top's own chains. Chain 7 holds the aclk registers,
 # and the other 39 chains are on clk.
-set aclk_chains {0}
+set aclk_chains {7}
 set test_inputs  [get_ports {scan_en test_mode}]
 set test_outputs {}
 set axi_test_inputs  {}

@@ -17,7 +17,10 @@ sed "s/localparam int SWEEP_LANES = [0-9]*;/localparam int SWEEP_LANES = $lanes;
   "$root/rtl/stilt_pkg.sv" > "$out/stilt_pkg.sv"
 grep -q "SWEEP_LANES = $lanes;" "$out/stilt_pkg.sv"
 
+# Loop unrolling is held off, since the bench's model loops otherwise take
+# Verilator tens of minutes to compile
 verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL \
+  --unroll-count 1 --unroll-stmts 1 \
   --top-module sweep_tb --Mdir "$out/obj" -o sweep_tb \
   "$out/stilt_pkg.sv" \
   "$root/rtl/kit/ihp/clock_gate.sv" \
@@ -29,5 +32,5 @@ verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL \
   "$root/rtl/sweep_engine.sv" \
   "$root/tests/unit/sweep_tb.sv" > "$out/verilator.log" 2>&1 || { cat "$out/verilator.log"; exit 1; }
 
-"$out/obj/sweep_tb" +verilator+seed+"$seed" +seed="$seed" | tee "$out/sim.log"
+"$out/obj/sweep_tb" +verilator+seed+"$seed" +seed="$seed" ${DEBUG:+"+debug"} | tee "$out/sim.log"
 grep -q '^PASS$' "$out/sim.log"

@@ -12,8 +12,9 @@ module sweep_tb;
   localparam int  GROUP_COUNT = 256 / SWEEP_LANES;
   localparam int  BEAT_LANES  = PSUM_WIDTH / 20;
   localparam int  HOLE_PHASE  = 5;
-  localparam int  FIRST_STEP  = 1568;
-  localparam int  LAST_STEP   = 1820;
+  localparam int  LOAD_STEP   = 1565;
+  localparam int  FIRST_STEP  = 1572;
+  localparam int  LAST_STEP   = 1824;
   localparam int  PERIOD      = 4096;
 
   // =========================================================================
@@ -95,6 +96,7 @@ module sweep_tb;
 
   longint cycle = 0;
   int     errors = 0;
+  bit     debug;
 
   // Requests from the scenario, taken at the next edge
   bit     req_start;
@@ -257,19 +259,25 @@ module sweep_tb;
       // Transform steps
       if (step_en && tr_active) begin
         automatic int s = tr_step;
-        if (s >= 1564 && s < 1564 + 256 && (s - 1564) % 4 == 0) begin
-          automatic int u = (s - 1564) / 4;
+        // The FFT's output register loads butterfly u at LOAD_STEP + 4u and
+        // holds it until the next load. bfly_valid is set for one step.
+        // Passes 0 to 2 and the step after the last butterfly load other
+        // values with bfly_valid low.
+        if (s >= LOAD_STEP && s < LOAD_STEP + 256 && (s - LOAD_STEP) % 4 == 0) begin
+          automatic int u = (s - LOAD_STEP) / 4;
           bfly_valid <= 1'b1;
           bfly_first <= (u == 0);
           bfly_last  <= (u == 63);
           bfly_bin   <= 6'(digit_reverse(u));
           bfly_data  <= tr_bfly[u];
-        end else if (s >= 1565 && s < 1565 + 256 && (s - 1565) % 4 == 0) begin
+        end else if ((s < 1560 && s % 8 == 5) || s == LOAD_STEP + 256) begin
           bfly_valid <= 1'b0;
           bfly_first <= 1'($urandom);
           bfly_last  <= 1'($urandom);
           bfly_bin   <= 6'($urandom);
           bfly_data  <= {$urandom, $urandom, $urandom, $urandom};
+        end else begin
+          bfly_valid <= 1'b0;
         end
 
         if (s == FIRST_STEP) begin
@@ -281,6 +289,7 @@ module sweep_tb;
             spectra_stored++;
           end else begin
             spectra_dropped++;
+            if (debug) $display("edge %0d: drop run %0b clear %0b counted %0b stale %0b window %0b", e, acq_run, acq_clear, tr_counted, tr_stale, in_window);
           end
         end
 
@@ -301,6 +310,12 @@ module sweep_tb;
             read_count   = 0;
             windows++;
             schedule_sweep(window_start);
+            if (debug) begin
+              $display("edge %0d: window %0d to %0d", e, window_start, window_end);
+              $write("slot segments");
+              for (int i = 0; i < 16; i++) $write(" %0d", stored_m[i]);
+              $display("");
+            end
             snapshot_due = 1'b1;
           end else begin
             model_slot++;
@@ -473,7 +488,7 @@ module sweep_tb;
 
   // Configuration changes only while no transform or sweep runs
   task automatic new_configuration();
-    while (tr_active || window_end >= cycle) @(negedge clk);
+    while (tr_active || req_segment || window_end >= cycle) @(negedge clk);
     power_shift = 4'($urandom_range(0, 15));
     for (int r = 0; r < 16; r++) begin
       case ($urandom_range(0, 5))
@@ -524,6 +539,7 @@ module sweep_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    debug = $test$plusargs("debug");
     void'($urandom(seed));
     rst_n        = 1'b0;
     acq_clear    = 1'b0;
@@ -562,8 +578,11 @@ module sweep_tb;
     next = cycle + 100;
     for (int i = 0; i < 16; i++) begin
       segment_at(next);
+      next += 1800;
+      wait_edge(next);
       req_bare = $urandom_range(0, 1500);
-      next += 2300 + req_bare;
+      wait (req_bare == 0);
+      next = (cycle + 10 > next + 500) ? cycle + 10 : next + 500;
     end
     run_dwells(next, 1, 0);
     $display("edge %0d: spectra stored %0d dropped %0d", cycle, spectra_stored, spectra_dropped);
@@ -580,6 +599,7 @@ module sweep_tb;
     end
     stop_at(window_start + $urandom_range(2500, WINDOW - 100));
     $display("edge %0d: stop in window %0d to %0d", cycle, window_start, window_end);
+    while (tr_active || req_segment) @(negedge clk);
     next = cycle + 100;
     segment_at(next);
     start_at(next + 300);

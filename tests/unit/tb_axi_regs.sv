@@ -133,7 +133,7 @@ module tb_axi_regs;
     .acq_begin (acq_begin), .acq_end (acq_end), .armed (armed),
     .count_restart (count_restart), .base_load (base_load), .base_load_freq (base_load_freq),
     .dwells_copy (dwells_copy), .base_copy (base_copy), .slope_copy (slope_copy),
-    .threshold_next (threshold_next), .nbr_ratio_next (nbr_ratio_next), .loop_gain (loop_gain),
+    .threshold_next (threshold_next), .nbr_ratio_next (nbr_ratio_next), .loop_gain (loop_gain), .loop_gain_next (),
     .cfg_valid (cfg_valid), .cfg_addr (cfg_addr), .cfg_data (cfg_data),
     .acq_start (acq_start), .acq_stop (acq_stop)
   );
@@ -143,12 +143,14 @@ module tb_axi_regs;
   // ---------------------------------------------------------------------------
 
   int map_delay = 6;
+  int map_requests = 0;
 
   initial begin
     forever begin
       @(posedge clk);
       if (map_read_req) begin
         logic [11:0] entry;
+        map_requests++;
         entry = map_read_entry;
         repeat (map_delay - 1) @(posedge clk);
         #1 map_read_done = 1'b1;
@@ -297,10 +299,12 @@ module tb_axi_regs;
     read_expect(15'h014, 32'd7, 2'b00);
     write_ok(15'h014, 32'd0);
     read_expect(15'h014, 32'd1, 2'b00);
+    write_ok(15'h014, 32'd2047);
+    read_expect(15'h014, 32'd1024, 2'b00);
     write_ok(15'h014, 32'd5000);
-    read_expect(15'h014, 32'd1024, 2'b00);
+    read_expect(15'h014, 32'd904, 2'b00);
     write_ok(15'h014, 32'h0001_0000);
-    read_expect(15'h014, 32'd1024, 2'b00);
+    read_expect(15'h014, 32'd1, 2'b00);
     write_ok(15'h014, 32'd1024);
     read_expect(15'h014, 32'd1024, 2'b00);
     write_ok(15'h014, 32'd1025);
@@ -309,6 +313,8 @@ module tb_axi_regs;
     axi_write(15'h014, 32'h0000_0305, 4'b0001, resp);
     read_expect(15'h014, 32'h0000_0105, 2'b00);
     axi_write(15'h014, 32'h00FF_0000, 4'b0100, resp);
+    read_expect(15'h014, 32'h0000_0105, 2'b00);
+    axi_write(15'h014, 32'h0000_0700, 4'b0010, resp);
     read_expect(15'h014, 32'd1024, 2'b00);
     axi_write(15'h01C, 32'h1234_5678, 4'b1010, resp);
     read_expect(15'h01C, 32'h1200_5600, 2'b00);
@@ -332,7 +338,10 @@ module tb_axi_regs;
     write_ok(15'h07C, 32'hFFFF_8001);
     read_expect(15'h07C, 32'h0000_8001, 2'b00);
 
-    // Map read
+    // Map read, after a write and after a read
+    write_ok(15'h020, 32'h0BAD_F00D);
+    axi_read(15'h4000 + 15'(4 * 5), data, resp);
+    check("map read after a write", 64'(data), 64'({20'hA5A5A, 12'd5}));
     axi_read(15'h4000 + 15'(4 * (256 * 3 + 77)), data, resp);
     check("map read data", 64'(data), 64'({20'hA5A5A, 4'd3, 8'd77}));
     check("map read resp", 64'(resp), 64'd0);
@@ -559,6 +568,32 @@ module tb_axi_regs;
       repeat (20) next_aclk();
       check("ready after core reset", 64'({awready, wready, arready}), 64'h7);
       read_expect(15'h014, 32'd1, 2'b00);
+    end
+
+    // rst_n at each offset from a map read: OKAY with the right data or
+    // SLVERR, and nothing executed again after the reset
+    $display("-- rst_n swept across a map read");
+    for (int offset = -8; offset <= 24; offset++) begin
+      int requests;
+      fork
+        axi_read(15'h4000 + 15'(4 * 900), data, resp);
+        begin
+          repeat (2) @(posedge aclk);
+          repeat (offset + 8) @(posedge clk);
+          #1 rst_n = 1'b0;
+        end
+      join
+      if (resp == 2'b00) begin
+        check($sformatf("map read OKAY data, reset offset %0d", offset), 64'(data), 64'({20'hA5A5A, 12'd900}));
+      end else begin
+        check($sformatf("map read SLVERR data, reset offset %0d", offset), 64'(data), 64'd0);
+      end
+      repeat (30) @(posedge clk);
+      #1 rst_n = 1'b1;
+      requests = map_requests;
+      repeat (40) next_aclk();
+      check($sformatf("no request executed after the reset, offset %0d", offset), 64'(map_requests - requests), 64'd0);
+      read_expect(15'h008, 32'd0, 2'b00);
     end
 
     // Ready falls by the third aclk edge after rst_n falls

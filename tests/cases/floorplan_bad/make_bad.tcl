@@ -33,19 +33,33 @@ $moved setLocation [expr {[$die xMax] - [$master getWidth] - 10 * $dbu}] [expr {
 $moved setPlacementStatus FIRM
 puts "moved [$moved getName] to the north-east corner"
 
-# Scan input of the first scan flop on chain 0 left open
+# Scan input of the first scan flop on chain 0 left open, past any input
+# buffer
 set net [[$block findBTerm "scan_in\[0\]"] getNet]
 set opened 0
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    $iterm disconnect
-    puts "opened [[$iterm getInst] getName]/SCD"
-    set opened 1
+for {set depth 0} {$depth < 4 && !$opened} {incr depth} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      puts "opened [[$iterm getInst] getName]/SCD"
+      set opened 1
+      break
+    }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$next eq ""} {
     break
   }
+  set net $next
 }
 if {!$opened} {
-  error "scan_in\[0\] drives no scan flop directly"
+  error "scan_in\[0\] reaches no scan flop through buffers"
 }
 
 # Gap in the keep-out's Metal3 obstruction

@@ -1,0 +1,230 @@
+# ==========================================================================
+# floorplan.tcl  Top outline, branches, map macros, keep-out and pins
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Objects
+# --------------------------------------------------------------------------
+
+foreach index {0 1 2 3} {
+  set branch($index) [find_macro acq_branch u_branch$index]
+  set bank($index)   [find_macro RM_IHPSG13_1P_512x64* "g_bank\[$index\]"]
+}
+set branch_width  [expr {[[$branch(0) getMaster] getWidth] / double($dbu)}]
+set branch_height [expr {[[$branch(0) getMaster] getHeight] / double($dbu)}]
+set map_width     [expr {[[$bank(0) getMaster] getWidth] / double($dbu)}]
+set map_height    [expr {[[$bank(0) getMaster] getHeight] / double($dbu)}]
+
+# The top's own area: cells, scan and the map macros, without the branches
+set branch_area [expr {4 * $branch_width * $branch_height}]
+set top_area    [expr {$cell_area + $scan_area + $macro_area - $branch_area}]
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+set utilization   0.50
+set margin_x      9.6
+set margin_y      [expr {2 * $row_height}]
+set row_channel   39.84
+set min_spine     120.0
+set map_channel   120.0
+set map_halo      10.0
+set branch_halo   5.0
+
+# East region: map macros flush east, with a mouth of 40 um on the west
+set east_width [expr {$map_width + 40.0 + $map_halo}]
+
+# Height from the rows and the spine, from the width of the row and the
+# east region at 2:1, and from the utilization of the area left to the top
+# (core less branches and keep-out)
+set height_rows  [expr {2 * $branch_height + $min_spine + 2 * $margin_y}]
+set height_width [expr {(2 * $branch_width + $row_channel + $east_width + 2 * $margin_x) / 2}]
+proc area_left {height} {
+  global margin_x margin_y branch_area
+  set width [expr {2 * $height}]
+  set keep_out [expr {max(0.0, $height / 4 - $margin_x)}]
+  return [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $branch_area - $keep_out * $keep_out}]
+}
+set height_area [expr {max($height_rows, $height_width)}]
+while {[area_left $height_area] < $top_area / $utilization} {
+  set height_area [expr {$height_area + $row_height}]
+}
+set die_height [expr {max($height_rows, $height_width, $height_area)}]
+set rows [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height))}]
+set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+set die_width [expr {round(2 * $die_height / $site_width) * $site_width}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_level_tracks
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+
+# --------------------------------------------------------------------------
+# Branches
+# --------------------------------------------------------------------------
+
+# Every branch turns its pin cluster (R0: east end of the north edge) to the
+# centre of the spine
+set east_x  [expr {$core_x0 + ceil(($branch_width + $row_channel) / $site_width) * $site_width}]
+set north_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $branch_height) / $row_height) * $row_height}]
+place_macro_at $branch(0) $core_x0 $north_y MX
+place_macro_at $branch(1) $east_x  $north_y R180
+place_macro_at $branch(2) $core_x0 $core_y0 R0
+place_macro_at $branch(3) $east_x  $core_y0 MY
+
+set spine_y0 [expr {$core_y0 + $branch_height}]
+set spine_y1 $north_y
+set spine_x  [expr {($core_x0 + $branch_width + $east_x) / 2}]
+set spine_y  [expr {($spine_y0 + $spine_y1) / 2}]
+foreach {index edge} {0 S 1 S 2 N 3 N} {
+  if {[pin_edge $branch($index)] ne $edge} {
+    fail "u_branch$index has its pins on edge [pin_edge $branch($index)], expected $edge"
+  }
+}
+
+# --------------------------------------------------------------------------
+# East region
+# --------------------------------------------------------------------------
+
+set east_x0 [expr {$east_x + $branch_width}]
+set keep_out [expr {$die_height / 4}]
+set keep_out_x0 [expr {$die_width - $keep_out}]
+set keep_out_y0 [expr {$die_height - $keep_out}]
+
+# Two face-to-face pairs above the AXI logic, pins toward each channel
+set axi_height 120.0
+set pair_gap   60.0
+set map_x [expr {$core_x1 - $map_width}]
+set pair_height [expr {ceil(($map_height + $map_channel) / $row_height) * $row_height + $map_height}]
+set pair_a [expr {$core_y0 + ceil($axi_height / $row_height) * $row_height}]
+set pair_b [expr {$pair_a + ceil(($pair_height + $pair_gap) / $row_height) * $row_height}]
+place_macro_at $bank(0) $map_x $pair_a MX
+place_macro_at $bank(1) $map_x [expr {$pair_a + $pair_height - $map_height}] R0
+place_macro_at $bank(2) $map_x $pair_b MX
+place_macro_at $bank(3) $map_x [expr {$pair_b + $pair_height - $map_height}] R0
+foreach {index edge} {0 N 1 S 2 N 3 S} {
+  if {[pin_edge $bank($index)] ne $edge} {
+    fail "u_bank$index has its pins on edge [pin_edge $bank($index)], expected $edge"
+  }
+}
+if {$pair_b + $pair_height + $map_halo > $keep_out_y0} {
+  fail "the map macros reach the keep-out"
+}
+if {$map_x - $map_halo < $east_x0} {
+  fail "the map macros reach the branches"
+}
+
+# --------------------------------------------------------------------------
+# Blockages
+# --------------------------------------------------------------------------
+
+foreach index {0 1 2 3} {
+  halo_blockage $branch($index) $branch_halo
+  halo_blockage $bank($index) $map_halo
+}
+
+# Map read channels held at 50% for read registers, hold delays and ties
+foreach {lower pair_y} [list 0 $pair_a 2 $pair_b] {
+  create_blockage -region [list $map_x [expr {$pair_y + $map_height + $map_halo}] \
+    $core_x1 [expr {$pair_y + $pair_height - $map_height - $map_halo}]] -max_density 50
+}
+
+# Keep-out for the fuse bank: no cells, and no routing on Metal1 to Metal5
+odb::dbBlockage_create [block] [expr {round($keep_out_x0 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+
+# Rows end at the keep-out, so that no rails are drawn inside it
+set keep_out_left [expr {round($keep_out_x0 * $dbu)}]
+set keep_out_bottom [expr {round($keep_out_y0 * $dbu)}]
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_out_bottom || [$box xMax] <= $keep_out_left} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($keep_out_left - $x) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create [block] $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($keep_out_x0 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+set pin_pitch_x 1.92
+set pin_pitch_y 1.68
+set group_gap   9.6
+
+proc centred_row {names layer edge centre pitch grid} {
+  set start [expr {round(($centre - ([llength $names] - 1) * $pitch / 2) / $grid) * $grid}]
+  return [place_pin_row $names $layer $edge $start $pitch]
+}
+
+# Samples and the core clock enter the spine from the west
+set west [ports_matching {smp_valid smp_i0* smp_q0* smp_i1* smp_q1* clk rst_n smp_i2* smp_q2* smp_i3* smp_q3*}]
+centred_row $west Metal3 W $spine_y $pin_pitch_y 0.42
+
+# Demodulator outputs leave east, level with the spine
+set east [ports_matching {dmd_*}]
+set east_top [centred_row $east Metal3 E $spine_y $pin_pitch_y 0.42]
+if {$east_top > $keep_out_y0} {
+  fail "demodulator pins reach the keep-out"
+}
+
+# Test, then AXI, along the south edge of the east region
+set x [expr {ceil(($east_x0 + 20.0) / $site_width) * $site_width}]
+set test [ports_matching {scan_en test_mode scan_in* scan_out*}]
+set x [place_pin_row $test Metal4 S $x $pin_pitch_x]
+set x [expr {$x + $group_gap}]
+set axi [ports_matching {aclk aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r* irq}]
+set x [place_pin_row $axi Metal4 S $x $pin_pitch_x]
+if {$x > $core_x1} {
+  fail "south pins run past the east edge"
+}
+check_ports_placed
+
+# --------------------------------------------------------------------------
+# Notes
+# --------------------------------------------------------------------------
+
+foreach index {0 1 2 3} {
+  set box [$branch($index) getBBox]
+  set x_sum 0.0
+  set count 0
+  foreach iterm [$branch($index) getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set x_sum [expr {$x_sum + ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+      incr count
+    }
+  }
+  lappend floorplan_notes [format "%-28s %s at %.2f %.2f, cluster %.1f um from the spine centre" \
+    u_branch$index [$branch($index) getOrient] [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {abs($x_sum / $count - $spine_x)}]]
+}
+lappend floorplan_notes [format "%-28s %.2f x %.2f" branch_um $branch_width $branch_height]
+lappend floorplan_notes [format "%-28s %.0f" top_area_um2 $top_area]
+lappend floorplan_notes [format "%-28s %.0f" area_left_um2 [area_left $die_height]]
+lappend floorplan_notes [format "%-28s %.1f" top_utilization_pct [expr {100 * $top_area / [area_left $die_height]}]]
+lappend floorplan_notes [format "%-28s %.2f" spine_um [expr {$spine_y1 - $spine_y0}]]
+lappend floorplan_notes [format "%-28s %.2f" row_channel_um [expr {$east_x - $core_x0 - $branch_width}]]
+lappend floorplan_notes [format "%-28s %.2f" east_region_um [expr {$core_x1 - $east_x0}]]
+lappend floorplan_notes [format "%-28s %.2f" keep_out_um $keep_out]
+lappend floorplan_notes [format "%-28s rows %.0f, width %.0f, area %.0f" height_limits_um \
+  $height_rows $height_width $height_area]
