@@ -52,15 +52,13 @@ stitch_scan_chains $chain_ports $out_dir/reports/scan_chains.txt
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -max_passes 10
-
 detailed_placement
 
 # Repeaters planned on a straight line across a branch or macro are moved to
 # its edge by legalization, so their nets are repaired again where they are
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -max_passes 10
 detailed_placement
 optimize_mirroring
 global_connect

@@ -36,11 +36,10 @@ module dmd_out (
     end
   end
 
-  // Loop words
+  // Loop words. The gate is open during reset so that these registers also
+  // reset in a two-state simulation, where the reset may never fall.
   logic word_clk;
 
-  // Gates are open during reset so that gated registers also reset in a
-  // two-state simulation, where the reset may never see a falling edge.
   clock_gate u_word_gate (
     .clk         (clk),
     .enable      (out_update | ~rst_n),

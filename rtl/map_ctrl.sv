@@ -104,8 +104,8 @@ module map_ctrl import stilt_pkg::*; (
     end
   end
 
-  // Read window: sweep_start is captured one edge after the first read, the
-  // last beat PSUM_BEATS + 3 edges after the last read
+  // Read window. The top captures sweep_start one edge after the first read
+  // and the last beat PSUM_BEATS + 3 edges after the last read.
   logic [19:0] sweep_edges;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,9 +194,10 @@ module map_ctrl import stilt_pkg::*; (
   // Read-modify-write pipeline per macro
   // ---------------------------------------------------------------------------
 
-  // Sweep updates hold their slots: read when the op leaves the queue,
-  // capture, select the half word, add, and write four edges after the read.
-  // Beats for one macro are 16 cycles apart, so reads and writes never meet.
+  // Sweep updates hold fixed slots. The read is issued as the op leaves the
+  // queue and the write follows four edges later, after capture, half-word
+  // select and add. Beats for one macro are 16 cycles apart, so the slots of
+  // two beats never meet.
   logic [3:0][OPS-1:0] queue_valid;
   op_t  [3:0][OPS-1:0] queue;
   logic [3:0]          s1_valid;
@@ -307,7 +308,7 @@ module map_ctrl import stilt_pkg::*; (
 
   assign axi_pending = axi_req | axi_wait;
 
-  // Priority: sweep update, then neighbor read, then AXI read
+  // Sweep update first, then neighbor read, then AXI read
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       sweep_busy[m] = s4_valid[m] | queue_valid[m][0];

@@ -44,7 +44,7 @@ module peak_check (
   // Sequence
   // ---------------------------------------------------------------------------
 
-  // step is k in the cycle before edge B+k; final_beat is high before B+2
+  // step is k in the cycle before edge B+k, counting from final_beat at B+1
   logic [5:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,12 +107,16 @@ module peak_check (
   assign advance    = reading & (~row_ok | peak_grant);
 
   logic [34:0] nbr_sum;
+  logic        nbr_valid;
+  logic [31:0] nbr_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading <= 1'b0;
-      index   <= '0;
-      nbr_sum <= '0;
+      reading   <= 1'b0;
+      index     <= '0;
+      nbr_sum   <= '0;
+      nbr_valid <= 1'b0;
+      nbr_word  <= '0;
     end else begin
       if (acq_end) begin
         reading <= 1'b0;
@@ -126,10 +130,13 @@ module peak_check (
         end
       end
 
+      // The returned word is registered before the sum
+      nbr_valid <= peak_read_valid;
+      nbr_word  <= peak_read_data;
       if (final_beat) begin
         nbr_sum <= '0;
-      end else if (peak_read_valid) begin
-        nbr_sum <= nbr_sum + 35'(peak_read_data);
+      end else if (nbr_valid) begin
+        nbr_sum <= nbr_sum + 35'(nbr_word);
       end
     end
   end
@@ -138,8 +145,10 @@ module peak_check (
   // Check
   // ---------------------------------------------------------------------------
 
-  // The check is 4 * N * V >= NBR_RATIO * S. The product is formed in carry-
-  // save form at B+39 and resolved with the comparison at B+40.
+  // The check is 4 * N * V >= NBR_RATIO * S. At B+39 the eight partial
+  // products are reduced to two carry-save pairs, which the comparison at
+  // B+40 resolves. NBR_RATIO enters late in the cycle, so it passes only two
+  // compressor levels.
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a,
                                                   input logic [WIDTH-1:0] b,
                                                   input logic [WIDTH-1:0] c);
@@ -151,48 +160,38 @@ module peak_check (
   endfunction
 
   logic [7:0][WIDTH-1:0] rows;
-  logic [WIDTH-1:0]      level1_s0;
-  logic [WIDTH-1:0]      level1_c0;
-  logic [WIDTH-1:0]      level1_s1;
-  logic [WIDTH-1:0]      level1_c1;
-  logic [WIDTH-1:0]      level2_s0;
-  logic [WIDTH-1:0]      level2_c0;
-  logic [WIDTH-1:0]      level2_s1;
-  logic [WIDTH-1:0]      level2_c1;
-  logic [WIDTH-1:0]      level3_s;
-  logic [WIDTH-1:0]      level3_c;
-  logic [WIDTH-1:0]      ratio_sum;
-  logic [WIDTH-1:0]      ratio_carry;
+  logic [1:0][WIDTH-1:0] first_sum;
+  logic [1:0][WIDTH-1:0] first_carry;
+  logic [1:0][WIDTH-1:0] pair_sum;
+  logic [1:0][WIDTH-1:0] pair_carry;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       rows[i] = nbr_ratio_next[i] ? (WIDTH'(nbr_sum) << i) : '0;
     end
-    {level1_s0, level1_c0}  = compress(rows[0], rows[1], rows[2]);
-    {level1_s1, level1_c1}  = compress(rows[3], rows[4], rows[5]);
-    {level2_s0, level2_c0}  = compress(level1_s0, level1_c0, level1_s1);
-    {level2_s1, level2_c1}  = compress(level1_c1, rows[6], rows[7]);
-    {level3_s, level3_c}    = compress(level2_s0, level2_c0, level2_s1);
-    {ratio_sum, ratio_carry} = compress(level3_s, level3_c, level2_c1);
+    for (int h = 0; h < 2; h++) begin
+      {first_sum[h], first_carry[h]} = compress(rows[4*h], rows[4*h+1], rows[4*h+2]);
+      {pair_sum[h], pair_carry[h]}   = compress(first_sum[h], first_carry[h], rows[4*h+3]);
+    end
   end
 
-  logic [WIDTH-1:0] ratio_sum_q;
-  logic [WIDTH-1:0] ratio_carry_q;
-  logic [WIDTH-1:0] scaled_value;
-  logic             threshold_ok;
-  logic [WIDTH-1:0] margin;
+  logic [1:0][WIDTH-1:0] pair_sum_q;
+  logic [1:0][WIDTH-1:0] pair_carry_q;
+  logic [WIDTH-1:0]      scaled_value;
+  logic                  threshold_ok;
+  logic [WIDTH-1:0]      margin;
 
   // 4 * N * V with N = 5 at rates 0 and 15, else 8
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ratio_sum_q   <= '0;
-      ratio_carry_q <= '0;
-      scaled_value  <= '0;
-      threshold_ok  <= 1'b0;
+      pair_sum_q   <= '0;
+      pair_carry_q <= '0;
+      scaled_value <= '0;
+      threshold_ok <= 1'b0;
     end else if (step == STEP_RATIO) begin
-      ratio_sum_q   <= ratio_sum;
-      ratio_carry_q <= ratio_carry;
-      threshold_ok  <= peak_value >= threshold_next;
+      pair_sum_q   <= pair_sum;
+      pair_carry_q <= pair_carry;
+      threshold_ok <= peak_value >= threshold_next;
       if ((peak_rate == 4'd0) | (peak_rate == 4'd15)) begin
         scaled_value <= (WIDTH'(peak_value) << 4) + (WIDTH'(peak_value) << 2);
       end else begin
@@ -202,7 +201,7 @@ module peak_check (
   end
 
   // Both sides are below 2^43, so the sign of the difference is exact
-  assign margin = scaled_value - ratio_sum_q - ratio_carry_q;
+  assign margin = scaled_value - pair_sum_q[0] - pair_carry_q[0] - pair_sum_q[1] - pair_carry_q[1];
   assign accept = threshold_ok & ~margin[WIDTH-1];
 
   // ---------------------------------------------------------------------------

@@ -27,7 +27,7 @@ module power_stage (
   // Component sequence
   // =========================================================================
 
-  // One output of the butterfly enters the squarers per step, b0 on the
+  // One output of the butterfly enters the pipeline per step, b0 on the
   // step that sees bfly_valid and b1 to b3 on the three steps after it. The
   // FFT's output register keeps butterfly u until it loads u+1 at step
   // 1569 + 4u, so the components are read from it directly and not copied.
@@ -36,8 +36,8 @@ module power_stage (
   logic [1:0] component_next;
   logic       operand_take;
   logic       operand_last;
-  logic       square_valid;
-  logic       square_last;
+  logic       fold_valid;
+  logic       fold_last;
   logic       power_valid;
   logic       power_last;
 
@@ -54,134 +54,123 @@ module power_stage (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      component    <= 2'd0;
-      square_valid <= 1'b0;
-      square_last  <= 1'b0;
-      power_valid  <= 1'b0;
-      power_last   <= 1'b0;
-      ps_wr_valid  <= 1'b0;
+      component   <= 2'd0;
+      fold_valid  <= 1'b0;
+      fold_last   <= 1'b0;
+      power_valid <= 1'b0;
+      power_last  <= 1'b0;
+      ps_wr_valid <= 1'b0;
     end else if (acq_clear) begin
-      component    <= 2'd0;
-      square_valid <= 1'b0;
-      square_last  <= 1'b0;
-      power_valid  <= 1'b0;
-      power_last   <= 1'b0;
-      ps_wr_valid  <= 1'b0;
+      component   <= 2'd0;
+      fold_valid  <= 1'b0;
+      fold_last   <= 1'b0;
+      power_valid <= 1'b0;
+      power_last  <= 1'b0;
+      ps_wr_valid <= 1'b0;
     end else begin
-      component    <= operand_take ? component_next + 2'd1 : 2'd0;
-      square_valid <= operand_take;
-      square_last  <= operand_last;
-      power_valid  <= square_valid;
-      power_last   <= square_last;
-      ps_wr_valid  <= power_valid & power_last;
+      component   <= operand_take ? component_next + 2'd1 : 2'd0;
+      fold_valid  <= operand_take;
+      fold_last   <= operand_last;
+      power_valid <= fold_valid;
+      power_last  <= fold_last;
+      ps_wr_valid <= power_valid & power_last;
     end
   end
 
   // =========================================================================
-  // Stage 1: partial squares
+  // Stage 1: sign fold
   // =========================================================================
 
-  // Each part x is folded to y = x ^ {15{s}}, so that |x| = y + s and
-  // x^2 = y^2 + s * (2y + 1), which leaves a 15-bit unsigned squarer. With
-  // y = 256 * high + low the square is high^2 << 16 + (high * low) << 9 +
-  // low^2, and the real and imaginary terms are summed here.
+  // Each part x is kept as its sign s and y = x ^ {15{s}}, so that |x| is
+  // y + s and x^2 = y^2 + s * (2y + 1). The squarers are then 15 bits wide
+  // and unsigned.
   logic [31:0] operand;
+  logic        fold_clk;
   logic        re_sign;
   logic        im_sign;
   logic [14:0] re_fold;
   logic [14:0] im_fold;
-  logic [6:0]  re_high;
-  logic [6:0]  im_high;
-  logic [7:0]  re_low;
-  logic [7:0]  im_low;
-  logic [16:0] re_correction;
-  logic [16:0] im_correction;
 
-  assign operand       = bfly_data[32 * component_next +: 32];
-  assign re_sign       = operand[31];
-  assign im_sign       = operand[15];
-  assign re_fold       = operand[30:16] ^ {15{re_sign}};
-  assign im_fold       = operand[14:0] ^ {15{im_sign}};
-  assign re_high       = re_fold[14:8];
-  assign im_high       = im_fold[14:8];
-  assign re_low        = re_fold[7:0];
-  assign im_low        = im_fold[7:0];
-  assign re_correction = re_sign ? {1'b0, re_fold, 1'b1} : 17'd0;
-  assign im_correction = im_sign ? {1'b0, im_fold, 1'b1} : 17'd0;
+  assign operand = bfly_data[32 * component_next +: 32];
 
-  logic [13:0] re_high_square;
-  logic [13:0] im_high_square;
-  logic [14:0] re_cross;
-  logic [14:0] im_cross;
-  logic [15:0] re_low_square;
-  logic [15:0] im_low_square;
-
-  assign re_high_square = re_high * re_high;
-  assign im_high_square = im_high * im_high;
-  assign re_cross       = re_high * re_low;
-  assign im_cross       = im_high * im_low;
-  assign re_low_square  = re_low * re_low;
-  assign im_low_square  = im_low * im_low;
-
-  logic        square_clk;
-  logic [14:0] high_square;
-  logic [15:0] cross_term;
-  logic [17:0] low_square;
-
-  clock_gate u_square_gate (
+  clock_gate u_fold_gate (
     .clk         (clk),
     .enable      (step_en & operand_take),
     .test_enable (test_mode),
-    .gated_clk   (square_clk)
+    .gated_clk   (fold_clk)
   );
 
-  always_ff @(posedge square_clk or negedge rst_n) begin
+  always_ff @(posedge fold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_square <= '0;
-      cross_term  <= '0;
-      low_square  <= '0;
+      re_sign <= 1'b0;
+      im_sign <= 1'b0;
+      re_fold <= '0;
+      im_fold <= '0;
     end else begin
-      high_square <= re_high_square + im_high_square;
-      cross_term  <= re_cross + im_cross;
-      low_square  <= 18'(re_low_square) + 18'(im_low_square) + 18'(re_correction) + 18'(im_correction);
+      re_sign <= operand[31];
+      im_sign <= operand[15];
+      re_fold <= operand[30:16] ^ {15{operand[31]}};
+      im_fold <= operand[14:0] ^ {15{operand[15]}};
     end
   end
 
   // =========================================================================
-  // Stage 2: power sum, shift and overflow
+  // Stage 2: squares and power sum
   // =========================================================================
 
+  // Row i of a square holds y[i] * 2^(2i) and y[i] * y[j] * 2^(i+j+1) for
+  // every j above i, half the partial products of a 15x15 multiplier. The
+  // two squares are summed apart and then added, since Yosys maps a single
+  // tree of all 32 rows to about a fifth more cells.
+  logic [29:0] re_rows [15];
+  logic [29:0] im_rows [15];
+  logic [30:0] re_square;
+  logic [30:0] im_square;
   logic [31:0] power_full;
-  logic [31:0] power_shifted;
-  logic        power_clk;
-  logic [15:0] power;
-  logic        power_over;
 
-  assign power_full    = {1'b0, high_square, 16'h0000}
-                       + {7'h00, cross_term, 9'h000}
-                       + {14'h0000, low_square};
-  assign power_shifted = power_full >> power_shift;
+  for (genvar i = 0; i < 15; i++) begin : g_rows
+    assign re_rows[i] = {30{re_fold[i]}} & 30'((32'(re_fold >> (i + 1)) << (2 * i + 2)) | (32'd1 << (2 * i)));
+    assign im_rows[i] = {30{im_fold[i]}} & 30'((32'(im_fold >> (i + 1)) << (2 * i + 2)) | (32'd1 << (2 * i)));
+  end
+
+  always_comb begin
+    re_square = re_sign ? {15'd0, re_fold, 1'b1} : 31'd0;
+    im_square = im_sign ? {15'd0, im_fold, 1'b1} : 31'd0;
+    for (int i = 0; i < 15; i++) begin
+      re_square = re_square + 31'(re_rows[i]);
+      im_square = im_square + 31'(im_rows[i]);
+    end
+  end
+
+  assign power_full = 32'(re_square) + 32'(im_square);
+
+  logic        power_clk;
+  logic [31:0] power;
 
   clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (step_en & square_valid),
+    .enable      (step_en & fold_valid),
     .test_enable (test_mode),
     .gated_clk   (power_clk)
   );
 
   always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
-      power      <= '0;
-      power_over <= 1'b0;
+      power <= '0;
     end else begin
-      power      <= power_shifted[15:0];
-      power_over <= |power_shifted[31:16];
+      power <= power_full;
     end
   end
 
   // =========================================================================
-  // Stage 3: saturation and word assembly
+  // Stage 3: shift, saturation and word assembly
   // =========================================================================
+
+  logic [31:0] power_shifted;
+  logic [15:0] power_word;
+
+  assign power_shifted = power >> power_shift;
+  assign power_word    = (|power_shifted[31:16]) ? 16'hFFFF : power_shifted[15:0];
 
   // The write word is a shift register that takes P0 to P3 on consecutive
   // steps, so it holds {P3, P2, P1, P0} from the step that takes P3 until
@@ -199,7 +188,7 @@ module power_stage (
     if (!rst_n) begin
       ps_wr_data <= '0;
     end else begin
-      ps_wr_data <= {(power_over ? 16'hFFFF : power), ps_wr_data[63:16]};
+      ps_wr_data <= {power_word, ps_wr_data[63:16]};
     end
   end
 

@@ -62,7 +62,8 @@ module psum_adder import stilt_pkg::*; (
     assign data_q[b] = data_reg;
   end
 
-  // The beat stream follows branch 0; a disagreement aborts the acquisition
+  // The beat stream follows branch 0, and a disagreement aborts the
+  // acquisition
   assign cap_valid       = valid_q[0];
   assign cap_sweep_start = start_q[0];
 

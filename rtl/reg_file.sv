@@ -113,7 +113,7 @@ module reg_file (
   assign write_now = req_new & req_write;
   assign read_now  = req_new & req_read;
 
-  // Registers are words 0 to 31; the map is the upper half
+  // Registers are words 0 to 31 and the map is the upper half
   assign windex  = req_waddr[7:2];
   assign rindex  = req_raddr[7:2];
   assign wmapped = (req_waddr[14:8] == 7'd0) & ~windex[5];
@@ -285,7 +285,7 @@ module reg_file (
     end
   end
 
-  // Start sequence: seq is k in the cycle before edge C+k
+  // Start sequence, seq is k in the cycle before edge C+k
   logic [4:0] seq;
   logic       stop_q;
   logic       busy;

@@ -78,7 +78,7 @@ module track_loop (
   // ---------------------------------------------------------------------------
 
   // SLOPE[rate] * m_h is needed modulo 2^18. It is formed bit-serially from
-  // the segment count at B+14, and every later segment adds the slope, so
+  // the segment count after B+13, and every later segment adds the slope, so
   // the product follows the count up to the decision.
   logic        seed_active;
   logic [4:0]  mult_left;
@@ -227,7 +227,7 @@ module track_loop (
     end
   end
 
-  // Cycle 1: capture
+  // Cycle 1, capture
   logic capture_clk;
 
   clock_gate u_capture_gate (
@@ -247,7 +247,7 @@ module track_loop (
     end
   end
 
-  // Cycle 2: four-branch combine
+  // Cycle 2, four-branch combine
   logic combine_clk;
 
   clock_gate u_combine_gate (
@@ -276,7 +276,7 @@ module track_loop (
     end
   end
 
-  // Cycle 3: loop filter
+  // Cycle 3, loop filter
   logic filter_load;
   logic loop_clk;
 
@@ -307,7 +307,7 @@ module track_loop (
     end
   end
 
-  // Cycle 4: NCO control output register
+  // Cycle 4, NCO control output register
   logic nco_take;
   logic nco_clk;
 

@@ -10,13 +10,24 @@ set utilization   0.52
 set margin_x      9.6
 set margin_y      [expr {2 * $row_height}]
 
-# 2:1 die, core inset by the margins, rows rounded up
+# The branch's shape follows from the top. Two branches, a row channel of
+# 39.84 um and the east region (a map macro of 784.48 um, its 40 um mouth and
+# a 10 um halo) across the top's width, two branches and a spine of 120 um
+# across its height, and a 2:1 top die with margins of 9.6 and 7.56 um give
+# branch width = 2 * branch height - 311.64 um. Rows are added until the core
+# holds the area at the target utilization.
 set needed_core [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set b [expr {4 * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$b + sqrt($b * $b + 8 * $needed_core)) / 4}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-set die_width [expr {round(2 * $die_height / $site_width) * $site_width}]
+set width_offset 311.64
+set rows 1
+while {1} {
+  set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+  set die_width [expr {round((2 * $die_height - $width_offset) / $site_width) * $site_width}]
+  set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+  if {$core_area >= $needed_core} {
+    break
+  }
+  incr rows
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

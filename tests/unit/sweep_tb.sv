@@ -259,10 +259,11 @@ module sweep_tb;
       // Transform steps
       if (step_en && tr_active) begin
         automatic int s = tr_step;
-        // The FFT's output register loads butterfly u at LOAD_STEP + 4u and
-        // holds it until the next load. bfly_valid is set for one step.
-        // Passes 0 to 2 and the step after the last butterfly load other
-        // values with bfly_valid low.
+        // The FFT's output register loads butterfly u at LOAD_STEP + 4u,
+        // with bfly_valid set for one step, and holds it until its next
+        // load. Passes 0 to 2 load other values with bfly_valid low, and so
+        // does the step at which butterfly 64 would load, so that a read
+        // after the last hold ends is seen.
         if (s >= LOAD_STEP && s < LOAD_STEP + 256 && (s - LOAD_STEP) % 4 == 0) begin
           automatic int u = (s - LOAD_STEP) / 4;
           bfly_valid <= 1'b1;
