@@ -250,7 +250,7 @@ module segment_fft (
   logic signed [15:0] a_re [4];
   logic signed [15:0] a_im [4];
 
-  assign butterfly_load = step_en & (last_pass ? (pass_step[1:0] == 2'd1) & (pass_step[9:2] != 8'd0)
+  assign butterfly_load = step_en & (last_pass ? (pass_step[1:0] == 2'd1) & (pass_step[9:2] != 8'd0) & (pass_step[9:2] <= 8'd64)
                                                : (pass_step[2:0] == 3'd5) & ~pass_step[9]);
   assign last_word      = stalled ? word_slot[3] : read_capture;
 
