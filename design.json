@@ -61,7 +61,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peaks",
+      "+test=resets",
+      "+test=registers",
+      "+test=track",
+      "+test=missing",
+      "+test=stop",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=axi +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },
   "macros": [

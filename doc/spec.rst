@@ -347,3 +347,30 @@ location after placement. No chain mixes ``clk`` and ``aclk``, and none
 ends on a synchronizer's first stage. ``test_mode`` opens every clock gate
 through its test enable and passes both resets from their ports. In
 ``shift`` both clocks run at 40 ns.
+
+10 Sizes and margins
+====================
+
+10.1 Cell counts and sweep lanes
+--------------------------------
+
+The table gives the logic cells (buffers and ties left out) of the first
+synthesis of each level at each legal ``SWEEP_LANES``, from ``make synth``
+with the package's lane count changed (run record: first synthesis).
+
+============ ============ ============ ============ ================
+L            branch       top          placed total sweep window
+============ ============ ============ ============ ================
+2            20,615       21,277       103,737      32,768 cycles
+4            21,351       21,509       106,913      16,384 cycles
+8            22,796       22,118       113,302      8,192 cycles
+============ ============ ============ ============ ================
+
+The planned size is 16,000 cells per branch, 14,000 at the top and about
+78,000 in all. L = 2 comes nearest and is the value set in ``stilt_pkg``.
+Even so the design is about a third over the plan: 29% in a branch and 52%
+at the top. The lane count moves the total by only 9%, because most of a
+branch is the FFT, the front end's multipliers and the power stage, and
+most of the top is the loop filter, the map pipeline and the exact
+neighbor check. The sweep window of 32,768 cycles still meets the
+throughput goal of 65,536 cycles times lanes per sweep.

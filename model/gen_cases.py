@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import re
 import pathlib
 import sys
 import time
@@ -227,7 +228,9 @@ def write_dmd(path, model, lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the expected files of the testbench runs")
-    parser.add_argument("--lanes", type=int, default=4, choices=(2, 4, 8))
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "stilt_pkg.sv"
+    lanes = int(re.search(r"SWEEP_LANES\s*=\s*(\d+)", package.read_text())[1])
+    parser.add_argument("--lanes", type=int, default=lanes, choices=(2, 4, 8))
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     parser.add_argument("--run", action="append", help="run name (default every run)")
     options = parser.parse_args()

@@ -5,7 +5,7 @@
 package stilt_pkg;
 
   // Sweep lanes per branch (2, 4 or 8)
-  localparam int SWEEP_LANES = 4;
+  localparam int SWEEP_LANES = 2;
 
   // Partial-sum beat width at the branch edge
   localparam int PSUM_WIDTH = (SWEEP_LANES == 8) ? 80 : 20 * SWEEP_LANES;
