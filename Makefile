@@ -34,6 +34,8 @@ test: model-test bench
 # ---------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/route.mk
+-include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -143,7 +143,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # ===========================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the eight chains stitched in the layout flow, after synthesis"

@@ -149,7 +149,7 @@ reason = "test_mode passes both resets straight from their ports to the reset pi
 # ===========================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the top's eight chains stitched in the layout flow, after synthesis"
