@@ -36,6 +36,7 @@ test: model-test bench
 -include flow/flow.mk
 -include flow/route.mk
 -include scripts/checks.mk
+-include scripts/postroute.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
