@@ -175,6 +175,7 @@ proc check_ports_placed {} {
   }
 }
 
+source $flow_dir/outline.tcl
 set floorplan_notes {}
 source $flow_dir/$level/floorplan.tcl
 

@@ -67,7 +67,7 @@ $(BUILD_ROOT)/%/synth.v: FORCE
 
 $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/synth.v FORCE
 	@$(STAGE) floorplan $(BUILD_ROOT)/$* \
-	  -i $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/$*/floorplan.tcl $(common_scripts) \
+	  -i $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/$*/floorplan.tcl $(common_scripts) \
 	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
 	  -o $@ -- \
 	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl

@@ -7,17 +7,16 @@
 # --------------------------------------------------------------------------
 
 set utilization   0.52
-set margin_x      9.6
-set margin_y      [expr {2 * $row_height}]
 
-# The branch's shape follows from the top. Two branches, a row channel of
-# 39.84 um and the east region (a map macro of 784.48 um, its 40 um mouth and
-# a 10 um halo) across the top's width, two branches and a spine of 120 um
-# across its height, and a 2:1 top die with margins of 9.6 and 7.56 um give
-# branch width = 2 * branch height - 311.64 um. Rows are added until the core
-# holds the area at the target utilization.
+# The branch's shape follows from the top. Across the top: two branches, the
+# row channel, the east region (a map macro, its halo and the corridor) and
+# the margins. Up the top: two branches, the spine and the margins. A 2:1 top
+# then needs branch width = 2 * branch height - width_offset. Rows are added
+# until the core holds the area at the target utilization.
+set map_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getWidth] / double($dbu)}]
+set across [expr {$row_channel + $map_width + $map_halo + $corridor + 2 * $margin_x}]
+set width_offset [expr {($across - 2 * $spine - 4 * $margin_y) / 2}]
 set needed_core [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set width_offset 311.64
 set rows 1
 while {1} {
   set die_height [expr {$rows * $row_height + 2 * $margin_y}]
@@ -120,5 +119,6 @@ foreach {group patterns} $pin_groups {
 set cluster_west [expr {$x + $group_gap + $pin_pitch}]
 check_ports_placed
 
+lappend floorplan_notes [format "%-28s %.2f" width_offset_um $width_offset]
 lappend floorplan_notes [format "%-28s %.2f" power_store_channel_um $channel]
 lappend floorplan_notes [format "%-28s %.2f to %.2f" pin_cluster_x_um $cluster_west $cluster_east]

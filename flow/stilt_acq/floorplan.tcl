@@ -24,21 +24,22 @@ set top_area    [expr {$cell_area + $scan_area + $macro_area - $branch_area}]
 # --------------------------------------------------------------------------
 
 set utilization   0.50
-set margin_x      9.6
-set margin_y      [expr {2 * $row_height}]
-set row_channel   39.84
-set min_spine     120.0
-set map_channel   120.0
-set map_halo      10.0
+# Each map channel is entered only from its west mouth and from Metal5 over
+# the macros, for about 290 nets a pair, so it is wider than the 120 um minimum
+set map_channel   160.0
 set branch_halo   5.0
 
-# East region: map macros flush east, with a mouth of 40 um on the west
-set east_width [expr {$map_width + 40.0 + $map_halo}]
+# No top wire crosses a branch, so every east-west net runs in the spine and
+# every net between the south pins and the spine in the corridor west of the
+# map macros. The placed top had 487 nets across the spine and 564 across the
+# corridor, and a 120 um spine with a 40 um corridor overflowed 18,000 times
+# in global routing, mostly over u_branch3.
+set east_width [expr {$map_width + $map_halo + $corridor}]
 
 # Height from the rows and the spine, from the width of the row and the
 # east region at 2:1, and from the utilization of the area left to the top
 # (core less branches and keep-out)
-set height_rows  [expr {2 * $branch_height + $min_spine + 2 * $margin_y}]
+set height_rows  [expr {2 * $branch_height + $spine + 2 * $margin_y}]
 set height_width [expr {(2 * $branch_width + $row_channel + $east_width + 2 * $margin_x) / 2}]
 proc area_left {height} {
   global margin_x margin_y branch_area
@@ -72,7 +73,7 @@ set core_y1 [expr {$die_height - $margin_y}]
 # Every branch turns its pin cluster (R0: east end of the north edge) to the
 # centre of the spine
 set east_x  [expr {$core_x0 + ceil(($branch_width + $row_channel) / $site_width) * $site_width}]
-set north_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $branch_height) / $row_height) * $row_height}]
+set north_y [expr {$core_y1 - $branch_height}]
 place_macro_at $branch(0) $core_x0 $north_y MX
 place_macro_at $branch(1) $east_x  $north_y R180
 place_macro_at $branch(2) $core_x0 $core_y0 R0
@@ -97,9 +98,11 @@ set keep_out [expr {$die_height / 4}]
 set keep_out_x0 [expr {$die_width - $keep_out}]
 set keep_out_y0 [expr {$die_height - $keep_out}]
 
-# Two face-to-face pairs above the AXI logic, pins toward each channel
+# Two face-to-face pairs above the AXI logic, pins toward each channel. The
+# map control gathers the read data of all four macros beside the gap between
+# the pairs, and with gaps of 60 and 120 um global routing overflowed there.
 set axi_height 120.0
-set pair_gap   60.0
+set pair_gap   200.0
 set map_x [expr {$core_x1 - $map_width}]
 set pair_height [expr {ceil(($map_height + $map_channel) / $row_height) * $row_height + $map_height}]
 set pair_a [expr {$core_y0 + ceil($axi_height / $row_height) * $row_height}]
@@ -134,6 +137,11 @@ foreach {lower pair_y} [list 0 $pair_a 2 $pair_b] {
   create_blockage -region [list $map_x [expr {$pair_y + $map_height + $map_halo}] \
     $core_x1 [expr {$pair_y + $pair_height - $map_height - $map_halo}]] -max_density 50
 }
+
+# The corridor is held at 50%, so that its cells leave room for the wires
+# that pass through it
+create_blockage -region [list $east_x0 [expr {$core_y0 + $axi_height}] \
+  [expr {$map_x - $map_halo}] [expr {$pair_b + $pair_height}]] -max_density 50
 
 # Keep-out for the fuse bank: no cells, and no routing on Metal1 to Metal5
 odb::dbBlockage_create [block] [expr {round($keep_out_x0 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}] \
@@ -225,6 +233,7 @@ lappend floorplan_notes [format "%-28s %.1f" top_utilization_pct [expr {100 * $t
 lappend floorplan_notes [format "%-28s %.2f" spine_um [expr {$spine_y1 - $spine_y0}]]
 lappend floorplan_notes [format "%-28s %.2f" row_channel_um [expr {$east_x - $core_x0 - $branch_width}]]
 lappend floorplan_notes [format "%-28s %.2f" east_region_um [expr {$core_x1 - $east_x0}]]
+lappend floorplan_notes [format "%-28s %.2f" corridor_um [expr {$map_x - $map_halo - $east_x0}]]
 lappend floorplan_notes [format "%-28s %.2f" keep_out_um $keep_out]
 lappend floorplan_notes [format "%-28s rows %.0f, width %.0f, area %.0f" height_limits_um \
   $height_rows $height_width $height_area]

@@ -1,0 +1,15 @@
+# ==========================================================================
+# outline.tcl  Top layout dimensions shared by both levels
+# ==========================================================================
+
+# Both levels inset their core by these margins
+set margin_x      9.6
+set margin_y      7.56
+
+# Top rows: branches side by side with a plain channel, a spine between rows
+set row_channel   39.84
+set spine         240.0
+
+# East region: a map macro with its halo, and the corridor west of it
+set map_halo      10.0
+set corridor      300.0
