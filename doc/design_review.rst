@@ -20,7 +20,7 @@ id   severity failing case                           fix                        
 ==== ======== ====================================== ============================== ==================================
 R1   serious  A dwell that ends on the 16th          Dwells count stored spectra.   ``test=workload`` (maps of the
               segment's last sample sweeps slot 15   The sweep starts the edge      first and a later dwell against
-              about 1,900 cycles before it is        after the 16th spectrum's last the model), ``test=freeze``
+              about 1,900 cycles before it is        after the 16th spectrum's last the model), ``test=missing``
               written, and sweep reads meet power    word. The store is frozen for  (a sample missing just before
               stage writes.                          the window, and a spectrum     the freeze). Four-state
                                                      starting inside it is dropped. simulation: not written yet.
@@ -38,7 +38,7 @@ R4   serious  A core reset during a map read lost    Resets synchronized in both
               let a half-cleared word through.       edges behind the AXI side's    ``test=reset_both``.
                                                      ready, SLVERR for an
                                                      unanswered request.
-R5   serious  A one-``aclk`` strobe is seen twice    Requests cross as toggles,     ``test=axi_phase``.
+R5   serious  A one-``aclk`` strobe is seen twice    Requests cross as toggles,     ``test=axi``.
               by ``clk``: W1C clears its own event   levels are held two core
               and one map read becomes two.          cycles.
 R6   serious  A 60 um power-macro channel is 118%    Channel of at least 120 um     Placement of ``acq_branch`` and
@@ -52,13 +52,13 @@ R8   moderate ``irq`` from a ``clk`` register cannot ``irq`` and every ``axi_*``
 R9   moderate Port groups constrained in one mode    Every port constrained in both ``signoff run --early`` on both
               only.                                  modes; branch views without    levels in CI.
                                                      case analysis.
-R10  moderate A full-scale entry wraps after 1,025   Dwells 1 to 1,024, saturating  ``test=saturate`` checks the
+R10  moderate A full-scale entry wraps after 1,025   Dwells 1 to 1,024, saturating  ``test=stop`` checks the
               dwells.                                map adds.                      clamp; the 1,024-dwell run is
                                                                                     beyond the bench budget (see
                                                                                     F2).
 R11  moderate The map address wrapped the rate, so   Rates do not wrap, bins do.    ``test=peaks``.
               rate 15 was checked against rate 0.
-R12  moderate An NCO loading only on ``smp_valid``   Load on arrival; five cycles   ``test=roundtrip``.
+R12  moderate An NCO loading only on ``smp_valid``   Load on arrival; five cycles   ``test=track``.
               made the round trip 12 cycles.         from discriminator to NCO.
 R13  moderate The size ratio allowed three times     ``size_ratio = 1.0`` in the    ``signoff run`` size check: not
               the estimate.                          limits.                        run yet.
@@ -83,7 +83,7 @@ S1   serious  A core reset alone after an odd number Toggles on both sides are  
               of requests repeats the last request;  cleared only by the core reset ``test=reset_axi`` with odd and
               an AXI reset alone makes a new one.    path; ``aresetn`` alone leaves even request counts.
                                                      them and the core unchanged.
-S2   serious  A second acquisition seeds from NCOs   START stops the loops and      ``test=reacquire``.
+S2   serious  A second acquisition seeds from NCOs   START stops the loops and      ``test=track``.
               left at the old carrier and hands off  loads BASE_FREQ into every
               1.125 MHz away.                        NCO before the first segment;
                                                      the seed adds BASE_FREQ.
@@ -113,7 +113,7 @@ id   severity failing case                           fix                        
 F1   moderate The global maximum always exceeds or   Neighbor check by ratio to the ``test=peaks``.
               equals its neighbors, so a plain       neighbor sum, with a
               neighbor comparison rejects nothing.   threshold.
-F2   note     At 1,024 full-scale dwells an entry    None needed in the design. The ``test=saturate`` covers the
+F2   note     At 1,024 full-scale dwells an entry    None needed in the design. The ``test=stop`` covers the
               reaches 4,294,901,760, below           1,024-dwell run needs about 88 clamp only; the saturating add
               0xFFFFFFFF, so saturation is a guard   million cycles, beyond the     at full scale is not reached by
               that legal settings never reach.       bench's 40 s budget.           a test yet.
