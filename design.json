@@ -68,6 +68,7 @@
       "+test=track",
       "+test=missing",
       "+test=stop",
+      "+test=restart +verilator+rand+reset+2 +verilator+seed+15",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",

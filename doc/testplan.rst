@@ -262,8 +262,8 @@ the next acquisition.
 4.1 Run list
 ------------
 
-The testbench performs the seven runs below. Each run starts from the
-power-on reset of section 2.1 and ends after its edge END.
+The testbench performs the eight runs below against the model. Each run
+starts from the power-on reset of section 2.1 and ends after its edge END.
 
 =========== ================================================================
 run         purpose
@@ -288,11 +288,17 @@ track       Acquisition with a non-zero BASE_FREQ, tracking while
             ``smp_valid`` steps through all four phases of the four-cycle
             pattern (round trip at each phase), then a second acquisition
             with another BASE_FREQ started during tracking.
-missing     Two dwells, one sample missing while the first dwell's last
-            spectrum is transformed, just before its freeze, and an
-            overrun in the fourth segment.
+missing     Two dwells with POWER_SHIFT 0, one sample missing while the
+            first dwell's last spectrum is transformed, just before its
+            freeze, an overrun in the fourth segment and a gap of five
+            segments in the first sweep window.
 stop        DWELLS written as 0xFFFF (stored as 1,024). One dwell
             completes, then STOP during the second sweep.
+restart     STOP while the dwell's last spectrum is stored, then START
+            with its ``acq_start`` at that spectrum's last store write,
+            then the same START alone at the next acquisition's last
+            store write. Starts from random register values
+            (``+verilator+rand+reset+2``).
 =========== ================================================================
 
 The largest dwell count cannot be run to its decision. At L = 4 a dwell
@@ -305,19 +311,20 @@ largest sum of one dwell is 4 * 16 * 65,535 = 4,194,240, and 1,024 such
 dwells give 4,294,901,760, which is below 2^32 - 1. The model's self-test
 covers the saturating add.
 
-The edges of each run at each L are listed below.
+The edges of each run (END + 1) at each L are listed below.
 
 =========== ========== ========== ==========
 run         L = 2      L = 4      L = 8
 =========== ========== ========== ==========
-workload       301,393    252,241    227,666
-peaks          407,682    342,146    309,379
-resets         132,153    115,769    107,578
+workload       301,397    252,245    227,670
+peaks          407,698    342,162    309,395
+resets         132,157    115,773    107,582
 registers        2,001      2,001      2,001
-track          204,985    172,217    155,834
-missing        199,662    166,894    150,511
-stop           174,230    157,846    149,654
-total        1,422,106  1,209,114  1,102,623
+track          204,993    172,225    155,842
+missing        199,666    175,090    166,899
+stop           174,234    157,850    149,658
+restart        137,418    137,418    137,418
+total        1,559,564  1,354,764  1,256,465
 =========== ========== ========== ==========
 
 4.2 Configuration blocks
@@ -404,6 +411,7 @@ F0              0x181B6780
 D               -1920 (16 * SPREAD[3])
 resets          core (20000, 20016), AXI (24000, 24016), core (27000,
                 27016) and AXI (27000, 27016)
+steps           (sweep.1 + 1000, 1972)
 END             done.1 + 1500
 block 100       POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, LOOP_GAIN 81A,
                 BASE_FREQ C00000, DWELLS 2, SPREAD
@@ -412,7 +420,10 @@ block 30000     POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, LOOP_GAIN 81A,
 =============== ===========================================================
 
 The first acquisition never finishes. The second runs with DWELLS at its
-reset value of 1.
+reset value of 1. Its phase step of 1,972 edges in the sweep window moves
+the segment ends, but not the decision, so that a segment ends on the
+first edge of the seed multiplication (B + 13), which the runs without it
+never meet. In those a segment ends 1,999 edges before the decision.
 
 **registers**
 
@@ -479,8 +490,9 @@ F0              0xFB3FAC00
 D               1536 (16 * SPREAD[12])
 missing         slot 16438
 overruns        (3093, 1)
+steps           (sweep.1 + 4000, 20480)
 END             done.1 + 600
-block 100       POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, BASE_FREQ
+block 100       POWER_SHIFT 0, THRESHOLD 3E8, NBR_RATIO 4, BASE_FREQ
                 400000, DWELLS 2, SPREAD
 =============== ===========================================================
 
@@ -488,6 +500,18 @@ The acquisition's first sample is slot 14, so slot 16438 is the 41st
 sample of segment 16, collected while segment 15 (the first dwell's 16th
 spectrum) is transformed. Every later input write, and with it every later
 spectrum, moves by four edges.
+
+With POWER_SHIFT 0 every bin power enters the map with its low bits, and
+the bins near the carrier saturate at 65,535. A sum of two squares is
+never 6 or 7 modulo 8, so an error of +2 in a power never carries into
+bit 3, and the shift of 8 in the other runs hides it.
+
+The phase step of 20,480 edges (five segments) falls inside the first
+sweep window, so the window drops segments 16 to 18 only and the second
+dwell stores segments 19 to 34. In the other runs every dwell after the
+first starts at a multiple of eight, because the window at L = 2 lasts
+exactly eight segments, and slot s then always holds a segment number with
+the same low three bits as s.
 
 **stop**
 
@@ -507,6 +531,39 @@ groups whose sweep finished before the STOP and the first dwell's value
 for the rest. Groups whose last read R lies from C - 31 to C + 1 of the
 STOP may or may not have been added and are written as ``xxxxxxxx``.
 
+**restart**
+
+=============== ===========================================================
+parameter       value
+=============== ===========================================================
+S0              401
+F0              0xFB3FC400
+D               1536 (16 * SPREAD[12])
+writes          CTRL = 0x2 (STOP) at 67894, CTRL = 0x1 (START) at 67910
+                and 135398
+END             137417
+block 100       POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, BASE_FREQ
+                400000, SPREAD
+=============== ===========================================================
+
+Without its STOP and START the run's first dwell writes its last store
+word at edge 67929, which does not depend on L, and the model checks this
+edge when it writes the run's files. The STOP (C = 67895) lands while that
+spectrum is stored, so the branches must drop it. The START (C = 67911)
+sends ``acq_start`` at C + 18 = 67929. Had the STOP left the spectrum in
+store, its dwell would end at 67929 and its ``sweep_start`` would reach
+the top after the START had armed it, leaving STATUS.SWEEPING set. A read
+of STATUS, handshaken from edge 68029 to 71929, must give 0x1 (BUSY
+only). S0 of 401 makes the store edge odd, so that a write handshake at an
+even edge can meet it.
+
+The acquisition of that START writes its first dwell's last store word at
+edge 135417, which the model also checks. The START at 135398 (C =
+135399) comes alone and sends ``acq_start`` at that edge. The branches
+then start the old dwell's sweep one edge before they capture
+``acq_start``, and the new acquisition must still show STATUS.SWEEPING
+clear. The run ends with it busy (STATUS.end 0x1).
+
 4.4 Checks by rule
 ------------------
 
@@ -516,6 +573,10 @@ expected files, because the interface leaves its timing open:
 * AXI responses and their timing (section 4.4 of the interface), SLVERR on
   the addresses of the registers run, and ``irq`` as IRQ_STATUS AND
   IRQ_ENABLE
-* map reads, which are compared only for value
+* map reads, which are compared only for value, among them one after
+  each decision with no write within 48 edges, of another rate in the
+  peak's macro, handshaken at the first even edge from ``done.i`` - 28
+  while the peak check reads the neighbors (``done.i`` - 28 to
+  ``done.i`` - 20)
 * requests cut by a reset or made in the first cycle after it
 * the edge at which OVERRUN is set

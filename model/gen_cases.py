@@ -114,10 +114,12 @@ def resets():
     writes = block(100, registers + [(DWELLS, 2)], SPREAD)
     second = block(30000, registers, SPREAD)
     frequency = (base + 90 * BIN - 16 * slope * first_slot(second)) & MASK32
+    # A phase step in the sweep window puts a segment end on the first edge
+    # of the seed multiplication
     return dict(name="resets", f0=frequency, d=16 * slope, writes=writes + second,
                 resets=[("core", 20000, 20016), ("axi", 24000, 24016),
                         ("core", 27000, 27016), ("axi", 27000, 27016)],
-                end=after("done.1", 1500))
+                steps=[(after("sweep.1", 1000), 1972)], end=after("done.1", 1500))
 
 
 def registers_run():
@@ -161,13 +163,52 @@ def track():
 def missing():
     base = 0x00400000
     slope = SPREAD[12]
-    writes = block(100, [(POWER_SHIFT, 8), (THRESHOLD, 1000), (NBR_RATIO, 4),
+    # POWER_SHIFT 0 puts the low bits of every square and the power
+    # saturation into the map
+    writes = block(100, [(POWER_SHIFT, 0), (THRESHOLD, 1000), (NBR_RATIO, 4),
                          (BASE_FREQ, base), (DWELLS, 2)], SPREAD)
     first = first_slot(writes)
-    # One sample missing while the dwell's last spectrum is transformed
+    # One sample missing while the dwell's last spectrum is transformed. A
+    # gap of five segments in the first sweep window moves the second dwell
+    # to segments 19 to 34, off the multiples of eight of the runs without it.
     return dict(name="missing", f0=(base - 20 * BIN - 16 * slope * first) & MASK32,
                 d=16 * slope, writes=writes, missing=[first + 16 * 1024 + 40],
-                overruns=[(first + 3 * 1024 + 7, 1)], end=after("done.1", 600))
+                overruns=[(first + 3 * 1024 + 7, 1)],
+                steps=[(after("sweep.1", 4000), 5 * 4096)], end=after("done.1", 600))
+
+
+RESTART_S0 = 401
+RESTART_STORE = 67929
+RESTART_STORE_SECOND = 135417
+
+
+def restart():
+    base = 0x00400000
+    slope = SPREAD[12]
+    writes = block(100, [(POWER_SHIFT, 8), (THRESHOLD, 1000), (NBR_RATIO, 4),
+                         (BASE_FREQ, base)], SPREAD)
+    first = first_slot(writes, RESTART_S0)
+    run = dict(name="restart", s0=RESTART_S0, d=16 * slope,
+               f0=(base - 20 * BIN - 16 * slope * first) & MASK32)
+
+    # Edge of the dwell's last store write, from the same run without the
+    # STOP and START. It does not depend on the lane count.
+    alone = Model(dict(run, writes=list(writes), end=after("sweep.1", 16))).simulate()
+    if alone.events["sweep.1"] - 1 != RESTART_STORE:
+        raise ValueError("restart: last store write at %d, expected %d"
+                         % (alone.events["sweep.1"] - 1, RESTART_STORE))
+
+    # STOP during the store of the dwell's last spectrum, then a START whose
+    # acq_start leaves the top at that spectrum's last store write
+    writes += [(RESTART_STORE - 35, CTRL, STOP), (RESTART_STORE - 19, CTRL, START)]
+
+    # The same START alone at the second acquisition's last store write
+    second = Model(dict(run, writes=list(writes), end=after("sweep.1", 16))).simulate()
+    if second.events["sweep.1"] - 1 != RESTART_STORE_SECOND:
+        raise ValueError("restart: second last store write at %d, expected %d"
+                         % (second.events["sweep.1"] - 1, RESTART_STORE_SECOND))
+    writes.append((RESTART_STORE_SECOND - 19, CTRL, START))
+    return dict(run, writes=writes, end=RESTART_STORE_SECOND + 2000)
 
 
 def stop():
@@ -178,7 +219,7 @@ def stop():
                 end=after("sweep.2", 8000), stop_map=True)
 
 
-RUNS = [workload, peaks, resets, registers_run, track, missing, stop]
+RUNS = [workload, peaks, resets, registers_run, track, missing, stop, restart]
 
 
 # ---------------------------------------------------------------------------

@@ -303,15 +303,18 @@ module reg_file (
 
       if (acq_end) begin
         seq <= start_cmd ? 5'd1 : 5'd0;
-      end else if (seq == 5'd20) begin
+      end else if (seq == 5'd21) begin
         seq <= 5'd0;
       end else if (seq != 5'd0) begin
         seq <= seq + 5'd1;
       end
 
+      // A sweep_start that the branches raise at A, the edge that captures
+      // acq_start, still belongs to the old acquisition. The top captures it
+      // at A+1 and acts at A+2, so arming waits for C+21.
       if (acq_end | final_beat_now) begin
         armed <= 1'b0;
-      end else if (seq == 5'd20) begin
+      end else if (seq == 5'd21) begin
         armed <= 1'b1;
       end
 

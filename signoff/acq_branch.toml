@@ -149,6 +149,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and the eight chains stitched in the layout flow, after synthesis"
 
 # ===========================================================================
+# Coverage
+# ===========================================================================
+
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["test_mode ? rst_in_n"]
+reason = "test_mode must be low in functional operation (Stilt-ACQ interface, section 1.5) and is high only in scan shift, which the scan shift simulation runs on the netlist"
+
+# ===========================================================================
 # Files
 # ===========================================================================
 

@@ -155,6 +155,20 @@ stage  = "layout"
 reason = "scan flops are swapped in and the top's eight chains stitched in the layout flow, after synthesis"
 
 # ===========================================================================
+# Coverage
+# ===========================================================================
+
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["test_mode ? rst_in_n"]
+reason = "test_mode must be low in functional operation (Stilt-ACQ interface, section 1.5) and is high only in scan shift, which the scan shift simulation runs on the netlist"
+
+[[coverage.exclude]]
+module = "map_ctrl"
+text   = ["else if (total[32])"]
+reason = "the saturating map add cannot be reached at the ports: one dwell adds at most 4 * 16 * 65,535 = 4,194,240 to an entry, and 1,024 dwells, the most that DWELLS holds, add up to 4,294,901,760, below 2^32 - 1"
+
+# ===========================================================================
 # Files
 # ===========================================================================
 
