@@ -120,4 +120,15 @@ F2   note     At 1,024 full-scale dwells an entry    None needed in the design. 
 F3   moderate The sweep start and the freeze depend  Transform schedule fixed in    Unit test of ``segment_fft``
               on when the FFT finishes, which        steps with the input write's   and ``test=workload`` against
               varies with input-write stalls.        stalls counted.                the model's edges.
+F4   minor    A START whose ``acq_start`` reaches    The top arms for the next      ``test=restart``.
+              the branches on the edge after the     sweep only from C+21, so a
+              old dwell's last store write opens the ``sweep_start`` raised at A is
+              old sweep for one edge, and STATUS.    ignored.
+              SWEEPING stayed set.
+F5   note     Some mutants change nothing seen at    None. Listed in the run        Mutants check at both levels.
+              the ports: the unused bank's reads,    record of the mutants runs.
+              resets of registers that are always
+              loaded before use, and ``disc_freq``
+              saturation, which no 12-bit input
+              reaches.
 ==== ======== ====================================== ============================== ==================================
