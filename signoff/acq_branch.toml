@@ -165,3 +165,12 @@ reason = "test_mode must be low in functional operation (Stilt-ACQ interface, se
 synth = "build/acq_branch/synth.v"
 odb   = "build/acq_branch/final.odb"
 gds   = "build/acq_branch/final.gds"
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["nco_corr[0]", "nco_corr[1]", "nco_corr[2]", "nco_corr[3]", "nco_corr[4]", "nco_corr[5]"]
+reason = "the derotator's angle takes corr[15:6] (Stilt-ACQ specification, section 3.2); the port keeps the loop's full 16-bit phase correction word, whose low bits lie below the angle's resolution"
