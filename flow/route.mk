@@ -1,0 +1,117 @@
+# ==========================================================================
+# route.mk  Clock trees, routing, final layout and hand-off views
+# ==========================================================================
+
+ROUTE_THREADS ?= 6
+ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
+# --------------------------------------------------------------------------
+# Routed branch views used by the top
+# --------------------------------------------------------------------------
+
+# The routed branch's LEF and Liberty replace the placement estimates in
+# the branch's abstract folder, where the top's floorplan and placement and
+# its sign-off configuration read them. The top's stages then run again on
+# them by their content stamps.
+branch_views     := $(BUILD_ROOT)/acq_branch/views
+branch_published := $(branch_views)/published.txt
+branch_view_files := $(branch_views)/acq_branch.lef \
+  $(foreach corner,slow typ fast,$(branch_views)/acq_branch_$(corner).lib)
+
+$(branch_published): $(branch_view_files) FORCE
+	@$(STAGE) views_publish $(BUILD_ROOT)/acq_branch \
+	  -i $(branch_view_files) $(branch_lef) $(branch_libs) \
+	  -o $@ -- \
+	  sh -c 'cp $(branch_view_files) $(branch_abstract)/ && ls -l $(branch_view_files) > $@'
+
+route_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(ROUTE_THREADS) \
+  SDC_FILE=$(SDC_$(1)) $(block_env_$(1))
+
+route_branch_inputs = $(if $(filter stilt_acq,$(1)),$(branch_lef) $(branch_libs))
+
+kit_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+$(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/place.odb FORCE
+	@$(STAGE) cts $(BUILD_ROOT)/$* \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/cts.tcl $(common_scripts) $(call route_branch_inputs,$*) \
+	  -o $@ -- \
+	  $(call route_env,$*) $(ROUTE_OPENROAD) $(FLOW_DIR)/cts.tcl
+
+$(BUILD_ROOT)/%/groute.odb: $(BUILD_ROOT)/%/cts.odb FORCE
+	@$(STAGE) groute $(BUILD_ROOT)/$* \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/route.tcl $(common_scripts) $(call route_branch_inputs,$*) \
+	  -o $@ -- \
+	  $(call route_env,$*) ROUTE_STEP=global $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl
+
+$(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/groute.odb FORCE
+	@$(STAGE) route $(BUILD_ROOT)/$* \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/route.tcl $(common_scripts) $(call route_branch_inputs,$*) \
+	  -o $@ -- \
+	  $(call route_env,$*) ROUTE_STEP=detail $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl
+
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/route.odb FORCE
+	@$(STAGE) finish $(BUILD_ROOT)/$* \
+	  -i $< $(FLOW_DIR)/finish.tcl $(common_scripts) $(call route_branch_inputs,$*) \
+	  -o $@ $(BUILD_ROOT)/$*/final.def $(BUILD_ROOT)/$*/final.v $(BUILD_ROOT)/$*/final_nominal.spef -- \
+	  $(call route_env,$*) $(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl
+
+# The top takes the routed branch's GDS as the cell acq_branch. The branch
+# is built by its own targets first (make final views LEVEL=acq_branch).
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb FORCE
+	@$(STAGE) gds $(BUILD_ROOT)/$* \
+	  -i $(BUILD_ROOT)/$*/final.def $(FLOW_DIR)/gds.py \
+	     $(if $(filter stilt_acq,$*),$(branch_lef) $(BUILD_ROOT)/acq_branch/final.gds) \
+	  -o $@ -- \
+	  klayout -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(BUILD_ROOT)/$*/final.def -rd top=$* \
+	    -rd lefs="$(kit_lefs) $(if $(filter stilt_acq,$*),$(branch_lef))" \
+	    -rd gds_files="$(kit_gds) $(if $(filter stilt_acq,$*),$(BUILD_ROOT)/acq_branch/final.gds)" \
+	    -rd out_file=$@
+
+# Each corner's view and report in a session with that corner alone
+define level_views
+$(BUILD_ROOT)/$(1)/views/$(1)_%.lib: $(BUILD_ROOT)/$(1)/final.odb FORCE
+	@$$(STAGE) views_$$* $(BUILD_ROOT)/$(1) \
+	  -i $$< $(BUILD_ROOT)/$(1)/final_nominal.spef $(SDC_$(1)) $(FLOW_DIR)/views.tcl $(common_scripts) \
+	     $(call route_branch_inputs,$(1)) \
+	  -o $$@ $(BUILD_ROOT)/$(1)/views/$(1)_$$*.spef -- \
+	  $$(call route_env,$(1)) CORNER=$$* $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl
+
+$(BUILD_ROOT)/$(1)/views/$(1).lef: $(BUILD_ROOT)/$(1)/final.odb FORCE
+	@$$(STAGE) views_lef $(BUILD_ROOT)/$(1) \
+	  -i $$< $(FLOW_DIR)/views.tcl $(common_scripts) $(call route_branch_inputs,$(1)) \
+	  -o $$@ $(BUILD_ROOT)/$(1)/views/$(1).v $(BUILD_ROOT)/$(1)/views/$(1)_pin_order.txt -- \
+	  $$(call route_env,$(1)) CORNER=lef $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl
+endef
+$(foreach level,acq_branch stilt_acq,$(eval $(call level_views,$(level))))
+
+$(BUILD_ROOT)/%/reports/route.png: $(BUILD_ROOT)/%/final.gds FORCE
+	@$(STAGE) route_picture $(BUILD_ROOT)/$* \
+	  -i $< $(FLOW_DIR)/route_picture.py \
+	  -o $@ -- \
+	  klayout -zz -r $(FLOW_DIR)/route_picture.py -rd gds_file=$< -rd out_file=$@
+
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+level_views := $(foreach corner,slow typ fast,$(level_dir)/views/$(LEVEL)_$(corner).lib) \
+               $(level_dir)/views/$(LEVEL).lef \
+               $(if $(filter acq_branch,$(LEVEL)),$(branch_published))
+
+.PHONY: cts groute route final views
+cts:    $(level_dir)/cts.odb
+groute: $(level_dir)/groute.odb
+route:  $(level_dir)/route.odb
+final:  $(level_dir)/final.odb $(level_dir)/final.gds
+views:  $(level_views)
+
+# Stage databases stay when make reaches them only through the chain
+.PRECIOUS: $(BUILD_ROOT)/%/cts.odb $(BUILD_ROOT)/%/groute.odb $(BUILD_ROOT)/%/route.odb \
+           $(BUILD_ROOT)/%/final.odb

@@ -1,0 +1,213 @@
+# ==========================================================================
+# route.tcl  Global route, antenna repair and detailed route
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ROUTE_STEP global: cts.odb to groute.odb. ROUTE_STEP detail: groute.odb
+# to route.odb.
+set step $::env(ROUTE_STEP)
+
+# --------------------------------------------------------------------------
+# Views, both corners
+# --------------------------------------------------------------------------
+
+define_corners slow fast
+read_physical_views
+read_db $out_dir/[expr {$step eq "global" ? "cts.odb" : "groute.odb"}]
+foreach corner {slow fast} {
+  foreach lib [concat [corner_libs $corner] [env_list BLOCK_LIBS_$corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Kit RC with the sign-off extraction's spread of 12% on capacitance
+proc load_corner_wire_models {} {
+  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+        continue
+      }
+      if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
+        regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
+      }
+      eval $line -corner $corner
+    }
+  }
+}
+
+set ::env(TEST_INPUTS_FREE) 1
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+load_corner_wire_models
+set_routing_rules
+set_dont_use $dont_use_cells
+
+# With the common adjustments the top's first global route overflowed
+# Metal3 to TopMetal1 by about 10% in the gcells at the map macros' west
+# edge, where the read channels open, so the top derates them less
+if {$level ne "acq_branch"} {
+  set_global_routing_layer_adjustment Metal3    0.35
+  set_global_routing_layer_adjustment Metal4    0.05
+  set_global_routing_layer_adjustment Metal5    0.05
+  set_global_routing_layer_adjustment TopMetal1 0.05
+}
+
+set diode_cell sg13g2_antennanp
+
+# Setup in func (test inputs low), hold with the test inputs free
+proc slack_line {label} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_inputs
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  unset_case_analysis $test_inputs
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "FIGURES %-10s setup %.3f ns  tns %.3f ns  hold %.3f ns" $label $setup $tns $hold]
+}
+
+if {$step eq "global"} {
+
+  # ------------------------------------------------------------------------
+  # Diodes at the branch edges
+  # ------------------------------------------------------------------------
+
+  # OpenROAD's abstract of a branch has no antenna values, so the checker
+  # cannot see the gates behind a branch input or the wires that a branch
+  # output drives. A diode goes beside each branch input and beside each
+  # gate that a branch drives.
+  set diode_master [[ord::get_db] findMaster $diode_cell]
+  set diode_count 0
+  proc add_diode {net x y} {
+    global diode_master diode_count
+    set diode [odb::dbInst_create [block] $diode_master edge_diode_[incr diode_count]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+  foreach branch [macro_insts] {
+    if {[[$branch getMaster] getName] ne "acq_branch"} {
+      continue
+    }
+    set box [$branch getBBox]
+    foreach iterm [$branch getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        # Beside the pin, just outside the branch edge that holds it
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {[$pin yMin] == [$box yMin] ? [$box yMin] - 8000 : [$box yMax] + 4000}]
+        add_diode $net $x $y
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            set load_box [[$load getInst] getBBox]
+            add_diode $net [$load_box xMax] [$load_box yMin]
+          }
+        }
+      }
+    }
+  }
+  if {$diode_count} {
+    global_connect
+    detailed_placement
+    check_placement -verbose -report_file_name $out_dir/reports/groute_check_placement.rpt
+  }
+  puts "Branch edge diodes: $diode_count"
+
+  # ------------------------------------------------------------------------
+  # Global route
+  # ------------------------------------------------------------------------
+
+  # Congestion is judged here and stops the flow. The route is kept with
+  # its report, which exists only where the route overflows, so that the
+  # map can be read.
+  set congestion $out_dir/reports/groute_congestion.rpt
+  file delete $congestion
+  global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  slack_line groute
+
+  # Repair against the routed wires, as the tree's repair saw only
+  # placement estimates
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_inputs
+  repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 100
+  unset_case_analysis $test_inputs
+  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  slack_line repaired
+
+  set overflow 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set overflow [regexp -all -line {violation type} [read $handle]]
+    close $handle
+  }
+  puts "FIGURES groute overflow markers $overflow"
+  if {$overflow} {
+    write_db $out_dir/groute_overflow.odb
+    fail "global route overflows in $overflow places, see $congestion"
+  }
+
+  # ------------------------------------------------------------------------
+  # Antennas
+  # ------------------------------------------------------------------------
+
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  check_placement -verbose -report_file_name $out_dir/reports/groute_check_placement.rpt
+  estimate_parasitics -global_routing
+  slack_line antenna
+
+  write_db $out_dir/groute.odb
+  exit
+}
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+set drc_report $out_dir/reports/route_drc.rpt
+detailed_route \
+  -output_drc $drc_report \
+  -save_guide_updates \
+  -verbose 1
+
+# Antennas that the router's wires still break: diodes, and the router
+# again on the changed nets
+for {set round 1} {$round <= 2} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas $diode_cell -ratio_margin 30
+  detailed_route \
+    -output_drc $drc_report \
+    -save_guide_updates \
+    -verbose 1
+}
+
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "FIGURES route drc $violations"
+
+check_antennas -report_file $out_dir/reports/route_antenna.rpt
+write_db $out_dir/route.odb
