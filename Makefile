@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all model model-test bench test early signoff-fast ci clean-build
+.PHONY: all model model-test bench test signoff signoff-fast clean-build
 
 all: test
 
@@ -41,6 +41,17 @@ test: model-test bench
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
+
+# Every level from RTL to GDS, the whole sign-off of each, then the
+# project's own checks. A failure stops the target, so it is the next work.
+signoff:
+	$(MAKE) final LEVEL=acq_branch FLOW_THREADS=$(THREADS)
+	$(MAKE) views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
+	signoff run signoff/acq_branch.toml -j $(THREADS)
+	$(MAKE) final LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
+	signoff run signoff/stilt_acq.toml -j $(THREADS)
+	$(MAKE) checks
+	$(MAKE) flat-timing ir-levels
 
 signoff-fast:
 
