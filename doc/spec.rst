@@ -374,3 +374,31 @@ branch is the FFT, the front end's multipliers and the power stage, and
 most of the top is the loop filter, the map pipeline and the exact
 neighbor check. The sweep window of 32,768 cycles still meets the
 throughput goal of 65,536 cycles times lanes per sweep.
+
+10.2 Outline at RTL freeze
+--------------------------
+
+The outline is fixed at RTL freeze from the synthesized and placed areas
+(run record: placement). A branch holds 298,471 um2 of synthesized cells,
+36,252 um2 of scan flop growth and 379,925 um2 of SRAM, 714,648 um2 in
+all, which at 52% needs a core of 1,374,323 um2. The branch's width follows
+from the top as twice its height less 321.64 um, so the branch die is
+1,530.72 x 926.10 um (1,417,600 um2) with a core of 1,376,964 um2.
+
+The top die is 2:1. Its width is set by two branches (3,061.44 um), the row
+channel (39.84 um), a routing corridor of 300 um west of the map macros and
+the map column with its halo, which gives 4,218.72 x 2,109.24 um
+(8,898,293 um2). Its height holds two branches and a spine of 241.92 um.
+The keep-out is 527.31 um square. The area left to the top (the core less
+the four branches and the keep-out) is 2,855,373 um2, of which the top's
+own cells and the four map macros (1,040,044 um2) fill 36.4%, below the
+50% target, because the width rather than the area sets the die.
+
+The table summarizes the outline.
+
+============ ======================= ============== ============
+level        die (um)                die (um2)      utilization
+============ ======================= ============== ============
+acq_branch   1,530.72 x 926.10       1,417,600      51.9%
+stilt_acq    4,218.72 x 2,109.24     8,898,293      36.4%
+============ ======================= ============== ============

@@ -1,0 +1,46 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+==========================================
+Stilt-ACQ runs
+==========================================
+
+1 Run table
+===========
+
+The table lists every implementation run that decided something, at
+``SWEEP_LANES`` = 2 unless noted. Setup is the worst slack in ``func`` at
+the slow corner and hold at the fast corner, TNS is setup. Area is the
+cell area of the level with its macros (the top's with the branches).
+Timing before the clock tree uses ideal clocks, after it propagated
+clocks; "sign-off" rows are ``signoff run`` with its own extraction.
+
+=========== ===================== ========= ========= ========= ========== ===== ============ ==========================
+level       stage                 WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)   record
+=========== ===================== ========= ========= ========= ========== ===== ============ ==========================
+acq_branch  synthesis, L = 4      --        --        --        --         --    --           first_synthesis.rst
+            (eight squarers)                                                     28,213 cells
+acq_branch  placement             0.000     0.000     -0.192    --         --    730,850      placement.rst
+acq_branch  clock tree            -0.033    -0.058    +0.050    --         --    773,842      acq_branch_route.rst
+acq_branch  global route          -1.127    -40.45    -0.077    0          --    --           acq_branch_route.rst
+acq_branch  global route, repair  -0.324    -3.85     +0.100    0          --    --           acq_branch_route.rst
+acq_branch  final                 +0.152    0         -0.020    --         0     776,279      acq_branch_route.rst
+acq_branch  sign-off              +0.209    0         +0.011    --         0     776,279      SIGNOFF PASS
+stilt_acq   trial global route    --        --        --        18,231     --    --           placement.rst
+            (120 um spine)
+stilt_acq   placement             0.000     0.000     -0.237    --         --    6,745,703    placement.rst
+stilt_acq   clock tree            -0.832    -14.13    -0.141    --         --    6,835,134    stilt_acq_route.rst
+stilt_acq   global route          --        --        --        937        --    --           stilt_acq_route.rst
+            (5 iterations)
+=========== ===================== ========= ========= ========= ========== ===== ============ ==========================
+
+The sign-off figures of ``acq_branch`` are recorded in runs/signoff.csv by
+``signoff run signoff/acq_branch.toml --record``.
+
+2 Pictures
+==========
+
+The committed layout pictures are acq_branch_place.png,
+acq_branch_route.png and stilt_acq_place.png. The top has no routed
+picture because it is not routed.
