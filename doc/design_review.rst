@@ -44,8 +44,8 @@ R5   serious  A one-``aclk`` strobe is seen twice    Requests cross as toggles, 
 R6   serious  A 60 um power-macro channel is 118%    Channel of at least 120 um     Placement of ``acq_branch`` and
               full.                                  with read registers, hold      the floorplan check in CI.
                                                      delays and ties only.
-R7   serious  SRAM input hold is 0.85 to 1.05 ns     Early SRAM clocks and delay    Routed hold at both corners: not
-              at the slow corner.                    cells.                         run yet (no routed database).
+R7   serious  SRAM input hold is 0.85 to 1.05 ns     Early SRAM clocks and delay    Branch sign-off: hold +0.011 ns
+              at the slow corner.                    cells.                         at the fast corner; top not routed.
 R8   moderate ``irq`` from a ``clk`` register cannot ``irq`` and every ``axi_*``    Sign-off timing of the AXI port
               meet its 8.7 ns budget.                output leave ``aclk``          budgets: placed timing only so
                                                      registers.                     far.
@@ -60,8 +60,8 @@ R11  moderate The map address wrapped the rate, so   Rates do not wrap, bins do.
               rate 15 was checked against rate 0.
 R12  moderate An NCO loading only on ``smp_valid``   Load on arrival; five cycles   ``test=track``.
               made the round trip 12 cycles.         from discriminator to NCO.
-R13  moderate The size ratio allowed three times     ``size_ratio = 1.0`` in the    ``signoff run`` size check: not
-              the estimate.                          limits.                        run yet.
+R13  moderate The size ratio allowed three times     ``size_ratio = 1.0`` in the    Branch sign-off size check
+              the estimate.                          limits.                        (20,612 of 32,000); top not run.
 R14  minor    At L = 8 the bus grew to 640 bits.     80 bits per branch, two beats  Specification and first
                                                      per group at L = 8.            synthesis.
 R15  minor    The power macros do not fit the west   West end.                      Floorplan of ``acq_branch``.
