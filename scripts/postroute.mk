@@ -1,0 +1,74 @@
+# ===========================================================================
+# postroute.mk  Flat timing and IR drop across the levels
+# ===========================================================================
+
+POSTROUTE_DIR ?= build/postroute
+FLAT_TIMEOUT  ?= 3600
+FLAT_MODES    ?= func shift
+FLAT_CORNERS  ?= slow typ fast
+
+# Stated currents of the own IR analysis, in mA at 1.2 V. They come from
+# report_power at typ with the tool's default activity on the placed
+# levels: 145 mW in a branch, 84 mW at the top without its branches.
+IR_BRANCH_MA ?= 121
+IR_TOP_MA    ?= 70
+
+.PHONY: flat-timing ir-levels postroute-cases
+
+# ---------------------------------------------------------------------------
+# Trial on placed levels
+# ---------------------------------------------------------------------------
+
+# FLAT_TRIAL=placed times the placed netlists without parasitics, and
+# IR_TRIAL=placed analyses the placed databases. Neither is a result.
+placed_dir := $(POSTROUTE_DIR)/placed
+
+$(placed_dir)/%.v: build/%/place.odb
+	@mkdir -p $(placed_dir)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(placed_dir)/write_$*.tcl
+	openroad -no_init -no_splash -exit -threads 1 $(placed_dir)/write_$*.tcl > $(placed_dir)/write_$*.log 2>&1
+
+ifeq ($(FLAT_TRIAL),placed)
+flat_inputs := $(placed_dir)/acq_branch.v $(placed_dir)/stilt_acq.v
+flat_env    := FLAT_BRANCH_NETLIST=$(placed_dir)/acq_branch.v FLAT_TOP_NETLIST=$(placed_dir)/stilt_acq.v \
+               FLAT_NO_PARASITICS=1
+endif
+
+ifeq ($(IR_TRIAL),placed)
+ir_options := --trial --database acq_branch=build/acq_branch/place.odb --database stilt_acq=build/stilt_acq/place.odb
+endif
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+# One session for each mode and corner, each with its own log
+flat-timing: $(flat_inputs)
+	@mkdir -p $(POSTROUTE_DIR)/flat_timing
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(POSTROUTE_DIR)/flat_timing/$${mode}_$${corner}.log; \
+	    echo "== flat timing $$mode $$corner"; \
+	    env $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(POSTROUTE_DIR)/flat_timing \
+	      timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    grep -E '^(branch|top|parasitics|setup|hold|NOTE|TRIAL|FLAT-ERROR|Error)' $$log; \
+	    if [ $$result -ne 0 ]; then \
+	      echo "FAIL flat timing $$mode $$corner (exit $$result, log $$log)"; \
+	      status=1; \
+	    else \
+	      grep '^PASS' $$log; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+ir-levels:
+	IR_BRANCH_MA=$(IR_BRANCH_MA) IR_TOP_MA=$(IR_TOP_MA) \
+	  timeout 7200 $(PYTHON) scripts/ir_levels.py --out $(POSTROUTE_DIR)/ir_levels $(ir_options)
+
+# Each script fails on its bad inputs
+postroute-cases:
+	tests/cases/flat_timing_bad/run.sh
+	tests/cases/ir_levels_bad/run.sh

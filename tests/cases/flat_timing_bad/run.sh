@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# run.sh  Flat timing fails on each bad input
+# ===========================================================================
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+
+work=build/postroute/cases/flat_timing_bad
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+# ---------------------------------------------------------------------------
+# Netlists
+# ---------------------------------------------------------------------------
+
+# The routed netlists once they exist, else netlists written from placement
+if [[ -f build/acq_branch/final.v && -f build/stilt_acq/final.v ]]; then
+  branch=build/acq_branch/final.v
+  top=build/stilt_acq/final.v
+else
+  for level in acq_branch stilt_acq; do
+    printf 'read_db build/%s/place.odb\nwrite_verilog %s/%s.v\n' $level "$work" $level > "$work/write_$level.tcl"
+    openroad -no_init -no_splash -exit -threads 1 "$work/write_$level.tcl" > "$work/write_$level.log" 2>&1 \
+      || { echo "FAIL cannot write the placed $level netlist"; exit 1; }
+  done
+  branch=$work/acq_branch.v
+  top=$work/stilt_acq.v
+fi
+echo "netlists: $branch $top"
+
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+
+# u_branch2 names a module that no netlist defines
+sed 's/^ acq_branch u_branch2 / acq_branch_missing u_branch2 /' "$top" > "$work/top_black_box.v"
+grep -q '^ acq_branch_missing u_branch2 ' "$work/top_black_box.v" || { echo "FAIL u_branch2 not found in $top"; exit 1; }
+
+# The core clock at 2.0 ns in func
+sed 's/^  set clk_period  8\.680$/  set clk_period  2.000/' flow/sdc/stilt_acq.sdc > "$work/tight_clock.sdc"
+grep -q 'set clk_period  2.000' "$work/tight_clock.sdc" || { echo "FAIL clock period line not found in the SDC"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+expect_failure() {
+  local name=$1 expected=$2
+  shift 2
+  env "$@" FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT="$work/$name" \
+    timeout 3600 sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > "$work/$name.log" 2>&1
+  local result=$?
+  if [[ $result -ne 0 ]] && grep -q -- "$expected" "$work/$name.log"; then
+    echo "ok   $name: failed with '$(grep -m1 -- "$expected" "$work/$name.log")'"
+  else
+    echo "BAD  $name: exit $result without '$expected' (log $work/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+expect_failure missing_netlist "missing input" \
+  FLAT_BRANCH_NETLIST="$work/none.v" FLAT_TOP_NETLIST="$top"
+expect_failure no_parasitics "no parasitics for u_branch0" \
+  FLAT_BRANCH_NETLIST="$branch" FLAT_TOP_NETLIST="$top"
+expect_failure black_box "u_branch2 is not linked to the branch netlist" \
+  FLAT_BRANCH_NETLIST="$branch" FLAT_TOP_NETLIST="$work/top_black_box.v" FLAT_NO_PARASITICS=1
+expect_failure tight_clock "FLAT-ERROR: setup slack" \
+  FLAT_BRANCH_NETLIST="$branch" FLAT_TOP_NETLIST="$top" FLAT_SDC="$work/tight_clock.sdc" FLAT_NO_PARASITICS=1
+
+if [[ $failures -ne 0 ]]; then
+  echo "FAIL flat_timing_bad: $failures bad inputs were not failed"
+  exit 1
+fi
+echo "PASS flat_timing_bad: every bad input failed"
