@@ -98,11 +98,12 @@ set keep_out [expr {$die_height / 4}]
 set keep_out_x0 [expr {$die_width - $keep_out}]
 set keep_out_y0 [expr {$die_height - $keep_out}]
 
-# Two face-to-face pairs above the AXI logic, pins toward each channel. The
-# map control gathers the read data of all four macros beside the gap between
-# the pairs, and with gaps of 60 and 120 um global routing overflowed there.
+# Two face-to-face pairs above the AXI logic, pins toward each channel. Over
+# a macro only TopMetal1 runs upright, so no logic may sit north or south of
+# one: the gap between the pairs is a routing street with the demodulator
+# pins at its east end, and its height holds their pin row.
 set axi_height 120.0
-set pair_gap   200.0
+set pair_gap   240.0
 set map_x [expr {$core_x1 - $map_width}]
 set pair_height [expr {ceil(($map_height + $map_channel) / $row_height) * $row_height + $map_height}]
 set pair_a [expr {$core_y0 + ceil($axi_height / $row_height) * $row_height}]
@@ -137,6 +138,18 @@ foreach {lower pair_y} [list 0 $pair_a 2 $pair_b] {
   create_blockage -region [list $map_x [expr {$pair_y + $map_height + $map_halo}] \
     $core_x1 [expr {$pair_y + $pair_height - $map_height - $map_halo}]] -max_density 50
 }
+
+# Gap between the pairs and the strip above bank 3: no cells, except the
+# demodulator port buffers at the east end of the gap
+set port_strip 20.0
+set street_x0 [expr {$map_x - $map_halo}]
+set street_y0 [expr {$pair_a + $pair_height + $map_halo}]
+set street_y1 [expr {$pair_b - $map_halo}]
+odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] [expr {round($street_y0 * $dbu)}] \
+  [expr {round(($core_x1 - $port_strip) * $dbu)}] [expr {round($street_y1 * $dbu)}]
+odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] \
+  [expr {round(($pair_b + $pair_height + $map_halo) * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}]
 
 # The corridor is held at 50%, so that its cells leave room for the wires
 # that pass through it
@@ -188,11 +201,14 @@ proc centred_row {names layer edge centre pitch grid} {
 set west [ports_matching {smp_valid smp_i0* smp_q0* smp_i1* smp_q1* clk rst_n smp_i2* smp_q2* smp_i3* smp_q3*}]
 centred_row $west Metal3 W $spine_y $pin_pitch_y 0.42
 
-# Demodulator outputs leave east, level with the spine
+# Demodulator outputs leave east through the street between the pairs, since
+# level with the spine they would sit behind bank 2
 set east [ports_matching {dmd_*}]
-set east_top [centred_row $east Metal3 E $spine_y $pin_pitch_y 0.42]
-if {$east_top > $keep_out_y0} {
-  fail "demodulator pins reach the keep-out"
+set street_y [expr {($street_y0 + $street_y1) / 2}]
+set east_top [centred_row $east Metal3 E $street_y $pin_pitch_y 0.42]
+set east_bottom [expr {$east_top - [llength $east] * $pin_pitch_y}]
+if {$east_bottom < $street_y0 || $east_top > $street_y1} {
+  fail "demodulator pins run past the street between the map pairs"
 }
 
 # Test, then AXI, along the south edge of the east region
