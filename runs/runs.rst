@@ -33,6 +33,10 @@ stilt_acq   placement             0.000     0.000     -0.237    --         --   
 stilt_acq   clock tree            -0.832    -14.13    -0.141    --         --    6,835,134    stilt_acq_route.rst
 stilt_acq   global route          --        --        --        937        --    --           stilt_acq_route.rst
             (5 iterations)
+stilt_acq   global route, map     -0.110    --        +0.087    0          --    --           stilt_acq_route.rst
+            paths in channels
+stilt_acq   detailed route        --        --        --        --         0     --           stilt_acq_route.rst
+            (scratch run)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 The sign-off figures of ``acq_branch`` are recorded in runs/signoff.csv by

@@ -54,10 +54,12 @@ Closed:
 - `acq_branch` is routed, streamed and signed off: SIGNOFF PASS.
 
 Open:
-- `stilt_acq` is not routed. Its global route still overflows over the map
-  SRAM column (937 in a short run), so the top has no GDS, views or
-  sign-off run, and it is not signed off. The design as a whole is
-  therefore not signed off.
+- `stilt_acq` is not signed off. With the map read paths kept in their
+  channels its global route reaches zero overflow and detailed route zero
+  DRC and antenna violations, but only in a scratch run of the flow's
+  scripts (runs/stilt_acq_route.rst); setup at global route is -0.110 ns,
+  and timing after routing, fill, GDS, views and the top's sign-off run
+  were not run. The design as a whole is therefore not signed off.
 - The top's utilization is 36.4% of the area left to it against the 50%
   target, because the die width is set by the branches, the row channel,
   a 300 um routing corridor and the map column.
