@@ -48,15 +48,14 @@ signoff:
 	$(MAKE) final LEVEL=acq_branch FLOW_THREADS=$(THREADS)
 	$(MAKE) views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
 	signoff run signoff/acq_branch.toml -j $(THREADS)
-	$(MAKE) final LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
+	$(MAKE) final views LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
 	signoff run signoff/stilt_acq.toml -j $(THREADS)
 	$(MAKE) checks
 	$(MAKE) flat-timing ir-levels
 
 signoff-fast:
-
 	signoff run signoff/acq_branch.toml --only lock,design,bench,mutants --out build/signoff/acq_branch.fast
-	signoff run signoff/stilt_acq.toml --only lock,design,bench,mutants --out build/signoff/stilt_acq.fast
+	signoff run signoff/stilt_acq.toml -D branch_views=build/acq_branch/abstract --only lock,design,bench,mutants --out build/signoff/stilt_acq.fast
 
 clean-build:
 	rm -rf build/*

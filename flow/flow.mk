@@ -39,14 +39,29 @@ blackboxes_stilt_acq := acq_branch
 # Branch views used by the top
 # --------------------------------------------------------------------------
 
-branch_abstract := $(BUILD_ROOT)/acq_branch/abstract
-branch_lef      := $(branch_abstract)/acq_branch.lef
-branch_libs     := $(foreach corner,slow typ fast,$(branch_abstract)/acq_branch_$(corner).lib)
+# The top is built on the routed branch's views, which make builds from the
+# branch's final database. TOP_BRANCH_VIEWS=placed takes the abstract of the
+# placed branch instead, for early top work such as CI's.
+TOP_BRANCH_VIEWS ?= routed
+
+branch_abstract      := $(BUILD_ROOT)/acq_branch/abstract
+branch_abstract_lef  := $(branch_abstract)/acq_branch.lef
+branch_abstract_libs := $(foreach corner,slow typ fast,$(branch_abstract)/acq_branch_$(corner).lib)
+
+ifeq ($(TOP_BRANCH_VIEWS),placed)
+branch_top_views := $(branch_abstract)
+else ifeq ($(TOP_BRANCH_VIEWS),routed)
+branch_top_views := $(BUILD_ROOT)/acq_branch/views
+else
+$(error TOP_BRANCH_VIEWS is placed or routed, not $(TOP_BRANCH_VIEWS))
+endif
+branch_lef  := $(branch_top_views)/acq_branch.lef
+branch_libs := $(foreach corner,slow typ fast,$(branch_top_views)/acq_branch_$(corner).lib)
 
 block_env_stilt_acq := BLOCK_LEFS="$(branch_lef)" \
-  BLOCK_LIBS_slow="$(branch_abstract)/acq_branch_slow.lib" \
-  BLOCK_LIBS_typ="$(branch_abstract)/acq_branch_typ.lib" \
-  BLOCK_LIBS_fast="$(branch_abstract)/acq_branch_fast.lib"
+  BLOCK_LIBS_slow="$(branch_top_views)/acq_branch_slow.lib" \
+  BLOCK_LIBS_typ="$(branch_top_views)/acq_branch_typ.lib" \
+  BLOCK_LIBS_fast="$(branch_top_views)/acq_branch_fast.lib"
 
 openroad_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(FLOW_THREADS) \
   SDC_FILE=$(SDC_$(1)) $(block_env_$(1))
@@ -108,7 +123,7 @@ $(branch_abstract)/acq_branch_%.lib: $(BUILD_ROOT)/acq_branch/place.odb FORCE
 	  -o $@ -- \
 	  $(call openroad_env,acq_branch) CORNER=$* $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 
-$(branch_lef): $(BUILD_ROOT)/acq_branch/place.odb FORCE
+$(branch_abstract_lef): $(BUILD_ROOT)/acq_branch/place.odb FORCE
 	@$(STAGE) abstract_lef $(BUILD_ROOT)/acq_branch \
 	  -i $< $(FLOW_DIR)/abstract.tcl $(common_scripts) \
 	  -o $@ -- \
@@ -157,7 +172,7 @@ floorplan: $(level_dir)/floorplan.odb
 grid:      $(level_dir)/grid.odb
 timing:    $(level_dir)/reports/place_timing_slow.rpt $(level_dir)/reports/place_timing_fast.rpt
 place:     $(level_dir)/place.odb timing
-abstract:  $(branch_lef) $(branch_libs)
+abstract:  $(branch_abstract_lef) $(branch_abstract_libs)
 picture:   $(level_dir)/reports/place.png
 ref:       $(BUILD_ROOT)/ref/stilt_acq_sky130.v
 FORCE:

@@ -6,23 +6,11 @@ ROUTE_THREADS ?= 6
 ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # --------------------------------------------------------------------------
-# Routed branch views used by the top
+# Branch views used by the top
 # --------------------------------------------------------------------------
 
-# The routed branch's LEF and Liberty replace the placement estimates in
-# the branch's abstract folder, where the top's floorplan and placement and
-# its sign-off configuration read them. The top's stages then run again on
-# them by their content stamps.
-branch_views     := $(BUILD_ROOT)/acq_branch/views
-branch_published := $(branch_views)/published.txt
-branch_view_files := $(branch_views)/acq_branch.lef \
-  $(foreach corner,slow typ fast,$(branch_views)/acq_branch_$(corner).lib)
-
-$(branch_published): $(branch_view_files) FORCE
-	@$(STAGE) views_publish $(BUILD_ROOT)/acq_branch \
-	  -i $(branch_view_files) $(branch_lef) $(branch_libs) \
-	  -o $@ -- \
-	  sh -c 'cp $(branch_view_files) $(branch_abstract)/ && ls -l $(branch_view_files) > $@'
+# The top's stages run again by their content stamps when the routed
+# branch's views change.
 
 route_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(ROUTE_THREADS) \
   SDC_FILE=$(SDC_$(1)) $(block_env_$(1))
@@ -102,8 +90,7 @@ $(BUILD_ROOT)/%/reports/route.png: $(BUILD_ROOT)/%/final.gds FORCE
 # --------------------------------------------------------------------------
 
 level_views := $(foreach corner,slow typ fast,$(level_dir)/views/$(LEVEL)_$(corner).lib) \
-               $(level_dir)/views/$(LEVEL).lef \
-               $(if $(filter acq_branch,$(LEVEL)),$(branch_published))
+               $(level_dir)/views/$(LEVEL).lef
 
 .PHONY: cts groute route final views
 cts:    $(level_dir)/cts.odb

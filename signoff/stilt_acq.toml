@@ -9,9 +9,10 @@ design  = "design.json"
 # rising edges coincide at the ports
 related_clocks = [["clk", "aclk"]]
 
-# Branch views, which -D branch_views=DIR points at another set
+# The routed branch's views. -D branch_views=build/acq_branch/abstract takes
+# the placed branch's abstract instead, as CI does before routing.
 [vars]
-branch_views = "build/acq_branch/abstract"
+branch_views = "build/acq_branch/views"
 
 # ===========================================================================
 # Modes
