@@ -4,7 +4,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $out_dir/route.odb slow
+if {[info exists ::env(FINISH_FROM)]} {
+  load_checkpoint $out_dir/$::env(FINISH_FROM) slow
+} else {
+  load_checkpoint $out_dir/route.odb slow
+}
 
 # --------------------------------------------------------------------------
 # Fill and supplies

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 LEVEL       ?= acq_branch
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 BUILD_ROOT  ?= build
 PKG_FILE    ?= rtl/stilt_pkg.sv
 CLOCK_PERIOD_PS ?= 8680

@@ -2,7 +2,7 @@
 # route.mk  Clock trees, routing, final layout and hand-off views
 # ==========================================================================
 
-ROUTE_THREADS ?= 6
+ROUTE_THREADS ?= 8
 ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # --------------------------------------------------------------------------
@@ -43,11 +43,22 @@ $(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/groute.odb FORCE
 	  -o $@ -- \
 	  $(call route_env,$*) ROUTE_STEP=detail $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl
 
-$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/route.odb FORCE
+# The top's routed database goes through a timing and slew ECO first
+finish_from_acq_branch := route.odb
+finish_from_stilt_acq  := eco.odb
+
+$(BUILD_ROOT)/stilt_acq/eco.odb: $(BUILD_ROOT)/stilt_acq/route.odb FORCE
+	@$(STAGE) eco $(BUILD_ROOT)/stilt_acq \
+	  -i $< $(SDC_stilt_acq) $(FLOW_DIR)/eco.tcl $(common_scripts) $(call route_branch_inputs,stilt_acq) \
+	  -o $@ -- \
+	  $(call route_env,stilt_acq) $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl
+
+.SECONDEXPANSION:
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/$$(finish_from_$$*) FORCE
 	@$(STAGE) finish $(BUILD_ROOT)/$* \
 	  -i $< $(FLOW_DIR)/finish.tcl $(common_scripts) $(call route_branch_inputs,$*) \
 	  -o $@ $(BUILD_ROOT)/$*/final.def $(BUILD_ROOT)/$*/final.v $(BUILD_ROOT)/$*/final_nominal.spef -- \
-	  $(call route_env,$*) $(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl
+	  $(call route_env,$*) $(if $(filter stilt_acq,$*),FINISH_FROM=eco.odb) $(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl
 
 # The top takes the routed branch's GDS as the cell acq_branch. The branch
 # is built by its own targets first (make final views LEVEL=acq_branch).
@@ -92,13 +103,14 @@ $(BUILD_ROOT)/%/reports/route.png: $(BUILD_ROOT)/%/final.gds FORCE
 level_views := $(foreach corner,slow typ fast,$(level_dir)/views/$(LEVEL)_$(corner).lib) \
                $(level_dir)/views/$(LEVEL).lef
 
-.PHONY: cts groute route final views
+.PHONY: cts groute route eco final views
 cts:    $(level_dir)/cts.odb
 groute: $(level_dir)/groute.odb
 route:  $(level_dir)/route.odb
+eco:    $(level_dir)/eco.odb
 final:  $(level_dir)/final.odb $(level_dir)/final.gds
 views:  $(level_views)
 
 # Stage databases stay when make reaches them only through the chain
 .PRECIOUS: $(BUILD_ROOT)/%/cts.odb $(BUILD_ROOT)/%/groute.odb $(BUILD_ROOT)/%/route.odb \
-           $(BUILD_ROOT)/%/final.odb
+           $(BUILD_ROOT)/%/eco.odb $(BUILD_ROOT)/%/final.odb

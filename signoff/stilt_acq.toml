@@ -5,6 +5,10 @@
 include = "signoff/stilt_acq.limits.toml"
 design  = "design.json"
 
+# The top holds four branches and 78,000 placed cells, so every tool
+# gets three times its usual time
+patience = 3
+
 # aclk is divided from the source of clk outside the block, and their
 # rising edges coincide at the ports
 related_clocks = [["clk", "aclk"]]
@@ -128,6 +132,20 @@ name = "acq_branch"
 lef  = "$branch_views/acq_branch.lef"
 gds  = "build/acq_branch/final.gds"
 lib  = { slow = "$branch_views/acq_branch_slow.lib", typical = "$branch_views/acq_branch_typ.lib", fast = "$branch_views/acq_branch_fast.lib" }
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the control port answers only OKAY (0) or SLVERR (2) (Stilt-ACQ interface, section 1.4), so bit 0 of both responses is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words at byte addresses (Stilt-ACQ interface, section 3), so the two low address bits select no register and are not decoded"
 
 # ===========================================================================
 # Crossings
