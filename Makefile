@@ -43,15 +43,15 @@ test: model-test bench
 # ---------------------------------------------------------------------------
 
 # Every level from RTL to GDS, the whole sign-off of each, then the
-# project's own checks. A failure stops the target, so it is the next work.
+# project's own checks, which all run even when one fails. A failure stops
+# the target, so it is the next work.
 signoff:
 	$(MAKE) final LEVEL=acq_branch FLOW_THREADS=$(THREADS)
 	$(MAKE) views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
 	signoff run signoff/acq_branch.toml -j $(THREADS)
 	$(MAKE) final views LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
 	signoff run signoff/stilt_acq.toml -j $(THREADS)
-	$(MAKE) checks
-	$(MAKE) flat-timing ir-levels
+	$(MAKE) -k checks flat-timing ir-levels
 
 signoff-fast:
 	signoff run signoff/acq_branch.toml --only lock,design,bench,mutants --out build/signoff/acq_branch.fast

@@ -24,21 +24,45 @@ set_propagated_clock [all_clocks]
 set_routing_rules
 set_dont_use $dont_use_cells
 
-# The kit's extraction rules are nominal only. Sign-off scales capacitance
-# by 1.12 and 0.88, which the margins below stand in for.
+# Wire RC for the nets that the repair makes, as in route.tcl
+proc load_corner_wire_models {} {
+  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+        continue
+      }
+      if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
+        regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
+      }
+      eval $line -corner $corner
+    }
+  }
+}
+load_corner_wire_models
+
+# The kit's extraction rules are nominal only, so each corner reads the
+# extraction with sign-off's capacitance scale (1.12 slow, 0.88 fast). On
+# weak drivers the scale alone moved the worst setup path by 0.5 ns.
+set spef_scale [file join [file dirname [file normalize [info script]]] spef_scale.py]
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 proc extract_both {label} {
-  global out_dir rcx_rules
+  global out_dir rcx_rules spef_scale
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $out_dir/eco_$label.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco_$label.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec python3 $spef_scale \
+      $out_dir/eco_$label.spef $out_dir/eco_${label}_$corner.spef $scale
+    read_spef -corner $corner $out_dir/eco_${label}_$corner.spef
   }
 }
 extract_both routed
 
 # Sign-off's 5% OCV
+set_operating_conditions -analysis_type on_chip_variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -54,10 +78,23 @@ proc slack_line {label} {
 slack_line routed
 report_check_types -max_slew -max_capacitance -violators
 
-# Cells as routed
+# Cells and connections as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set routed_masters [dict create]
 foreach inst [[block] getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed_pins [dict create]
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
 }
 
 global_route -start_incremental
@@ -100,7 +137,11 @@ proc split_clock_net {net_name} {
     set name clock_repeater_[incr repeater_count]
     insert_buffer -buffer_cell $clock_buffer_cell -load_pins $loads \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    set loads [get_pins $name/A]
+    set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    set loads [get_pins "[$buffer getName]/A"]
+    if {[llength $loads] != 1} {
+      fail "repeater [$buffer getName] has no input pin in the timer"
+    }
   }
   puts "Clock net $net_name: $count loads behind $repeater_count repeaters"
 }
@@ -126,9 +167,16 @@ insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $skew_pin \
 repair_design -slew_margin 25 -cap_margin 20
 set test_inputs [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_inputs
-repair_timing -setup -setup_margin 0.12 -skip_last_gasp -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -skip_last_gasp -max_passes 10 -repair_tns 100
 unset_case_analysis $test_inputs
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# In shift the tester drives both resets like scan inputs, and sign-off
+# checks their hold to the synchronizers' first stages (-0.068 ns at the
+# fast corner). The func SDC has no hold check from them, so it is lifted
+# for a second hold repair.
+unset_path_exceptions -hold -from [get_ports {rst_n aresetn}]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 slack_line repaired
 
 # --------------------------------------------------------------------------
@@ -155,15 +203,43 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $out_dir/reports/eco_check_placement.rpt
 
-# Wires of every net on a changed cell are routed again
-set destroyed 0
+# Wires of every new net, every net whose pins changed and every net on a
+# changed cell are routed again. The router rejects its own off-grid jogs
+# at macro, branch and port pins when it reads them back (DRT-1010), and a
+# split net keeps its old wire with such a jog, so those nets go too.
+set reroute [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+    if {$net ne "NULL"} {
+      dict set reroute [$net getName] 1
     }
+  }
+}
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+    dict set reroute $name 1
+  }
+}
+foreach net [[block] getNets] {
+  if {[llength [$net getBTerms]]} {
+    dict set reroute [$net getName] 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set reroute [$net getName] 1
+      break
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $reroute] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
 puts "ECO nets rerouted: $destroyed"

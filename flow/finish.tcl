@@ -4,11 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-if {[info exists ::env(FINISH_FROM)]} {
-  load_checkpoint $out_dir/$::env(FINISH_FROM) slow
-} else {
-  load_checkpoint $out_dir/route.odb slow
-}
+load_checkpoint $out_dir/route.odb slow
 
 # --------------------------------------------------------------------------
 # Fill and supplies

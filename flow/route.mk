@@ -43,22 +43,19 @@ $(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/groute.odb FORCE
 	  -o $@ -- \
 	  $(call route_env,$*) ROUTE_STEP=detail $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl
 
-# The top's routed database goes through a timing and slew ECO first
-finish_from_acq_branch := route.odb
-finish_from_stilt_acq  := eco.odb
-
+# Timing and slew ECO on the routed top, not yet part of the chain to the
+# final database: its detailed route does not converge (runs/stilt_acq_signoff.rst)
 $(BUILD_ROOT)/stilt_acq/eco.odb: $(BUILD_ROOT)/stilt_acq/route.odb FORCE
 	@$(STAGE) eco $(BUILD_ROOT)/stilt_acq \
-	  -i $< $(SDC_stilt_acq) $(FLOW_DIR)/eco.tcl $(common_scripts) $(call route_branch_inputs,stilt_acq) \
+	  -i $< $(SDC_stilt_acq) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_scale.py $(common_scripts) $(call route_branch_inputs,stilt_acq) \
 	  -o $@ -- \
 	  $(call route_env,stilt_acq) $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl
 
-.SECONDEXPANSION:
-$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/$$(finish_from_$$*) FORCE
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/route.odb FORCE
 	@$(STAGE) finish $(BUILD_ROOT)/$* \
 	  -i $< $(FLOW_DIR)/finish.tcl $(common_scripts) $(call route_branch_inputs,$*) \
 	  -o $@ $(BUILD_ROOT)/$*/final.def $(BUILD_ROOT)/$*/final.v $(BUILD_ROOT)/$*/final_nominal.spef -- \
-	  $(call route_env,$*) $(if $(filter stilt_acq,$*),FINISH_FROM=eco.odb) $(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl
+	  $(call route_env,$*) $(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl
 
 # The top takes the routed branch's GDS as the cell acq_branch. The branch
 # is built by its own targets first (make final views LEVEL=acq_branch).
