@@ -23,7 +23,7 @@ R1   serious  A dwell that ends on the 16th          Dwells count stored spectra
               about 1,900 cycles before it is        after the 16th spectrum's last the model), ``test=missing``
               written, and sweep reads meet power    word. The store is frozen for  (a sample missing just before
               stage writes.                          the window, and a spectrum     the freeze). Four-state
-                                                     starting inside it is dropped. simulation: not written yet.
+                                                     starting inside it is dropped. simulation (make four-state).
 R2   serious  The track offset restarted each dwell, Offset from m, which counts    ``test=workload`` (three dwells,
               so later dwells smeared a moving       every segment since the        nonzero Doppler rate, peak and
               carrier and the seed was 140 kHz off.  acquisition's first; the seed  seed against the model).
@@ -44,11 +44,15 @@ R5   serious  A one-``aclk`` strobe is seen twice    Requests cross as toggles, 
 R6   serious  A 60 um power-macro channel is 118%    Channel of at least 120 um     Placement of ``acq_branch`` and
               full.                                  with read registers, hold      the floorplan check in CI.
                                                      delays and ties only.
-R7   serious  SRAM input hold is 0.85 to 1.05 ns     Early SRAM clocks and delay    Branch sign-off: hold +0.011 ns
-              at the slow corner.                    cells.                         at the fast corner; top not routed.
-R8   moderate ``irq`` from a ``clk`` register cannot ``irq`` and every ``axi_*``    Sign-off timing of the AXI port
-              meet its 8.7 ns budget.                output leave ``aclk``          budgets: placed timing only so
-                                                     registers.                     far.
+R7   serious  SRAM input hold is 0.85 to 1.05 ns     Early SRAM clocks and delay    Branch sign-off: hold +0.011 ns.
+              at the slow corner.                    cells.                         Open at the top: its sign-off
+                                                                                    misses hold by 0.174 ns at the
+                                                                                    map macros' A_DIN (library hold
+                                                                                    0.91 ns behind a 0.30 ns clock
+                                                                                    slew).
+R8   moderate ``irq`` from a ``clk`` register cannot ``irq`` and every ``axi_*``    Top sign-off: port budgets of
+              meet its 8.7 ns budget.                output leave ``aclk``          ``irq`` and ``axi_*`` met in
+                                                     registers.                     both modes at every corner.
 R9   moderate Port groups constrained in one mode    Every port constrained in both ``signoff run --early`` on both
               only.                                  modes; branch views without    levels in CI.
                                                      case analysis.
@@ -60,14 +64,15 @@ R11  moderate The map address wrapped the rate, so   Rates do not wrap, bins do.
               rate 15 was checked against rate 0.
 R12  moderate An NCO loading only on ``smp_valid``   Load on arrival; five cycles   ``test=track``.
               made the round trip 12 cycles.         from discriminator to NCO.
-R13  moderate The size ratio allowed three times     ``size_ratio = 1.0`` in the    Branch sign-off size check
-              the estimate.                          limits.                        (20,612 of 32,000); top not run.
+R13  moderate The size ratio allowed three times     ``size_ratio = 1.0`` in the    Sign-off size checks: branch
+              the estimate.                          limits.                        20,612 of 32,000, top 21,223 of
+                                                                                    28,000.
 R14  minor    At L = 8 the bus grew to 640 bits.     80 bits per branch, two beats  Specification and first
                                                      per group at L = 8.            synthesis.
 R15  minor    The power macros do not fit the west   West end.                      Floorplan of ``acq_branch``.
               half of a branch.
 R16  note     Clocks from two ports count as         ``related_clocks`` in the      ``signoff run`` crossings at
-              unrelated unless related.              top's configuration.           the top: not run yet.
+              unrelated unless related.              top's configuration.           the top: pass.
 ==== ======== ====================================== ============================== ==================================
 
 2 Findings of the second plan review

@@ -37,14 +37,24 @@ stilt_acq   global route, map     -0.110    --        +0.087    0          --   
             paths in channels
 stilt_acq   detailed route        --        --        --        --         0     --           stilt_acq_route.rst
             (scratch run)
+stilt_acq   global route, make    -0.110    -0.210    +0.087    0          --    --           stilt_acq_signoff.rst
+stilt_acq   final, make           --        --        --        --         0     --           stilt_acq_signoff.rst
+stilt_acq   sign-off              -0.272    -0.669    -0.174    --         0     591,670      SIGNOFF FAIL, pending
+stilt_acq   ECO repair (own       -0.098    -0.098    +0.050    --         --    --           stilt_acq_signoff.rst
+            extraction, OCV)
+stilt_acq   ECO, every wire       -0.741    -1.017    -0.172    --         0     --           stilt_acq_signoff.rst
+            routed again
+stilt_acq   ECO, changed and      --        --        --        --         320k  --           stilt_acq_signoff.rst
+            pin nets routed                                                      (stopped)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
-The sign-off figures of ``acq_branch`` are recorded in runs/signoff.csv by
-``signoff run signoff/acq_branch.toml --record``.
+The sign-off figures of both levels are recorded in runs/signoff.csv by
+``signoff run signoff/NAME.toml --record``. The top's sign-off area is the
+cell area of its own cells and the map macros, without the branches.
 
 2 Pictures
 ==========
 
 The committed layout pictures are acq_branch_place.png,
-acq_branch_route.png and stilt_acq_place.png. The top has no routed
-picture because it is not routed.
+acq_branch_route.png, stilt_acq_place.png and stilt_acq_route.png, the
+last of the layout that was signed off.

@@ -230,3 +230,6 @@ Fill, GDS, the top's views and pin order, the timing after routing, the
 layout picture, the stricter antenna deck and ``signoff run signoff/stilt_acq.toml`` were not run. The new
 floorplan has not yet been run through ``make``, so build/stilt_acq still
 holds the earlier placement and tree.
+
+The flow has since built the same layout through ``make``, and its
+sign-off is recorded in stilt_acq_signoff.rst.

@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. stilt_acq_signoff.rst  Routed top through sign-off and ECO
+.. ===========================================================================
+
+===========================================================
+Run record: routed top, first sign-off and the timing ECO
+===========================================================
+
+1 What was run
+==============
+
+The branch was rebuilt from commit 021b77e with ``make final views
+LEVEL=acq_branch`` at eight threads. Every output came out byte for byte
+as before (the GDS stage found its input unchanged), and ``signoff run
+signoff/acq_branch.toml --record`` gave SIGNOFF PASS with the same figures
+as runs/signoff.csv already held (setup +0.209 ns, hold +0.011 ns).
+
+``make final LEVEL=stilt_acq`` then built the top through make for the
+first time on the floorplan of runs/stilt_acq_route.rst, on the routed
+branch's views. The flow reproduced the scratch run exactly::
+
+    FIGURES groute     setup -1.352 ns  tns -311.651 ns  hold -0.517 ns
+    FIGURES repaired   setup -0.116 ns  tns -0.226 ns  hold 0.087 ns
+    FIGURES groute overflow markers 0
+    FIGURES antenna    setup -0.110 ns  tns -0.210 ns  hold 0.087 ns
+    FIGURES route drc 0
+    [INFO ANT-0002] Found 0 net violations.
+
+Stage times were 76 s (placement), 359 s (clock tree), 885 s (global
+route) and about 14 minutes of detailed route.
+
+2 First sign-off of the top
+===========================
+
+``signoff run signoff/stilt_acq.toml -j 8`` on that layout took 22 minutes
+(DRC 1,286 s of it) and gave SIGNOFF FAIL. DRC, LVS, routing, antenna,
+grid, IR, equivalence, crossings, bench, gate simulation, coverage,
+mutants and levels passed. The misses::
+
+    fail setup/func/slow_1p08V_125C: -0.2716 ns, req_raddr[6]_reg/Q to rdata[14]_reg/D; 5 of 9232 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.17402 ns, u_map.g_bank[0].u_bank.din[0]_reg/Q to u_map.g_bank[0].u_bank.u_macro/A_DIN[0]; 12 of 9227 endpoints miss
+    fail hold/shift/fast_1p32V_m40C: -0.068007 ns, aresetn to u_axi_reset.chain[0]_reg/D
+    fail slew/func/slow_1p08V_125C: 14 pins over; worst u_map.g_bank[0].u_bank.u_macro/A_DIN[22] 1.021 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst place9415/X 389.5 fF (at most 300)
+    fail port_skew/func/slow_1p08V_125C/clk: 0.51292 ns (at most 0.5), u_map.s1[80]_reg/CLK at 2.509, mean 3.022
+    fail slew/func/typ_1p20V_25C: 707.83 ps (at most 150), u_map.s3_half[16]_reg/CLK; 9 of 4123 pins over
+    fail constant_output: axi_bresp[0], axi_rresp[0]
+    fail unread_input: axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1]
+
+Diagnosis
+---------
+
+* The setup path is the register read multiplexer from the AXI request
+  registers (aclk) to ``rdata`` (clk). It runs through a ``sg13g2_buf_1``
+  driving 212 fF (1.09 ns) and an ``sg13g2_inv_1`` driving 125 fF
+  (1.24 ns). The repair at global route saw -0.110 ns on estimated wires;
+  the extracted wires and sign-off's 5% OCV cost another 0.16 ns.
+* The hold misses end at the map macros' data inputs. The ``din``
+  registers hang on the map's gated clock (2.638 ns at the slow corner),
+  the macro on the register tree through ``early_5_buf`` (2.972 ns), which
+  drives 220 fF, so the macro's clock slew is 0.30 ns and its hold time
+  0.91 ns. The same nets carry the slew misses (A_DIN up to 1.021 ns).
+* The clock slew miss is one net, ``clknet_5_8__leaf_u_map.pipe_clk``. Its
+  level-5 buffer stands at y = 1,251 um and its five loads at y = 45 to
+  371 um, so about 900 um of wire hangs on one driver.
+* ``u_map.s1[80]`` is a port register 13 ps further ahead of the mean than
+  the 0.5 ns that the limits allow.
+* The structure items follow the interface: responses are OKAY (0) or
+  SLVERR (2), and registers are words at byte addresses. They are listed
+  under ``[[allow]]`` with their reasons.
+
+ECO attempts
+------------
+
+flow/eco.tcl (``make eco LEVEL=stilt_acq``) works on route.odb. It
+extracts the routed wires with OpenRCX, scales the capacitance by 1.12
+and 0.88 for the two corners as sign-off does (flow/spef_scale.py), and
+sets 5% OCV. It then places two repeaters along the long clock wire and a
+buffer on the clock pin of ``u_map.s1[80]``, runs ``repair_design`` (25%
+slew and 20% capacitance margin), setup repair in func (0.10 ns margin),
+and hold repair (0.05 ns), once more with the resets' hold check of shift
+lifted. Only new and resized cells are legalized.
+
+The scaling mattered. On the first layout the nominal extraction gave the
+worst setup path +0.24 ns in a single-corner session, and sign-off's
+parasitics -0.27 ns, with the weak drivers of section 2 taking most of the
+difference. With the scale and OCV the ECO's own timing read::
+
+    FIGURES routed     setup -0.439 ns  tns -3.277 ns  hold -0.227 ns
+    FIGURES repaired   setup -0.098 ns  tns -0.098 ns  hold 0.050 ns
+
+The repair itself is quick (85 buffers and 13 resizes for slew and
+capacitance, 21 resizes for setup, 120 hold buffers). Routing the changes
+back did not close. The first two attempts ran on nominal wires without
+the scale and the later ones with it:
+
+=============================================== ============================================
+wires destroyed                                 result
+=============================================== ============================================
+nets on new or resized cells                    DRT-1010, a non-orthogonal Metal2 segment on
+                                                net501, a net split by the repair
+also nets whose pins changed                    DRT-1010 on the same net, as new nets were
+                                                not yet included
+every signal wire, guides kept                  0 DRC and 0 antenna violations after 3
+                                                passes, but the ECO's extraction then gave
+                                                setup -0.741 ns, hold -0.172 ns and 30 slew
+                                                misses at A_DIN up to 0.83 ns, since every
+                                                net had a new route that the repair never saw
+new nets, changed nets and every net on a       DRT-1010 on 30 untouched nets at macro,
+changed cell                                    branch and port pins (the router's own
+                                                off-grid jogs read back)
+as above, plus every net on a macro, branch     320,188 violations at 80% of the first pass;
+or port pin (2,492 nets)                        stopped as not converging
+=============================================== ============================================
+
+The ECO is therefore not in the chain to the final database, and the
+layout of section 2 is the top's best routed database. The next attempt
+should keep every untouched wire, route the changed nets in a scratch
+session with the others held as special wiring, and splice them back, or
+repair the macro-pin jogs in the database before the incremental route.
+
+Fix for the structure items
+---------------------------
+
+Both are allowed under ``[[allow]]`` in signoff/stilt_acq.toml with
+their reasons from the interface.
