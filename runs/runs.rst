@@ -39,7 +39,7 @@ stilt_acq   detailed route        --        --        --        --         0    
             (scratch run)
 stilt_acq   global route, make    -0.110    -0.210    +0.087    0          --    --           stilt_acq_signoff.rst
 stilt_acq   final, make           --        --        --        --         0     --           stilt_acq_signoff.rst
-stilt_acq   sign-off              -0.272    -0.669    -0.174    --         0     591,670      SIGNOFF FAIL, pending
+stilt_acq   sign-off              -0.272    -0.669    -0.174    --         0     591,670      SIGNOFF OPEN
 stilt_acq   ECO repair (own       -0.098    -0.098    +0.050    --         --    --           stilt_acq_signoff.rst
             extraction, OCV)
 stilt_acq   ECO, every wire       -0.741    -1.017    -0.172    --         0     --           stilt_acq_signoff.rst

@@ -35,7 +35,9 @@ route) and about 14 minutes of detailed route.
 ``signoff run signoff/stilt_acq.toml -j 8`` on that layout took 22 minutes
 (DRC 1,286 s of it) and gave SIGNOFF FAIL. DRC, LVS, routing, antenna,
 grid, IR, equivalence, crossings, bench, gate simulation, coverage,
-mutants and levels passed. The misses::
+mutants and levels passed. A second whole run on the same layout, with
+``--record`` and with the misses listed in signoff/pending, gave SIGNOFF
+OPEN (27 passed, open: slack, clocks, electrical). The misses::
 
     fail setup/func/slow_1p08V_125C: -0.2716 ns, req_raddr[6]_reg/Q to rdata[14]_reg/D; 5 of 9232 endpoints miss
     fail hold/func/slow_1p08V_125C: -0.17402 ns, u_map.g_bank[0].u_bank.din[0]_reg/Q to u_map.g_bank[0].u_bank.u_macro/A_DIN[0]; 12 of 9227 endpoints miss

@@ -58,7 +58,8 @@ Closed:
   both levels, through `make`; CI.
 - `acq_branch` is routed, streamed and signed off: SIGNOFF PASS.
 - `stilt_acq` is routed (0 DRC, 0 antenna violations) and streamed, with
-  its views and pin order, and has a whole sign-off run. DRC, LVS,
+  its views and pin order, and its whole sign-off run gives SIGNOFF OPEN
+  with the misses below in signoff/pending. DRC, LVS,
   equivalence, crossings, IR, power and levels pass.
 - The project's own checks on the routed layouts: four-state simulation,
   kit layer, scan shift and port results pass.
