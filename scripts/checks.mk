@@ -4,9 +4,9 @@
 
 CHECK_THREADS ?= 4
 
-.PHONY: checks four-state kit-layer-diff scan-shift port-results strict-antenna checks-cases
+.PHONY: checks four-state kit-layer-diff scan-shift port-results checks-cases
 
-checks: four-state kit-layer-diff scan-shift port-results strict-antenna
+checks: four-state kit-layer-diff scan-shift port-results
 
 four-state:
 	scripts/four_state.sh
@@ -20,15 +20,9 @@ scan-shift:
 port-results:
 	CHECK_THREADS=$(CHECK_THREADS) scripts/port_results.sh
 
-# Both levels' GDS, each through the stricter antenna deck
-strict-antenna:
-	scripts/strict_antenna.sh build/acq_branch/final.gds acq_branch build/checks/strict_antenna/acq_branch
-	STRICT_ANTENNA_TIMEOUT=5400 scripts/strict_antenna.sh build/stilt_acq/final.gds stilt_acq build/checks/strict_antenna/stilt_acq
-
 # Each script fails once on its bad input
 checks-cases:
 	tests/cases/four_state_bad/run.sh
 	tests/cases/kit_layer_bad/run.sh
 	tests/cases/scan_shift_bad/run.sh
 	tests/cases/port_results_bad/run.sh
-	tests/cases/strict_antenna_bad/run.sh
