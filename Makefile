@@ -54,8 +54,8 @@ signoff:
 	$(MAKE) -k checks flat-timing ir-levels
 
 signoff-fast:
-	signoff run signoff/acq_branch.toml --only lock,design,bench,mutants --out build/signoff/acq_branch.fast
-	signoff run signoff/stilt_acq.toml -D branch_views=build/acq_branch/abstract --only lock,design,bench,mutants --out build/signoff/stilt_acq.fast
+	signoff run signoff/acq_branch.toml --only lock,design,bench,coverage,mutants --out build/signoff/acq_branch.fast
+	signoff run signoff/stilt_acq.toml -D branch_views=build/acq_branch/abstract --only lock,design,bench,coverage,mutants --out build/signoff/stilt_acq.fast
 
 clean-build:
 	rm -rf build/*

@@ -366,10 +366,12 @@ L            branch       top          placed total sweep window
 8            22,796       22,118       113,302      8,192 cycles
 ============ ============ ============ ============ ================
 
-The planned size is 16,000 cells per branch, 14,000 at the top and about
-78,000 in all. L = 2 comes nearest and is the value set in ``stilt_pkg``.
-Even so the design is about a third over the plan: 29% in a branch and 52%
-at the top. The lane count moves the total by only 9%, because most of a
+The first plan estimated 16,000 cells per branch, 14,000 at the top and
+about 78,000 in all. L = 2 comes nearest and is the value set in
+``stilt_pkg``. The first synthesis came out about a third over that
+estimate, 29% in a branch and 52% at the top, and the planned size was
+corrected to at most 32,000 cells per branch and 28,000 at the top, the
+figures that the sign-off size check holds. The lane count moves the total by only 9%, because most of a
 branch is the FFT, the front end's multipliers and the power stage, and
 most of the top is the loop filter, the map pipeline and the exact
 neighbor check. The sweep window of 32,768 cycles still meets the

@@ -13,7 +13,8 @@ file mkdir $view_dir
 if {$corner eq "lef"} {
   read_physical_views
   read_db $out_dir/place.odb
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  source $flow_dir/abstract_lef.tcl
+  write_open_abstract $view_dir/$level.lef $out_dir/place.def
   exit
 }
 
@@ -21,7 +22,7 @@ if {$corner eq "lef"} {
 set ::env(TIMING_VIEW) 1
 load_checkpoint $out_dir/place.odb $corner
 read_constraints
-load_wire_models
+load_wire_models $corner
 set_routing_rules
 estimate_parasitics -placement
 

@@ -49,6 +49,19 @@ proc load_checkpoint {odb corner} {
   read_timing_views $corner
 }
 
+# Repair sees the slow corner with maximum wiring RC and the fast corner
+# with minimum RC together, as sign-off times them one at a time
+proc load_repair_corners {odb} {
+  define_corners slow fast
+  read_physical_views
+  read_db $odb
+  foreach corner {slow fast} {
+    foreach lib [concat [corner_libs $corner] [env_list BLOCK_LIBS_$corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
@@ -80,8 +93,55 @@ proc set_routing_rules {} {
   }
 }
 
-proc load_wire_models {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Kit RC with the capacitance of each corner scaled by the sign-off
+# extraction's spread around the kit's nominal rules
+array set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc load_wire_models {{corners {}}} {
+  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+      continue
+    }
+    foreach corner $corners {
+      set scaled $line
+      if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
+        set cap [expr {$cap * $::wire_cap_scale($corner)}]
+        regsub -- {-capacitance\s+\S+} $line "-capacitance $cap" scaled
+      }
+      if {[llength $corners] > 1} {
+        append scaled " -corner $corner"
+      }
+      eval $scaled
+    }
+  }
+}
+
+# Margins over sign-off, from the top's first routed run: repair at global
+# route read setup 0.16 ns better than sign-off's extraction did
+set setup_margin 0.20
+set hold_margin  0.10
+
+# At the top some cells land between macros, far from a free row
+set legalize_args [expr {$level eq "stilt_acq" ? {-max_displacement {1500 300}} : {}}]
+
+# Func setup with the test inputs held low, hold with them free
+proc slack_line {label {file {}}} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_inputs
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  unset_case_analysis $test_inputs
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set line [format "FIGURES %-10s setup %.3f ns  tns %.3f ns  hold %.3f ns" $label $setup $tns $hold]
+  puts $line
+  if {$file ne ""} {
+    set handle [open $file a]
+    puts $handle $line
+    close $handle
+  }
 }
 
 # --------------------------------------------------------------------------

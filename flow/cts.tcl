@@ -8,39 +8,12 @@ source [file join [file dirname [info script]] common.tcl]
 # Views, both corners
 # --------------------------------------------------------------------------
 
-# Repair sees the slow corner with maximum wiring RC and the fast corner
-# with minimum RC together. The spread of 12% on capacitance is that of the
-# sign-off extraction around the kit's nominal rules.
-define_corners slow fast
-read_physical_views
-read_db $out_dir/place.odb
-foreach corner {slow fast} {
-  foreach lib [concat [corner_libs $corner] [env_list BLOCK_LIBS_$corner]] {
-    read_liberty -corner $corner $lib
-  }
-}
-
-proc load_corner_wire_models {} {
-  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-  set lines [split [read $handle] \n]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    foreach line $lines {
-      if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-        continue
-      }
-      if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
-        regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
-      }
-      eval $line -corner $corner
-    }
-  }
-}
+load_repair_corners $out_dir/place.odb
 
 # Test inputs stay free, so that shift paths get hold repair too
 set ::env(TEST_INPUTS_FREE) 1
 read_constraints
-load_corner_wire_models
+load_wire_models {slow fast}
 set_routing_rules
 set_dont_use $dont_use_cells
 
@@ -66,6 +39,42 @@ foreach inst [macro_insts] {
   }
 }
 puts "Sinks clocked apart: [llength $early_sinks]"
+
+# --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+
+# A gate left where placement put it can stand far from its registers, and
+# its subtree then starts with a long wire (a map clock leaf had 900 um).
+# Each gate moves to the centre of its sinks before the tree is built.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved_gates 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    incr moved_gates
+  }
+}
+detailed_placement {*}$legalize_args
+puts "Clock gates moved to their sinks: $moved_gates"
 
 # --------------------------------------------------------------------------
 # Clock trees
@@ -235,11 +244,16 @@ proc view_latency {} {
 }
 
 # The tap is a tree net near the sink whose driver arrival suits the
-# target. Its driver gains one load, a buffer next to it that drives the
-# sink alone. The five best-scored taps are tried and the closest kept.
-set sram_lead     0.50
-set tap_buffer    sg13g2_buf_8
-set buffer_delay  0.15
+# target. Its driver gains one load, a strong buffer next to it, whose wire
+# runs to a second buffer beside the sink that drives the pin alone. One
+# buffer at the tap driving the whole wire gave a macro 0.30 ns of clock
+# slew. The five best-scored taps within reach are tried and the closest
+# kept.
+set sram_lead       0.50
+set tap_buffer      sg13g2_buf_16
+set pin_buffer_cell sg13g2_buf_8
+set buffer_delay    0.30
+set tap_reach       400.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set early_report {}
 set early_index 0
@@ -256,6 +270,7 @@ foreach entry $early_sinks {
   lassign [iterm_xy $sink] sink_x sink_y
 
   set candidates {}
+  set near {}
   foreach net [tree_nets $clock] {
     if {[string match early_* [$net getName]]} {
       continue
@@ -277,7 +292,14 @@ foreach entry $early_sinks {
     set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
     # About 0.1 ns per 500 um of buffered clock wire
     set guess [expr {$arrival + $buffer_delay + $distance * 0.0002}]
-    lappend candidates [list [expr {abs($guess - $target)}] $net $driver $x $y]
+    set candidate [list [expr {abs($guess - $target)}] $net $driver $x $y]
+    lappend candidates $candidate
+    if {$distance <= $tap_reach} {
+      lappend near $candidate
+    }
+  }
+  if {[llength $near]} {
+    set candidates $near
   }
   if {![llength $candidates]} {
     fail "no tap on the $clock tree for [iterm_name $sink]"
@@ -285,10 +307,17 @@ foreach entry $early_sinks {
 
   set name_root early_[incr early_index]
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tap_buffer] ${name_root}_buf]
+  set pin_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $pin_buffer_cell] ${name_root}_pin]
+  set wire_net [odb::dbNet_create [block] ${name_root}_wire]
   set early_net [odb::dbNet_create [block] ${name_root}_[string map {. _ / _ \\ {} [ _ ] _} [$sink_inst getName]]]
+  $wire_net setSigType CLOCK
   $early_net setSigType CLOCK
-  [$buffer findITerm X] connect $early_net
+  [$buffer findITerm X] connect $wire_net
+  [$pin_buffer findITerm A] connect $wire_net
+  [$pin_buffer findITerm X] connect $early_net
   $sink connect $early_net
+  $pin_buffer setLocation $sink_x $sink_y
+  $pin_buffer setPlacementStatus PLACED
 
   set best {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
@@ -309,6 +338,73 @@ foreach entry $early_sinks {
   lappend early_report [format "%-44s %-6s %8.3f %8.3f %8.3f  %s" [iterm_name $sink] $clock \
     $registers $target $arrival [$net getName]]
 }
+
+# --------------------------------------------------------------------------
+# Long clock wires
+# --------------------------------------------------------------------------
+
+# The tree builder can leave a leaf buffer far from its cluster, where the
+# blockages push it, and one such map leaf broke the clock slew limit
+# (708 ps at typ over 900 um). Every leaf net (no clock buffer among its
+# loads) whose driver stands farther than the reach from its loads' centre
+# gets repeaters on the line between. Trunk nets are spaced by the tree
+# builder and keep their latency.
+set clock_reach   250.0
+set repeater_cell sg13g2_buf_16
+set repeater_count 0
+estimate_parasitics -placement
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set load_iterms {}
+  set xs 0
+  set ys 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+      lappend loads [iterm_name $iterm]
+      lappend load_iterms $iterm
+      lassign [iterm_xy $iterm] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+  }
+  if {![llength $loads] || !$leaf} {
+    continue
+  }
+  lassign [iterm_xy [$net getFirstOutput]] x0 y0
+  set x1 [expr {$xs / [llength $loads]}]
+  set y1 [expr {$ys / [llength $loads]}]
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {int($distance / $clock_reach)}]
+  if {$count < 1} {
+    continue
+  }
+  set pins [lmap load $loads {sta::find_pin $load}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    if {"NULL" in $pins || [llength $pins] != [llength $load_iterms]} {
+      fail "clock net [$net getName]: [llength $pins] of [llength $load_iterms] loads found in the timer"
+    }
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [expr {($x0 + ($x1 - $x0) * $fraction) / double($dbu)}]
+    set y [expr {($y0 + ($y1 - $y0) * $fraction) / double($dbu)}]
+    set name clock_repeater_[incr repeater_count]
+    insert_buffer -buffer_cell $repeater_cell -load_pins $pins \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set new_net [[lindex $load_iterms 0] getNet]
+    $new_net setSigType CLOCK
+    set repeater [[$new_net getFirstOutput] getInst]
+    set load_iterms [list [$repeater findITerm A]]
+    set pins [list [sta::find_pin "[$repeater getName]/A"]]
+  }
+  puts [format "Clock net %s: %.0f um to its loads, %d repeaters" [$net getName] $distance $count]
+}
+puts "Clock repeaters: $repeater_count"
 global_connect
 estimate_parasitics -placement
 
@@ -329,13 +425,16 @@ estimate_parasitics -placement
 # Setup is repaired in func, with the test inputs held low as sign-off
 # holds them. Hold is repaired with them free, so that shift paths are
 # covered too.
+# Hold buffers are slow and can break the macros' input slew limit, so
+# design repair runs again after them
 repair_design -slew_margin 20 -cap_margin 20
 set test_inputs [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_inputs
-repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10 -repair_tns 100
 unset_case_analysis $test_inputs
-repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
-detailed_placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose -report_file_name $out_dir/reports/cts_check_placement.rpt
 estimate_parasitics -placement
@@ -361,8 +460,7 @@ foreach net [[block] getNets] {
 puts "Clock nets over fanout 8: [llength $over] $over"
 
 report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+file delete $out_dir/reports/flow_slack_cts.txt
+slack_line cts $out_dir/reports/flow_slack_cts.txt
 
 write_db $out_dir/cts.odb

@@ -8,14 +8,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Views and extracted parasitics
 # --------------------------------------------------------------------------
 
-define_corners slow fast
-read_physical_views
-read_db $out_dir/route.odb
-foreach corner {slow fast} {
-  foreach lib [concat [corner_libs $corner] [env_list BLOCK_LIBS_$corner]] {
-    read_liberty -corner $corner $lib
-  }
-}
+load_repair_corners $out_dir/route.odb
 
 set ::env(TEST_INPUTS_FREE) 1
 set ::clock_tree_built 1
@@ -25,23 +18,7 @@ set_routing_rules
 set_dont_use $dont_use_cells
 
 # Wire RC for the nets that the repair makes, as in route.tcl
-proc load_corner_wire_models {} {
-  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-  set lines [split [read $handle] \n]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    foreach line $lines {
-      if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-        continue
-      }
-      if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
-        regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
-      }
-      eval $line -corner $corner
-    }
-  }
-}
-load_corner_wire_models
+load_wire_models {slow fast}
 
 # The kit's extraction rules are nominal only, so each corner reads the
 # extraction with sign-off's capacitance scale (1.12 slow, 0.88 fast). On
@@ -66,15 +43,6 @@ set_operating_conditions -analysis_type on_chip_variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-proc slack_line {label} {
-  set test_inputs [get_ports {scan_en test_mode}]
-  set_case_analysis 0 $test_inputs
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  unset_case_analysis $test_inputs
-  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "FIGURES %-10s setup %.3f ns  tns %.3f ns  hold %.3f ns" $label $setup $tns $hold]
-}
 slack_line routed
 report_check_types -max_slew -max_capacitance -violators
 

@@ -97,6 +97,7 @@ $(BUILD_ROOT)/%/grid.odb: $(BUILD_ROOT)/%/floorplan.odb FORCE
 $(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/grid.odb FORCE
 	@$(STAGE) place $(BUILD_ROOT)/$* \
 	  -i $< $(SDC_$*) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(common_scripts) \
+	     $(if $(filter stilt_acq,$*),$(FLOW_DIR)/stilt_acq/regions.tcl $(FLOW_DIR)/crossings.tcl) \
 	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
 	  -o $@ -- \
 	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/place.tcl
@@ -125,7 +126,7 @@ $(branch_abstract)/acq_branch_%.lib: $(BUILD_ROOT)/acq_branch/place.odb FORCE
 
 $(branch_abstract_lef): $(BUILD_ROOT)/acq_branch/place.odb FORCE
 	@$(STAGE) abstract_lef $(BUILD_ROOT)/acq_branch \
-	  -i $< $(FLOW_DIR)/abstract.tcl $(common_scripts) \
+	  -i $< $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.tcl $(common_scripts) \
 	  -o $@ -- \
 	  $(call openroad_env,acq_branch) CORNER=lef $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 

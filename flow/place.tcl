@@ -5,9 +5,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_chains.tcl
 
-load_checkpoint $out_dir/grid.odb slow
+load_repair_corners $out_dir/grid.odb
 read_constraints
-load_wire_models
+load_wire_models {slow fast}
 set_routing_rules
 set_dont_use $dont_use_cells
 
@@ -23,7 +23,15 @@ set place_modes -timing_driven
 if {$level eq "acq_branch"} {
   lappend place_modes -routability_driven
 }
+# The top keeps its units to their sides of the spine and corridor cuts
+if {$level eq "stilt_acq"} {
+  source $flow_dir/stilt_acq/regions.tcl
+  before_global_placement
+}
 global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 1
+if {$level eq "stilt_acq"} {
+  after_global_placement
+}
 
 # Partial blockages steer global placement only. The detailed placer takes
 # them as hard and would empty the SRAM channels, so they turn soft here.
@@ -52,14 +60,15 @@ stitch_scan_chains $chain_ports $out_dir/reports/scan_chains.txt
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+detailed_placement {*}$legalize_args
 
 # Repeaters planned on a straight line across a branch or macro are moved to
 # its edge by legalization, so their nets are repaired again where they are
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -max_passes 10
-detailed_placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement {*}$legalize_args
 optimize_mirroring
 global_connect
 check_placement -verbose -report_file_name $out_dir/reports/check_placement.rpt
@@ -74,8 +83,8 @@ check_constrained
 
 estimate_parasitics -placement
 report_design_area
-report_worst_slack -max
-report_tns
+file delete $out_dir/reports/flow_slack_place.txt
+slack_line place $out_dir/reports/flow_slack_place.txt
 
 write_db $out_dir/place.odb
 write_def $out_dir/place.def

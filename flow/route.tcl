@@ -12,38 +12,13 @@ set step $::env(ROUTE_STEP)
 # Views, both corners
 # --------------------------------------------------------------------------
 
-define_corners slow fast
-read_physical_views
-read_db $out_dir/[expr {$step eq "global" ? "cts.odb" : "groute.odb"}]
-foreach corner {slow fast} {
-  foreach lib [concat [corner_libs $corner] [env_list BLOCK_LIBS_$corner]] {
-    read_liberty -corner $corner $lib
-  }
-}
-
-# Kit RC with the sign-off extraction's spread of 12% on capacitance
-proc load_corner_wire_models {} {
-  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-  set lines [split [read $handle] \n]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    foreach line $lines {
-      if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-        continue
-      }
-      if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
-        regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
-      }
-      eval $line -corner $corner
-    }
-  }
-}
+load_repair_corners $out_dir/[expr {$step eq "global" ? "cts.odb" : "groute.odb"}]
 
 set ::env(TEST_INPUTS_FREE) 1
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-load_corner_wire_models
+load_wire_models {slow fast}
 set_routing_rules
 set_dont_use $dont_use_cells
 
@@ -58,17 +33,6 @@ if {$level ne "acq_branch"} {
 }
 
 set diode_cell sg13g2_antennanp
-
-# Setup in func (test inputs low), hold with the test inputs free
-proc slack_line {label} {
-  set test_inputs [get_ports {scan_en test_mode}]
-  set_case_analysis 0 $test_inputs
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  unset_case_analysis $test_inputs
-  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "FIGURES %-10s setup %.3f ns  tns %.3f ns  hold %.3f ns" $label $setup $tns $hold]
-}
 
 if {$step eq "global"} {
 
@@ -117,7 +81,7 @@ if {$step eq "global"} {
   }
   if {$diode_count} {
     global_connect
-    detailed_placement
+    detailed_placement {*}$legalize_args
     check_placement -verbose -report_file_name $out_dir/reports/groute_check_placement.rpt
   }
   puts "Branch edge diodes: $diode_count"
@@ -133,25 +97,28 @@ if {$step eq "global"} {
   file delete $congestion
   global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
   estimate_parasitics -global_routing
-  slack_line groute
+  set figures $out_dir/reports/flow_slack_groute.txt
+  file delete $figures
+  slack_line groute $figures
 
   # Repair against the routed wires, as the tree's repair saw only
   # placement estimates
   repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$legalize_args
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   set test_inputs [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_inputs
-  repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10 -repair_tns 100
   unset_case_analysis $test_inputs
-  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_design -slew_margin 30 -cap_margin 30
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$legalize_args
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
-  slack_line repaired
+  slack_line repaired $figures
 
   set overflow 0
   if {[file exists $congestion]} {
@@ -169,10 +136,15 @@ if {$step eq "global"} {
   # Antennas
   # ------------------------------------------------------------------------
 
+  # Slew and capacitance are repaired with a margin above, since after
+  # antenna repair the router's estimate is stale (EST-0104) and an
+  # incremental route crashes the detailed placer, so the figures here read
+  # placement estimates
   repair_antennas $diode_cell -iterations 5 -ratio_margin 30
   check_placement -verbose -report_file_name $out_dir/reports/groute_check_placement.rpt
-  estimate_parasitics -global_routing
-  slack_line antenna
+  estimate_parasitics -placement
+  slack_line antenna $figures
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/groute_electrical.rpt
 
   write_db $out_dir/groute.odb
   exit
@@ -211,3 +183,25 @@ puts "FIGURES route drc $violations"
 
 check_antennas -report_file $out_dir/reports/route_antenna.rpt
 write_db $out_dir/route.odb
+
+# --------------------------------------------------------------------------
+# Routed timing
+# --------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal, so each corner reads the
+# extraction with sign-off's capacitance scale, to put the flow's routed
+# figure beside sign-off's
+set figures $out_dir/reports/flow_slack_route.txt
+file delete $figures
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $out_dir/route_nominal.spef
+foreach corner {slow fast} {
+  exec python3 $flow_dir/spef_scale.py $out_dir/route_nominal.spef $out_dir/route_$corner.spef \
+    $wire_cap_scale($corner)
+  read_spef -corner $corner $out_dir/route_$corner.spef
+}
+slack_line route $figures
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/route_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > $out_dir/reports/route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end >> $out_dir/reports/route_paths.rpt

@@ -10,7 +10,7 @@ set corner $::env(CORNER)
 set stage  $::env(STAGE_NAME)
 load_checkpoint $out_dir/$stage.odb $corner
 read_constraints
-load_wire_models
+load_wire_models $corner
 set_routing_rules
 estimate_parasitics -placement
 

@@ -4,21 +4,136 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# CORNER slow, typ or fast: that corner alone in this session, because
-# with several loaded every view takes the slow clock-to-output.
-# CORNER lef: abstract, netlist and pin order.
-set corner   $::env(CORNER)
+# VIEW layout: abstract and netlists.
+# VIEW timing: report, Liberty and SPEF of CORNER (slow, typ or fast), that
+# corner alone in this session, because with several loaded every view
+# takes the slow clock-to-output.
+# VIEW constraints: SDC of MODE (func or shift), and the pin order in func.
+set view     $::env(VIEW)
 set view_dir $out_dir/views
 file mkdir $view_dir
 
-if {$corner eq "lef"} {
+# ==========================================================================
+# Abstract and netlists
+# ==========================================================================
+
+if {$view eq "layout"} {
   read_physical_views
   read_db $out_dir/final.odb
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
-  write_verilog -remove_cells $filler_cells $view_dir/$level.v
+  if {$level eq "acq_branch"} {
+    source $flow_dir/abstract_lef.tcl
+    write_open_abstract $view_dir/$level.lef $out_dir/final.def
+  } else {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  }
 
-  # Pin order by edge: west and east from south to north, north and south
-  # from west to east, positions in um at the pin centre
+  # The SPEF names the antenna diodes, so it belongs to the netlist that
+  # keeps every cell
+  set physical_masters {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
+        || [string match -nocase *decap* [$master getName]]} {
+      dict set physical_masters [$master getName] 1
+    }
+  }
+  write_verilog $view_dir/$level.v
+  write_verilog -remove_cells [dict keys $physical_masters] $view_dir/${level}_logic.v
+  puts "Logic netlist without [lsort [dict keys $physical_masters]]"
+  exit
+}
+
+# ==========================================================================
+# Constraints of one mode
+# ==========================================================================
+
+if {$view eq "constraints"} {
+  set mode $::env(MODE)
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_physical_views
+  read_db $out_dir/final.odb
+  read_timing_views slow
+  read_spef $view_dir/${level}_slow.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
+
+  # The port delays count from the register nearest the mean clock
+  # arrival, which write_sdc names by -reference_pin. The pin was chosen
+  # at the slow corner.
+  set sdc $view_dir/${level}_$mode.sdc
+  write_sdc -no_timestamp $sdc.body
+  set handle [open $sdc.body]
+  set body [read $handle]
+  close $handle
+  file delete $sdc.body
+  set handle [open $sdc w]
+  puts $handle "# $level, mode $mode, as the sign-off reads [file tail $::env(SDC_FILE)] with SIGNOFF_MODE=$mode"
+  puts $handle "# Port delays count from the -reference_pin register, chosen at the slow corner"
+  puts -nonewline $handle $body
+  close $handle
+
+  if {$mode ne "func"} {
+    exit
+  }
+
+  # ------------------------------------------------------------------------
+  # Port budgets read back from the written SDC
+  # ------------------------------------------------------------------------
+
+  set budgets {}
+  proc record_delay {direction args} {
+    set value [lindex $args 0]
+    set clock ""
+    set sides {max min}
+    for {set i 1} {$i < [llength $args] - 1} {incr i} {
+      switch -- [lindex $args $i] {
+        -clock { set clock [lindex $args [incr i]] }
+        -reference_pin { incr i }
+        -max { set sides max }
+        -min { set sides min }
+      }
+    }
+    foreach port [lindex $args end] {
+      dict set ::budgets $port clock $clock
+      dict set ::budgets $port direction $direction
+      foreach side $sides {
+        set key ${direction}_$side
+        set delay $value
+        if {[dict exists $::budgets $port $key]} {
+          set old [dict get $::budgets $port $key]
+          set delay [expr {$side eq "max" ? max($old, $value) : min($old, $value)}]
+        }
+        dict set ::budgets $port $key $delay
+      }
+    }
+  }
+  proc record_clock {args} {
+    set name [lindex $args [expr {[lsearch $args -name] + 1}]]
+    foreach port [lindex $args end] {
+      dict set ::budgets $port clock $name
+      dict set ::budgets $port direction clock
+    }
+  }
+  set reader [interp create]
+  $reader eval {
+    proc get_ports {args} { return [lindex $args end] }
+    proc get_clocks {args} { return [lindex $args end] }
+    proc get_pins {args} { return [lindex $args end] }
+    proc unknown {args} {}
+  }
+  $reader alias set_input_delay record_delay input
+  $reader alias set_output_delay record_delay output
+  $reader alias create_clock record_clock
+  $reader eval $body
+  interp delete $reader
+
+  # ------------------------------------------------------------------------
+  # Pin order
+  # ------------------------------------------------------------------------
+
+  # West and east from south to north, north and south from west to east,
+  # positions in um at the pin centre
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [[block] getDieArea]
   set pins {}
@@ -26,33 +141,61 @@ if {$corner eq "lef"} {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
+    set name [string map {\\ {}} [$bterm getName]]
+    if {![dict exists $budgets $name]} {
+      fail "port $name has no clock or delay in $sdc"
+    }
+    set budget [dict get $budgets $name]
+    if {[dict get $budget direction] eq "clock"} {
+      set timing [list [dict get $budget clock] clock - -]
+    } else {
+      set direction [dict get $budget direction]
+      foreach side {max min} {
+        if {![dict exists $budget ${direction}_$side]} {
+          fail "port $name has no $direction delay -$side in $sdc"
+        }
+      }
+      set timing [list [dict get $budget clock] $direction \
+        [format %.3f [dict get $budget ${direction}_max]] [format %.3f [dict get $budget ${direction}_min]]]
+    }
     foreach bpin [$bterm getBPins] {
       set box [$bpin getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
       if {[$box xMin] == [$die xMin]} {
-        lappend pins [list W $y [$bterm getName] [$layer getName] $x $y]
+        lappend pins [list W $y $name $layer $x $y {*}$timing]
       } elseif {[$box xMax] == [$die xMax]} {
-        lappend pins [list E $y [$bterm getName] [$layer getName] $x $y]
+        lappend pins [list E $y $name $layer $x $y {*}$timing]
       } elseif {[$box yMax] == [$die yMax]} {
-        lappend pins [list N $x [$bterm getName] [$layer getName] $x $y]
+        lappend pins [list N $x $name $layer $x $y {*}$timing]
       } else {
-        lappend pins [list S $x [$bterm getName] [$layer getName] $x $y]
+        lappend pins [list S $x $name $layer $x $y {*}$timing]
       }
     }
   }
   set handle [open $view_dir/${level}_pin_order.txt w]
-  puts $handle [format "# %-6s %-24s %-10s %10s %10s" edge pin layer x_um y_um]
+  puts $handle "# $level pin order, delays of mode func in ns from [file tail $sdc]"
+  puts $handle [format "# %-4s %-24s %-10s %10s %10s  %-6s %-6s %8s %8s" \
+    edge pin layer x_um y_um clock delay max_ns min_ns]
   foreach edge {W N E S} {
     foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-      lassign $pin side position name layer x y
-      puts $handle [format "  %-6s %-24s %-10s %10.3f %10.3f" $side $name $layer $x $y]
+      lassign $pin side position name layer x y clock direction max min
+      puts $handle [format "  %-4s %-24s %-10s %10.3f %10.3f  %-6s %-6s %8s %8s" \
+        $side $name $layer $x $y $clock $direction $max $min]
     }
   }
   close $handle
   exit
 }
+
+# ==========================================================================
+# Timing views of one corner
+# ==========================================================================
+
+set corner $::env(CORNER)
+read_physical_views
+read_db $out_dir/final.odb
 
 # --------------------------------------------------------------------------
 # Parasitics of the corner
@@ -64,9 +207,72 @@ array set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set handle [open $out_dir/final_nominal.spef]
 set text [read $handle]
 close $handle
+if {[string first "\n*C_UNIT 1 PF\n" $text] < 0} {
+  fail "final_nominal.spef does not state *C_UNIT 1 PF"
+}
+set text [string map [list "\n*C_UNIT 1 PF\n" "\n*C_UNIT $rc_scale($corner) PF\n"] $text]
+
+# Map indices of every name, and the nets that have a D_NET
+set mapped {}
+set extracted {}
+foreach line [split $text \n] {
+  if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+    dict set mapped [string map {\\ {}} $name] $index
+  } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+    dict set extracted $index 1
+  }
+}
+
+# The extractor writes no D_NET for a net without wire (an unloaded Q_N or
+# an unused input port), and a reader takes it for a net that was missed.
+# Each such net gets an empty D_NET, so that every net is annotated.
+set io_code {INPUT I OUTPUT O INOUT B}
+set empty_nets 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set nodes {}
+  foreach bterm [$net getBTerms] {
+    lappend nodes [list [string map {\\ {}} [$bterm getName]] *P [dict get $io_code [$bterm getIoType]]]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [string map {\\ {}} [[$iterm getInst] getName]]
+    if {![dict exists $mapped $inst]} {
+      fail "instance $inst of net [$net getName] is not in the name map of final_nominal.spef"
+    }
+    set mterm [$iterm getMTerm]
+    lappend nodes [list *[dict get $mapped $inst]:[$mterm getName] *I [dict get $io_code [$mterm getIoType]]]
+  }
+  if {![llength $nodes]} {
+    continue
+  }
+  set name [string map {\\ {}} [$net getName]]
+  if {![dict exists $mapped $name]} {
+    fail "net $name is not in the name map of final_nominal.spef"
+  }
+  set index [dict get $mapped $name]
+  if {[dict exists $extracted $index]} {
+    continue
+  }
+  append text "\n*D_NET *$index 0\n*CONN\n"
+  foreach node $nodes {
+    lassign $node node_name kind direction
+    append text "$kind $node_name $direction\n"
+  }
+  append text "*CAP\n"
+  set count 0
+  foreach node $nodes {
+    append text "[incr count] [lindex $node 0] 0\n"
+  }
+  append text "*END\n"
+  incr empty_nets
+}
+puts "Nets without wire given an empty D_NET: $empty_nets"
+
 set spef $view_dir/${level}_$corner.spef
 set handle [open $spef w]
-puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $rc_scale($corner) PF"] $text]
+puts -nonewline $handle $text
 close $handle
 unset text
 
@@ -78,8 +284,6 @@ unset text
 # needs, so both modes time through it
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
-read_physical_views
-read_db $out_dir/final.odb
 read_timing_views $corner
 read_spef $spef
 read_constraints
@@ -212,4 +416,17 @@ close $figures
 # Timing model
 # --------------------------------------------------------------------------
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+# write_timing_model takes no comment, so the mode goes into the library's
+# empty comment attribute afterwards
+set library $view_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $library
+set handle [open $library]
+set model [read $handle]
+close $handle
+set statement "Mode: func and shift together. Written with scan_en and test_mode free (TIMING_VIEW=1) at corner $corner."
+if {![regsub {\n(\s*)comment(\s*):\s*"";} $model "\n\\1comment\\2: \"$statement\";" model]} {
+  fail "no empty library comment in $library"
+}
+set handle [open $library w]
+puts -nonewline $handle $model
+close $handle

@@ -49,8 +49,9 @@ stilt_acq   ECO, changed and      --        --        --        --         320k 
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 The sign-off figures of both levels are recorded in runs/signoff.csv by
-``signoff run signoff/NAME.toml --record``. The top's sign-off area is the
-cell area of its own cells and the map macros, without the branches.
+``signoff run signoff/NAME.toml --record``. The top's sign-off area
+(591,670 um2) is the area of its own standard cells alone. The four map
+macros (600,410 um2) and the branches are not in it.
 
 2 Pictures
 ==========

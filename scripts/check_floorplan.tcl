@@ -272,6 +272,14 @@ if {![info exists ::env(CHECK_ODB)] || ![info exists ::env(CHECK_LEVEL)] ||
 set odb_file $::env(CHECK_ODB)
 set level    $::env(CHECK_LEVEL)
 
+# CHECK_STAGE floorplan: the database before placement, so the chains and
+# the crossings, which placement makes, are listed as not checked
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage ni {floorplan place}} {
+  puts "FAIL CHECK_STAGE is floorplan or place, not $stage"
+  exit 2
+}
+
 if {$level ni {acq_branch stilt_acq}} {
   puts "FAIL level $level is neither acq_branch nor stilt_acq"
   exit 2
@@ -302,11 +310,13 @@ if {$die_width <= 0 || $die_height <= 0 || [box_area $core] <= 0} {
 # Targets
 if {$level eq "acq_branch"} {
   set target_utilization 0.52
+  set max_die_area       1420000
   set max_layer          Metal5
   set own_chains         8
   set asynchronous_ports {}
 } else {
   set target_utilization 0.50
+  set max_die_area       8125000
   set max_layer          TopMetal1
   set own_chains         8
   set asynchronous_ports {rst_n aresetn}
@@ -357,6 +367,13 @@ if {$level eq "stilt_acq"} {
     set figure [format "%.2f x %.2f um, ratio %.4f (2:1)" [um $die_width] [um $die_height] $ratio]
     report [expr {abs($ratio - 2.0) <= 0.005 ? "PASS" : "FAIL"}] outline $figure
   }
+}
+
+# The outline goal fixed at RTL freeze
+run_check die_area {
+  set area [expr {[um $die_width] * [um $die_height]}]
+  report [expr {$area <= $max_die_area ? "PASS" : "FAIL"}] die_area \
+    [format "%.0f um2 (at most %d)" $area $max_die_area]
 }
 
 # ===========================================================================
@@ -703,10 +720,71 @@ if {$level eq "stilt_acq"} {
   }
 }
 
+# The west pins face the spine between the branch halos
+if {$level eq "stilt_acq"} {
+  run_check west_pins {
+    set halo [expr {round(5.0 * $dbu)}]
+    set south_top [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {
+      expr {[lindex [box_of [dict get $branches $index]] 3] < [lindex $core 3] ? [lindex [box_of [dict get $branches $index]] 3] : [lindex $core 3]}
+    }]]
+    set north_bottom [tcl::mathfunc::max {*}[lmap index {0 1 2 3} {
+      expr {[lindex [box_of [dict get $branches $index]] 1] > [lindex $core 1] ? [lindex [box_of [dict get $branches $index]] 1] : [lindex $core 1]}
+    }]]
+    set low [expr {$south_top + $halo}]
+    set high [expr {$north_bottom - $halo}]
+    set problems {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [rect_of [$bpin getBBox]]
+        if {[lindex $box 0] != [lindex $die 0]} {
+          continue
+        }
+        incr count
+        if {[lindex $box 1] < $low || [lindex $box 3] > $high} {
+          lappend problems [format "%s at y %.2f um" [$bterm getName] [um [lindex $box 1]]]
+        }
+      }
+    }
+    if {!$count} {
+      lappend problems "no pin on the west edge"
+    }
+    report [expr {[llength $problems] ? "FAIL" : "PASS"}] west_pins \
+      [format "%d pins within y %.2f to %.2f um" $count [um $low] [um $high]] $problems
+  }
+}
+
+# Nets across the spine and the corridor after placement, against the
+# budgets of the specification's floorplan section
+if {$level eq "stilt_acq"} {
+  if {$stage eq "floorplan"} {
+    puts [format "%-4s %-18s %s" SKIP crossings "not checked before placement"]
+  } else {
+    run_check crossings {
+      source [file normalize [file join [file dirname [info script]] .. flow crossings.tcl]]
+      set counts [count_crossings]
+      set problems {}
+      foreach cut {spine corridor} {
+        if {[dict get $counts $cut] > [dict get $crossing_budget $cut]} {
+          lappend problems "$cut [dict get $counts $cut] nets, budget [dict get $crossing_budget $cut]"
+        }
+      }
+      report [expr {[llength $problems] ? "FAIL" : "PASS"}] crossings \
+        [format "spine %d at x %.0f um, corridor %d at y %.0f um (budgets %d, %d)" \
+          [dict get $counts spine] [dict get $counts spine_x_um] [dict get $counts corridor] \
+          [dict get $counts corridor_y_um] [dict get $crossing_budget spine] [dict get $crossing_budget corridor]] \
+        $problems
+    }
+  }
+}
+
 # ===========================================================================
 # Scan chains
 # ===========================================================================
 
+if {$stage eq "floorplan"} {
+  puts [format "%-4s %-18s %s" SKIP scan_chains "not checked before placement"]
+} else {
 run_check scan_chains {
   set problems {}
   set flop_count 0
@@ -787,6 +865,7 @@ run_check scan_chains {
   }
   set figure "$total_chains chains, $flop_count flops on the own chains ($clocks)"
   report [expr {[llength $problems] ? "FAIL" : "PASS"}] scan_chains $figure $problems
+}
 }
 
 # ===========================================================================

@@ -2,8 +2,11 @@
 # flat_timing.tcl  Flat timing of the top with its routed branches
 # ===========================================================================
 # Usage: FLAT_MODE=func|shift FLAT_CORNER=slow|typ|fast sta -exit scripts/flat_timing.tcl
-#   FLAT_BRANCH_NETLIST, FLAT_TOP_NETLIST and FLAT_SDC replace the found
-#   inputs, and FLAT_NO_PARASITICS=1 permits a trial without SPEF.
+#   FLAT_BRANCH=liberty times the top on the branch Liberty view instead and
+#   compares the paths across the branch edge with the flat run's.
+#   FLAT_BUILD is the build folder of the views, FLAT_BRANCH_NETLIST,
+#   FLAT_TOP_NETLIST and FLAT_SDC replace the views' inputs, and
+#   FLAT_NO_PARASITICS=1 permits a trial without SPEF.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
@@ -23,24 +26,27 @@ proc problem {text} {
 
 proc finish {} {
   if {[llength $::problems]} {
-    puts "FAIL flat timing $::mode $::corner: [llength $::problems] problems"
+    puts "FAIL flat timing $::mode $::corner $::branch_view: [llength $::problems] problems"
     exit 1
   }
-  puts "PASS flat timing $::mode $::corner"
+  puts "PASS flat timing $::mode $::corner $::branch_view"
   exit 0
 }
 
-set mode   [setting FLAT_MODE]
-set corner [setting FLAT_CORNER]
-if {$mode ni {func shift} || $corner ni {slow typ fast}} {
-  puts "FLAT-ERROR: FLAT_MODE must be func or shift and FLAT_CORNER slow, typ or fast"
+set mode        [setting FLAT_MODE]
+set corner      [setting FLAT_CORNER]
+set branch_view [setting FLAT_BRANCH netlist]
+if {$mode ni {func shift} || $corner ni {slow typ fast} || $branch_view ni {netlist liberty}} {
+  puts "FLAT-ERROR: FLAT_MODE must be func or shift, FLAT_CORNER slow, typ or fast, FLAT_BRANCH netlist or liberty"
   puts "FAIL flat timing"
   exit 1
 }
 set trial    [expr {[setting FLAT_NO_PARASITICS 0] eq "1"}]
+set build    [setting FLAT_BUILD build]
 set out_dir  [setting FLAT_OUT build/postroute/flat_timing]
 file mkdir $out_dir
-set report   $out_dir/${mode}_$corner.rpt
+set name     ${mode}_$corner[expr {$branch_view eq "liberty" ? "_liberty" : ""}]
+set report   $out_dir/$name.rpt
 
 # ===========================================================================
 # Kit views of the corner
@@ -57,48 +63,41 @@ set libraries [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix($co
 foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   lappend libraries $kit_root/sg13g2_sram/lib/${master}_$sram_suffix($corner).lib
 }
+if {$branch_view eq "liberty"} {
+  lappend libraries $build/acq_branch/views/acq_branch_$corner.lib
+}
 
 # ===========================================================================
 # Netlists and parasitics of each level
 # ===========================================================================
 
-# The sign-off's export of a whole run, unless the flow's database is newer
-proc level_inputs {level} {
-  global corner signoff_corner
-  set signoff_netlist build/signoff/$level/layout/final.v
-  set flow_netlist    build/$level/final.v
-  set flow_database   build/$level/final.odb
-  set newer_flow [expr {[file exists $flow_database] && [file exists $signoff_netlist]
-                        && [file mtime $flow_database] > [file mtime $signoff_netlist]}]
-  if {[file exists $signoff_netlist] && !$newer_flow} {
-    return [list $signoff_netlist build/signoff/$level/parasitics/$signoff_corner($corner).spef sign-off]
-  }
-  return [list $flow_netlist build/$level/views/${level}_$corner.spef flow]
-}
-
-lassign [level_inputs acq_branch] branch_netlist branch_spef branch_source
-lassign [level_inputs stilt_acq]  top_netlist    top_spef    top_source
+# The hand-off views of each level: the netlist that keeps every cell and
+# the SPEF of the corner, which the views stage checks for every net
+set branch_netlist [setting FLAT_BRANCH_NETLIST $build/acq_branch/views/acq_branch.v]
+set top_netlist    [setting FLAT_TOP_NETLIST $build/stilt_acq/views/stilt_acq.v]
+set branch_spef    $build/acq_branch/views/acq_branch_$corner.spef
+set top_spef       $build/stilt_acq/views/stilt_acq_$corner.spef
 
 # Explicit netlists come without parasitics unless named
-set branch_netlist [setting FLAT_BRANCH_NETLIST $branch_netlist]
-set top_netlist    [setting FLAT_TOP_NETLIST $top_netlist]
 if {[setting FLAT_BRANCH_NETLIST] ne ""} {
-  set branch_spef   [setting FLAT_BRANCH_SPEF]
-  set branch_source given
+  set branch_spef [setting FLAT_BRANCH_SPEF]
 }
 if {[setting FLAT_TOP_NETLIST] ne ""} {
-  set top_spef   [setting FLAT_TOP_SPEF]
-  set top_source given
+  set top_spef [setting FLAT_TOP_SPEF]
 }
 set sdc_file [setting FLAT_SDC flow/sdc/stilt_acq.sdc]
+if {$branch_view eq "liberty"} {
+  set branch_netlist ""
+  set branch_spef    ""
+}
 
 puts "mode      $mode"
 puts "corner    $corner"
-puts "branch    $branch_netlist ($branch_source)"
-puts "top       $top_netlist ($top_source)"
+puts "branch    [expr {$branch_view eq {liberty} ? [lindex $libraries end] : $branch_netlist}]"
+puts "top       $top_netlist"
 puts "sdc       $sdc_file"
 
-foreach file [concat $libraries [list $branch_netlist $top_netlist $sdc_file]] {
+foreach file [concat $libraries [list $top_netlist $sdc_file] [expr {$branch_netlist eq "" ? {} : $branch_netlist}]] {
   if {![file readable $file]} {
     problem "missing input $file"
   }
@@ -107,9 +106,13 @@ if {[llength $problems]} {
   finish
 }
 
+# The top's SPEF comes first: each branch SPEF read after it with -path
+# joins its port nets to the top's nets at the branch pins. A top SPEF read
+# last would replace the networks of those nets and drop the branch side.
 set parasitics {}
-foreach {spef path} [list $branch_spef u_branch0 $branch_spef u_branch1 $branch_spef u_branch2 \
-                          $branch_spef u_branch3 $top_spef {}] {
+set paths [expr {$branch_view eq "liberty" ? {{}} : {{} u_branch0 u_branch1 u_branch2 u_branch3}}]
+foreach path $paths {
+  set spef [expr {$path eq "" ? $top_spef : $branch_spef}]
   if {$spef ne "" && [file readable $spef]} {
     lappend parasitics $spef $path
   } else {
@@ -122,6 +125,7 @@ foreach {spef path} [list $branch_spef u_branch0 $branch_spef u_branch1 $branch_
     }
   }
 }
+set complete [expr {[llength $parasitics] == 2 * [llength $paths]}]
 
 # ===========================================================================
 # Design
@@ -130,19 +134,25 @@ foreach {spef path} [list $branch_spef u_branch0 $branch_spef u_branch1 $branch_
 foreach library $libraries {
   read_liberty $library
 }
-
-# The branch's own netlist stands for every acq_branch instance, so no
-# branch Liberty is read
-read_verilog $branch_netlist
+if {$branch_netlist ne ""} {
+  read_verilog $branch_netlist
+}
 read_verilog $top_netlist
 link_design stilt_acq
 
-# Every instance a netlist or a kit cell, never a black box
+# Every branch the netlist or the Liberty view, and no black box
 set branches {u_branch0 u_branch1 u_branch2 u_branch3}
-foreach name $branches {
-  set cell [get_cells -quiet $name]
-  if {$cell eq "" || ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "acq_branch"} {
-    problem "$name is not linked to the branch netlist"
+foreach branch $branches {
+  set cell [get_cells -quiet $branch]
+  if {$cell eq "" || [get_property $cell ref_name] ne "acq_branch"} {
+    set linked 0
+  } elseif {$branch_view eq "netlist"} {
+    set linked [get_property $cell is_hierarchical]
+  } else {
+    set linked [expr {[get_property $cell liberty_cell] ni {"" NULL}}]
+  }
+  if {!$linked} {
+    problem "$branch is not linked to the branch [expr {$branch_view eq {netlist} ? {netlist} : {Liberty view}}]"
   }
 }
 set black_boxes {}
@@ -206,33 +216,39 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ===========================================================================
-# Checks
+# Annotation
 # ===========================================================================
 
 set handle [open $report w]
-puts $handle "Flat timing, mode $mode, corner $corner"
-puts $handle "branch netlist $branch_netlist ($branch_source), parasitics [expr {$branch_spef eq {} ? {none} : $branch_spef}]"
-puts $handle "top netlist    $top_netlist ($top_source), parasitics [expr {$top_spef eq {} ? {none} : $top_spef}]"
-puts $handle "sdc            $sdc_file\n"
+puts $handle "Flat timing, mode $mode, corner $corner, branches by their $branch_view"
+puts $handle "branch [expr {$branch_view eq {liberty} ? [lindex $libraries end] : "$branch_netlist, parasitics $branch_spef"}]"
+puts $handle "top    $top_netlist, parasitics $top_spef"
+puts $handle "sdc    $sdc_file\n"
 close $handle
 
-report_parasitic_annotation >> $report
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set handle [open $out_dir/${name}_annotation.rpt w]
+puts -nonewline $handle $annotation
+close $handle
+if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
+  problem "no annotation counts from report_parasitic_annotation"
+} elseif {$complete && ($unannotated || $partial)} {
+  problem "$unannotated drivers without parasitics and $partial partially annotated, see $out_dir/${name}_annotation.rpt"
+}
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 >> $report
-
-# Unannotated nets of the routed levels
-if {[llength $parasitics] == 10} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] && $unannotated > 0} {
-    problem "$unannotated drivers have no parasitics, see $report"
-  }
-}
 
 proc slack_figure {side} {
   set value [sta::worst_slack_cmd $side]
@@ -266,9 +282,11 @@ puts $handle [format "%-20s %s" hold_slack_ns $hold_slack]
 puts $handle [format "%-20s %s" hold_tns_ns $hold_tns]
 close $handle
 
+# The Liberty-view run serves the comparison alone, so only the flat run
+# is held to the slack
 if {$setup_slack eq "" || $hold_slack eq ""} {
   problem "no setup or no hold path was timed"
-} else {
+} elseif {$branch_view eq "netlist"} {
   if {$setup_slack < 0} {
     problem "setup slack $setup_slack ns"
   }
@@ -277,7 +295,130 @@ if {$setup_slack eq "" || $hold_slack eq ""} {
   }
 }
 
-if {[llength $parasitics] < 10} {
+# ===========================================================================
+# Paths across the branch edge
+# ===========================================================================
+
+# A path crosses where one point lies in a branch and the next does not.
+# The top net at each crossing names the path in both runs, because the
+# Liberty view has no inner pins.
+proc level_of {name} {
+  if {[regexp {^(u_branch[0-3])/} $name -> branch]} {
+    return $branch
+  }
+  return top
+}
+
+proc find_point {name} {
+  set point [get_pins -quiet $name]
+  if {$point eq ""} {
+    set point [get_ports -quiet $name]
+  }
+  if {$point eq ""} {
+    problem "$name is no pin or port of the Liberty-view design"
+  }
+  return $point
+}
+
+# The branch's own pin on a top net, which the Liberty view keeps
+proc branch_pin {net branch} {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net]] {
+    if {[string match $branch/* [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  problem "net $net reaches no pin of $branch on the Liberty view"
+  return ""
+}
+
+set crossings $out_dir/${mode}_${corner}_crossings.tsv
+set compared  $out_dir/${mode}_${corner}_models.tsv
+if {$branch_view eq "netlist"} {
+  set handle [open $crossings w]
+  puts $handle [join {check slack_ns startpoint endpoint top_nets} \t]
+  set edge_pins [get_pins [lmap branch $branches {string cat $branch /*}]]
+  foreach {check side} {setup max hold min} {
+    set found 0
+    foreach path_end [find_timing_paths -path_delay $side -through $edge_pins \
+                        -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+      set points [get_property $path_end points]
+      set nets {}
+      set previous ""
+      foreach point $points {
+        set pin [get_property $point pin]
+        set level [level_of [get_full_name $pin]]
+        if {$previous ne "" && $level ne [lindex $previous 1]} {
+          set top_pin [expr {$level eq "top" ? $pin : [lindex $previous 0]}]
+          lappend nets [get_full_name [get_nets -of_objects $top_pin]]
+        }
+        set previous [list $pin $level]
+      }
+      if {![llength $nets]} {
+        continue
+      }
+      puts $handle [join [list $check [format %.3f [get_property $path_end slack]] \
+        [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]] $nets] \t]
+      incr found
+    }
+    if {!$found} {
+      problem "no $check path crosses a branch edge"
+    }
+  }
+  close $handle
+  puts "crossings $crossings"
+} else {
+  # The same paths on the Liberty view, from the top's startpoint or
+  # through the branch pin of the first crossing, to the top's endpoint or
+  # the branch pin of the last crossing. OpenSTA 3.1 crashes on -from
+  # together with -through, so a path takes one or the other.
+  if {![file readable $crossings]} {
+    problem "missing $crossings from the flat run"
+    finish
+  }
+  set handle [open $crossings]
+  set lines [lrange [split [string trim [read $handle]] \n] 1 end]
+  close $handle
+  set output [open $compared w]
+  puts $output [join {check flat_slack_ns liberty_slack_ns error_ns startpoint endpoint} \t]
+  set worst {}
+  foreach line $lines {
+    lassign [split $line \t] check flat start end nets
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set options [list -path_delay $side]
+    if {[level_of $start] eq "top"} {
+      lappend options -from [find_point $start]
+    } else {
+      lappend options -through [branch_pin [lindex $nets 0] [level_of $start]]
+    }
+    if {[level_of $end] eq "top"} {
+      lappend options -to [find_point $end]
+    } else {
+      lappend options -to [branch_pin [lindex $nets end] [level_of $end]]
+    }
+    if {"" in $options} {
+      continue
+    }
+    set path_end [lindex [find_timing_paths {*}$options] 0]
+    if {$path_end eq ""} {
+      problem "no $check path on the Liberty view for $start -> $end"
+      continue
+    }
+    set model [format %.3f [get_property $path_end slack]]
+    set error [format %.3f [expr {$model - $flat}]]
+    puts $output [join [list $check $flat $model $error $start $end] \t]
+    if {![dict exists $worst $check] || abs($error) > abs([dict get $worst $check])} {
+      dict set worst $check $error
+    }
+  }
+  close $output
+  dict for {check error} $worst {
+    puts [format "%-14s largest model error %s ns" $check $error]
+  }
+  puts "models    $compared"
+}
+
+if {!$complete} {
   puts "NOTE: timed without parasitics, so these figures are no sign-off result"
   if {$trial} {
     puts "TRIAL: FLAT_NO_PARASITICS=1 permits it for this run"

@@ -42,24 +42,29 @@ endif
 # Targets
 # ---------------------------------------------------------------------------
 
-# One session for each mode and corner, each with its own log
+# One session for each mode and corner, each with its own log: the flat
+# run, then the top on the branch Liberty view over the same paths across
+# the branch edge. Every level's views must be built first (make views).
 flat-timing: $(flat_inputs)
 	@mkdir -p $(POSTROUTE_DIR)/flat_timing
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    log=$(POSTROUTE_DIR)/flat_timing/$${mode}_$${corner}.log; \
-	    echo "== flat timing $$mode $$corner"; \
-	    env $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(POSTROUTE_DIR)/flat_timing \
-	      timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1; \
-	    result=$$?; \
-	    grep -E '^(branch|top|parasitics|setup|hold|NOTE|TRIAL|FLAT-ERROR|Error)' $$log; \
-	    if [ $$result -ne 0 ]; then \
-	      echo "FAIL flat timing $$mode $$corner (exit $$result, log $$log)"; \
-	      status=1; \
-	    else \
-	      grep '^PASS' $$log; \
-	    fi; \
+	    for branch in netlist liberty; do \
+	      log=$(POSTROUTE_DIR)/flat_timing/$${mode}_$${corner}_$$branch.log; \
+	      echo "== flat timing $$mode $$corner, branches by their $$branch"; \
+	      env $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BRANCH=$$branch \
+	        FLAT_OUT=$(POSTROUTE_DIR)/flat_timing \
+	        timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	      result=$$?; \
+	      grep -E '^(branch|top|parasitics|setup|hold|models|NOTE|TRIAL|FLAT-ERROR|Error)' $$log; \
+	      if [ $$result -ne 0 ]; then \
+	        echo "FAIL flat timing $$mode $$corner $$branch (exit $$result, log $$log)"; \
+	        status=1; \
+	      else \
+	        grep '^PASS' $$log; \
+	      fi; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
@@ -71,4 +76,5 @@ ir-levels:
 # Each script fails on its bad inputs
 postroute-cases:
 	tests/cases/flat_timing_bad/run.sh
+	tests/cases/views_annotation_bad/run.sh
 	tests/cases/ir_levels_bad/run.sh

@@ -176,6 +176,9 @@ if {$mode eq "func"} {
   # minimum reset length counts from the pin.
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n aresetn}]
   # No hold check on the asynchronous resets, because the synchronizer
-  # takes either value at any edge
-  set_false_path -hold -from [get_ports {rst_n aresetn}]
+  # takes either value at any edge. The flow's repair keeps the check,
+  # since shift mode times it.
+  if {!$test_free} {
+    set_false_path -hold -from [get_ports {rst_n aresetn}]
+  }
 }

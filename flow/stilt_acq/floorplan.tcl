@@ -29,11 +29,10 @@ set utilization   0.50
 set map_channel   160.0
 set branch_halo   5.0
 
-# No top wire crosses a branch, so every east-west net runs in the spine and
-# every net between the south pins and the spine in the corridor west of the
-# map macros. The placed top had 487 nets across the spine and 564 across the
-# corridor, and a 120 um spine with a 40 um corridor overflowed 18,000 times
-# in global routing, mostly over u_branch3.
+# The branches are open to the top on TopMetal1 only, so east-west nets run
+# in the spine and nets between the spine and the south-east AXI pins in the
+# corridor west of the map macros. Placement regions keep each unit on its
+# side of these cuts, and the crossings are counted after placement.
 set east_width [expr {$map_width + $map_halo + $corridor}]
 
 # Height from the rows and the spine, from the width of the row and the
@@ -52,7 +51,7 @@ while {[area_left $height_area] < $top_area / $utilization} {
   set height_area [expr {$height_area + $row_height}]
 }
 set die_height [expr {max($height_rows, $height_width, $height_area)}]
-set rows [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height))}]
+set rows [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height - 1e-6))}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 set die_width [expr {round(2 * $die_height / $site_width) * $site_width}]
 
@@ -139,14 +138,13 @@ foreach {lower pair_y} [list 0 $pair_a 2 $pair_b] {
     $core_x1 [expr {$pair_y + $pair_height - $map_height - $map_halo}]] -max_density 50
 }
 
-# Gap between the pairs and the strip above bank 3: no cells, except the
-# demodulator port buffers at the east end of the gap
-set port_strip 20.0
+# The gap between the pairs holds the map's candidate logic, which reads
+# both pairs, at a density that leaves its tracks to the demodulator
+# outputs. The strip above bank 3 takes no cells.
 set street_x0 [expr {$map_x - $map_halo}]
 set street_y0 [expr {$pair_a + $pair_height + $map_halo}]
 set street_y1 [expr {$pair_b - $map_halo}]
-odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] [expr {round($street_y0 * $dbu)}] \
-  [expr {round(($core_x1 - $port_strip) * $dbu)}] [expr {round($street_y1 * $dbu)}]
+create_blockage -region [list $street_x0 $street_y0 $core_x1 $street_y1] -max_density 40
 odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] \
   [expr {round(($pair_b + $pair_height + $map_halo) * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}]
@@ -189,7 +187,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # --------------------------------------------------------------------------
 
 set pin_pitch_x 1.92
-set pin_pitch_y 1.68
+set pin_pitch_y 1.26
 set group_gap   9.6
 
 proc centred_row {names layer edge centre pitch grid} {
@@ -197,9 +195,14 @@ proc centred_row {names layer edge centre pitch grid} {
   return [place_pin_row $names $layer $edge $start $pitch]
 }
 
-# Samples and the core clock enter the spine from the west
+# Samples and the core clock enter the spine from the west, between the
+# branch halos
 set west [ports_matching {smp_valid smp_i0* smp_q0* smp_i1* smp_q1* clk rst_n smp_i2* smp_q2* smp_i3* smp_q3*}]
-centred_row $west Metal3 W $spine_y $pin_pitch_y 0.42
+set west_top [centred_row $west Metal3 W $spine_y $pin_pitch_y 0.42]
+set west_bottom [expr {$west_top - [llength $west] * $pin_pitch_y}]
+if {$west_bottom < $spine_y0 + $branch_halo || $west_top > $spine_y1 - $branch_halo} {
+  fail "west pins run past the spine between the branch halos"
+}
 
 # Demodulator outputs leave east through the street between the pairs, since
 # level with the spine they would sit behind bank 2
@@ -211,11 +214,18 @@ if {$east_bottom < $street_y0 || $east_top > $street_y1} {
   fail "demodulator pins run past the street between the map pairs"
 }
 
-# Test, then AXI, along the south edge of the east region
-set x [expr {ceil(($east_x0 + 20.0) / $site_width) * $site_width}]
+# Test pins under the row channel between u_branch2 and u_branch3, so that
+# scan nets run north through the channel to the branch pins at the spine
+set channel_x [expr {$core_x0 + $branch_width + $row_channel / 2}]
 set test [ports_matching {scan_en test_mode scan_in* scan_out*}]
-set x [place_pin_row $test Metal4 S $x $pin_pitch_x]
-set x [expr {$x + $group_gap}]
+set test_end [centred_row $test Metal4 S $channel_x $pin_pitch_x $site_width]
+set test_start [expr {$test_end - [llength $test] * $pin_pitch_x}]
+if {$test_start < $core_x0 || $test_end > $east_x0} {
+  fail "test pins run past the south row"
+}
+
+# AXI along the south edge of the east region
+set x [expr {ceil(($east_x0 + 20.0) / $site_width) * $site_width}]
 set axi [ports_matching {aclk aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r* irq}]
 set x [place_pin_row $axi Metal4 S $x $pin_pitch_x]
 if {$x > $core_x1} {

@@ -8,7 +8,8 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
-work=build/postroute/cases/flat_timing_bad
+build=${FLAT_BUILD:-build}
+work=${CASE_DIR:-build/postroute/cases/flat_timing_bad}
 rm -rf "$work"
 mkdir -p "$work"
 failures=0
@@ -17,19 +18,14 @@ failures=0
 # Netlists
 # ---------------------------------------------------------------------------
 
-# The routed netlists once they exist, else netlists written from placement
-if [[ -f build/acq_branch/final.v && -f build/stilt_acq/final.v ]]; then
-  branch=build/acq_branch/final.v
-  top=build/stilt_acq/final.v
-else
-  for level in acq_branch stilt_acq; do
-    printf 'read_db build/%s/place.odb\nwrite_verilog %s/%s.v\n' $level "$work" $level > "$work/write_$level.tcl"
-    openroad -no_init -no_splash -exit -threads 1 "$work/write_$level.tcl" > "$work/write_$level.log" 2>&1 \
-      || { echo "FAIL cannot write the placed $level netlist"; exit 1; }
-  done
-  branch=$work/acq_branch.v
-  top=$work/stilt_acq.v
-fi
+# The hand-off views of both levels (make views)
+branch=$build/acq_branch/views/acq_branch.v
+top=$build/stilt_acq/views/stilt_acq.v
+branch_spef=$build/acq_branch/views/acq_branch_slow.spef
+top_spef=$build/stilt_acq/views/stilt_acq_slow.spef
+for file in "$branch" "$top" "$branch_spef" "$top_spef"; do
+  [[ -f $file ]] || { echo "FAIL $file is missing, build both levels' views first"; exit 1; }
+done
 echo "netlists: $branch $top"
 
 # ---------------------------------------------------------------------------
@@ -39,6 +35,15 @@ echo "netlists: $branch $top"
 # u_branch2 names a module that no netlist defines
 sed 's/^ acq_branch u_branch2 / acq_branch_missing u_branch2 /' "$top" > "$work/top_black_box.v"
 grep -q '^ acq_branch_missing u_branch2 ' "$work/top_black_box.v" || { echo "FAIL u_branch2 not found in $top"; exit 1; }
+
+# The branch SPEF without the first D_NET that has a load besides its driver
+awk '
+  /^\*D_NET / && !done { held = $0 "\n"; inside = 1; pins = 0; next }
+  inside && /^\*[IP] / { pins++ }
+  inside { held = held $0 "\n"; if ($0 ~ /^\*END/) { inside = 0; if (pins >= 2) done = 1; else printf "%s", held } ; next }
+  { print }
+' "$branch_spef" > "$work/one_net_removed.spef"
+cmp -s "$branch_spef" "$work/one_net_removed.spef" && { echo "FAIL no D_NET removed from $branch_spef"; exit 1; }
 
 # The core clock at 2.0 ns in func
 sed 's/^  set clk_period  8\.680$/  set clk_period  2.000/' flow/sdc/stilt_acq.sdc > "$work/tight_clock.sdc"
@@ -68,6 +73,9 @@ expect_failure no_parasitics "no parasitics for u_branch0" \
   FLAT_BRANCH_NETLIST="$branch" FLAT_TOP_NETLIST="$top"
 expect_failure black_box "u_branch2 is not linked to the branch netlist" \
   FLAT_BRANCH_NETLIST="$branch" FLAT_TOP_NETLIST="$work/top_black_box.v" FLAT_NO_PARASITICS=1
+expect_failure one_net_removed "drivers without parasitics" \
+  FLAT_BRANCH_NETLIST="$branch" FLAT_BRANCH_SPEF="$work/one_net_removed.spef" \
+  FLAT_TOP_NETLIST="$top" FLAT_TOP_SPEF="$top_spef"
 expect_failure tight_clock "FLAT-ERROR: setup slack" \
   FLAT_BRANCH_NETLIST="$branch" FLAT_TOP_NETLIST="$top" FLAT_SDC="$work/tight_clock.sdc" FLAT_NO_PARASITICS=1
 

@@ -1,0 +1,184 @@
+# ==========================================================================
+# regions.tcl  Placement regions of the top's units
+# ==========================================================================
+
+# Synthesis is flat, so a unit's gates carry no name of their own. Each
+# gate joins the unit of the first named register or macro that its output
+# reaches. A branch claims the cones that drive its inputs, which keeps
+# every register on a branch port in the spine.
+proc unit_of_name {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^(u_branch[0-3])$} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^(u_[a-z0-9_]+)[.]} $name -> unit]} {
+    return $unit
+  }
+  return {}
+}
+
+proc label_units {} {
+  array set unit {}
+  set queue {}
+  foreach inst [[block] getInsts] {
+    set name [unit_of_name [$inst getName]]
+    if {$name ne ""} {
+      set unit([$inst getId]) $name
+      lappend queue $inst
+    }
+  }
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set inst [lindex $queue $index]
+    set name $unit([$inst getId])
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        if {![info exists unit([$source getId])] && ![[$source getMaster] isBlock]} {
+          set unit([$source getId]) $name
+          lappend queue $source
+        }
+      }
+    }
+  }
+  return [array get unit]
+}
+
+# Region geometry from the fixed macros
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[block] getCoreArea]
+set branch_boxes {}
+set bank_boxes {}
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$inst getMaster] getName] eq "acq_branch"} {
+    lappend branch_boxes $rect
+  } else {
+    lappend bank_boxes $rect
+  }
+}
+set halo [expr {round(5.0 * $dbu)}]
+set east_x0  [tcl::mathfunc::max {*}[lmap box $branch_boxes {lindex $box 2}]]
+set spine_y0 [tcl::mathfunc::min {*}[lmap box $branch_boxes {expr {[lindex $box 3] < [$core yMax] ? [lindex $box 3] : [$core yMax]}}]]
+set spine_y1 [tcl::mathfunc::max {*}[lmap box $branch_boxes {expr {[lindex $box 1] > [$core yMin] ? [lindex $box 1] : [$core yMin]}}]]
+set banks_y0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 1}]]
+set banks_y1 [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 3}]]
+set keep_out [expr {round(([$core yMax] + [$core yMin]) / 4.0)}]
+set keep_out_x0 [expr {[$core xMax] + [$core xMin] - $keep_out}]
+
+# Spine: register file, track loop, adder tree, samples and branch ports.
+# East: AXI south of the banks, the map at them, the peak check north of
+# them beside the keep-out.
+set spine_box [list [$core xMin] [expr {$spine_y0 + $halo}] $east_x0 [expr {$spine_y1 - $halo}]]
+set regions [dict create \
+  spine [list units {u_regs u_track u_psum u_samples u_core_reset u_branch0 u_branch1 u_branch2 u_branch3} \
+               boxes [list $spine_box]] \
+  axi   [list units {u_axi u_axi_reset} \
+               boxes [list [list $east_x0 [$core yMin] [$core xMax] $banks_y0]]] \
+  map   [list units {u_map} \
+               boxes [list [list $east_x0 $banks_y0 [$core xMax] $banks_y1]]] \
+  peak  [list units {u_peak} \
+               boxes [list [list $east_x0 $banks_y1 $keep_out_x0 [$core yMax]]]]]
+
+array set unit [label_units]
+set members [dict create]
+foreach inst [[block] getInsts] {
+  if {[info exists unit([$inst getId])]} {
+    dict lappend members $unit([$inst getId]) $inst
+  }
+}
+
+# OpenROAD's global placer counts every fixed macro of the die into each
+# region's free area and diverges, so the regions are kept by hand: each
+# unit's cells start spread over their region, and after global placement
+# any cell outside its region moves to the nearest point inside it.
+expr {srand(7)}
+set region_notes {}
+set region_cells [dict create]
+dict for {name spec} $regions {
+  set cells {}
+  foreach unit_name [dict get $spec units] {
+    if {![dict exists $members $unit_name]} {
+      fail "unit $unit_name has no cells for region $name"
+    }
+    lappend cells {*}[dict get $members $unit_name]
+  }
+  dict set region_cells $name $cells
+  lappend region_notes [format "%-8s %6d cells" $name [llength $cells]]
+}
+
+proc seed_regions {} {
+  global regions region_cells
+  dict for {name cells} $region_cells {
+    lassign [lindex [dict get $regions $name boxes] 0] x0 y0 x1 y1
+    foreach inst $cells {
+      if {[$inst isFixed]} {
+        continue
+      }
+      $inst setLocation [expr {$x0 + int(rand() * ($x1 - $x0))}] [expr {$y0 + int(rand() * ($y1 - $y0))}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Returns the number of cells moved
+proc clamp_regions {{names {}}} {
+  global regions region_cells dbu
+  set margin [expr {round(20.0 * $dbu)}]
+  set moved 0
+  dict for {name cells} $region_cells {
+    if {[llength $names] && $name ni $names} {
+      continue
+    }
+    lassign [lindex [dict get $regions $name boxes] 0] x0 y0 x1 y1
+    foreach inst $cells {
+      if {[$inst isFixed]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      if {$x >= $x0 && $x + [$box getDX] <= $x1 && $y >= $y0 && $y + [$box getDY] <= $y1} {
+        continue
+      }
+      set depth [expr {int(rand() * $margin)}]
+      set x [expr {min(max($x, $x0 + $depth), $x1 - [$box getDX] - $depth)}]
+      set y [expr {min(max($y, $y0 + $depth), $y1 - [$box getDY] - $depth)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# --------------------------------------------------------------------------
+# Placement steps
+# --------------------------------------------------------------------------
+
+proc before_global_placement {} {
+}
+
+proc after_global_placement {} {
+  global out_dir region_notes flow_dir
+  source $flow_dir/crossings.tcl
+  set crossings [count_crossings]
+  set handle [open $out_dir/reports/crossings.txt w]
+  foreach line $region_notes {
+    puts $handle "region   $line"
+  }
+  dict for {key value} $crossings {
+    puts $handle [format "%-16s %s" $key $value]
+  }
+  close $handle
+  puts "Crossings: $crossings"
+}
