@@ -46,12 +46,13 @@ test: model-test bench
 # project's own checks, which all run even when one fails. A failure stops
 # the target, so it is the next work.
 signoff:
-	$(MAKE) final LEVEL=acq_branch FLOW_THREADS=$(THREADS)
-	$(MAKE) views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
+	$(MAKE) final views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
 	signoff run signoff/acq_branch.toml -j $(THREADS)
 	$(MAKE) final views LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
 	signoff run signoff/stilt_acq.toml -j $(THREADS)
 	$(MAKE) -k checks flat-timing ir-levels
+	$(MAKE) load-views LEVEL=acq_branch
+	$(MAKE) load-views LEVEL=stilt_acq
 
 signoff-fast:
 	signoff run signoff/acq_branch.toml --only lock,design,bench,coverage,mutants --out build/signoff/acq_branch.fast

@@ -137,3 +137,63 @@ F5   note     Some mutants change nothing seen at    None. Listed in the run    
               saturation, which no 12-bit input
               reaches.
 ==== ======== ====================================== ============================== ==================================
+
+4 Findings of the floorplan reviews
+===================================
+
+After the first routed top, the floorplan was amended for the outline
+goal and reviewed against the budgets (O1 to O4). The routed top's
+floorplan change (test pins under the row channel, 1.26 um west pitch,
+branch abstract open on TopMetal1) was reviewed again by one reviewer who
+read only the requirements and the floorplan and outline sections (O5 to
+O12).
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+O1   serious  At a 2,012 um die the corridor is      Test pins under the row        Crossing count in the floorplan
+              about 119 um, with about 576 derated   channel; units held to the     check after global placement:
+              upright tracks against 564 measured    spine by placement regions,    936 at the goal outline, 787 on
+              crossings.                             so only the AXI request and    the routed outline, both over
+                                                     response cross.                400. Regions were not usable
+                                                                                    (run record: top floorplans at
+                                                                                    the outline goal).
+O2   serious  A 144 um spine has about 464 derated   Crossings cut to those the     Same check: 771 at the goal
+              horizontal tracks against 487          function needs, about 280.     outline and 502 on the routed
+              measured crossings.                                                   outline, over 325. Open.
+O3   moderate TopMetal1 is at 3.28 um pitch, so      Budgets at 3.28 um; the branch Routed top's global route over
+              about ten tracks fit between straps    abstract obstructs TopMetal1   the branches; abstract written
+              37.8 um apart.                         only at its straps.            by flow/abstract_lef.tcl.
+O4   minor    99 west pins at 1.68 um span 164.6 um  1.26 um pitch and a bounds     Floorplan check ``west_pins``.
+              against 134.7 um of spine between the  check of the west row.
+              branch halos.
+O5   serious  The routed outline fills 36.4% of the  None in this floorplan: at the Listed in signoff/pending
+              area left to the top against 50%; a    goal outline (4,029.60 x       (``die_area_um2``) with the two
+              4,021.92 x 2,010.96 um die would meet  2,014.74 um) global routing    goal attempts.
+              it.                                    did not converge.
+O6   moderate The budgets are derived for a 144 um   The specification states the   Floorplan section of the
+              spine and the goal corridor, not for   budgets' source outline.       specification.
+              the routed outline.
+O7   moderate At L = 8 the partial sums of one       None: ``SWEEP_LANES`` is       Sign-off size and goals checks
+              column would put 368 nets across the   frozen at 2.                   at L = 2.
+              row channel cut.
+O8   moderate A TopMetal1 run across a branch has    Antenna repair after global    Sign-off antenna check and the
+              about 1,519 um2 of metal, beyond one   route with a 30% ratio margin, kit deck in DRC on the routed
+              minimum diode's protection for a small and diodes at the branch edges top.
+              gate.                                  (flow/route.tcl).
+O9   moderate The keep-out holds no cells and no     Fill is not routing: the GDS   DRC in the top's sign-off.
+              routing, so its density windows may    stage fills the whole die.
+              fail metal density.
+O10  minor    82 test pins at 1.92 um span 157 um,   Pins centred under the channel Floorplan check ``pin_sides``;
+              beyond the 39.84 um channel.           reach the channel through the  global and detailed route of the
+                                                     14.5 um band below the south   routed top.
+                                                     branches' obstructions.
+O11  minor    2 x 2,109.24 um is 4,218.48 um, not    The width is rounded to the    Floorplan check ``outline``
+              4,218.72 um.                           0.48 um site, ratio 2.0001.    (2:1 within 0.005).
+O12  minor    The top's grid names no upright strap  The top's grid has TopMetal1   Grid check and IR drop in the
+              layer for its own cells, and such      straps at a 75.6 um pitch,     top's sign-off; global route of
+              straps take signal tracks.             which now also cross the       the routed top.
+                                                     branches between the branch's
+                                                     own straps, leaving about 16
+                                                     signal tracks per 75.6 um.
+==== ======== ====================================== ============================== ==================================

@@ -320,9 +320,27 @@ spine, where the partial-sum adders and the loop filter sit, so the
 branches of a row are at most 40 um. The east region holds the AXI logic
 at its south end beside the AXI pins, the four map macros above it as two
 face-to-face pairs with a channel of at least 120 um, and the peak check at
-its north end below the keep-out. Samples enter on the west edge, the
-demodulator outputs leave on the east edge, and AXI, ``irq`` and the test
-ports are on the south edge.
+its north end below the keep-out. Samples enter on the west edge, at a
+1.26 um pitch that keeps the 99 pins within the spine between the branch
+halos. The demodulator outputs leave on the east edge through the street
+between the map pairs. AXI and ``irq`` are on the south edge of the east
+region, and the test ports on the south edge under the row channel between
+``u_branch2`` and ``u_branch3``, so that the scan nets run north through
+the channel to the branch pins at the spine.
+
+The branch abstract obstructs Metal1 to Metal5 over the whole branch and
+TopMetal1 only at its supply straps, which are its VDD and VSS pins 37.8 um
+apart. About ten TopMetal1 tracks (3.28 um pitch) between straps are open
+to the top's north-south nets, each of which gets a diode at the branch
+edge, because no signal layer lies above TopMetal1.
+
+Nets that cross the spine and the corridor are counted after global
+placement, sweeping an upright cut along the spine east of the western
+branches and a level cut along the map column, and held by the floorplan
+check to budgets of 325 nets across the spine and 400 across the corridor.
+These budgets follow from the derated Metal3 and Metal5 tracks of a 144 um
+spine (about 464) and the upright tracks of the corridor and the map
+column at the outline goal (about 576).
 
 Inside a branch (R0 view, pins at the east end of the north edge) the two
 power macros sit face to face at the west end, bank 0 at the south edge in

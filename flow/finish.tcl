@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $out_dir/route.odb slow
+load_checkpoint $out_dir/eco.odb slow
 
 # --------------------------------------------------------------------------
 # Fill and supplies

@@ -8,10 +8,11 @@ set margin_y      7.56
 
 # Top rows: branches side by side with a plain channel, a spine between rows
 set row_channel   39.84
-set spine         147.42
+set spine         240.0
 
-# East region: a map macro with its halo, and the corridor west of it. The
-# spine and the corridor give the 2:1 die of 529 rows that the outline goal
-# allows (4,029.48 x 2,014.74 um).
+# East region: a map macro with its halo, and the corridor west of it. At
+# the outline goal (a 147.42 um spine and a 114.52 um corridor) global
+# routing did not converge (runs/stilt_acq_outline.rst), so the routed
+# outline keeps these.
 set map_halo      10.0
-set corridor      114.52
+set corridor      300.0

@@ -23,13 +23,11 @@ set place_modes -timing_driven
 if {$level eq "acq_branch"} {
   lappend place_modes -routability_driven
 }
-# The top keeps its units to their sides of the spine and corridor cuts
+global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 1
+
+# The top's crossings of the spine and the corridor, against their budgets
 if {$level eq "stilt_acq"} {
   source $flow_dir/stilt_acq/regions.tcl
-  before_global_placement
-}
-global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 1
-if {$level eq "stilt_acq"} {
   after_global_placement
 }
 

@@ -38,21 +38,17 @@ $(BUILD_ROOT)/%/groute.odb: $(BUILD_ROOT)/%/cts.odb FORCE
 	  -o $@ -- \
 	  $(call route_env,$*) ROUTE_STEP=global $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl
 
-$(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/groute.odb FORCE
+# Detailed route, then the scripted ECO on the routed database in the same
+# session (flow/eco.tcl), which writes eco.odb, unchanged where routing left
+# no miss
+$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/groute.odb FORCE
 	@$(STAGE) route $(BUILD_ROOT)/$* \
-	  -i $< $(SDC_$*) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/spef_scale.py $(common_scripts) $(call route_branch_inputs,$*) \
-	  -o $@ -- \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/spef_scale.py \
+	     $(common_scripts) $(call route_branch_inputs,$*) \
+	  -o $@ $(BUILD_ROOT)/$*/route.odb -- \
 	  $(call route_env,$*) ROUTE_STEP=detail $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl
 
-# Timing and slew ECO on the routed top, not yet part of the chain to the
-# final database: its detailed route does not converge (runs/stilt_acq_signoff.rst)
-$(BUILD_ROOT)/stilt_acq/eco.odb: $(BUILD_ROOT)/stilt_acq/route.odb FORCE
-	@$(STAGE) eco $(BUILD_ROOT)/stilt_acq \
-	  -i $< $(SDC_stilt_acq) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_scale.py $(common_scripts) $(call route_branch_inputs,stilt_acq) \
-	  -o $@ -- \
-	  $(call route_env,stilt_acq) $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl
-
-$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/route.odb FORCE
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/eco.odb FORCE
 	@$(STAGE) finish $(BUILD_ROOT)/$* \
 	  -i $< $(FLOW_DIR)/finish.tcl $(common_scripts) $(call route_branch_inputs,$*) \
 	  -o $@ $(BUILD_ROOT)/$*/final.def $(BUILD_ROOT)/$*/final.v $(BUILD_ROOT)/$*/final_nominal.spef -- \
@@ -127,7 +123,7 @@ level_views := $(foreach corner,slow typ fast,$(level_dir)/views/$(LEVEL)_$(corn
 .PHONY: cts groute route eco final views load-views
 cts:    $(level_dir)/cts.odb
 groute: $(level_dir)/groute.odb
-route:  $(level_dir)/route.odb
+route:  $(level_dir)/eco.odb
 eco:    $(level_dir)/eco.odb
 final:  $(level_dir)/final.odb $(level_dir)/final.gds
 views:  $(level_views)

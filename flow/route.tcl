@@ -191,17 +191,24 @@ write_db $out_dir/route.odb
 # The kit's extraction rules are nominal, so each corner reads the
 # extraction with sign-off's capacitance scale, to put the flow's routed
 # figure beside sign-off's
+proc read_routed_parasitics {odb label} {
+  global out_dir flow_dir wire_cap_scale
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$out_dir/${label}_nominal.spef \
+    openroad -no_init -no_splash -exit -threads [thread_count] $flow_dir/extract.tcl \
+    > $out_dir/logs/extract_$label.log 2>@1
+  foreach corner {slow fast} {
+    exec python3 $flow_dir/spef_scale.py $out_dir/${label}_nominal.spef $out_dir/${label}_$corner.spef \
+      $wire_cap_scale($corner)
+    read_spef -corner $corner $out_dir/${label}_$corner.spef
+  }
+}
+
 set figures $out_dir/reports/flow_slack_route.txt
 file delete $figures
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out_dir/route_nominal.spef
-foreach corner {slow fast} {
-  exec python3 $flow_dir/spef_scale.py $out_dir/route_nominal.spef $out_dir/route_$corner.spef \
-    $wire_cap_scale($corner)
-  read_spef -corner $corner $out_dir/route_$corner.spef
-}
+read_routed_parasitics $out_dir/route.odb route
 slack_line route $figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/route_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > $out_dir/reports/route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end >> $out_dir/reports/route_paths.rpt
+
+source $flow_dir/eco.tcl

@@ -46,7 +46,27 @@ stilt_acq   ECO, every wire       -0.741    -1.017    -0.172    --         0    
             routed again
 stilt_acq   ECO, changed and      --        --        --        --         320k  --           stilt_acq_signoff.rst
             pin nets routed                                                      (stopped)
+acq_branch  rebuild, both corners  +0.231    0         -0.501    --         --    731,661      runs.rst (this table)
+            at placement, scaled
+            RC, 0.2 ns margin
+acq_branch  clock tree            +0.192    0         +0.091    --         --    772,657      runs.rst (this table)
+acq_branch  global route, repair  -0.237    -1.613    +0.084    0          --    --           runs.rst (this table)
+acq_branch  route, own scaled     +0.293    0         +0.012    --         0     --           runs.rst (this table)
+            extraction
+acq_branch  ECO in the route      +0.297    0         +0.051    --         0     776,649      runs.rst (this table)
+            session (7 cells,
+            6 nets)
+stilt_acq   goal outline,         -1.187    --        --        stopped    --    --           stilt_acq_outline.rst
+            street closed
+stilt_acq   goal outline,         +0.260    --        -0.461    stopped    --    --           stilt_acq_outline.rst
+            street at 40%
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
+
+Rows marked "this table" are the flow's own figures from the stage
+reports (reports/flow_slack_STAGE.txt): setup in ``func`` and hold with
+the test inputs free, both corners loaded, on the kit's RC scaled by 1.12
+and 0.88 (placement and global route) or on the nominal extraction scaled
+alike (route, ECO), with 5% OCV.
 
 The sign-off figures of both levels are recorded in runs/signoff.csv by
 ``signoff run signoff/NAME.toml --record``. The top's sign-off area

@@ -138,13 +138,14 @@ foreach {lower pair_y} [list 0 $pair_a 2 $pair_b] {
     $core_x1 [expr {$pair_y + $pair_height - $map_height - $map_halo}]] -max_density 50
 }
 
-# The gap between the pairs holds the map's candidate logic, which reads
-# both pairs, at a density that leaves its tracks to the demodulator
-# outputs. The strip above bank 3 takes no cells.
+# Gap between the pairs and the strip above bank 3: no cells, except the
+# demodulator port buffers at the east end of the gap
+set port_strip 20.0
 set street_x0 [expr {$map_x - $map_halo}]
 set street_y0 [expr {$pair_a + $pair_height + $map_halo}]
 set street_y1 [expr {$pair_b - $map_halo}]
-create_blockage -region [list $street_x0 $street_y0 $core_x1 $street_y1] -max_density 40
+odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] [expr {round($street_y0 * $dbu)}] \
+  [expr {round(($core_x1 - $port_strip) * $dbu)}] [expr {round($street_y1 * $dbu)}]
 odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] \
   [expr {round(($pair_b + $pair_height + $map_halo) * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}]

@@ -99,11 +99,10 @@ foreach inst [[block] getInsts] {
 }
 
 # OpenROAD's global placer counts every fixed macro of the die into each
-# region's free area and diverges, so the regions are kept by hand: each
-# unit's cells start spread over their region, and after global placement
-# any cell outside its region moves to the nearest point inside it.
-expr {srand(7)}
-set region_notes {}
+# region's free area and diverges (GPL-0304), and seeding the units in their
+# regions and moving strays back after placement raised the crossings, so
+# the regions are not imposed. Each unit's share of cells inside its region
+# is reported after global placement, beside the crossing counts.
 set region_cells [dict create]
 dict for {name spec} $regions {
   set cells {}
@@ -114,70 +113,43 @@ dict for {name spec} $regions {
     lappend cells {*}[dict get $members $unit_name]
   }
   dict set region_cells $name $cells
-  lappend region_notes [format "%-8s %6d cells" $name [llength $cells]]
 }
 
-proc seed_regions {} {
+proc region_notes {} {
   global regions region_cells
+  set notes {}
   dict for {name cells} $region_cells {
     lassign [lindex [dict get $regions $name boxes] 0] x0 y0 x1 y1
+    set inside 0
     foreach inst $cells {
-      if {[$inst isFixed]} {
-        continue
-      }
-      $inst setLocation [expr {$x0 + int(rand() * ($x1 - $x0))}] [expr {$y0 + int(rand() * ($y1 - $y0))}]
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-
-# Returns the number of cells moved
-proc clamp_regions {{names {}}} {
-  global regions region_cells dbu
-  set margin [expr {round(20.0 * $dbu)}]
-  set moved 0
-  dict for {name cells} $region_cells {
-    if {[llength $names] && $name ni $names} {
-      continue
-    }
-    lassign [lindex [dict get $regions $name boxes] 0] x0 y0 x1 y1
-    foreach inst $cells {
-      if {[$inst isFixed]} {
-        continue
-      }
       set box [$inst getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-      if {$x >= $x0 && $x + [$box getDX] <= $x1 && $y >= $y0 && $y + [$box getDY] <= $y1} {
-        continue
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        incr inside
       }
-      set depth [expr {int(rand() * $margin)}]
-      set x [expr {min(max($x, $x0 + $depth), $x1 - [$box getDX] - $depth)}]
-      set y [expr {min(max($y, $y0 + $depth), $y1 - [$box getDY] - $depth)}]
-      $inst setLocation $x $y
-      incr moved
     }
+    lappend notes [format "%-8s %6d cells, %5.1f%% inside" $name [llength $cells] \
+      [expr {100.0 * $inside / max(1, [llength $cells])}]]
   }
-  return $moved
+  return $notes
 }
 
 # --------------------------------------------------------------------------
-# Placement steps
+# After global placement
 # --------------------------------------------------------------------------
-
-proc before_global_placement {} {
-}
 
 proc after_global_placement {} {
-  global out_dir region_notes flow_dir
+  global out_dir flow_dir crossing_budget
   source $flow_dir/crossings.tcl
   set crossings [count_crossings]
   set handle [open $out_dir/reports/crossings.txt w]
-  foreach line $region_notes {
+  foreach line [region_notes] {
     puts $handle "region   $line"
   }
   dict for {key value} $crossings {
     puts $handle [format "%-16s %s" $key $value]
+  }
+  dict for {key value} $crossing_budget {
+    puts $handle [format "%-16s %s" ${key}_budget $value]
   }
   close $handle
   puts "Crossings: $crossings"
