@@ -6,9 +6,18 @@
 exec env CHECK_ODB="$1" CHECK_LEVEL="$2" openroad -no_init -no_splash -exit -threads 1 "$0"
 
 set failures 0
+set misses 0
+
+# CHECK_LISTED names checks whose failure stands as a listed miss in
+# signoff/pending: they print MISS and do not fail the run
+set listed [expr {[info exists ::env(CHECK_LISTED)] ? $::env(CHECK_LISTED) : {}}]
 
 proc report {status name figure {details {}}} {
-  global failures
+  global failures listed
+  if {$status eq "FAIL" && $name in $listed} {
+    set status MISS
+    incr ::misses
+  }
   puts [format "%-4s %-18s %s" $status $name $figure]
   foreach line [lrange $details 0 9] {
     puts "       $line"
@@ -16,7 +25,7 @@ proc report {status name figure {details {}}} {
   if {[llength $details] > 10} {
     puts "       ... [expr {[llength $details] - 10}] more"
   }
-  if {$status ne "PASS"} {
+  if {$status ni {PASS MISS}} {
     incr failures
   }
 }
@@ -965,5 +974,9 @@ if {$failures} {
   puts "check_floorplan $level: $failures failed"
   exit 1
 }
-puts "check_floorplan $level: all checks passed"
+if {$misses} {
+  puts "check_floorplan $level: no failure beyond $misses listed misses"
+} else {
+  puts "check_floorplan $level: all checks passed"
+}
 exit 0
