@@ -17,22 +17,19 @@ hypothesis-map SRAMs. The SoC sees only the top. Its ports, registers and
 cycle timing are given in the Stilt-ACQ interface document, and its function
 in the Stilt-ACQ specification.
 
-The partition is signed off (SIGNOFF PASS). The top is not. Its sign-off run
-on the present layout gives SIGNOFF OPEN, with setup -0.272 ns and hold
--0.174 ns in ``func`` at the slow corner, hold -0.068 ns in ``shift`` at the
-fast corner, and misses on the input slew of the map macros, one output
-capacitance, the slew of one map clock wire and the skew of one port
-register (Run record: routed top, first sign-off and the timing ECO,
-section 2). Every view of the top in section 9 is taken from that layout,
+The partition is signed off (SIGNOFF PASS). The top is not. Its sign-off
+run on the routed layout of commit fdbffbe passes DRC, LVS, IR drop and
+hold at every corner and mode, and misses setup by 0.310 ns in ``func`` at
+the slow corner, the slew and capacitance limits on a few repeaters, one
+antenna net, the clock slew on nine map registers and the skew of two port
+registers (Run record: routed top, first sign-off and the timing ECO,
+section 5). Every view of the top in section 9 is taken from that layout,
 which is the best routed database.
 
-The floorplan is being redesigned for timing closure. The top returns to
-the outline fixed at RTL freeze (section 5), the test pins move to the
-south edge under the row channel between ``u_branch2`` and
-``u_branch3``, and the branch abstract is opened on TopMetal1 between its
-supply straps so that the top's signals can cross the branches. Figures
-marked "present layout" below come from the layout of the sign-off run and
-will change with the redesign.
+The branch abstract is open on TopMetal1 between its supply straps, so that
+the top's signals can cross the branches north to south. The test pins sit
+on the south edge under the row channel between ``u_branch2`` and
+``u_branch3``.
 
 2 Clocks
 ========
@@ -136,10 +133,10 @@ derated by 5% early and late. In ``func`` the sign-off holds ``scan_en`` and
 
 Each delay counts from the mean arrival of its clock at the top's
 registers, as the sign-off measures it, and not from the clock pin. At the
-slow corner of the present layout this arrival is 3.022 ns for ``clk`` and
-3.851 ns for ``aclk``, and the registers on port paths lie within 0.513 ns
-and 0.073 ns of it (top sign-off run). The ``clk`` figure is 13 ps over the
-0.5 ns allowance at one register, ``u_map.s1[80]``. The Liberty views time
+slow corner of the routed layout this arrival is 3.076 ns for ``clk`` and
+3.986 ns for ``aclk`` (top sign-off run). Two ``clk`` registers on port
+paths lie 0.603 ns from it, over the 0.5 ns allowance (``u_map.s1[118]``
+is the worst). The Liberty views time
 every port against its clock pin, so they include the arrival.
 
 5 Floorplan, pins and keep-out
@@ -153,35 +150,34 @@ edge   ports
 ====== ==================================================================
 west   samples, ``clk``, ``rst_n``, centred on the spine between the
        branch rows
-east   ``dmd_*``
-south  ``axi_*``, ``irq``, ``aclk``, ``aresetn`` at the south end of the
-       east region, and the test ports (under the row channel between
-       ``u_branch2`` and ``u_branch3`` after the redesign)
+east   ``dmd_*``, through the street between the map pairs
+south  the test ports under the row channel between ``u_branch2`` and
+       ``u_branch3``, then ``axi_*``, ``irq``, ``aclk`` and ``aresetn`` at
+       the south end of the east region
 ====== ==================================================================
 
-The present layout has the sizes and pin rows below (flow run of the
-present layout, Run record: routed top, first sign-off and the timing ECO,
-section 1). The pin order view gives every pin's position (section 9).
+The routed layout of commit fdbffbe has the sizes and pin rows below. The
+pin order view gives every pin's position, clock and budget (section 9).
 
 ============== ==========================================================
-item           present layout
+item           routed layout
 ============== ==========================================================
 die            4,218.72 x 2,109.24 um (8,898,293 um2)
 keep-out       527.31 um square, x 3,691.41 to 4,218.72 um, y 1,581.93 to
                2,109.24 um
-west pins      99 on Metal3 at 1.68 um pitch, y 972.30 to 1,136.94 um
-east pins      111 on Metal3 at 1.68 um pitch, y 700.56 to 885.36 um
-south pins     82 test pins, then 115 AXI, clock and reset pins, on Metal4
-               at 1.92 um pitch, x 3,131.04 to 3,516.96 um
+west pins      99 on Metal3 at 1.26 um pitch, y 992.88 to 1,116.36 um
+east pins      111 on Metal3 at 1.26 um pitch, y 723.66 to 862.26 um
+south pins     82 test pins on Metal4 at 1.92 um pitch, x 1,482.72 to
+               1,638.24 um, and 115 AXI, clock and reset pins, x 3,131.04
+               to 3,349.92 um
 ============== ==========================================================
 
-The redesigned outline is the one fixed at RTL freeze, about
-4,023 x 2,012 um, and the top's limits hold its die area to at most
-8,125,000 um2.
+The outline goal of the top's limits is at most 8,125,000 um2. Two
+floorplans at that size did not route (Run record: top floorplans at the
+outline goal), so the routed die misses the goal, a miss that is listed.
 
 The keep-out at the north-east corner is left for the SoC's fuse bank. Its
-side is a quarter of the die height, which gives about 503 um at the
-redesigned outline. It holds no cells and no rows, and the top's database
+side is a quarter of the die height. It holds no cells and no rows, and the top's database
 obstructs Metal1 to Metal5 over it. The top's TopMetal1 and TopMetal2
 supply straps run through it. The SoC may use Metal1 to Metal5 inside the
 keep-out.
@@ -189,16 +185,15 @@ keep-out.
 Over the rest of the block every metal layer is taken. The top routes
 signals up to TopMetal1, its grid uses TopMetal1 and TopMetal2, and the
 branches obstruct Metal1 to Metal5, so the SoC routes no signal over the
-block. Note that the top's LEF of the present layout obstructs all seven
-layers over the whole die, the keep-out included, so the abstract does not
-yet show the keep-out.
+block. Note that the top's LEF obstructs all seven layers over the whole
+die, the keep-out included, so the abstract does not show the keep-out.
 
 6 Supply and IR drop
 ====================
 
 The block has one supply pair at 1.20 V nominal (1.08 V at the slow
 corner, 1.32 V at the fast corner). The SRAM supplies are joined to it
-inside. The supply pins of the present layout are listed below.
+inside. The supply pins of the routed layout are listed below.
 
 ====== =========== ========================================================
 pin    layer       shapes
@@ -219,9 +214,9 @@ shares and the measured drops.
 ============== ======= ================== ================== ==================
 level          share   VSS                VDD                run
 ============== ======= ================== ================== ==================
-``acq_branch`` 1.5%    0.072% (0.869 mV)  0.069% (0.825 mV)  branch sign-off
-``stilt_acq``  1.0%    0.117% (1.40 mV)   0.105% (1.26 mV)   top sign-off
-added          2.5%    0.19%              0.17%              ``make ir-levels``
+``acq_branch`` 1.5%    0.053% (0.64 mV)   0.073% (0.87 mV)   branch sign-off
+``stilt_acq``  1.0%    0.149% (1.78 mV)   0.086% (1.04 mV)   top sign-off
+added          2.5%    0.202%             0.159%             ``make ir-levels``
 ============== ======= ================== ================== ==================
 
 The added figures take stated currents of 121 mA in each branch and 70 mA
@@ -243,9 +238,9 @@ glitch power is left out. Every pin was annotated from that run.
 ============== ========== =================================================
 level          power      run
 ============== ========== =================================================
-``acq_branch`` 14.27 mW   branch sign-off
-``stilt_acq``  73.48 mW   top sign-off, in which each branch counts at the
-                          14.27 mW of its own run (57.09 mW for four)
+``acq_branch`` 14.25 mW   branch sign-off
+``stilt_acq``  73.56 mW   top sign-off, in which each branch counts at the
+                          14.25 mW of its own run (57.0 mW for four)
 ============== ========== =================================================
 
 The top's own cells and map macros take the remaining 16.39 mW. Power was
@@ -260,7 +255,7 @@ clock gate through its test enable and passes both resets straight from
 their ports, and ``scan_en`` selects the scan input of every scan flop. Both
 must be low in functional operation. The chains are stitched by location
 after placement, and no chain mixes ``clk`` and ``aclk``. The table gives
-their lengths (scan chain reports of the present layout).
+their lengths (scan chain reports of the routed layout).
 
 ============= ============== ======== ==========================================
 port bits     level          clock    flops per chain
@@ -374,51 +369,50 @@ same paths across the branch edge (the 10 worst of each path group, for
 setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
-The first table gives the worst slack of the whole design in the flat run,
-on the present routed databases of both levels.
+The first table gives the worst slack of the whole design in the flat run
+on the routed databases of commit fdbffbe, with the flow's extraction
+scaled per corner.
 
-======== ========= ============ ============ ============================
-mode     corner    setup (ns)   hold (ns)    worst hold path
-======== ========= ============ ============ ============================
-``func`` slow      -0.439       -0.227       map data register to SRAM
-``func`` typ       1.928        -0.109       map data register to SRAM
-``func`` fast      2.870        -0.078       ``u_axi`` toggle to pending
-``shift`` slow     13.915       -0.227       map data register to SRAM
-``shift`` typ      17.873       -0.109       map data register to SRAM
-``shift`` fast     20.068       -0.112       ``aresetn`` to synchronizer
-======== ========= ============ ============ ============================
+========= ========= ============ ============ ============================
+mode      corner    setup (ns)   hold (ns)    worst hold path
+========= ========= ============ ============ ============================
+``func``  slow      -0.528       0.067        map data register to SRAM
+``func``  typ       2.051        0.085        map data register to SRAM
+``func``  fast      3.030        0.030        demodulator output register
+``shift`` slow      13.606       0.067        map data register to SRAM
+``shift`` typ       17.690       0.085        map data register to SRAM
+``shift`` fast      19.984       0.030        demodulator output register
+========= ========= ============ ============ ============================
 
-Every path that misses runs inside the top. The worst setup path in
-``func`` at the slow corner runs from ``peak_bin[1]`` to ``A_ADDR[8]`` of
-the fourth map macro. The next table gives the worst path across the branch
-edge in each case, its slack on the Liberty view, and the range of the
-model error over all compared paths.
+The only miss runs inside the top, from the AXI request toggle to the peak
+check's pair sums in ``func`` at the slow corner. Sign-off's own
+extraction reads that path at -0.310 ns. The next table gives the worst
+path across the branch edge in each case, its slack on the Liberty view,
+and the range of the model error over the 40 compared paths.
 
-======== ========= ======= ========== ============= =================
-mode     corner    check   flat (ns)  Liberty (ns)  error range (ns)
-======== ========= ======= ========== ============= =================
-``func`` slow      setup   0.102      0.353         -0.190 to +0.642
-``func`` slow      hold    0.465      0.509         +0.016 to +0.305
-``func`` typ       setup   1.928      1.815         -0.122 to +0.402
-``func`` typ       hold    0.266      0.281         -0.030 to +0.183
-``func`` fast      setup   2.870      2.794         -0.080 to +0.094
-``func`` fast      hold    0.144      0.162         -0.018 to +0.110
-``shift`` slow     setup   13.997     14.417        -0.190 to +0.642
-``shift`` slow     hold    0.465      0.509         +0.016 to +0.152
-``shift`` typ      setup   17.938     18.196        -0.121 to +0.402
-``shift`` typ      hold    0.266      0.281         -0.030 to +0.096
-``shift`` fast     setup   20.124     20.292        -0.079 to +0.263
-``shift`` fast     hold    0.144      0.162         -0.018 to +0.051
-======== ========= ======= ========== ============= =================
+========= ========= ======= ========== ============= =================
+mode      corner    check   flat (ns)  Liberty (ns)  error range (ns)
+========= ========= ======= ========== ============= =================
+``func``  slow      setup   0.865      1.170         -0.199 to +0.305
+``func``  slow      hold    0.545      0.520         -0.033 to +0.255
+``func``  typ       setup   2.524      2.407         -0.120 to +0.184
+``func``  typ       hold    0.252      0.235         -0.031 to +0.146
+``func``  fast      setup   3.274      3.190         -0.086 to +0.115
+``func``  fast      hold    0.093      0.091         -0.017 to +0.086
+``shift`` slow      setup   13.610     14.043        -0.198 to +0.433
+``shift`` slow      hold    0.545      0.520         -0.142 to +0.145
+``shift`` typ       setup   17.690     17.943        -0.119 to +0.255
+``shift`` typ       hold    0.252      0.235         -0.102 to +0.090
+``shift`` fast      setup   19.984     20.151        -0.084 to +0.182
+``shift`` fast      hold    0.093      0.091         -0.052 to +0.061
+========= ========= ======= ========== ============= =================
 
-The worst setup path across the edge in ``func`` at the slow corner is the
-core reset from ``u_core_reset`` to the recovery check of
-``u_branch3``'s sweep registers. The largest optimistic error, 0.642 ns at
-the slow corner, is on ``scan_in[9]`` into ``u_branch0``. The top's net
-reaches the branch pin with a slew of 1.23 ns, and the model's setup
-constraint is one value that does not depend on input slew, so it misses
-the slow hold buffer behind that pin. The model also moves the reference
-register of the port delays, because the branch registers no longer count
-in the mean clock arrival, which accounts for 0.169 ns on this path. Paths
-out of a branch are modelled pessimistically, by up to 0.190 ns.
+The model's setup and hold constraints at a branch input are single values
+that do not depend on the input slew, so a top net that reaches a branch
+pin with a slow edge is timed optimistically by up to 0.305 ns in
+``func`` and 0.433 ns in ``shift`` at the slow corner. Paths out of a
+branch are modelled pessimistically, by up to 0.199 ns. An integrator who
+times the top on the Liberty views should keep at least 0.31 ns of setup
+margin and 0.26 ns of hold margin at branch inputs in ``func``, or time it
+flat.
 

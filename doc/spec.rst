@@ -422,3 +422,25 @@ level        die (um)                die (um2)      utilization
 acq_branch   1,530.72 x 926.10       1,417,600      51.9%
 stilt_acq    4,218.72 x 2,109.24     8,898,293      36.4%
 ============ ======================= ============== ============
+
+10.3 Outline goal and crossings
+-------------------------------
+
+The locked limits hold the top's die to at most 8,125,000 um2, which is
+the outline that 50% of the area left to the top gives, plus one row. A
+147.42 um spine and a 114.52 um corridor give it (4,029.60 x 2,014.74 um,
+8,118,596 um2, 49.4%). Two floorplans at that outline did not reach a
+global route without overflow (run record: top floorplans at the outline
+goal), so the routed top keeps the outline above and misses the goal.
+
+The table gives the nets counted across the worst cut of the spine and of
+the corridor after placement, against the budgets of section 8.
+
+================================= ========= ============ ===========
+floorplan                         spine     corridor     global route
+================================= ========= ============ ===========
+goal outline, street closed       690       801          stopped
+goal outline, street at 40%       771       936          stopped
+routed outline (240 um spine)     529       800          no overflow
+budget                            325       400
+================================= ========= ============ ===========

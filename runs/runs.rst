@@ -60,6 +60,20 @@ stilt_acq   goal outline,         -1.187    --        --        stopped    --   
             street closed
 stilt_acq   goal outline,         +0.260    --        -0.461    stopped    --    --           stilt_acq_outline.rst
             street at 40%
+acq_branch  sign-off              +0.335    0         +0.076    --         0     396,724      SIGNOFF PASS
+stilt_acq   placement, 240 um     -1.002    -1.002    -0.536    --         --    6,748,582    stilt_acq_signoff.rst
+            spine
+stilt_acq   clock tree            -1.048    -122.5    -0.120    --         --    6,852,104    stilt_acq_signoff.rst
+stilt_acq   global route, repair  -0.491    -3.314    +0.029    0          --    --           stilt_acq_signoff.rst
+stilt_acq   route, own scaled     -0.473    -1.783    -0.123    --         0     --           stilt_acq_signoff.rst
+            extraction
+stilt_acq   ECO in the route      -0.528    -1.993    -0.001    --         0     --           stilt_acq_signoff.rst
+            session (124 cells)
+stilt_acq   sign-off              -0.310    -0.538    +0.059    --         0     601,784      SIGNOFF FAIL (antenna),
+                                                                                                open: slack, clocks,
+                                                                                                electrical, goals
+stilt_acq   ECO with estimates    -0.053    -0.053    -0.101    --         0     --           stilt_acq_signoff.rst
+            (scratch)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

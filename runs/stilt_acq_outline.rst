@@ -56,15 +56,15 @@ candidate logic sits between the pairs. Placement then met setup with
 771 nets across the spine (at x 1,560 um, the branch pin clusters) and
 936 across the corridor (at y 1,109 um), against 325 and 400.
 
-============================== ========== ==========
-figure                         attempt 1  attempt 2
-============================== ========== ==========
-placed setup, slow (ns)        -1.187     +0.260
-spine crossings (budget 325)   690        771
-corridor crossings (budget 400) 801       936
-clock tree setup, slow (ns)    --         -3.247
-global route                   stopped    stopped
-============================== ========== ==========
+=============================== ========== ==========
+figure                          attempt 1  attempt 2
+=============================== ========== ==========
+placed setup, slow (ns)         -1.187     +0.260
+spine crossings (budget 325)    690        771
+corridor crossings (budget 400) 801        936
+clock tree setup, slow (ns)     --         -3.247
+global route                    stopped    stopped
+=============================== ========== ==========
 
 Global route ran 45 minutes in overflow-removal iterations (95 of them)
 without converging, and was stopped. Derated resources over the whole die

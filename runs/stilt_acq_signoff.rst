@@ -126,3 +126,80 @@ Fix for the structure items
 
 Both are allowed under ``[[allow]]`` in signoff/stilt_acq.toml with
 their reasons from the interface.
+
+5 Second routed top: repair on both corners and the ECO in the chain
+====================================================================
+
+The flow was changed for the issues that the first sign-off found
+(commit fdbffbe). Every repair stage loads the slow and fast corners with
+the kit's RC scaled by 1.12 and 0.88 and 5% OCV, and repairs with a setup
+margin of 0.20 ns and a hold margin of 0.10 ns. Design repair runs again
+after hold repair, so that the delay cells do not break the macros' input
+slew. The SRAM and branch clock pins hang on the tree through a strong
+buffer at the tap and a second buffer at the pin, clock gates move to
+their sinks' centre, and leaf clock nets longer than 250 um get
+repeaters. The flow's SDC keeps the resets' hold check in the repair, so
+that shift-mode hold is repaired. The detailed route stage extracts the
+routed database in a session of its own, reads the extraction scaled per
+corner, and runs flow/eco.tcl in the same session, which repairs and
+reroutes only the changed nets. ``final`` reads its result.
+
+The top was built with ``make final views LEVEL=stilt_acq`` on the routed
+branch. The flow's figures, and sign-off's on the same database::
+
+    FIGURES place      setup -1.002 ns  tns -1.002 ns  hold -0.536 ns
+    FIGURES cts        setup -1.048 ns  tns -122.519 ns  hold -0.120 ns
+    FIGURES repaired   setup -0.491 ns  tns -3.314 ns  hold 0.029 ns
+    FIGURES groute overflow markers 0
+    FIGURES route drc 0
+    FIGURES route      setup -0.473 ns  tns -1.783 ns  hold -0.123 ns
+    ECO: 124 cells new or resized, 138 nets rerouted
+    FIGURES eco drc 0
+    FIGURES eco        setup -0.528 ns  tns -1.993 ns  hold -0.001 ns
+
+=================================== ============ ============ ============
+figure                              first top    flow, ECO    sign-off
+=================================== ============ ============ ============
+setup, func, slow (ns)              -0.272       -0.528       -0.310
+hold, worst corner (ns)             -0.174       -0.001       +0.059
+macro input slew (A_DIN)            1.021 ns     --           met
+worst capacitance (fF, limit 300)   389.5        --           419.6
+clock slew at typ (ps, limit 150)   707.8        --           363.5
+port register skew (ns, limit 0.5)  0.513        --           0.603
+antenna                             pass         1 net        1 net
+=================================== ============ ============ ============
+
+``signoff run signoff/stilt_acq.toml -j 7 --record`` took about 29
+minutes and gave SIGNOFF FAIL: 25 passed, antenna failed, and slack,
+clocks, electrical and goals were open. DRC, LVS, equivalence, crossings,
+grid, IR (0.149%), power (73.56 mW), bench, gate simulation, coverage and
+mutants passed. The antenna miss was then added to signoff/pending; the
+whole run was not repeated with it.
+
+The ECO's repair read setup +0.048 ns and hold +0.051 ns, but the
+extraction after its reroute read -0.528 ns. The repair had no estimate
+for the wires of its new nets, and legalization, which may move a cell up
+to 1,500 um at the top, put the repeaters planned over macros far from
+their nets. The slew and capacitance misses (wire2821, wire15420) are on
+such repeaters, and the antenna miss (net7848 to a map macro's A_ADDR[1])
+is on a net that the ECO rerouted: the routed database had none, and the
+ECO's two antenna rounds left it. The hold misses of the first top are
+gone at every corner and mode.
+
+For the branch the same flow gave +0.293 ns and +0.012 ns after routing,
+and the ECO, which added a buffer for ``test_mode``'s fanout of 12,
++0.297 ns and +0.051 ns. Sign-off read +0.335 ns and +0.076 ns (SIGNOFF
+PASS), so the flow's routed figure is within 40 ps of sign-off's there.
+At the top it is 0.16 to 0.22 ns pessimistic.
+
+A scratch run of the same route stage, from the same global route, tried
+an ECO that gives the new nets placement estimates (the extraction kept
+for the others) and repeats design repair after legalization. It read
+setup -0.361 ns at repair and, after rerouting 155 nets of 132 new or
+resized cells with 0 DRC, setup -0.053 ns and hold -0.101 ns on its own
+extraction. Setup came within 0.1 ns, but hold fell, so the change was
+not put into flow/eco.tcl. Committing it would also have rerun the
+branch's route stage, whose ECO uses the same script.
+
+Not done: a whole sign-off run with the antenna row in the pending list,
+and an ECO that closes setup and hold together.

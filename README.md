@@ -15,33 +15,39 @@ AXI4-Lite. The design holds 16 SRAM macros.
 
 The table gives the specification's targets against the measured results.
 Sign-off figures are from `signoff run signoff/NAME.toml --record`
-(runs/signoff.csv): `acq_branch` on commit 021b77e, where it was rebuilt
-from RTL to GDS and gave the same layout and figures as before, and
-`stilt_acq` on commit 7988db8 with the first routed layout of the top
-(runs/stilt_acq_signoff.rst). Bench figures are from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 6f924c2, the project's own
-checks from `make checks` on the same layouts.
+(runs/signoff.csv) on commit fdbffbe: `acq_branch` rebuilt with repair on
+both corners and its route-session ECO, and `stilt_acq` routed on that
+branch with the same flow (runs/stilt_acq_signoff.rst, section 5). The
+project's own checks ran with `make checks flat-timing ir-levels` on the
+same layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.209 ns, hold +0.011 ns; top: setup -0.272 ns (5 endpoints), hold -0.174 ns (13 endpoints at the map macros) | sign-off of each level |
-| placed timing | no worse than -0.434 ns at both levels | branch +0.026 ns, top +0.273 ns (ideal clocks) | runs/placement.rst |
+| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.335 ns, hold +0.076 ns; top: setup -0.310 ns (3 endpoints), hold +0.059 ns | sign-off of each level, fdbffbe |
+| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.297 / +0.051 ns against +0.335 / +0.076 ns; top -0.528 / -0.001 ns against -0.310 / +0.059 ns | route stage reports, fdbffbe |
 | sweep throughput | sweep_cycles * lanes <= 65,536 | 32,768 * 2 = 65,536 | bench, workload run |
 | sweep lanes | 2, 4 or 8, nearest the planned size | 2 | runs/first_synthesis.rst |
-| size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks |
+| size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, fdbffbe |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
-| branch outline | 52% utilization | 1,530.72 x 926.10 um, 51.9% at the floorplan (56.4% routed) | branch sign-off |
-| top outline | 2:1, 50% of the area left to the top | 4,218.72 x 2,109.24 um (2:1), 36.4% | runs/placement.rst |
+| branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check, fdbffbe |
+| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; two floorplans at the goal did not route | runs/stilt_acq_outline.rst |
+| crossings | at most about 325 nets across the spine and 400 across the corridor | 529 and 800 on the routed top | floorplan check, fdbffbe |
 | keep-out | no cells, no routing below TopMetal1 | no cells; Metal1 to Metal5 obstructed | floorplan check |
 | branch channels | at most 40 um | 39.84 um | floorplan check |
-| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.07%, top 0.12% (VSS) and 0.11% (VDD), added 0.19% (VSS) and 0.17% (VDD) | sign-off of each level, make ir-levels |
-| clock slew | 150 ps at the typical corner | branch 50.9 ps; top 707.8 ps on one map clock wire (9 pins) | sign-off of each level |
-| flat timing | every level's netlist and SPEF, all corners and modes | fails: func slow setup -0.439 ns, hold -0.227 ns; 11,726 branch drivers unannotated, so not a result yet | make flat-timing |
-| port results | IHP netlist equals the sky130 reference on the workload | equal, on the routed IHP netlists of both levels | make port-results |
-| scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift |
-| DRC, LVS | clean | clean at both levels | sign-off of each level |
-| mutants | 26 of 30, 14 of 20 | top 27 and 19, branch 26 and 14 | sign-off, --only mutants |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, --only coverage |
+| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.149% (VSS), added 0.159% (VDD) and 0.202% (VSS) | sign-off of each level, make ir-levels, fdbffbe |
+| flat timing | every level's netlist and SPEF, all corners and modes | fails only in func at the slow corner: setup -0.528 ns inside the top (flow extraction); hold +0.030 ns or more; every net annotated | make flat-timing, fdbffbe |
+| timing models | the branch's Liberty views against flat timing | error -0.199 to +0.305 ns (slow), -0.120 to +0.184 ns (typ), -0.086 to +0.115 ns (fast) in func over the 40 worst paths across the branch edge | make flat-timing, fdbffbe |
+| clock slew | 150 ps at the typical corner | branch met; top 363.5 ps at u_map.pair[37] (9 pins) | sign-off of each level, fdbffbe |
+| port skew | registers on port paths within 0.5 ns of the mean | branch met; top 0.603 ns at u_map.s1[118] (2 of 223) | sign-off of each level, fdbffbe |
+| DRC, LVS | clean | clean at both levels | sign-off of each level, fdbffbe |
+| antenna | signoff's antenna check | branch clean; top one net over (ratio 315.5 against 200) | sign-off of each level, fdbffbe |
+| power | at the sustained workload | top 73.56 mW (branch 14.25 mW each), typical corner | sign-off, fdbffbe |
+| port results | IHP netlists equal the sky130 reference on the workload | equal: 1,755 `dmd_*` changes and 4,096 map reads, 0 differences, on the routed IHP netlists of both levels | make port-results, fdbffbe |
+| scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift, fdbffbe |
+| four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff |
+| views | every view loads in a fresh session and times | LEF and Liberty of both levels load and time at all three corners | make load-views, fdbffbe |
+| mutants | 26 of 30, 14 of 20 | both levels pass | sign-off, fdbffbe |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, fdbffbe |
 
 ## State
 
@@ -55,30 +61,36 @@ Closed:
   layer for IHP and sky130, and the 12-run testbench, which passes with
   mutants and coverage at both levels.
 - Constraints by mode and the flow from RTL to GDS and hand-off views at
-  both levels, through `make`; CI.
+  both levels, through `make`. Every repair stage loads both corners with
+  sign-off's RC scale and 5% OCV, and the route stage runs the ECO
+  (flow/eco.tcl) in its own session, in the chain to GDS.
+- Hand-off views of each level (`make views`): LEF, Liberty per corner,
+  netlists with and without physical cells, SPEF per corner with every net
+  annotated, SDC per mode and, for the top, the pin order with each port's
+  clock and budget. `make load-views` loads the LEF and Liberty in a fresh
+  session and times through the placed level.
 - `acq_branch` is routed, streamed and signed off: SIGNOFF PASS.
-- `stilt_acq` is routed (0 DRC, 0 antenna violations) and streamed, with
-  its views and pin order, and its whole sign-off run gives SIGNOFF OPEN
-  with the misses below in signoff/pending. DRC, LVS,
-  equivalence, crossings, IR, power and levels pass.
-- The project's own checks on the routed layouts: four-state simulation,
-  kit layer, scan shift and port results pass.
+- CI (`.ci/run`): tests, sign-off of sources, bench, coverage and mutants,
+  early sign-off of the constraints, and the floorplan check of the placed
+  branch and of the top's floorplan.
 
 Open (signoff/pending):
 - `stilt_acq` is not signed off, so the design is not signed off. Its
-  sign-off misses setup by 0.272 ns, hold by 0.174 ns at the map macros'
-  data inputs and 0.068 ns from `aresetn` in shift, the macros' input
-  slew (1.021 ns against 0.595 ns), one capacitance limit, the clock slew
-  of one 900 um map clock wire (707.8 ps) and one port register's skew
-  (0.513 ns against 0.5 ns). The routed-database ECO in flow/eco.tcl
-  repairs them on extracted wires, but routing its changes back did not
-  converge (runs/stilt_acq_signoff.rst), so it is not in the chain to GDS.
-- The top's utilization is 36.4% of the area left to it against the 50%
-  target, because the die width is set by the branches, the row channel,
-  a 300 um routing corridor and the map column.
-- Flat timing across the levels fails (setup -0.439 ns, hold -0.227 ns at
-  the slow corner) and cannot yet be trusted, because the branch's SPEF
-  leaves 11,726 drivers inside the branches without parasitics.
+  whole sign-off run gave SIGNOFF FAIL (25 passed) with the antenna miss
+  not yet listed: setup -0.310 ns, slew and capacitance on repeaters that
+  the ECO added, one antenna net on a rerouted net, clock slew 363.5 ps and
+  port skew 0.603 ns. The ECO repaired without estimates for its new wires
+  (runs/stilt_acq_signoff.rst, section 5).
+- The die area misses its goal (8,898,293 um2 against 8,125,000 um2), and
+  the top's utilization is 36.4% against 50%. Two floorplans at the goal
+  did not reach a global route without overflow, with 771 nets across the
+  spine and 936 across the corridor (runs/stilt_acq_outline.rst). A third
+  was not tried.
+- Placement regions for the top's units could not be used: the global
+  placer diverges with them (GPL-0304).
+- Flat timing fails in func at the slow corner on the top's own setup
+  path (-0.528 ns on the flow's extraction); every other mode and corner
+  passes.
 - Weakness found by analysis: a stricter reading of the kit's antenna deck,
   which gives no credit to a diode that only a higher layer joins, found
   gates inside `acq_branch` with ratios up to 257 against 200 (eight gate
@@ -89,6 +101,8 @@ Open (signoff/pending):
 - The saturating map add cannot be reached at the ports and the 1,024-dwell
   decision does not fit the bench's time; the model's self-test covers the
   first and the bench checks only that DWELLS stores 1,024.
+- Release 1.0 (a `make signoff` run from a clean checkout of a release
+  commit) has not been made.
 
 ## Use
 
@@ -105,11 +119,12 @@ Verilator. Other targets:
 | `make synth LEVEL=acq_branch` | synthesis of one level (also `floorplan`, `grid`, `place`, `timing`, `abstract`, `picture`) |
 | `make ref` | sky130 reference synthesis of the whole design |
 | `make final views LEVEL=acq_branch` | one level to GDS and its hand-off views (also `cts`, `groute`, `route`) |
-| `make eco LEVEL=stilt_acq` | the top's timing and slew ECO on its routed database (not converging yet) |
+| `make eco LEVEL=stilt_acq` | detailed route and the ECO on the routed database, in one session (the same stage as `route`) |
+| `make load-views LEVEL=acq_branch` | the level's LEF and Liberty loaded in a fresh session and timed through |
 | `make checks` | the project's own checks (four-state simulation, kit layer, scan shift, port results) |
 | `make flat-timing ir-levels` | flat timing across the levels and IR drop added across them |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each, then the project's own checks |
-| `make signoff-fast` | `signoff run` of sources, bench and mutants at both levels |
+| `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, then the project's own checks and the view load test |
+| `make signoff-fast` | `signoff run` of sources, bench, coverage and mutants at both levels |
 
 Tools: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and
 OpenSTA, KLayout, Python 3 with NumPy, the IHP SG13G2 and sky130 kits under
