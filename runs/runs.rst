@@ -70,8 +70,8 @@ stilt_acq   route, own scaled     -0.473    -1.783    -0.123    --         0    
 stilt_acq   ECO in the route      -0.528    -1.993    -0.001    --         0     --           stilt_acq_signoff.rst
             session (124 cells)
 stilt_acq   sign-off              -0.310    -0.538    +0.059    --         0     601,784      SIGNOFF FAIL (antenna),
-                                                                                                open: slack, clocks,
-                                                                                                electrical, goals
+                                                                                                then OPEN with the
+                                                                                                antenna listed
 stilt_acq   ECO with estimates    -0.053    -0.053    -0.101    --         0     --           stilt_acq_signoff.rst
             (scratch)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================

@@ -173,8 +173,10 @@ antenna                             pass         1 net        1 net
 minutes and gave SIGNOFF FAIL: 25 passed, antenna failed, and slack,
 clocks, electrical and goals were open. DRC, LVS, equivalence, crossings,
 grid, IR (0.149%), power (73.56 mW), bench, gate simulation, coverage and
-mutants passed. The antenna miss was then added to signoff/pending; the
-whole run was not repeated with it.
+mutants passed. With the antenna miss added to signoff/pending, a second
+whole run on the same layout (``-j 8 --record``, about 28 minutes) gave
+SIGNOFF OPEN: 25 passed, open antenna, slack, clocks, electrical and
+goals, with the same figures.
 
 The ECO's repair read setup +0.048 ns and hold +0.051 ns, but the
 extraction after its reroute read -0.528 ns. The repair had no estimate
@@ -201,5 +203,4 @@ extraction. Setup came within 0.1 ns, but hold fell, so the change was
 not put into flow/eco.tcl. Committing it would also have rerun the
 branch's route stage, whose ECO uses the same script.
 
-Not done: a whole sign-off run with the antenna row in the pending list,
-and an ECO that closes setup and hold together.
+Not done: an ECO that closes setup and hold together.

@@ -76,8 +76,8 @@ Closed:
 
 Open (signoff/pending):
 - `stilt_acq` is not signed off, so the design is not signed off. Its
-  whole sign-off run gave SIGNOFF FAIL (25 passed) with the antenna miss
-  not yet listed: setup -0.310 ns, slew and capacitance on repeaters that
+  whole sign-off run with the misses listed gives SIGNOFF OPEN (25 passed;
+  open: antenna, slack, clocks, electrical, goals): setup -0.310 ns, slew and capacitance on repeaters that
   the ECO added, one antenna net on a rerouted net, clock slew 363.5 ps and
   port skew 0.603 ns. The ECO repaired without estimates for its new wires
   (runs/stilt_acq_signoff.rst, section 5).
