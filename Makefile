@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all model model-test bench test signoff signoff-fast clean-build
+.PHONY: all model model-test bench test signoff signoff-branch flow-top signoff-top project-checks signoff-fast clean-build
 
 all: test
 
@@ -42,17 +42,34 @@ test: model-test bench
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every level from RTL to GDS, the whole sign-off of each, then the
-# project's own checks, which all run even when one fails. A failure stops
-# the target, so it is the next work.
+# Every level from RTL to GDS, the whole sign-off of each and the project's
+# own checks, which all run even when one fails. A failure stops the
+# target, so it is the next work. The branch's sign-off runs beside the
+# top's flow, which needs only the branch's views (the flow's 8 threads and
+# BRANCH_JOBS checks fill the 15 cores of the project's machine), and the
+# project's checks run beside the top's sign-off.
+BRANCH_JOBS ?= 7
+
 signoff:
 	$(MAKE) final views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
-	signoff run signoff/acq_branch.toml -j $(THREADS)
-	$(MAKE) final views LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
+	$(MAKE) -j2 signoff-branch flow-top
+	$(MAKE) -j2 -k signoff-top project-checks
+
+signoff-branch:
+	signoff run signoff/acq_branch.toml -j $(BRANCH_JOBS)
+
+# The flow's stages run one at a time (-j1), as they were written to
+flow-top:
+	$(MAKE) -j1 final views LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
+
+signoff-top:
 	signoff run signoff/stilt_acq.toml -j $(THREADS)
-	$(MAKE) -k checks flat-timing ir-levels
-	$(MAKE) load-views LEVEL=acq_branch
-	$(MAKE) load-views LEVEL=stilt_acq
+
+# The project's own checks run beside the top's sign-off
+project-checks:
+	$(MAKE) -j1 -k checks flat-timing ir-levels
+	$(MAKE) -j1 load-views LEVEL=acq_branch
+	$(MAKE) -j1 load-views LEVEL=stilt_acq
 
 signoff-fast:
 	signoff run signoff/acq_branch.toml --only lock,design,bench,coverage,mutants --out build/signoff/acq_branch.fast

@@ -117,6 +117,27 @@ proc load_wire_models {{corners {}}} {
       eval $scaled
     }
   }
+  # The platform's clock wire (2.49 ohm/um, 0.145 fF/um) read the top's
+  # clk tree 0.81 ns slower at the slow corner than the extraction of its
+  # routed layout (commit fdbffbe: mean register arrival 3.88 against
+  # 3.07 ns), while the aclk delay chain, all cells, read 0.17 ns slower.
+  # Balanced on that estimate, aclk arrived 0.91 ns after clk once routed.
+  # Most of the error lies on the long trunk nets, which the router put on
+  # the upper layers. The top's clock wires take the model that makes the
+  # placement estimate of that routed layout agree with its extraction:
+  # 0.60 ohm/um and 0.13 fF/um at nominal give 3.067 ns for clk (extracted
+  # 3.074) and 3.944 ns for aclk (3.984). The branch, a single clock whose
+  # flow figure is within 40 ps of sign-off's, keeps the platform's.
+  if {$::level ne "acq_branch"} {
+    foreach corner $corners {
+      set command [list set_wire_rc -clock -resistance 0.60e-03 \
+        -capacitance [expr {0.13e-03 * $::wire_cap_scale($corner)}]]
+      if {[llength $corners] > 1} {
+        lappend command -corner $corner
+      }
+      {*}$command
+    }
+  }
 }
 
 # Margins over sign-off, from the top's first routed run: repair at global

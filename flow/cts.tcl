@@ -102,6 +102,10 @@ proc iterm_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # The H-tree builder can skip levels and leave a branching net with 16
 # loads. Each such net gets one buffer (the driver's cell) for every 8 of
 # its loads, grouped from west to east, so the whole subtree gains one
@@ -153,17 +157,267 @@ foreach net [[block] getNets] {
 }
 estimate_parasitics -placement
 
+source /opt/signoff/sdc.tcl
+set clock_buffer sg13g2_buf_16
+
+# --------------------------------------------------------------------------
+# Long clock wires
+# --------------------------------------------------------------------------
+
+# The tree builder can leave a leaf buffer far from its cluster, where the
+# blockages push it, and one such map leaf broke the clock slew limit
+# (708 ps at typ over 900 um). Every leaf net (no clock buffer among its
+# loads) whose driver stands farther than the reach from its loads' centre
+# gets repeaters on the line between. Trunk nets are spaced by the tree
+# builder and keep their latency.
+set clock_reach    250.0
+set repeater_cell  sg13g2_buf_16
+set repeater_count 0
+proc repeat_long_clock_wires {} {
+  global clock_reach repeater_cell repeater_count dbu
+  estimate_parasitics -placement
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set load_iterms {}
+    set xs 0
+    set ys 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+        lappend loads [iterm_name $iterm]
+        lappend load_iterms $iterm
+        lassign [iterm_xy $iterm] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+      }
+    }
+    if {![llength $loads] || !$leaf} {
+      continue
+    }
+    lassign [iterm_xy [$net getFirstOutput]] x0 y0
+    set x1 [expr {$xs / [llength $loads]}]
+    set y1 [expr {$ys / [llength $loads]}]
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count [expr {int($distance / $clock_reach)}]
+    if {$count < 1} {
+      continue
+    }
+    set pins [lmap load $loads {sta::find_pin $load}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+      if {"NULL" in $pins || [llength $pins] != [llength $load_iterms]} {
+        fail "clock net [$net getName]: [llength $pins] of [llength $load_iterms] loads found in the timer"
+      }
+      set fraction [expr {double($index) / ($count + 1)}]
+      set x [expr {($x0 + ($x1 - $x0) * $fraction) / double($dbu)}]
+      set y [expr {($y0 + ($y1 - $y0) * $fraction) / double($dbu)}]
+      set name clock_repeater_[incr repeater_count]
+      insert_buffer -buffer_cell $repeater_cell -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      set new_net [[lindex $load_iterms 0] getNet]
+      $new_net setSigType CLOCK
+      set repeater [[$new_net getFirstOutput] getInst]
+      set load_iterms [list [$repeater findITerm A]]
+      set pins [list [sta::find_pin "[$repeater getName]/A"]]
+    }
+    puts [format "Clock net %s: %.0f um to its loads, %d repeaters" [$net getName] $distance $count]
+  }
+  puts "Clock repeaters: $repeater_count"
+  global_connect
+  estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------------------
+# Spread leaves (top)
+# --------------------------------------------------------------------------
+
+# At the top the tree builder left leaves whose registers lie far apart: a
+# map leaf spanned 822 um and broke the clock slew limit (363 ps at typ),
+# and 17 leaves spanned over 300 um. The loads of such a leaf are cut at
+# their widest gap along the longer side until each group spans at most
+# the limit, and each group gets a buffer of the leaf's cell at its centre,
+# so that all of the leaf's registers gain the same one level.
+set leaf_span 300.0
+
+proc spread_groups {loads} {
+  global leaf_span dbu
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ($width + $height) / double($dbu) <= $leaf_span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set widest 0
+  set cut 1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [spread_groups [lrange $sorted 0 [expr {$cut - 1}]]] \
+    [spread_groups [lrange $sorted $cut end]]]
+}
+
+proc split_spread_leaves {} {
+  global dbu split_index
+  set split 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+        lappend loads [list $iterm {*}[iterm_xy $iterm]]
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set groups [spread_groups $loads]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set cell [[[[$net getFirstOutput] getInst] getMaster] getName]
+    foreach group $groups {
+      set pins {}
+      set x 0
+      set y 0
+      foreach entry $group {
+        lassign $entry iterm load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        lappend pins [iterm_name $iterm]
+      }
+      set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+      incr split_index
+      # By object: get_pins takes odb's escaped bus names as patterns
+      set load_pins [lmap pin $pins {sta::find_pin $pin}]
+      if {"NULL" in $load_pins} {
+        fail "clock net [$net getName]: a load of [join $pins {, }] not found in the timer"
+      }
+      insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell $cell \
+        -location $location -buffer_name clkgroup_$split_index -net_name clkgroup_net_$split_index
+      # insert_buffer appends a number to the names that it is given
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+    }
+    incr split
+    puts "Spread clock leaf [$net getName]: [llength $loads] loads in [llength $groups] groups"
+  }
+  puts "Spread clock leaves split: $split"
+  estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------------------
+# Gated subtrees (top)
+# --------------------------------------------------------------------------
+
+# The tree builder balances the subtrees behind clock gates coarsely. At
+# the routed top (commit fdbffbe) the map's pipeline subtree, 875
+# registers, arrived 0.48 ns before the mean of clk at the slow corner, and
+# two of its port registers missed the port skew limit. A subtree whose
+# registers' mean arrival leads the clock's mean by more than the
+# tolerance gets buffers of the tree's cell in series at its gate's clock
+# input, measured again after each round.
+set gate_tolerance 0.15
+
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc balance_gated_trees {clock} {
+  global gate_tolerance split_index clock_buffer dbu
+  set per_buffer 0.10
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [sta::time_sta_ui [dict get $means slow]]
+    set arrivals [dict create]
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set gate [clock_gate_of $iterm]
+      if {$gate ne {}} {
+        dict lappend arrivals [$gate getName] [sta::time_sta_ui [dict get $corners slow]]
+      }
+    }
+    set inserted 0
+    set leads {}
+    dict for {gate_name times} $arrivals {
+      set lead [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$lead <= $gate_tolerance} {
+        continue
+      }
+      set count [expr {min(10, max(1, round($lead / $per_buffer)))}]
+      set gate [[block] findInst $gate_name]
+      set clock_pin [$gate findITerm CLK]
+      set location [list [expr {[[$gate getBBox] xMin] / double($dbu)}] [expr {[[$gate getBBox] yMin] / double($dbu)}]]
+      for {set index 0} {$index < $count} {incr index} {
+        incr split_index
+        set load_pin [sta::find_pin [iterm_name $clock_pin]]
+        if {$load_pin eq "NULL"} {
+          fail "[iterm_name $clock_pin] not found in the timer"
+        }
+        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list $load_pin] \
+          -buffer_cell $clock_buffer -location $location \
+          -buffer_name gate_delay_$split_index -net_name gate_delay_net_$split_index
+        [$clock_pin getNet] setSigType CLOCK
+      }
+      incr inserted $count
+      lappend leads [format "%s %.3f ns, %d buffers" $gate_name $lead $count]
+    }
+    puts [format "Gated subtrees of %s, round %d, mean %.3f ns: %s" $clock $round $mean \
+      [expr {[llength $leads] ? [join $leads {; }] : "none lead"}]]
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+if {$level ne "acq_branch"} {
+  split_spread_leaves
+  repeat_long_clock_wires
+  balance_gated_trees clk
+}
+
 # --------------------------------------------------------------------------
 # Clock balance
 # --------------------------------------------------------------------------
-
-source /opt/signoff/sdc.tcl
 
 # The aclk registers sit in one corner and their tree is shallow. The
 # specification times clk and aclk as one source, so buffers of the tree's
 # own cell go in series at the aclk root until both means agree at the slow
 # corner.
-set clock_buffer sg13g2_buf_16
 if {[[block] findBTerm aclk] ne "NULL"} {
   set aclk_net [[[block] findBTerm aclk] getNet]
   set root_xy [[[[block] findBTerm aclk] getBPins] getBBox]
@@ -224,10 +478,6 @@ proc tree_nets {clock} {
     }
   }
   return $nets
-}
-
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Arrival that a branch view gives at its clock pin (slow, late)
@@ -340,73 +590,15 @@ foreach entry $early_sinks {
 }
 
 # --------------------------------------------------------------------------
-# Long clock wires
+# Long clock wires (branch)
 # --------------------------------------------------------------------------
 
-# The tree builder can leave a leaf buffer far from its cluster, where the
-# blockages push it, and one such map leaf broke the clock slew limit
-# (708 ps at typ over 900 um). Every leaf net (no clock buffer among its
-# loads) whose driver stands farther than the reach from its loads' centre
-# gets repeaters on the line between. Trunk nets are spaced by the tree
-# builder and keep their latency.
-set clock_reach   250.0
-set repeater_cell sg13g2_buf_16
-set repeater_count 0
-estimate_parasitics -placement
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set loads {}
-  set load_iterms {}
-  set xs 0
-  set ys 0
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-      }
-      lappend loads [iterm_name $iterm]
-      lappend load_iterms $iterm
-      lassign [iterm_xy $iterm] x y
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
-    }
-  }
-  if {![llength $loads] || !$leaf} {
-    continue
-  }
-  lassign [iterm_xy [$net getFirstOutput]] x0 y0
-  set x1 [expr {$xs / [llength $loads]}]
-  set y1 [expr {$ys / [llength $loads]}]
-  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  set count [expr {int($distance / $clock_reach)}]
-  if {$count < 1} {
-    continue
-  }
-  set pins [lmap load $loads {sta::find_pin $load}]
-  for {set index $count} {$index >= 1} {incr index -1} {
-    if {"NULL" in $pins || [llength $pins] != [llength $load_iterms]} {
-      fail "clock net [$net getName]: [llength $pins] of [llength $load_iterms] loads found in the timer"
-    }
-    set fraction [expr {double($index) / ($count + 1)}]
-    set x [expr {($x0 + ($x1 - $x0) * $fraction) / double($dbu)}]
-    set y [expr {($y0 + ($y1 - $y0) * $fraction) / double($dbu)}]
-    set name clock_repeater_[incr repeater_count]
-    insert_buffer -buffer_cell $repeater_cell -load_pins $pins \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    set new_net [[lindex $load_iterms 0] getNet]
-    $new_net setSigType CLOCK
-    set repeater [[$new_net getFirstOutput] getInst]
-    set load_iterms [list [$repeater findITerm A]]
-    set pins [list [sta::find_pin "[$repeater getName]/A"]]
-  }
-  puts [format "Clock net %s: %.0f um to its loads, %d repeaters" [$net getName] $distance $count]
+# The branch signed off with its long leaf wires repeated after its SRAM
+# clocks were hung, and keeps that order; the top repeats them before its
+# subtrees are balanced
+if {$level eq "acq_branch"} {
+  repeat_long_clock_wires
 }
-puts "Clock repeaters: $repeater_count"
-global_connect
-estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Constraints against the built tree

@@ -37,7 +37,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 }
 
 # --------------------------------------------------------------------------
-# Repair
+# Routed state
 # --------------------------------------------------------------------------
 
 proc net_pins {net} {
@@ -58,34 +58,103 @@ foreach net [[block] getNets] {
   }
 }
 
-# New nets take the scaled wire models, extracted nets keep their SPEF
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# The routed nets keep the extraction. Nets that the ECO adds, changes or
+# moves are estimated on the scaled wire models: the estimate sets the
+# timer's source for them, and the extraction, read again, replaces it for
+# the rest. The first ECO had no source and repaired new nets without wire
+# (setup +0.048 ns repaired, -0.528 ns extracted, commit fdbffbe).
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+proc eco_parasitics {} {
+  global out_dir
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/route_$corner.spef
+  }
+}
+
+# --------------------------------------------------------------------------
+# aclk against clk on the extraction (top)
+# --------------------------------------------------------------------------
+
+# The tree stage balances aclk against clk on estimates; the extraction
+# gives the lag that remains, which is recorded. Shortening the aclk delay
+# chain here was tried on the third routed top and not kept: the resizer's
+# remove_buffers stopped the incremental global route (GRT-0703), and a
+# direct odb edit left the estimate inconsistent (EST-0104).
+set aclk_port [[block] findBTerm aclk]
+if {$aclk_port ne "NULL"} {
+  source /opt/signoff/sdc.tcl
+  set lag [expr {[mean_clock_arrival aclk slow] - [mean_clock_arrival clk slow]}]
+  set handle [open $eco_figures a]
+  puts $handle [format "aclk     %.3f ns after clk at the slow corner" $lag]
+  close $handle
+}
+eco_parasitics
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Only new and resized cells move. Returns them and the farthest move in
+# um.
+proc legalize_changed {} {
+  global routed_masters legalize_args dbu
+  set changed {}
+  set locked {}
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+      dict set before $name [$inst getLocation]
+    }
+  }
+  detailed_placement {*}$legalize_args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set farthest 0.0
+  foreach inst $changed {
+    lassign [dict get $before [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set farthest [expr {max($farthest, (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu))}]
+  }
+  return [list $changed $farthest]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
 set test_inputs [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_inputs
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_last_gasp -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -skip_last_gasp -max_passes 10 -repair_tns 100
 unset_case_analysis $test_inputs
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 repair_design -slew_margin 20 -cap_margin 20
 slack_line eco_repair $eco_figures
+lassign [legalize_changed] changed farthest
 
-# Only new and resized cells move
-set changed {}
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement {*}$legalize_args
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# Repeaters planned over a macro land at its edge, up to the legalizer's
+# reach away (the top's first ECO left slew and capacitance misses on such
+# repeaters), so where a cell moved farther than a row of gates, design
+# and hold repair run again on the legal places. A scratch ECO without
+# this round read hold -0.101 ns once routed.
+set handle [open $eco_figures a]
+puts $handle [format "legalized %d cells, farthest move %.1f um" [llength $changed] $farthest]
+close $handle
+if {$farthest > 20.0} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  lassign [legalize_changed] changed farthest
+  slack_line eco_legal $eco_figures
 }
 check_placement -verbose -report_file_name $out_dir/reports/eco_check_placement.rpt
 
@@ -126,7 +195,7 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/eco_conge
 
 set eco_drc $out_dir/reports/eco_drc.rpt
 detailed_route -output_drc $eco_drc -save_guide_updates -verbose 1
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas]} {
     break
   }

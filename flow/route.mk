@@ -34,7 +34,7 @@ $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/place.odb FORCE
 
 $(BUILD_ROOT)/%/groute.odb: $(BUILD_ROOT)/%/cts.odb FORCE
 	@$(STAGE) groute $(BUILD_ROOT)/$* \
-	  -i $< $(SDC_$*) $(FLOW_DIR)/route.tcl $(common_scripts) $(call route_branch_inputs,$*) \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/spef_replace.py $(common_scripts) $(call route_branch_inputs,$*) \
 	  -o $@ -- \
 	  $(call route_env,$*) ROUTE_STEP=global $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl
 

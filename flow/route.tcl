@@ -87,6 +87,46 @@ if {$step eq "global"} {
   puts "Branch edge diodes: $diode_count"
 
   # ------------------------------------------------------------------------
+  # Clock parasitics at the top
+  # ------------------------------------------------------------------------
+
+  # The global router's layer estimate read the routed top's clk tree
+  # 0.73 ns slower than its extraction at the slow corner (mean register
+  # arrival 3.80 against 3.07 ns, commit fdbffbe) and the aclk delay chain
+  # 0.25 ns slower, so repair at global route took aclk for 0.48 ns earlier
+  # against clk than it was, and its hold buffers on aclk paths cost the
+  # worst setup path 0.78 ns. At the top the clock nets therefore keep the
+  # placement estimate on the fitted clock wire (common.tcl). A SPEF read
+  # replaces every net's parasitics at its corner, so each estimate of the
+  # global route is written out, its clock nets are replaced from the
+  # placement estimate (flow/spef_replace.py), and the result read back.
+  # Nets that repair changes afterwards are estimated on the global route.
+  proc estimate_global_route {} {
+    global level out_dir flow_dir
+    if {$level eq "acq_branch"} {
+      estimate_parasitics -global_routing
+      return
+    }
+    estimate_parasitics -global_routing -spef_file $out_dir/groute_estimate.spef
+    foreach corner {slow fast} {
+      exec python3 $flow_dir/spef_replace.py $out_dir/groute_estimate_$corner.spef \
+        $out_dir/groute_clock_$corner.spef $out_dir/groute_clock_nets.txt \
+        $out_dir/groute_merged_$corner.spef >@ stdout 2>@ stderr
+      read_spef -corner $corner $out_dir/groute_merged_$corner.spef
+    }
+  }
+  if {$level ne "acq_branch"} {
+    estimate_parasitics -placement -spef_file $out_dir/groute_clock.spef
+    set handle [open $out_dir/groute_clock_nets.txt w]
+    foreach net [[block] getNets] {
+      if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts $handle [$net getName]
+      }
+    }
+    close $handle
+  }
+
+  # ------------------------------------------------------------------------
   # Global route
   # ------------------------------------------------------------------------
 
@@ -96,7 +136,7 @@ if {$step eq "global"} {
   set congestion $out_dir/reports/groute_congestion.rpt
   file delete $congestion
   global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
-  estimate_parasitics -global_routing
+  estimate_global_route
   set figures $out_dir/reports/flow_slack_groute.txt
   file delete $figures
   slack_line groute $figures
@@ -107,7 +147,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement {*}$legalize_args
   global_route -end_incremental -congestion_report_file $congestion
-  estimate_parasitics -global_routing
+  estimate_global_route
   set test_inputs [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_inputs
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10 -repair_tns 100
@@ -117,7 +157,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement {*}$legalize_args
   global_route -end_incremental -congestion_report_file $congestion
-  estimate_parasitics -global_routing
+  estimate_global_route
   slack_line repaired $figures
 
   set overflow 0

@@ -17,7 +17,9 @@ kit-layer-diff:
 scan-shift:
 	CHECK_THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
 
-port-results:
+# The sky130 reference netlist is built first, so that a clean checkout
+# compares against it
+port-results: ref
 	CHECK_THREADS=$(CHECK_THREADS) scripts/port_results.sh
 
 # Each script fails once on its bad input
