@@ -74,6 +74,15 @@ stilt_acq   sign-off              -0.310    -0.538    +0.059    --         0    
                                                                                                 antenna listed
 stilt_acq   ECO with estimates    -0.053    -0.053    -0.101    --         0     --           stilt_acq_signoff.rst
             (scratch)
+acq_branch  rebuild at b9b470c,   +0.335    0         +0.076    --         0     396,724      SIGNOFF PASS (same
+            sign-off                                                                            layout)
+stilt_acq   clock tree, clock     -0.190    -0.370    -0.086    --         --    6,833,503    stilt_acq_signoff.rst
+            wire fitted, b9b470c
+stilt_acq   global route, repair  -0.469    -2.054    -0.085    0          --    --           stilt_acq_signoff.rst
+stilt_acq   route, own scaled     -0.125    -0.125    -0.304    --         0     --           stilt_acq_signoff.rst
+            extraction
+stilt_acq   ECO repair, scratch   +0.110    0         +0.050    --         --    --           stilt_acq_signoff.rst
+            (no reroute)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

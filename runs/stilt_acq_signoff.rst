@@ -204,3 +204,121 @@ not put into flow/eco.tcl. Committing it would also have rerun the
 branch's route stage, whose ECO uses the same script.
 
 Not done: an ECO that closes setup and hold together.
+
+6 Third routed top: clock estimates fitted to the extraction
+============================================================
+
+Cause
+-----
+
+The sign-off report of section 5 gives the worst path, ``req_toggle_reg``
+(aclk) to ``u_peak.pair_sum_q[55]`` (clk), with aclk reaching its register
+at 4.12 ns and clk at 3.10 ns: the launch clock came a nanosecond late. The
+tree stage had balanced aclk against clk by 34 buffers in series at the
+aclk root, until the two means agreed on the placement estimate. Loaded
+with the same routed database, the mean register arrival at the slow
+corner read (clock nets only differ; figures from a scratch session on
+commit fdbffbe's databases):
+
+======================================= ========= ========= ==============
+estimate                                clk (ns)  aclk (ns) aclk after clk
+======================================= ========= ========= ==============
+placement, platform clock wire, at CTS  3.843     4.115     +0.27
+global route (layer RC), groute.odb     3.803     4.229     +0.43
+extraction, scaled, eco.odb             3.074     3.984     +0.91
+placement on eco.odb, platform wire     3.881     4.151     +0.27
+(2.49 ohm/um, 0.145 fF/um)
+placement on eco.odb, 0.60 ohm/um,      3.067     3.944     +0.88
+0.13 fF/um
+======================================= ========= ========= ==============
+
+The clk tree's error lies on its long trunk nets, the root net from the
+port first (0.41 against 0.20 ns on that path), which the router put on
+the upper layers; the aclk chain is cells with short wires. The routed
+clock nets (49% Metal3, 24% Metal2, 20% Metal4, 7% Metal5 and above)
+extract to 1.70 ohm/um and 0.163 fF/um on average, but a model with those
+figures still read clk at 3.71 ns. 0.60 ohm/um and 0.13 fF/um, the values
+that reproduce the extraction's means, agree within 0.1 ns on every gated
+subtree's mean as well (the map pipeline 2.564 against 2.592 ns, the
+register file 2.934 against 2.969 ns). The global router's layer estimate
+was no better (3.80 ns), so repair at global route saw aclk 0.48 ns
+earlier against clk than it was, and its hold buffers on aclk paths (a
+0.78 ns delay cell on ``req_toggle_reg/Q``) sat on the worst setup path.
+
+The same session showed the other misses at their cause: the leaf that
+broke the clock slew limit (``u_map.pair[37]``) drove four registers 822
+um apart, and 17 leaves of the top spanned more than 300 um at the tree
+stage already; the two port registers over the skew limit belong to the
+map pipeline's gated subtree, whose 875 registers arrived 0.48 ns before
+the mean of clk.
+
+Changes
+-------
+
+- The top's clock wires take the fitted model in every estimate
+  (flow/common.tcl). The branch keeps the platform's, with which it signs
+  off.
+- The tree stage of the top (flow/cts.tcl) splits each leaf whose loads
+  span more than 300 um into groups with a buffer each, repeats long leaf
+  wires before the balance, and delays a gated subtree whose mean leads
+  clk's by more than 0.15 ns at its gate's clock input, before aclk is
+  balanced.
+- At global route the top's clock nets keep the placement estimate: each
+  global-route estimate is written as SPEF, its clock nets are replaced
+  from the placement estimate (flow/spef_replace.py), and the result is
+  read back, since a SPEF read replaces every net at its corner.
+- The ECO (flow/eco.tcl) sets the estimate as the timer's source before it
+  reads the extraction again, so that the nets it adds, changes or moves
+  are timed with wires; the first ECO had no source, and a SPEF read alone
+  leaves a net that it does not name without parasitics. Where
+  legalization moves a new cell more than 20 um, design and hold repair
+  run again on the legal places. Antenna repair may take three rounds. At
+  the top the ECO records how far aclk lags clk on the extraction.
+- Tried and not kept: shortening the aclk delay chain in the ECO by the
+  lag that the extraction gives. ``remove_buffers`` on a chain buffer
+  stopped the incremental global route (GRT-0703, no segment at the pin),
+  and removing it by odb edits stopped the estimator (EST-0104,
+  inconsistent parasitics state). Both were seen in scratch sessions on
+  the third top's route.odb.
+- ``make signoff`` runs the branch's sign-off beside the top's flow and the
+  project's checks beside the top's sign-off, and builds the sky130
+  reference netlist before the port results.
+
+Flow figures
+------------
+
+The branch, rebuilt with these scripts, gave the same flow figures at
+every stage and the same ECO (7 cells, 6 nets); its whole sign-off on the
+rebuilt layout gave SIGNOFF PASS with setup +0.335 ns and hold +0.076 ns,
+as before.
+
+The top from the same commit, in the development build (flow figures,
+setup in func, hold with the test inputs free, both corners)::
+
+    FIGURES place      setup -1.002 ns  tns -1.002 ns  hold -0.536 ns
+    FIGURES cts        setup -0.190 ns  tns -0.370 ns  hold -0.086 ns
+    FIGURES groute     setup -5.320 ns  tns -58.730 ns  hold -0.058 ns
+    FIGURES repaired   setup -0.469 ns  tns -2.054 ns  hold -0.085 ns
+    FIGURES groute overflow markers 0
+    FIGURES route drc 0
+    FIGURES route      setup -0.125 ns  tns -0.125 ns  hold -0.304 ns
+
+The tree stage split 18 leaves, added 65 clock repeaters, found no gated
+subtree leading clk's mean by more than 0.15 ns, and balanced aclk with 24
+buffers (34 before). Routed, aclk lagged clk by 0.163 ns on the
+extraction, against 0.91 ns before. The worst hold paths after routing
+end at the map macros' A_DIN (-0.30 ns at ``u_map.g_bank[1]``).
+
+The ECO's repair, in a scratch session on that route.odb with its
+extraction (the reroute not run)::
+
+    routed   setup -0.125 ns  hold -0.304 ns  electrical 23
+    aclk     0.163 ns after clk at the slow corner
+    FIGURES eco_repair setup 0.110 ns  tns 0.000 ns  hold 0.014 ns
+    legalized 148 cells, farthest move 743.9 um
+    FIGURES eco_legal  setup 0.110 ns  tns 0.000 ns  hold 0.050 ns
+
+The route stage of the development build stopped at EST-0104 in the ECO's
+first form (the odb edit of the aclk chain); the layout that was signed
+off is the release run's (Run record: release 1.0), which rebuilt
+everything from a clean checkout of commit b9b470c.
