@@ -18,13 +18,14 @@ cycle timing are given in the Stilt-ACQ interface document, and its function
 in the Stilt-ACQ specification.
 
 The partition is signed off (SIGNOFF PASS). The top is not. Its sign-off
-run on the routed layout of commit fdbffbe passes DRC, LVS, IR drop and
-hold at every corner and mode, and misses setup by 0.310 ns in ``func`` at
-the slow corner, the slew and capacitance limits on a few repeaters, one
-antenna net, the clock slew on nine map registers and the skew of two port
-registers (Run record: routed top, first sign-off and the timing ECO,
-section 5). Every view of the top in section 9 is taken from that layout,
-which is the best routed database.
+run in the release run of version 1.0 (Run record: release 1.0), on the
+layout of commit b9b470c, passes DRC, LVS, antenna, IR drop, power, setup
+and hold at every corner and mode (setup +0.262 ns, hold +0.024 ns), and
+the port skew limit. It misses the clock slew limit at five map registers
+(380.3 ps against 150 ps at the typical corner), the slew limit at two
+drivers and their loads (2.773 ns against 2.507 ns at the slow corner),
+and the die area goal (section 5). Every view of the top in section 9 is
+taken from that layout.
 
 The branch abstract is open on TopMetal1 between its supply straps, so that
 the top's signals can cross the branches north to south. The test pins sit
@@ -133,10 +134,10 @@ derated by 5% early and late. In ``func`` the sign-off holds ``scan_en`` and
 
 Each delay counts from the mean arrival of its clock at the top's
 registers, as the sign-off measures it, and not from the clock pin. At the
-slow corner of the routed layout this arrival is 3.076 ns for ``clk`` and
-3.986 ns for ``aclk`` (top sign-off run). Two ``clk`` registers on port
-paths lie 0.603 ns from it, over the 0.5 ns allowance (``u_map.s1[118]``
-is the worst). The Liberty views time
+slow corner of the routed layout this arrival is 2.847 ns for ``clk`` and
+3.008 ns for ``aclk`` (top sign-off, release run). Every register on a
+port path lies within 0.367 ns of it (``u_map.s1[118]`` is the farthest),
+inside the 0.5 ns allowance. The Liberty views time
 every port against its clock pin, so they include the arrival.
 
 5 Floorplan, pins and keep-out
@@ -156,7 +157,7 @@ south  the test ports under the row channel between ``u_branch2`` and
        the south end of the east region
 ====== ==================================================================
 
-The routed layout of commit fdbffbe has the sizes and pin rows below. The
+The routed layout of commit b9b470c has the sizes and pin rows below. The
 pin order view gives every pin's position, clock and budget (section 9).
 
 ============== ==========================================================
@@ -215,12 +216,16 @@ shares and the measured drops.
 level          share   VSS                VDD                run
 ============== ======= ================== ================== ==================
 ``acq_branch`` 1.5%    0.053% (0.64 mV)   0.073% (0.87 mV)   branch sign-off
-``stilt_acq``  1.0%    0.149% (1.78 mV)   0.086% (1.04 mV)   top sign-off
-added          2.5%    0.202%             0.159%             ``make ir-levels``
+``stilt_acq``  1.0%    0.101% (1.22 mV)   0.080% (0.96 mV)   top sign-off
+added          2.5%    0.720%             1.040%             ``make ir-levels``
 ============== ======= ================== ================== ==================
 
-The added figures take stated currents of 121 mA in each branch and 70 mA
-at the top, from the placed levels with the tool's default activity. These
+The figures are those of the release run (Run record: release 1.0). The
+added figures take the branch's sign-off drop and, for the top, the
+project's own analysis at a stated current of 70 mA, which read 0.968%
+(VDD) and 0.666% (VSS), far above the top's sign-off drop and above the
+0.086% that the same analysis gave on the previous layout; the cause was
+not traced, so the added figures are estimates. These
 are larger than the workload's currents (section 7). The drop in the SoC's
 own grid up to the TopMetal2 straps is not included in any of these
 figures. No dynamic drop was analysed.
@@ -239,11 +244,12 @@ glitch power is left out. Every pin was annotated from that run.
 level          power      run
 ============== ========== =================================================
 ``acq_branch`` 14.25 mW   branch sign-off
-``stilt_acq``  73.56 mW   top sign-off, in which each branch counts at the
+``stilt_acq``  73.07 mW   top sign-off, in which each branch counts at the
                           14.25 mW of its own run (57.0 mW for four)
 ============== ========== =================================================
 
-The top's own cells and map macros take the remaining 16.39 mW. Power was
+The top's own cells and map macros take the remaining 16.07 mW (release
+run). Power was
 not computed at the slow or fast corner, nor with activity from a
 simulation with cell delays.
 
@@ -370,49 +376,53 @@ setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
 The first table gives the worst slack of the whole design in the flat run
-on the routed databases of commit fdbffbe, with the flow's extraction
-scaled per corner.
+of the release run (Run record: release 1.0, layouts of commit b9b470c),
+with the flow's extraction scaled per corner.
 
 ========= ========= ============ ============ ============================
 mode      corner    setup (ns)   hold (ns)    worst hold path
 ========= ========= ============ ============ ============================
-``func``  slow      -0.528       0.067        map data register to SRAM
-``func``  typ       2.051        0.085        map data register to SRAM
-``func``  fast      3.030        0.030        demodulator output register
-``shift`` slow      13.606       0.067        map data register to SRAM
-``shift`` typ       17.690       0.085        map data register to SRAM
-``shift`` fast      19.984       0.030        demodulator output register
+``func``  slow      0.109        0.052        ``axi_awaddr[4]`` to
+                                              ``req_waddr[4]_reg``
+``func``  typ       2.510        0.050        branch partial sum to the
+                                              top's adder register
+``func``  fast      3.259        -0.014       ``axi_awaddr[4]`` to
+                                              ``req_waddr[4]_reg``
+``shift`` slow      13.625       0.052        as in ``func``
+``shift`` typ       17.656       0.050        as in ``func``
+``shift`` fast      19.897       -0.014       as in ``func``
 ========= ========= ============ ============ ============================
 
-The only miss runs inside the top, from the AXI request toggle to the peak
-check's pair sums in ``func`` at the slow corner. Sign-off's own
-extraction reads that path at -0.310 ns. The next table gives the worst
-path across the branch edge in each case, its slack on the Liberty view,
-and the range of the model error over the 40 compared paths.
+The only miss is hold at the fast corner on the input ``axi_awaddr[4]``,
+by 0.014 ns on the flow's extraction against its input budget; the top's
+sign-off, on its own extraction, meets hold there (+0.024 ns is its worst
+hold anywhere). The next table gives the worst path across the branch edge
+in each case, its slack on the Liberty view, and the range of the model
+error over the 20 compared paths of each check.
 
 ========= ========= ======= ========== ============= =================
 mode      corner    check   flat (ns)  Liberty (ns)  error range (ns)
 ========= ========= ======= ========== ============= =================
-``func``  slow      setup   0.865      1.170         -0.199 to +0.305
-``func``  slow      hold    0.545      0.520         -0.033 to +0.255
-``func``  typ       setup   2.524      2.407         -0.120 to +0.184
-``func``  typ       hold    0.252      0.235         -0.031 to +0.146
-``func``  fast      setup   3.274      3.190         -0.086 to +0.115
-``func``  fast      hold    0.093      0.091         -0.017 to +0.086
-``shift`` slow      setup   13.610     14.043        -0.198 to +0.433
-``shift`` slow      hold    0.545      0.520         -0.142 to +0.145
-``shift`` typ       setup   17.690     17.943        -0.119 to +0.255
-``shift`` typ       hold    0.252      0.235         -0.102 to +0.090
-``shift`` fast      setup   19.984     20.151        -0.084 to +0.182
-``shift`` fast      hold    0.093      0.091         -0.052 to +0.061
+``func``  slow      setup   0.942      1.242         -0.161 to +0.357
+``func``  slow      hold    0.157      0.262         -0.044 to +0.251
+``func``  typ       setup   2.510      2.427         -0.084 to +0.182
+``func``  typ       hold    0.050      0.128         -0.036 to +0.144
+``func``  fast      setup   3.259      3.201         -0.058 to +0.114
+``func``  fast      hold    -0.011     0.050         -0.019 to +0.085
+``shift`` slow      setup   13.750     14.139        -0.160 to +0.389
+``shift`` slow      hold    0.157      0.262         -0.110 to +0.185
+``shift`` typ       setup   17.762     17.978        -0.083 to +0.216
+``shift`` typ       hold    0.050      0.128         -0.078 to +0.102
+``shift`` fast      setup   20.023     20.162        -0.058 to +0.152
+``shift`` fast      hold    -0.011     0.050         -0.036 to +0.068
 ========= ========= ======= ========== ============= =================
 
 The model's setup and hold constraints at a branch input are single values
 that do not depend on the input slew, so a top net that reaches a branch
-pin with a slow edge is timed optimistically by up to 0.305 ns in
-``func`` and 0.433 ns in ``shift`` at the slow corner. Paths out of a
-branch are modelled pessimistically, by up to 0.199 ns. An integrator who
-times the top on the Liberty views should keep at least 0.31 ns of setup
+pin with a slow edge is timed optimistically by up to 0.357 ns in
+``func`` and 0.389 ns in ``shift`` at the slow corner. Paths out of a
+branch are modelled pessimistically, by up to 0.161 ns. An integrator who
+times the top on the Liberty views should keep at least 0.36 ns of setup
 margin and 0.26 ns of hold margin at branch inputs in ``func``, or time it
 flat.
 

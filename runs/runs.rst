@@ -83,6 +83,15 @@ stilt_acq   route, own scaled     -0.125    -0.125    -0.304    --         0    
             extraction
 stilt_acq   ECO repair, scratch   +0.110    0         +0.050    --         --    --           stilt_acq_signoff.rst
             (no reroute)
+stilt_acq   ECO in the route      +0.109    0         -0.003    --         0     --           release_1.0.rst
+            session (149 cells,
+            158 nets), b9b470c
+stilt_acq   sign-off, release     +0.262    0         +0.024    --         0     577,993      SIGNOFF FAIL (stale
+            run of b9b470c                                                                      pending rows, record)
+stilt_acq   sign-off, release     +0.262    0         +0.024    --         0     577,993      SIGNOFF OPEN (clocks,
+            run of 6b9034b                                                                      electrical, goals)
+acq_branch  sign-off, release     +0.335    0         +0.076    --         0     396,724      SIGNOFF PASS
+            run of 6b9034b
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

@@ -14,40 +14,64 @@ AXI4-Lite. The design holds 16 SRAM macros.
 ## Results
 
 The table gives the specification's targets against the measured results.
-Sign-off figures are from `signoff run signoff/NAME.toml --record`
-(runs/signoff.csv) on commit fdbffbe: `acq_branch` rebuilt with repair on
-both corners and its route-session ECO, and `stilt_acq` routed on that
-branch with the same flow (runs/stilt_acq_signoff.rst, section 5). The
-project's own checks ran with `make checks flat-timing ir-levels` on the
-same layouts.
+Every figure is from the release run of version 1.0: `make signoff` in a
+clean clone at commit 6b9034b (runs/release_1.0.rst), whose layouts are
+those of commit b9b470c. The sign-off figures are `signoff run`'s, the
+flow figures the route stage's own reports, and the project's checks ran
+inside `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.335 ns, hold +0.076 ns; top: setup -0.310 ns (3 endpoints), hold +0.059 ns | sign-off of each level, fdbffbe |
-| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.297 / +0.051 ns against +0.335 / +0.076 ns; top -0.528 / -0.001 ns against -0.310 / +0.059 ns | route stage reports, fdbffbe |
+| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.335 ns, hold +0.076 ns; top: setup +0.262 ns, hold +0.024 ns | sign-off of each level, release run |
+| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.297 / +0.051 ns against +0.335 / +0.076 ns; top +0.109 / -0.003 ns against +0.262 / +0.024 ns | route stage reports, release run |
 | sweep throughput | sweep_cycles * lanes <= 65,536 | 32,768 * 2 = 65,536 | bench, workload run |
 | sweep lanes | 2, 4 or 8, nearest the planned size | 2 | runs/first_synthesis.rst |
-| size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, fdbffbe |
+| size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, release run |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
-| branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check, fdbffbe |
+| branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check |
 | top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; two floorplans at the goal did not route | runs/stilt_acq_outline.rst |
-| crossings | at most about 325 nets across the spine and 400 across the corridor | 529 and 800 on the routed top | floorplan check, fdbffbe |
+| crossings | at most about 325 nets across the spine and 400 across the corridor | 502 and 787 after the top's global placement | place stage report, release run |
 | keep-out | no cells, no routing below TopMetal1 | no cells; Metal1 to Metal5 obstructed | floorplan check |
 | branch channels | at most 40 um | 39.84 um | floorplan check |
-| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.149% (VSS), added 0.159% (VDD) and 0.202% (VSS) | sign-off of each level, make ir-levels, fdbffbe |
-| flat timing | every level's netlist and SPEF, all corners and modes | fails only in func at the slow corner: setup -0.528 ns inside the top (flow extraction); hold +0.030 ns or more; every net annotated | make flat-timing, fdbffbe |
-| timing models | the branch's Liberty views against flat timing | error -0.199 to +0.305 ns (slow), -0.120 to +0.184 ns (typ), -0.086 to +0.115 ns (fast) in func over the 40 worst paths across the branch edge | make flat-timing, fdbffbe |
-| clock slew | 150 ps at the typical corner | branch met; top 363.5 ps at u_map.pair[37] (9 pins) | sign-off of each level, fdbffbe |
-| port skew | registers on port paths within 0.5 ns of the mean | branch met; top 0.603 ns at u_map.s1[118] (2 of 223) | sign-off of each level, fdbffbe |
-| DRC, LVS | clean | clean at both levels | sign-off of each level, fdbffbe |
-| antenna | signoff's antenna check | branch clean; top one net over (ratio 315.5 against 200) | sign-off of each level, fdbffbe |
-| power | at the sustained workload | top 73.56 mW (branch 14.25 mW each), typical corner | sign-off, fdbffbe |
-| port results | IHP netlists equal the sky130 reference on the workload | equal: 1,755 `dmd_*` changes and 4,096 map reads, 0 differences, on the routed IHP netlists of both levels | make port-results, fdbffbe |
-| scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift, fdbffbe |
-| four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff |
-| views | every view loads in a fresh session and times | LEF and Liberty of both levels load and time at all three corners | make load-views, fdbffbe |
-| mutants | 26 of 30, 14 of 20 | both levels pass | sign-off, fdbffbe |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, fdbffbe |
+| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.101% (VSS) at sign-off; added by make ir-levels 1.040% (VDD) and 0.720% (VSS), whose top share is the project's own estimate at a stated 70 mA (0.968% VDD), far above sign-off's 0.080% for the top and above the 0.086% of the previous layout's run; the cause was not traced | sign-off of each level, make ir-levels, release run |
+| flat timing | every level's netlist and SPEF, all corners and modes | setup passes at every corner and mode; hold fails at the fast corner by 0.014 ns (input `axi_awaddr[4]` to `req_waddr[4]_reg`, func and shift) on the flow's extraction; every net annotated | make flat-timing, release run |
+| timing models | the branch's Liberty views against flat timing | setup error -0.161 to +0.357 ns (slow), -0.084 to +0.182 ns (typ), -0.058 to +0.114 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.044 to +0.251 ns (slow) | make flat-timing, release run |
+| clock slew | 150 ps at the typical corner | branch met; top 380.3 ps at five map registers (`u_map.g_bank[0].u_bank.din[9]` and four more) | sign-off of each level, release run |
+| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.367 ns at `u_map.s1[118]` (slow corner) | sign-off of each level, release run |
+| electrical | Liberty's slew, capacitance and fanout limits | branch met; top slew 2.773 ns against 2.507 ns at two `o21ai_1` drivers and their loads (4 pins) | sign-off of each level, release run |
+| DRC, LVS | clean | clean at both levels | sign-off of each level, release run |
+| antenna | signoff's antenna check | clean at both levels | sign-off of each level, release run |
+| power | at the sustained workload | top 73.07 mW (branch 14.25 mW each), typical corner | sign-off, release run |
+| port results | IHP netlists equal the sky130 reference on the workload | equal: 1,755 `dmd_*` changes and 4,096 map reads, 0 differences, on the routed IHP netlists of both levels | make port-results, release run |
+| scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift, release run |
+| four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff, release run |
+| views | every view loads in a fresh session and times | every view built, and its SPEF checked for full annotation at three corners, in the release run; `make load-views` did not run there, because `make signoff` stopped after the failing flat-timing check (it passed at both levels on the views of commit fdbffbe) | make load-views, release run |
+| mutants | 26 of 30, 14 of 20 | both levels pass | sign-off, release run |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, release run |
+
+## Release 1.0
+
+Version 1.0 is commit 6b9034b, whose layouts are those of commit b9b470c.
+Its release run is `make signoff` in a clean clone at that commit
+(runs/release_1.0.rst). `acq_branch` gave SIGNOFF PASS and `stilt_acq`
+SIGNOFF OPEN (27 passed; open: clocks, electrical, goals). `make signoff`
+exited 2 after 5,716 s, because flat timing failed on hold at the fast
+corner, so the view load test, which follows it, did not run.
+
+- `acq_branch` signs off: SIGNOFF PASS.
+- `stilt_acq` does not, so the design is not signed off. Its sign-off
+  gives SIGNOFF OPEN: every check passes except these, each a row in
+  signoff/pending with its figure and cause:
+  - clocks: clock slew 380.3 ps against 150 ps at typ on five map
+    registers that the tree builder hung on a trunk net about 1,000 um
+    from its driver;
+  - electrical: slew 2.773 ns against 2.507 ns at two `sg13g2_o21ai_1`
+    drivers, which have no stronger size, on routed wires longer than the
+    estimate by which design repair buffers;
+  - goals: the die area, 8,898,293 um2 against 8,125,000 um2.
+- The project's own rows: the top's utilization (36.4% against 50%), and
+  flat timing, which fails on hold at the fast corner by 0.014 ns on one
+  input path.
 
 ## State
 
@@ -62,25 +86,26 @@ Closed:
   mutants and coverage at both levels.
 - Constraints by mode and the flow from RTL to GDS and hand-off views at
   both levels, through `make`. Every repair stage loads both corners with
-  sign-off's RC scale and 5% OCV, and the route stage runs the ECO
-  (flow/eco.tcl) in its own session, in the chain to GDS.
+  sign-off's RC scale and 5% OCV. The top's clock wires take a model fitted
+  to the extraction of a routed top, and keep it at global route. The route
+  stage runs the ECO (flow/eco.tcl) in its own session, in the chain to
+  GDS.
 - Hand-off views of each level (`make views`): LEF, Liberty per corner,
   netlists with and without physical cells, SPEF per corner with every net
   annotated, SDC per mode and, for the top, the pin order with each port's
   clock and budget. `make load-views` loads the LEF and Liberty in a fresh
   session and times through the placed level.
 - `acq_branch` is routed, streamed and signed off: SIGNOFF PASS.
+- `stilt_acq` meets setup, hold, antenna, port skew, DRC, LVS, IR drop and
+  power at sign-off.
 - CI (`.ci/run`): tests, sign-off of sources, bench, coverage and mutants,
   early sign-off of the constraints, and the floorplan check of the placed
   branch and of the top's floorplan.
 
 Open (signoff/pending):
-- `stilt_acq` is not signed off, so the design is not signed off. Its
-  whole sign-off run with the misses listed gives SIGNOFF OPEN (25 passed;
-  open: antenna, slack, clocks, electrical, goals): setup -0.310 ns, slew and capacitance on repeaters that
-  the ECO added, one antenna net on a rerouted net, clock slew 363.5 ps and
-  port skew 0.603 ns. The ECO repaired without estimates for its new wires
-  (runs/stilt_acq_signoff.rst, section 5).
+- `stilt_acq` is not signed off, so the design is not signed off: clock
+  slew at five map registers, slew at two drivers, and the die area goal
+  (section Release 1.0).
 - The die area misses its goal (8,898,293 um2 against 8,125,000 um2), and
   the top's utilization is 36.4% against 50%. Two floorplans at the goal
   did not reach a global route without overflow, with 771 nets across the
@@ -88,9 +113,14 @@ Open (signoff/pending):
   was not tried.
 - Placement regions for the top's units could not be used: the global
   placer diverges with them (GPL-0304).
-- Flat timing fails in func at the slow corner on the top's own setup
-  path (-0.528 ns on the flow's extraction); every other mode and corner
-  passes.
+- Flat timing fails on hold at the fast corner by 0.014 ns on one input
+  path, on the flow's extraction.
+- Weakness found by reading the paths: at global route the worst setup
+  path of the top (`u_map.cand[61]` to `u_map.pair[26]`, launched by the
+  map's pipeline subtree and captured by its tree subtree) carried two
+  hold delay cells of 0.67 ns each, at the start and at the end of the
+  path. Hold repair put them there, and the reason was not traced. The
+  routed top meets setup, but part of its margin is spent on them.
 - Weakness found by analysis: a stricter reading of the kit's antenna deck,
   which gives no credit to a diode that only a higher layer joins, found
   gates inside `acq_branch` with ratios up to 257 against 200 (eight gate
@@ -101,8 +131,6 @@ Open (signoff/pending):
 - The saturating map add cannot be reached at the ports and the 1,024-dwell
   decision does not fit the bench's time; the model's self-test covers the
   first and the bench checks only that DWELLS stores 1,024.
-- Release 1.0 (a `make signoff` run from a clean checkout of a release
-  commit) has not been made.
 
 ## Use
 
