@@ -110,4 +110,5 @@ macros (600,410 um2) and the branches are not in it.
 
 The committed layout pictures are acq_branch_place.png,
 acq_branch_route.png, stilt_acq_place.png and stilt_acq_route.png, the
-last of the layout that was signed off.
+last of the top's layout in release 1.0 (commit b9b470c's layout, drawn
+from the release run's GDS).

@@ -319,6 +319,7 @@ extraction (the reroute not run)::
     FIGURES eco_legal  setup 0.110 ns  tns 0.000 ns  hold 0.050 ns
 
 The route stage of the development build stopped at EST-0104 in the ECO's
-first form (the odb edit of the aclk chain); the layout that was signed
-off is the release run's (Run record: release 1.0), which rebuilt
-everything from a clean checkout of commit b9b470c.
+first form (the odb edit of the aclk chain); the top's layout of record is
+the release run's (Run record: release 1.0), which rebuilt everything from
+a clean checkout. Its sign-off: setup +0.262 ns, hold +0.024 ns, SIGNOFF
+OPEN with clock slew, slew at two drivers and the die area open.
