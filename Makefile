@@ -53,7 +53,10 @@ BRANCH_JOBS ?= 7
 signoff:
 	$(MAKE) final views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
 	$(MAKE) -j2 signoff-branch flow-top
-	$(MAKE) -j2 -k signoff-top project-checks
+	@status=0; \
+	$(MAKE) -j2 -k signoff-top project-checks || status=1; \
+	$(MAKE) ir-levels || status=1; \
+	exit $$status
 
 signoff-branch:
 	signoff run signoff/acq_branch.toml -j $(BRANCH_JOBS)
@@ -65,11 +68,16 @@ flow-top:
 signoff-top:
 	signoff run signoff/stilt_acq.toml -j $(THREADS)
 
-# The project's own checks run beside the top's sign-off
+# The project's own checks run beside the top's sign-off, each even when an
+# earlier one fails. IR drop across the levels follows the top's sign-off,
+# whose drop it adds: beside it, it found no top figure and fell back to
+# its own estimate at a stated current.
 project-checks:
-	$(MAKE) -j1 -k checks flat-timing ir-levels
-	$(MAKE) -j1 load-views LEVEL=acq_branch
-	$(MAKE) -j1 load-views LEVEL=stilt_acq
+	@status=0; \
+	$(MAKE) -j1 -k checks flat-timing || status=1; \
+	$(MAKE) -j1 load-views LEVEL=acq_branch || status=1; \
+	$(MAKE) -j1 load-views LEVEL=stilt_acq || status=1; \
+	exit $$status
 
 signoff-fast:
 	signoff run signoff/acq_branch.toml --only lock,design,bench,coverage,mutants --out build/signoff/acq_branch.fast

@@ -404,7 +404,80 @@ proc balance_gated_trees {clock} {
   }
 }
 
+# --------------------------------------------------------------------------
+# Sinks on trunk nets (top)
+# --------------------------------------------------------------------------
+
+# The tree builder can hang a register on a trunk net beside the leaf
+# buffers that it drives: a map register at the end of 1,000 um of trunk
+# wire had 380 ps of clock slew at typ (commit b9b470c). Every register on
+# a trunk net that spans more than the reach gets a buffer of the
+# sibling leaves' cell at its group's centre, so it gains the same one
+# level as the registers behind those leaves.
+set trunk_reach 150.0
+
+proc buffer_trunk_sinks {} {
+  global dbu split_index trunk_reach
+  set buffered 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend buffers $iterm
+      } elseif {![$master isBlock] && ![string match sg13g2_*lgcp_* [$master getName]]
+                && ![string match sg13g2_inv_* [$master getName]]} {
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {![llength $buffers] || ![llength $sinks] || $span <= $trunk_reach} {
+      continue
+    }
+    set cell [[[[lindex $buffers 0] getInst] getMaster] getName]
+    foreach group [spread_groups $sinks] {
+      set pins {}
+      set x 0
+      set y 0
+      foreach entry $group {
+        lassign $entry iterm load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        lappend pins [iterm_name $iterm]
+      }
+      set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+      set load_pins [lmap pin $pins {sta::find_pin $pin}]
+      if {"NULL" in $load_pins} {
+        fail "clock net [$net getName]: a load of [join $pins {, }] not found in the timer"
+      }
+      incr split_index
+      insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell $cell \
+        -location $location -buffer_name clktrunk_$split_index -net_name clktrunk_net_$split_index
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr buffered [llength $group]
+    }
+    puts [format "Trunk clock net %s: %d sinks beside %d buffers, %.0f um span" [$net getName] \
+      [llength $sinks] [llength $buffers] $span]
+  }
+  puts "Trunk sinks buffered: $buffered"
+  estimate_parasitics -placement
+}
+
 if {$level ne "acq_branch"} {
+  buffer_trunk_sinks
   split_spread_leaves
   repeat_long_clock_wires
   balance_gated_trees clk

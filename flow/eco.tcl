@@ -132,12 +132,72 @@ proc legalize_changed {} {
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Slew misses that design repair leaves
+# Design repair plans its buffers on the estimate and keeps a driver at its
+# largest size even where the extracted wire breaks the slew limit: two
+# sg13g2_o21ai_1, which has no larger size, drove 410 um to map registers
+# at 2.77 ns (commit b9b470c). At the top each such net gets a buffer
+# beside its driver that takes every load.
+proc buffer_slew_misses {} {
+  global out_dir dbu
+  set report $out_dir/reports/eco_slew_misses.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set nets [dict create]
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)/([^/\s]+)(?:\s+\([^)]*\))?\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name port]} {
+      continue
+    }
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      fail "slew miss on $inst_name/$port: no such instance"
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {"NULL" in $loads} {
+      fail "net $name: a load not found in the timer"
+    }
+    incr count
+    set net_option [expr {[llength $loads] > 1 ? [list -net $name] : {}}]
+    insert_buffer {*}$net_option -load_pins $loads -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    puts "ECO: buffered [llength $loads] loads of $name behind [[$driver getMaster] getName] [$driver getName]"
+  }
+  puts "ECO: slew miss nets buffered: $count"
+}
+
+# At the top the routed extraction read hold 0.05 ns worse after the
+# reroute than at the repair, and flat timing 0.01 ns worse again on an
+# input path (release run of commit 6b9034b), so its hold margin is
+# doubled
+set eco_hold_margin [expr {$level eq "acq_branch" ? 0.05 : 0.10}]
+
 set test_inputs [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+if {$level ne "acq_branch"} {
+  buffer_slew_misses
+}
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -skip_last_gasp -max_passes 10 -repair_tns 100
 unset_case_analysis $test_inputs
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 repair_design -slew_margin 20 -cap_margin 20
 slack_line eco_repair $eco_figures
 lassign [legalize_changed] changed farthest
@@ -152,7 +212,7 @@ puts $handle [format "legalized %d cells, farthest move %.1f um" [llength $chang
 close $handle
 if {$farthest > 20.0} {
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
   lassign [legalize_changed] changed farthest
   slack_line eco_legal $eco_figures
 }
