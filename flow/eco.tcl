@@ -132,33 +132,65 @@ proc legalize_changed {} {
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Slew misses that design repair leaves
+# Slew and capacitance that design repair leaves
 # Design repair plans its buffers on the estimate and keeps a driver at its
-# largest size even where the extracted wire breaks the slew limit: two
+# largest size even where the extracted wire breaks its limit: two
 # sg13g2_o21ai_1, which has no larger size, drove 410 um to map registers
-# at 2.77 ns (commit b9b470c). At the top each such net gets a buffer
-# beside its driver that takes every load.
-proc buffer_slew_misses {} {
+# at 2.77 ns (commit b9b470c), and a map macro's A_DOUT drove 245 um at
+# 64.11 fF against 64 fF (commit cdef9f6). At the top each net that stays
+# within the repair margin of a slew or capacitance limit, and whose driver
+# is a macro or a logic cell at its largest size, gets a buffer beside its
+# driver that takes every load.
+proc fixed_driver {master} {
+  if {[$master isBlock]} {
+    return 1
+  }
+  if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+    return 0
+  }
+  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
+    return 1
+  }
+  foreach other [[$master getLib] getMasters] {
+    if {[regexp {^(.*_)([0-9]+)$} [$other getName] -> other_family other_size]
+        && $other_family eq $family && $other_size > $size} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc buffer_electrical_misses {margin} {
   global out_dir dbu
-  set report $out_dir/reports/eco_slew_misses.rpt
-  report_check_types -max_slew -violators > $report
+  set report $out_dir/reports/eco_electrical_misses.rpt
+  report_check_types -max_slew -max_capacitance -max_count 2000 > $report
   set handle [open $report]
   set lines [split [read $handle] "\n"]
   close $handle
   set nets [dict create]
+  set rows 0
   foreach line $lines {
-    if {![regexp {^\s*(\S+)/([^/\s]+)(?:\s+\([^)]*\))?\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name port]} {
+    if {![regexp {^\s*(\S+)/([^/\s]+)(?:\s+\([^)]*\))?\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> inst_name port limit value slack]} {
+      continue
+    }
+    incr rows
+    if {$value < (1.0 - $margin / 100.0) * $limit} {
       continue
     }
     set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
     if {$inst eq "NULL"} {
-      fail "slew miss on $inst_name/$port: no such instance"
+      fail "electrical miss on $inst_name/$port: no such instance"
     }
     set net [[$inst findITerm $port] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
-    dict set nets [$net getName] $net
+    if {[fixed_driver [[[$net getFirstOutput] getInst] getMaster]]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  if {!$rows} {
+    fail "no slew or capacitance row read from $report"
   }
   set count 0
   dict for {name net} $nets {
@@ -180,7 +212,7 @@ proc buffer_slew_misses {} {
       -buffer_name eco_slew_$count -net_name eco_slew_net_$count
     puts "ECO: buffered [llength $loads] loads of $name behind [[$driver getMaster] getName] [$driver getName]"
   }
-  puts "ECO: slew miss nets buffered: $count"
+  puts "ECO: nets buffered for slew or capacitance: $count"
 }
 
 # At the top the routed extraction read hold 0.05 ns worse after the
@@ -192,7 +224,7 @@ set eco_hold_margin [expr {$level eq "acq_branch" ? 0.05 : 0.10}]
 set test_inputs [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 if {$level ne "acq_branch"} {
-  buffer_slew_misses
+  buffer_electrical_misses 20
 }
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -skip_last_gasp -max_passes 10 -repair_tns 100
