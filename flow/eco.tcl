@@ -251,63 +251,168 @@ if {$farthest > 20.0} {
 check_placement -verbose -report_file_name $out_dir/reports/eco_check_placement.rpt
 
 # Wires of new nets, of nets whose pins changed and of nets on a moved or
-# resized cell are routed again
-set reroute [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] 1
+# resized cell are routed again, with the router's antenna rounds
+proc reroute_changed {changed label} {
+  global routed_pins out_dir diode_cell
+  set reroute [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
+      }
     }
   }
-}
-foreach net [[block] getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+      dict set reroute $name 1
+    }
   }
-  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
-    dict set reroute $name 1
+  set destroyed 0
+  foreach name [dict keys $reroute] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-}
-set destroyed 0
-foreach name [dict keys $reroute] {
-  set net [[block] findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ECO: [llength $changed] cells new or resized, $destroyed nets rerouted"
-global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
+  puts "ECO: [llength $changed] cells new or resized, $destroyed nets rerouted"
+  global_route -end_incremental -congestion_report_file $out_dir/reports/${label}_congestion.rpt
 
-# --------------------------------------------------------------------------
-# Reroute
-# --------------------------------------------------------------------------
-
-set eco_drc $out_dir/reports/eco_drc.rpt
-detailed_route -output_drc $eco_drc -save_guide_updates -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas]} {
-    break
+  set drc $out_dir/reports/${label}_drc.rpt
+  detailed_route -output_drc $drc -save_guide_updates -verbose 1
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas]} {
+      break
+    }
+    repair_antennas $diode_cell -ratio_margin 30
+    detailed_route -output_drc $drc -save_guide_updates -verbose 1
   }
-  repair_antennas $diode_cell -ratio_margin 30
-  detailed_route -output_drc $eco_drc -save_guide_updates -verbose 1
+  set violations 0
+  if {[file exists $drc]} {
+    set handle [open $drc]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "FIGURES $label drc $violations"
+  check_antennas -report_file $out_dir/reports/${label}_antenna.rpt
+  if {$violations} {
+    write_db $out_dir/eco_failed.odb
+    fail "the ECO's reroute left $violations DRC violations, see $drc"
+  }
+  write_db $out_dir/eco.odb
 }
-set violations 0
-if {[file exists $eco_drc]} {
-  set handle [open $eco_drc]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "FIGURES eco drc $violations"
-check_antennas -report_file $out_dir/reports/eco_antenna.rpt
-if {$violations} {
-  write_db $out_dir/eco_failed.odb
-  fail "the ECO's reroute left $violations DRC violations, see $eco_drc"
-}
-write_db $out_dir/eco.odb
+reroute_changed $changed eco
 
 read_routed_parasitics $out_dir/eco.odb eco
 slack_line eco $eco_figures
+
+# --------------------------------------------------------------------------
+# Electrical misses after the reroute (top)
+# --------------------------------------------------------------------------
+
+# A repeater that design repair places on the estimate can land where the
+# routed wire is longer: a map macro's A_REN read 0.619 ns against 0.595 ns
+# at sign-off behind an sg13g2_buf_8 on 920 um (commit 41543d3). Each
+# driver of a net over its slew or capacitance limit on the extraction, or
+# within 5% of it, takes the next size of its family, or gets a buffer
+# beside it where it has none, and the changed nets are routed again.
+proc upsize_electrical_misses {margin} {
+  global out_dir dbu
+  set report $out_dir/reports/eco_electrical_round.rpt
+  report_check_types -max_slew -max_capacitance -max_count 2000 > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set drivers [dict create]
+  set rows 0
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)/([^/\s]+)(?:\s+\([^)]*\))?\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> inst_name port limit value slack]} {
+      continue
+    }
+    incr rows
+    if {$value < (1.0 - $margin / 100.0) * $limit} {
+      continue
+    }
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      fail "electrical miss on $inst_name/$port: no such instance"
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict set drivers [[[$net getFirstOutput] getInst] getName] $net
+  }
+  if {!$rows} {
+    fail "no slew or capacitance row read from $report"
+  }
+  set count 0
+  dict for {name net} $drivers {
+    set driver [[block] findInst $name]
+    set master [$driver getMaster]
+    set larger $master
+    if {![$master isBlock] && [regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
+      set larger_size 0
+      foreach other [[$master getLib] getMasters] {
+        if {[regexp {^(.*_)([0-9]+)$} [$other getName] -> other_family other_size]
+            && $other_family eq $family && $other_size > $size
+            && ($larger_size == 0 || $other_size < $larger_size)} {
+          set larger $other
+          set larger_size $other_size
+        }
+      }
+    }
+    incr count
+    if {$larger ne $master} {
+      $driver swapMaster $larger
+      puts "ECO: [$driver getName] from [$master getName] to [$larger getName] for [$net getName]"
+      continue
+    }
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {"NULL" in $loads} {
+      fail "net [$net getName]: a load not found in the timer"
+    }
+    set net_option [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+    insert_buffer {*}$net_option -load_pins $loads -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name eco_late_$count -net_name eco_late_net_$count
+    puts "ECO: buffered [llength $loads] loads of [$net getName] behind [$master getName] [$driver getName]"
+  }
+  puts "ECO: drivers changed after the reroute: $count"
+  return $count
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
+if {$level ne "acq_branch" && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  set routed_masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set routed_pins [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set routed_pins [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  upsize_electrical_misses 5
+  lassign [legalize_changed] changed farthest
+  set handle [open $eco_figures a]
+  puts $handle [format "after the reroute: %d cells changed, farthest move %.1f um" [llength $changed] $farthest]
+  close $handle
+  reroute_changed $changed eco_late
+  read_routed_parasitics $out_dir/eco.odb eco
+  slack_line eco_late $eco_figures
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
+}
