@@ -146,21 +146,27 @@ goal and reviewed against the budgets (O1 to O4). The routed top's
 floorplan change (test pins under the row channel, 1.26 um west pitch,
 branch abstract open on TopMetal1) was reviewed again by one reviewer who
 read only the requirements and the floorplan and outline sections (O5 to
-O12).
+O12). The third attempt at the goal outline (``TOP_OUTLINE=goal``) was
+reviewed in the same way, against the requirements, the floorplan section
+and the change (O13 to O20).
 
 ==== ======== ====================================== ============================== ==================================
 id   severity failing case                           fix                            covered by
 ==== ======== ====================================== ============================== ==================================
 O1   serious  At a 2,012 um die the corridor is      Test pins under the row        Crossing count in the floorplan
               about 119 um, with about 576 derated   channel; units held to the     check after global placement:
-              upright tracks against 564 measured    spine by placement regions,    936 at the goal outline, 787 on
-              crossings.                             so only the AXI request and    the routed outline, both over
-                                                     response cross.                400. Regions were not usable
-                                                                                    (run record: top floorplans at
-                                                                                    the outline goal).
-O2   serious  A 144 um spine has about 464 derated   Crossings cut to those the     Same check: 771 at the goal
-              horizontal tracks against 487          function needs, about 280.     outline and 502 on the routed
-              measured crossings.                                                   outline, over 325. Open.
+              upright tracks against 564 measured    spine by placement regions,    998 in the third attempt at the
+              crossings.                             so only the AXI request and    goal outline (936 in the
+                                                     response cross.                second), 787 on the routed
+                                                                                    outline, all over 400. Regions
+                                                                                    were not usable (run record:
+                                                                                    top floorplans at the outline
+                                                                                    goal). Open.
+O2   serious  A 144 um spine has about 464 derated   Crossings cut to those the     Same check: 530 in the third
+              horizontal tracks against 487          function needs, about 280.     attempt at the goal outline
+              measured crossings.                                                   (771 in the second) and 502 on
+                                                                                    the routed outline, over 325.
+                                                                                    Open.
 O3   moderate TopMetal1 is at 3.28 um pitch, so      Budgets at 3.28 um; the branch Routed top's global route over
               about ten tracks fit between straps    abstract obstructs TopMetal1   the branches; abstract written
               37.8 um apart.                         only at its straps.            by flow/abstract_lef.tcl.
@@ -168,9 +174,9 @@ O4   minor    99 west pins at 1.68 um span 164.6 um  1.26 um pitch and a bounds 
               against 134.7 um of spine between the  check of the west row.
               branch halos.
 O5   serious  The routed outline fills 36.4% of the  None in this floorplan: at the Listed in signoff/pending
-              area left to the top against 50%; a    goal outline (4,029.60 x       (``die_area_um2``) with the two
-              4,021.92 x 2,010.96 um die would meet  2,014.74 um) global routing    goal attempts.
-              it.                                    did not converge.
+              area left to the top against 50%; a    goal outline (4,029.60 x       (``die_area_um2``) with the
+              4,021.92 x 2,010.96 um die would meet  2,014.74 um) global routing    three goal attempts; the third
+              it.                                    did not converge.              stopped at 5,620 overflow.
 O6   moderate The budgets are derived for a 144 um   The specification states the   Floorplan section of the
               spine and the goal corridor, not for   budgets' source outline.       specification.
               the routed outline.
@@ -196,4 +202,37 @@ O12  minor    The top's grid names no upright strap  The top's grid has TopMetal
                                                      branches between the branch's
                                                      own straps, leaving about 16
                                                      signal tracks per 75.6 um.
+O13  serious  The 147.42 um goal spine gives about   None at the goal outline,      Floorplan check after the third
+              475 derated tracks, and the third      which is not the layout of     attempt's placement (530). Open.
+              attempt put 530 nets across it against record.
+              the 325-net budget.
+O14  serious  The 114.52 um goal corridor loses its  None at the goal outline; the  Third attempt's global route: 728
+              50% cap while the target density rises routed outline keeps the cap.  overflow in the corridor. Open.
+              to 0.85; its Metal2 and Metal4 give
+              about 400 derated tracks, the whole
+              budget, before pin access.
+O15  serious  An open street places logic between    None at the goal outline; the  Third attempt's global route:
+              banks 1 and 2, whose nets to pair B    routed outline keeps the       2,712 overflow over bank 2 and
+              and the peak check cross a macro on    street blocked.                1,217 over bank 1. Open.
+              TopMetal1 only.
+O16  moderate Nothing checks that the keep-out stays The top's floorplan fails      flow/stilt_acq/floorplan.tcl at
+              east of the branches; with a map macro where the keep-out reaches the both outlines.
+              narrower than about 370 um it would    branches.
+              cover part of u_branch1 at the goal.
+O17  moderate TOP_OUTLINE given on make's command    The outline script applies it  flow/outline.tcl; the routed
+              line reaches the branch's stages as    at the top only, whose stage   floorplan report is unchanged.
+              well, and the outline script applied   commands carry it.
+              it there.
+O18  moderate Neither outline meets every target,    The die area stands in         signoff/pending and the floorplan
+              and the floorplan section named only   signoff/pending; the floorplan section of the specification.
+              the goal.                              section names the routed
+                                                     outline as the layout of
+                                                     record.
+O19  minor    The budgets come from a 144 um spine;  The floorplan section gives    Floorplan section of the
+              the goal spine is 147.42 um, 137.42 um both widths.                   specification.
+              between the branch halos (about 443
+              tracks).
+O20  minor    The corridor comment of the floorplan  Comment corrected.             flow/stilt_acq/floorplan.tcl.
+              script named a 40% gap that the script
+              does not build.
 ==== ======== ====================================== ============================== ==================================

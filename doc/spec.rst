@@ -340,7 +340,15 @@ branches and a level cut along the map column, and held by the floorplan
 check to budgets of 325 nets across the spine and 400 across the corridor.
 These budgets follow from the derated Metal3 and Metal5 tracks of a 144 um
 spine (about 464) and the upright tracks of the corridor and the map
-column at the outline goal (about 576).
+column at the outline goal (about 576). The goal outline itself has a
+147.42 um spine, 137.42 um between the branch halos (about 443 tracks),
+and a 114.52 um corridor.
+
+The layout of record keeps a 240 um spine and a 300 um corridor, on a
+4,218.72 x 2,109.24 um die, because three floorplans at the goal outline
+did not reach a global route without overflow (run record: top floorplans
+at the outline goal). ``make ... LEVEL=stilt_acq TOP_OUTLINE=goal`` builds
+the top at the goal outline.
 
 Inside a branch (R0 view, pins at the east end of the north edge) the two
 power macros sit face to face at the west end, bank 0 at the south edge in
