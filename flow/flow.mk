@@ -58,7 +58,14 @@ endif
 branch_lef  := $(branch_top_views)/acq_branch.lef
 branch_libs := $(foreach corner,slow typ fast,$(branch_top_views)/acq_branch_$(corner).lib)
 
-block_env_stilt_acq := BLOCK_LEFS="$(branch_lef)" \
+# The top's outline: routed, the layout of record, or goal, the outline of
+# the locked limits (runs/stilt_acq_outline.rst)
+TOP_OUTLINE ?= routed
+ifeq ($(filter routed goal,$(TOP_OUTLINE)),)
+$(error TOP_OUTLINE is routed or goal, not $(TOP_OUTLINE))
+endif
+
+block_env_stilt_acq := TOP_OUTLINE=$(TOP_OUTLINE) BLOCK_LEFS="$(branch_lef)" \
   BLOCK_LIBS_slow="$(branch_top_views)/acq_branch_slow.lib" \
   BLOCK_LIBS_typ="$(branch_top_views)/acq_branch_typ.lib" \
   BLOCK_LIBS_fast="$(branch_top_views)/acq_branch_fast.lib"

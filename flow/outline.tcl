@@ -10,9 +10,21 @@ set margin_y      7.56
 set row_channel   39.84
 set spine         240.0
 
-# East region: a map macro with its halo, and the corridor west of it. At
-# the outline goal (a 147.42 um spine and a 114.52 um corridor) global
-# routing did not converge (runs/stilt_acq_outline.rst), so the routed
-# outline keeps these.
+# East region: a map macro with its halo, and the corridor west of it
 set map_halo      10.0
 set corridor      300.0
+
+# The top is built at the routed outline unless TOP_OUTLINE is goal. The
+# goal's 147.42 um spine and 114.52 um corridor give the 2:1 die of 529 rows
+# that the outline goal allows. Global routing has not converged there
+# (runs/stilt_acq_outline.rst), so the routed outline keeps the wider
+# spine and corridor. Only the top's stages see TOP_OUTLINE, so the branch's
+# shape always follows the routed outline.
+set top_outline routed
+if {[info exists ::env(TOP_OUTLINE)]} {
+  set top_outline $::env(TOP_OUTLINE)
+}
+if {$top_outline eq "goal"} {
+  set spine       147.42
+  set corridor    114.52
+}

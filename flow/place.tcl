@@ -19,6 +19,13 @@ set_dont_use $dont_use_cells
 # branches, which have no capacity, and inflates cells without end, so it
 # serves the branch only
 set place_density 0.60
+# At the goal outline the top's cells fill 46% of the free area, and a
+# target of 0.60 spread every unit over all of it. The higher target lets
+# units gather at their connections, as 0.60 does at the routed outline
+# (37% full).
+if {$level eq "stilt_acq" && [info exists ::env(TOP_OUTLINE)] && $::env(TOP_OUTLINE) eq "goal"} {
+  set place_density 0.85
+}
 set place_modes -timing_driven
 if {$level eq "acq_branch"} {
   lappend place_modes -routability_driven

@@ -30,6 +30,9 @@ if {$level ne "acq_branch"} {
   set_global_routing_layer_adjustment Metal4    0.05
   set_global_routing_layer_adjustment Metal5    0.05
   set_global_routing_layer_adjustment TopMetal1 0.05
+
+  # Overflow of each congestion iteration in the log
+  set_debug_level GRT congestionIterations 1
 }
 
 set diode_cell sg13g2_antennanp

@@ -139,21 +139,29 @@ foreach {lower pair_y} [list 0 $pair_a 2 $pair_b] {
 }
 
 # Gap between the pairs and the strip above bank 3: no cells, except the
-# demodulator port buffers at the east end of the gap
+# demodulator port buffers at the east end of the gap. At the goal outline
+# the gap is open, and so is the corridor below.
 set port_strip 20.0
 set street_x0 [expr {$map_x - $map_halo}]
 set street_y0 [expr {$pair_a + $pair_height + $map_halo}]
 set street_y1 [expr {$pair_b - $map_halo}]
-odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] [expr {round($street_y0 * $dbu)}] \
-  [expr {round(($core_x1 - $port_strip) * $dbu)}] [expr {round($street_y1 * $dbu)}]
+if {$top_outline ne "goal"} {
+  odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] [expr {round($street_y0 * $dbu)}] \
+    [expr {round(($core_x1 - $port_strip) * $dbu)}] [expr {round($street_y1 * $dbu)}]
+}
 odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] \
   [expr {round(($pair_b + $pair_height + $map_halo) * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}]
 
 # The corridor is held at 50%, so that its cells leave room for the wires
-# that pass through it
-create_blockage -region [list $east_x0 [expr {$core_y0 + $axi_height}] \
-  [expr {$map_x - $map_halo}] [expr {$pair_b + $pair_height}]] -max_density 50
+# that pass through it. At the goal outline this cap and a gap held at 40%
+# left the placer 1.03 mm2 of free area, against 1.20 mm2 without them, and
+# it spread the map and the peak check north and south of the map column,
+# where their nets crossed the macros. The goal leaves both open.
+if {$top_outline ne "goal"} {
+  create_blockage -region [list $east_x0 [expr {$core_y0 + $axi_height}] \
+    [expr {$map_x - $map_halo}] [expr {$pair_b + $pair_height}]] -max_density 50
+}
 
 # Keep-out for the fuse bank: no cells, and no routing on Metal1 to Metal5
 odb::dbBlockage_create [block] [expr {round($keep_out_x0 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}] \
