@@ -92,6 +92,10 @@ stilt_acq   sign-off, release     +0.262    0         +0.024    --         0    
             run of 6b9034b                                                                      electrical, goals)
 acq_branch  sign-off, release     +0.335    0         +0.076    --         0     396,724      SIGNOFF PASS
             run of 6b9034b
+stilt_acq   goal outline,         -0.540    -18.71    +0.065    5,620      --    6,815,914    stilt_acq_outline.rst
+            attempt 3, clock                                        best,
+            tree and global                                         stopped
+            route
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -112,3 +116,7 @@ The committed layout pictures are acq_branch_place.png,
 acq_branch_route.png, stilt_acq_place.png and stilt_acq_route.png, the
 last of the top's layout in release 1.0 (commit b9b470c's layout, drawn
 from the release run's GDS).
+
+stilt_acq_goal_congestion.png shows the global-route overflow of the
+third attempt at the outline goal over its placed cells
+(stilt_acq_outline.rst).
