@@ -21,7 +21,7 @@ set corridor      300.0
 # spine and corridor. Only the top's stages see TOP_OUTLINE, so the branch's
 # shape always follows the routed outline.
 set top_outline routed
-if {[info exists ::env(TOP_OUTLINE)]} {
+if {[info exists ::env(TOP_OUTLINE)] && $level eq "stilt_acq"} {
   set top_outline $::env(TOP_OUTLINE)
 }
 if {$top_outline eq "goal"} {

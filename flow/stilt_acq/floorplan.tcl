@@ -96,6 +96,9 @@ set east_x0 [expr {$east_x + $branch_width}]
 set keep_out [expr {$die_height / 4}]
 set keep_out_x0 [expr {$die_width - $keep_out}]
 set keep_out_y0 [expr {$die_height - $keep_out}]
+if {$keep_out_x0 < $east_x0} {
+  fail "the keep-out reaches the branches"
+}
 
 # Two face-to-face pairs above the AXI logic, pins toward each channel. Over
 # a macro only TopMetal1 runs upright, so no logic may sit north or south of
@@ -154,10 +157,11 @@ odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}]
 
 # The corridor is held at 50%, so that its cells leave room for the wires
-# that pass through it. At the goal outline this cap and a gap held at 40%
-# left the placer 1.03 mm2 of free area, against 1.20 mm2 without them, and
-# it spread the map and the peak check north and south of the map column,
-# where their nets crossed the macros. The goal leaves both open.
+# that pass through it. At the goal outline the cap, with the gap between
+# the pairs at 40% density, left the placer 1.03 mm2 of free area, against
+# 1.20 mm2 with both open, and it spread the map and the peak check north
+# and south of the map column, where their nets crossed the macros. The
+# goal leaves the gap and the corridor open.
 if {$top_outline ne "goal"} {
   create_blockage -region [list $east_x0 [expr {$core_y0 + $axi_height}] \
     [expr {$map_x - $map_halo}] [expr {$pair_b + $pair_height}]] -max_density 50
