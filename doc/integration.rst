@@ -18,13 +18,11 @@ cycle timing are given in the Stilt-ACQ interface document, and its function
 in the Stilt-ACQ specification.
 
 The partition is signed off (SIGNOFF PASS). The top is not. Its sign-off
-run in the release run of version 1.0 (Run record: release 1.0), on the
-layout of commit b9b470c, passes DRC, LVS, antenna, IR drop, power, setup
-and hold at every corner and mode (setup +0.262 ns, hold +0.024 ns), and
-the port skew limit. It misses the clock slew limit at five map registers
-(380.3 ps against 150 ps at the typical corner), the slew limit at two
-drivers and their loads (2.773 ns against 2.507 ns at the slow corner),
-and the die area goal (section 5). Every view of the top in section 9 is
+run in the release run of version 1.1 (Run record: release 1.1), commit
+435aeb1, passes every check but the die area goal: DRC, LVS, antenna, IR
+drop, power, clocks, electrical limits, setup and hold at every corner and
+mode (setup +0.091 ns, hold +0.059 ns) and the port skew limit. The die
+area misses its goal (section 5). Every view of the top in section 9 is
 taken from that layout.
 
 The branch abstract is open on TopMetal1 between its supply straps, so that
@@ -134,9 +132,9 @@ derated by 5% early and late. In ``func`` the sign-off holds ``scan_en`` and
 
 Each delay counts from the mean arrival of its clock at the top's
 registers, as the sign-off measures it, and not from the clock pin. At the
-slow corner of the routed layout this arrival is 2.847 ns for ``clk`` and
-3.008 ns for ``aclk`` (top sign-off, release run). Every register on a
-port path lies within 0.367 ns of it (``u_map.s1[118]`` is the farthest),
+slow corner of the routed layout this arrival is 2.834 ns for ``clk`` and
+3.014 ns for ``aclk`` (top sign-off, release run). Every register on a
+port path lies within 0.362 ns of it (``u_map.s1[118]`` is the farthest),
 inside the 0.5 ns allowance. The Liberty views time
 every port against its clock pin, so they include the arrival.
 
@@ -157,7 +155,7 @@ south  the test ports under the row channel between ``u_branch2`` and
        the south end of the east region
 ====== ==================================================================
 
-The routed layout of commit b9b470c has the sizes and pin rows below. The
+The routed layout of release 1.1 has the sizes and pin rows below. The
 pin order view gives every pin's position, clock and budget (section 9).
 
 ============== ==========================================================
@@ -173,7 +171,7 @@ south pins     82 test pins on Metal4 at 1.92 um pitch, x 1,482.72 to
                to 3,349.92 um
 ============== ==========================================================
 
-The outline goal of the top's limits is at most 8,125,000 um2. Two
+The outline goal of the top's limits is at most 8,125,000 um2. Three
 floorplans at that size did not route (Run record: top floorplans at the
 outline goal), so the routed die misses the goal, a miss that is listed.
 
@@ -216,17 +214,12 @@ shares and the measured drops.
 level          share   VSS                VDD                run
 ============== ======= ================== ================== ==================
 ``acq_branch`` 1.5%    0.053% (0.64 mV)   0.073% (0.87 mV)   branch sign-off
-``stilt_acq``  1.0%    0.101% (1.22 mV)   0.080% (0.96 mV)   top sign-off
-added          2.5%    0.720%             1.040%             ``make ir-levels``
+``stilt_acq``  1.0%    0.102% (1.22 mV)   0.086% (1.03 mV)   top sign-off
+added          2.5%    0.155%             0.158%             ``make ir-levels``
 ============== ======= ================== ================== ==================
 
-The figures are those of the release run (Run record: release 1.0). The
-added figures take the branch's sign-off drop and, for the top, the
-project's own analysis at a stated current of 70 mA, which read 0.968%
-(VDD) and 0.666% (VSS), far above the top's sign-off drop and above the
-0.086% that the same analysis gave on the previous layout; the cause was
-not traced, so the added figures are estimates. These
-are larger than the workload's currents (section 7). The drop in the SoC's
+The figures are those of the release run (Run record: release 1.1). The
+added figures are the sum of the two sign-off drops. The drop in the SoC's
 own grid up to the TopMetal2 straps is not included in any of these
 figures. No dynamic drop was analysed.
 
@@ -244,11 +237,11 @@ glitch power is left out. Every pin was annotated from that run.
 level          power      run
 ============== ========== =================================================
 ``acq_branch`` 14.25 mW   branch sign-off
-``stilt_acq``  73.07 mW   top sign-off, in which each branch counts at the
+``stilt_acq``  73.32 mW   top sign-off, in which each branch counts at the
                           14.25 mW of its own run (57.0 mW for four)
 ============== ========== =================================================
 
-The top's own cells and map macros take the remaining 16.07 mW (release
+The top's own cells and map macros take the remaining 16.32 mW (release
 run). Power was
 not computed at the slow or fast corner, nor with activity from a
 simulation with cell delays.
@@ -376,53 +369,53 @@ setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
 The first table gives the worst slack of the whole design in the flat run
-of the release run (Run record: release 1.0, layouts of commit b9b470c),
-with the flow's extraction scaled per corner.
+of the release run (Run record: release 1.1), with the flow's extraction
+scaled per corner.
 
 ========= ========= ============ ============ ============================
-mode      corner    setup (ns)   hold (ns)    worst hold path
+mode      corner    setup (ns)   hold (ns)    worst path
 ========= ========= ============ ============ ============================
-``func``  slow      0.109        0.052        ``axi_awaddr[4]`` to
-                                              ``req_waddr[4]_reg``
-``func``  typ       2.510        0.050        branch partial sum to the
-                                              top's adder register
-``func``  fast      3.259        -0.014       ``axi_awaddr[4]`` to
-                                              ``req_waddr[4]_reg``
-``shift`` slow      13.625       0.052        as in ``func``
-``shift`` typ       17.656       0.050        as in ``func``
-``shift`` fast      19.897       -0.014       as in ``func``
+``func``  slow      -0.061       0.120        setup: ``u_map.cand[61]`` to
+                                              ``u_map.pair[42]``
+``func``  typ       2.641        0.110        hold: inside a branch, read
+                                              data to a store register
+``func``  fast      3.183        0.024        hold: ``branch_q[14]`` to
+                                              ``u_samples.in_q[13]`` (SCD)
+``shift`` slow      13.733       0.120        as in ``func``
+``shift`` typ       17.743       0.110        as in ``func``
+``shift`` fast      20.007       0.024        as in ``func``
 ========= ========= ============ ============ ============================
 
-The only miss is hold at the fast corner on the input ``axi_awaddr[4]``,
-by 0.014 ns on the flow's extraction against its input budget; the top's
-sign-off, on its own extraction, meets hold there (+0.024 ns is its worst
-hold anywhere). The next table gives the worst path across the branch edge
-in each case, its slack on the Liberty view, and the range of the model
-error over the 20 compared paths of each check.
+The only miss is setup at the slow corner in ``func``, by 0.061 ns on the
+flow's extraction, on a path inside the top's map logic; the top's
+sign-off, on its own extraction, reads +0.091 ns there. The next table
+gives the worst path across the branch edge in each case, its slack on the
+Liberty view, and the range of the model error over the 20 compared paths
+of each check.
 
 ========= ========= ======= ========== ============= =================
 mode      corner    check   flat (ns)  Liberty (ns)  error range (ns)
 ========= ========= ======= ========== ============= =================
-``func``  slow      setup   0.942      1.242         -0.161 to +0.357
-``func``  slow      hold    0.157      0.262         -0.044 to +0.251
-``func``  typ       setup   2.510      2.427         -0.084 to +0.182
-``func``  typ       hold    0.050      0.128         -0.036 to +0.144
-``func``  fast      setup   3.259      3.201         -0.058 to +0.114
-``func``  fast      hold    -0.011     0.050         -0.019 to +0.085
-``shift`` slow      setup   13.750     14.139        -0.160 to +0.389
-``shift`` slow      hold    0.157      0.262         -0.110 to +0.185
-``shift`` typ       setup   17.762     17.978        -0.083 to +0.216
-``shift`` typ       hold    0.050      0.128         -0.078 to +0.102
-``shift`` fast      setup   20.023     20.162        -0.058 to +0.152
-``shift`` fast      hold    -0.011     0.050         -0.036 to +0.068
+``func``  slow      setup   1.221      1.526         -0.156 to +0.305
+``func``  slow      hold    0.303      0.406         -0.034 to +0.264
+``func``  typ       setup   2.641      2.559         -0.088 to +0.184
+``func``  typ       hold    0.129      0.205         -0.036 to +0.150
+``func``  fast      setup   3.345      3.292         -0.056 to +0.114
+``func``  fast      hold    0.032      0.091         -0.021 to +0.083
+``shift`` slow      setup   13.733     14.123        -0.155 to +0.390
+``shift`` slow      hold    0.303      0.406         -0.100 to +0.196
+``shift`` typ       setup   17.743     17.965        -0.087 to +0.245
+``shift`` typ       hold    0.129      0.205         -0.073 to +0.107
+``shift`` fast      setup   20.007     20.144        -0.054 to +0.172
+``shift`` fast      hold    0.032      0.091         -0.036 to +0.068
 ========= ========= ======= ========== ============= =================
 
 The model's setup and hold constraints at a branch input are single values
 that do not depend on the input slew, so a top net that reaches a branch
-pin with a slow edge is timed optimistically by up to 0.357 ns in
-``func`` and 0.389 ns in ``shift`` at the slow corner. Paths out of a
-branch are modelled pessimistically, by up to 0.161 ns. An integrator who
-times the top on the Liberty views should keep at least 0.36 ns of setup
-margin and 0.26 ns of hold margin at branch inputs in ``func``, or time it
+pin with a slow edge is timed optimistically by up to 0.305 ns in
+``func`` and 0.390 ns in ``shift`` at the slow corner. Paths out of a
+branch are modelled pessimistically, by up to 0.156 ns. An integrator who
+times the top on the Liberty views should keep at least 0.31 ns of setup
+margin and 0.27 ns of hold margin at branch inputs in ``func``, or time it
 flat.
 

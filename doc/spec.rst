@@ -437,7 +437,7 @@ stilt_acq    4,218.72 x 2,109.24     8,898,293      36.4%
 The locked limits hold the top's die to at most 8,125,000 um2, which is
 the outline that 50% of the area left to the top gives, plus one row. A
 147.42 um spine and a 114.52 um corridor give it (4,029.60 x 2,014.74 um,
-8,118,596 um2, 49.4%). Two floorplans at that outline did not reach a
+8,118,596 um2, 49.4%). Three floorplans at that outline did not reach a
 global route without overflow (run record: top floorplans at the outline
 goal), so the routed top keeps the outline above and misses the goal.
 
@@ -449,6 +449,8 @@ floorplan                         spine     corridor     global route
 ================================= ========= ============ ===========
 goal outline, street closed       690       801          stopped
 goal outline, street at 40%       771       936          stopped
-routed outline (240 um spine)     529       800          no overflow
+goal outline, density 0.85        530       998          5,620 best,
+                                                           stopped
+routed outline (240 um spine)     502       787          no overflow
 budget                            325       400
 ================================= ========= ============ ===========

@@ -96,6 +96,34 @@ stilt_acq   goal outline,         -0.540    -18.71    +0.065    5,620      --   
             attempt 3, clock                                        best,
             tree and global                                         stopped
             route
+stilt_acq   clock tree, trunk     -0.190    -0.372    +0.012    --         --    6,834,779    stilt_acq_signoff.rst
+            sinks buffered,
+            cdef9f6
+stilt_acq   global route, repair  -0.052    -0.052    -0.044    0          --    --           stilt_acq_signoff.rst
+stilt_acq   route, own scaled     -0.128    -0.128    -0.118    --         0     --           stilt_acq_signoff.rst
+            extraction
+stilt_acq   ECO, hold margin      -0.079    -0.079    +0.025    --         0     --           stilt_acq_signoff.rst
+            0.10 ns (405 cells),
+            cdef9f6
+stilt_acq   sign-off of cdef9f6   +0.074    0         +0.060    --         --    --           stilt_acq_signoff.rst
+            (stopped before DRC)                                                                (capacitance at a map
+                                                                                                macro's A_DOUT)
+stilt_acq   ECO, near-limit nets  -0.061    -0.061    +0.024    --         0     --           stilt_acq_signoff.rst
+            buffered (412
+            cells), 41543d3
+stilt_acq   sign-off of 41543d3   +0.091    0         +0.059    --         0     581,874      SIGNOFF FAIL
+                                                                                                (electrical: A_REN
+                                                                                                slew)
+stilt_acq   electrical round      -0.063    -0.063    +0.023    --         0     --           stilt_acq_signoff.rst
+            after the reroute
+            (scratch, 4 cells)
+stilt_acq   ECO and electrical    -0.061    -0.061    +0.024    --         0     --           release_1.1.rst
+            round, release run
+            of 435aeb1
+stilt_acq   sign-off, release     +0.091    0         +0.059    --         0     581,903      SIGNOFF OPEN (goals)
+            run of 435aeb1
+acq_branch  sign-off, release     +0.335    0         +0.076    --         0     396,724      SIGNOFF PASS
+            run of 435aeb1
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -106,16 +134,16 @@ alike (route, ECO), with 5% OCV.
 
 The sign-off figures of both levels are recorded in runs/signoff.csv by
 ``signoff run signoff/NAME.toml --record``. The top's sign-off area
-(591,670 um2) is the area of its own standard cells alone. The four map
-macros (600,410 um2) and the branches are not in it.
+(581,903 um2 in release 1.1) is the area of its own standard cells alone.
+The four map macros (600,410 um2) and the branches are not in it.
 
 2 Pictures
 ==========
 
 The committed layout pictures are acq_branch_place.png,
 acq_branch_route.png, stilt_acq_place.png and stilt_acq_route.png, the
-last of the top's layout in release 1.0 (commit b9b470c's layout, drawn
-from the release run's GDS).
+last of the top's layout in release 1.1, drawn by flow/route_picture.py
+from the GDS of the release run of commit 435aeb1.
 
 stilt_acq_goal_congestion.png shows the global-route overflow of the
 third attempt at the outline goal over its placed cells

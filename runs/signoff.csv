@@ -15,7 +15,7 @@ acq_branch,timed_endpoints,13964
 acq_branch,wire_length_um,1.14309e+06
 stilt_acq,bench_sweep_cycles,32768
 stilt_acq,bench_sweep_lanes,2
-stilt_acq,cell_area_um2,581874
+stilt_acq,cell_area_um2,581903
 stilt_acq,core_area_um2,8.7943e+06
 stilt_acq,die_area_um2,8.89829e+06
 stilt_acq,excepted_endpoints,10
@@ -23,9 +23,9 @@ stilt_acq,exceptions,6
 stilt_acq,hold_slack_ns,0.059298
 stilt_acq,max_delays_ns,8.68
 stilt_acq,period_ns,8.68
-stilt_acq,power_mw,73.3193
-stilt_acq,setup_slack_ns,0.091317
+stilt_acq,power_mw,73.3184
+stilt_acq,setup_slack_ns,0.091402
 stilt_acq,sweep_lane_cycles,65536
 stilt_acq,synth_cells,22765
 stilt_acq,timed_endpoints,26928
-stilt_acq,wire_length_um,3.26799e+06
+stilt_acq,wire_length_um,3.26696e+06

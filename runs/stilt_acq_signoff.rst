@@ -323,3 +323,132 @@ first form (the odb edit of the aclk chain); the top's layout of record is
 the release run's (Run record: release 1.0), which rebuilt everything from
 a clean checkout. Its sign-off: setup +0.262 ns, hold +0.024 ns, SIGNOFF
 OPEN with clock slew, slew at two drivers and the die area open.
+
+7 Fourth routed top: trunk sinks, misses after the reroute
+==========================================================
+
+Cause
+-----
+
+The release run of commit 6b9034b left three misses at the top, each read
+at its cause in the release build:
+
+- The clock slew at five map registers (380.3 ps at typ) came from
+  registers that the tree builder hung on trunk nets beside the leaf
+  buffers that those nets drive. ``u_map.g_bank[0].u_bank.din[9]_reg``
+  sat at the end of ``clknet_5_6__leaf_u_map.pipe_clk``, whose driver
+  stood 1,000 um away. The tree stage repeated only leaf nets.
+- The slew at ``u_map.s3_half[106]`` and ``[111]`` (2.773 ns) came from
+  two ``sg13g2_o21ai_1``, which have no larger size, each driving 410 um
+  from y 1,217 to 1,588 um since placement. The ECO's design repair left
+  them, since it plans buffers on the estimate and had no stronger cell.
+- Flat timing's hold miss at ``req_waddr[4]`` (-0.014 ns, fast) sat on an
+  AXI input path. The ECO repaired hold to +0.05 ns on the routed
+  extraction, and the reroute of its 158 nets took 0.053 ns of that back.
+
+Changes
+-------
+
+- The tree stage (top only) gives every register on a trunk net that
+  spans more than 150 um a buffer of the sibling leaves' cell at its
+  group's centre (30 registers on 27 nets), so it gains the same level as
+  the registers behind those leaves.
+- The ECO (top only) buffers each net that stays within the repair margin
+  (20%) of a slew or capacitance limit and whose driver is a macro or a
+  logic cell at its largest size, beside its driver. It repairs hold with
+  0.10 ns at the top (0.05 ns in the branch).
+- After the reroute the ECO reads the new extraction, and each driver of a
+  net over its slew or capacitance limit, or within 5% of it, takes the
+  next size of its family (or a buffer where it has none); the changed
+  nets are routed again.
+- ``make signoff`` runs every project check even when one fails, and the
+  IR sum across the levels after the top's sign-off, so that it adds the
+  sign-off drops of both levels.
+
+Runs
+----
+
+The tree stage with the trunk sinks buffered (development build)::
+
+    FIGURES cts        setup -0.190 ns  tns -0.372 ns  hold 0.012 ns
+    Trunk sinks buffered: 30
+
+(-0.086 ns of hold before.) The route stage of commit cdef9f6::
+
+    FIGURES groute     setup -6.563 ns  tns -121.823 ns  hold -0.001 ns
+    FIGURES repaired   setup -0.052 ns  tns -0.052 ns  hold -0.044 ns
+    FIGURES route      setup -0.128 ns  tns -0.128 ns  hold -0.118 ns
+    FIGURES eco_repair setup -0.470 ns  tns -2.738 ns  hold 0.100 ns
+    legalized 405 cells, farthest move 729.7 um
+    FIGURES eco        setup -0.079 ns  tns -0.079 ns  hold 0.025 ns
+
+Its sign-off (stopped before DRC, since the layout was to change) met
+setup (+0.074 ns), hold (+0.060 ns) and the clock slew limit, and showed
+one new miss: ``u_map.g_bank[1].u_bank.u_macro/A_DOUT[13]`` at 64.11 fF
+against 64 fF, a macro output on 245 um to its read register. The ECO of
+commit 41543d3 buffered it with four ``o21ai_1`` nets (5 nets)::
+
+    FIGURES eco        setup -0.061 ns  tns -0.061 ns  hold 0.024 ns
+
+Its whole sign-off (with --record) gave SIGNOFF FAIL on electrical only:
+``A_REN`` of bank 1 at 0.6194 ns against 0.5952 ns, behind an
+``sg13g2_buf_8`` that the ECO's design repair had placed 920 um from the
+pin on the estimate. Setup +0.091 ns, hold +0.059 ns, clocks met. The
+electrical round after the reroute (commit ee87a5a) came from that miss.
+
+The round, tried in a scratch session on that layout's eco.odb with its
+extraction, gave four drivers within 5% of a limit (the ``A_REN``
+repeater, a read register, a buffer and an inverter), moved none farther
+than 3.8 um, rerouted 12 nets with 0 DRC, and left no slew or capacitance
+miss on the new extraction::
+
+    FIGURES eco_late drc 0
+    FIGURES eco_late   setup -0.063 ns  tns -0.063 ns  hold 0.023 ns
+
+The scratch session took each driver to its family's largest size. The
+committed round takes the next size, which loads the driver's own input
+less.
+
+Not fixed
+---------
+
+The flow's extraction reads setup -0.061 ns on ``u_map.cand[61]`` to
+``u_map.pair[42]``, where sign-off reads +0.091 ns, so flat timing, which
+runs on the flow's extraction, misses setup at the slow corner in func.
+The path carries two 0.67 ns hold delay cells, one after
+``cand[61]/Q`` and one before ``pair[42]/D``. Both were placed by hold
+repair at global route, because the capture registers of the map's tree
+subtree are clocked about 0.4 ns after the launch registers of its
+pipeline subtree (six delay buffers ahead of the tree gate from the tree
+builder, and two leaf repeaters on ``pair[42]``'s leaf), so the paths'
+short branches need padding and the padding lies on the long branch too.
+
+Release run
+-----------
+
+The release run of commit 435aeb1 (Run record: release 1.1) rebuilt both
+levels from a clean clone. The branch came out unchanged and signs off.
+The top's flow figures equal the development build's up to the ECO, and
+its electrical round changed the same four drivers to the next size
+(``wire13848`` to ``sg13g2_buf_16``, a read register to ``sdfrbp_2``, a
+buffer and an inverter to size 2). The top's sign-off gave SIGNOFF OPEN
+with only the die area open: setup +0.091 ns, hold +0.059 ns, clock slew
+45.7 ps at typ, no slew, capacitance or fanout miss (worst slew 0.514 ns
+against 0.595 ns at a map macro's ``A_DIN``).
+
+======================= =============== ===============
+figure                  release 1.0     release 1.1
+======================= =============== ===============
+setup (ns)              +0.262          +0.091
+hold (ns)               +0.024          +0.059
+clock slew, typ (ps)    380.3           45.7
+electrical misses       4 pins          0
+flat timing, setup (ns) +0.109          -0.061
+flat timing, hold (ns)  -0.014          +0.024
+cell area (um2)         577,993         581,903
+power (mW)              73.07           73.32
+======================= =============== ===============
+
+Setup at sign-off fell by 0.171 ns. The worst path is the map path of the
+section above in both releases (to ``pair[26]`` in release 1.0, to
+``pair[42]`` now); which change cost the difference was not traced.

@@ -14,64 +14,61 @@ AXI4-Lite. The design holds 16 SRAM macros.
 ## Results
 
 The table gives the specification's targets against the measured results.
-Every figure is from the release run of version 1.0: `make signoff` in a
-clean clone at commit 6b9034b (runs/release_1.0.rst), whose layouts are
-those of commit b9b470c. The sign-off figures are `signoff run`'s, the
-flow figures the route stage's own reports, and the project's checks ran
-inside `make signoff`.
+Every figure is from the release run of version 1.1: `make signoff` in a
+clean clone at commit 435aeb1 (runs/release_1.1.rst). The sign-off figures
+are `signoff run`'s, the flow figures the route stage's own reports, and
+the project's checks ran inside `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.335 ns, hold +0.076 ns; top: setup +0.262 ns, hold +0.024 ns | sign-off of each level, release run |
-| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.297 / +0.051 ns against +0.335 / +0.076 ns; top +0.109 / -0.003 ns against +0.262 / +0.024 ns | route stage reports, release run |
+| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.335 ns, hold +0.076 ns; top: setup +0.091 ns, hold +0.059 ns | sign-off of each level, release run |
+| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.297 / +0.051 ns against +0.335 / +0.076 ns; top -0.061 / +0.024 ns against +0.091 / +0.059 ns | route stage reports, release run |
 | sweep throughput | sweep_cycles * lanes <= 65,536 | 32,768 * 2 = 65,536 | bench, workload run |
 | sweep lanes | 2, 4 or 8, nearest the planned size | 2 | runs/first_synthesis.rst |
 | size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, release run |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
 | branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check |
-| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; two floorplans at the goal did not route | runs/stilt_acq_outline.rst |
-| crossings | at most about 325 nets across the spine and 400 across the corridor | 502 and 787 after the top's global placement | place stage report, release run |
+| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; three floorplans at the goal did not route, the third stopped at 5,620 overflow on north-south wires past the map column | runs/stilt_acq_outline.rst |
+| crossings | at most about 325 nets across the spine and 400 across the corridor | 502 and 787 after the top's global placement (530 and 998 in the third goal attempt) | place stage report, release run |
 | keep-out | no cells, no routing below TopMetal1 | no cells; Metal1 to Metal5 obstructed | floorplan check |
 | branch channels | at most 40 um | 39.84 um | floorplan check |
-| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.101% (VSS) at sign-off; added by make ir-levels 1.040% (VDD) and 0.720% (VSS), whose top share is the project's own estimate at a stated 70 mA (0.968% VDD), far above sign-off's 0.080% for the top and above the 0.086% of the previous layout's run; the cause was not traced | sign-off of each level, make ir-levels, release run |
-| flat timing | every level's netlist and SPEF, all corners and modes | setup passes at every corner and mode; hold fails at the fast corner by 0.014 ns (input `axi_awaddr[4]` to `req_waddr[4]_reg`, func and shift) on the flow's extraction; every net annotated | make flat-timing, release run |
-| timing models | the branch's Liberty views against flat timing | setup error -0.161 to +0.357 ns (slow), -0.084 to +0.182 ns (typ), -0.058 to +0.114 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.044 to +0.251 ns (slow) | make flat-timing, release run |
-| clock slew | 150 ps at the typical corner | branch met; top 380.3 ps at five map registers (`u_map.g_bank[0].u_bank.din[9]` and four more) | sign-off of each level, release run |
-| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.367 ns at `u_map.s1[118]` (slow corner) | sign-off of each level, release run |
-| electrical | Liberty's slew, capacitance and fanout limits | branch met; top slew 2.773 ns against 2.507 ns at two `o21ai_1` drivers and their loads (4 pins) | sign-off of each level, release run |
+| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.102% (VSS) at sign-off; added by make ir-levels from both sign-offs 0.158% (VDD) and 0.155% (VSS) | sign-off of each level, make ir-levels, release run |
+| flat timing | every level's netlist and SPEF, all corners and modes | hold passes at every corner and mode (fast +0.024 ns); setup fails at the slow corner in func by 0.061 ns (`u_map.cand[61]` to `u_map.pair[42]`) on the flow's extraction, where the top's sign-off reads +0.091 ns; every net annotated | make flat-timing, release run |
+| timing models | the branch's Liberty views against flat timing | setup error -0.156 to +0.305 ns (slow), -0.088 to +0.184 ns (typ), -0.056 to +0.114 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.034 to +0.264 ns (slow) | make flat-timing, release run |
+| clock slew | 150 ps at the typical corner | met at both levels; top worst 45.7 ps | sign-off of each level, release run |
+| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.362 ns at `u_map.s1[118]` (slow corner) | sign-off of each level, release run |
+| electrical | Liberty's slew, capacitance and fanout limits | met at both levels; top worst slew 0.514 ns against 0.595 ns at a map macro's `A_DIN` | sign-off of each level, release run |
 | DRC, LVS | clean | clean at both levels | sign-off of each level, release run |
 | antenna | signoff's antenna check | clean at both levels | sign-off of each level, release run |
-| power | at the sustained workload | top 73.07 mW (branch 14.25 mW each), typical corner | sign-off, release run |
+| power | at the sustained workload | top 73.32 mW (branch 14.25 mW each), typical corner | sign-off, release run |
 | port results | IHP netlists equal the sky130 reference on the workload | equal: 1,755 `dmd_*` changes and 4,096 map reads, 0 differences, on the routed IHP netlists of both levels | make port-results, release run |
 | scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift, release run |
 | four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff, release run |
-| views | every view loads in a fresh session and times | every view built, and its SPEF checked for full annotation at three corners, in the release run; `make load-views` did not run there, because `make signoff` stopped after the failing flat-timing check (it passed at both levels on the views of commit fdbffbe) | make load-views, release run |
+| views | every view loads in a fresh session and times | every view built, its SPEF fully annotated at three corners, and loaded and timed at three corners at both levels | make views load-views, release run |
 | mutants | 26 of 30, 14 of 20 | both levels pass | sign-off, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, release run |
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is commit 6b9034b, whose layouts are those of commit b9b470c.
-Its release run is `make signoff` in a clean clone at that commit
-(runs/release_1.0.rst). `acq_branch` gave SIGNOFF PASS and `stilt_acq`
-SIGNOFF OPEN (27 passed; open: clocks, electrical, goals). `make signoff`
-exited 2 after 5,716 s, because flat timing failed on hold at the fast
-corner, so the view load test, which follows it, did not run.
+Version 1.1 is commit 435aeb1. Its release run is `make signoff` in a
+clean clone at that commit (runs/release_1.1.rst). `acq_branch` gave
+SIGNOFF PASS and `stilt_acq` SIGNOFF OPEN, with 29 checks passed and only
+the die area goal open. `make signoff` exited 2 after 4,632 s, because the
+project's flat-timing check failed; every other project check ran and
+passed.
 
 - `acq_branch` signs off: SIGNOFF PASS.
-- `stilt_acq` does not, so the design is not signed off. Its sign-off
-  gives SIGNOFF OPEN: every check passes except these, each a row in
-  signoff/pending with its figure and cause:
-  - clocks: clock slew 380.3 ps against 150 ps at typ on five map
-    registers that the tree builder hung on a trunk net about 1,000 um
-    from its driver;
-  - electrical: slew 2.773 ns against 2.507 ns at two `sg13g2_o21ai_1`
-    drivers, which have no stronger size, on routed wires longer than the
-    estimate by which design repair buffers;
-  - goals: the die area, 8,898,293 um2 against 8,125,000 um2.
-- The project's own rows: the top's utilization (36.4% against 50%), and
-  flat timing, which fails on hold at the fast corner by 0.014 ns on one
-  input path.
+- `stilt_acq` does not, so the design is not signed off. Its one open
+  sign-off item is the die area, 8,898,293 um2 against 8,125,000 um2,
+  listed in signoff/pending after three floorplans at the goal outline
+  failed to route.
+- The project's own rows in signoff/pending: the top's utilization (36.4%
+  against 50%), and flat timing, which misses setup by 0.061 ns on the
+  flow's extraction.
+
+Release 1.0 (commit 6b9034b, runs/release_1.0.rst) left clock slew and
+electrical misses at the top. Release 1.1 fixes both at their cause
+(runs/stilt_acq_signoff.rst, section 7).
 
 ## State
 
@@ -87,47 +84,61 @@ Closed:
 - Constraints by mode and the flow from RTL to GDS and hand-off views at
   both levels, through `make`. Every repair stage loads both corners with
   sign-off's RC scale and 5% OCV. The top's clock wires take a model fitted
-  to the extraction of a routed top, and keep it at global route. The route
-  stage runs the ECO (flow/eco.tcl) in its own session, in the chain to
-  GDS.
+  to the extraction of a routed top, and keep it at global route. The tree
+  stage buffers registers hung on trunk nets. The route stage runs the ECO
+  (flow/eco.tcl) in its own session, in the chain to GDS, with a second
+  electrical round on the rerouted extraction.
 - Hand-off views of each level (`make views`): LEF, Liberty per corner,
   netlists with and without physical cells, SPEF per corner with every net
   annotated, SDC per mode and, for the top, the pin order with each port's
   clock and budget. `make load-views` loads the LEF and Liberty in a fresh
   session and times through the placed level.
 - `acq_branch` is routed, streamed and signed off: SIGNOFF PASS.
-- `stilt_acq` meets setup, hold, antenna, port skew, DRC, LVS, IR drop and
-  power at sign-off.
+- `stilt_acq` meets setup, hold, clocks, electrical, antenna, port skew,
+  DRC, LVS, IR drop and power at sign-off.
+- Three floorplans at the goal outline were built and judged at global
+  route (runs/stilt_acq_outline.rst). `make ... LEVEL=stilt_acq
+  TOP_OUTLINE=goal` builds the third.
 - CI (`.ci/run`): tests, sign-off of sources, bench, coverage and mutants,
   early sign-off of the constraints, and the floorplan check of the placed
   branch and of the top's floorplan.
 
 Open (signoff/pending):
-- `stilt_acq` is not signed off, so the design is not signed off: clock
-  slew at five map registers, slew at two drivers, and the die area goal
-  (section Release 1.0).
-- The die area misses its goal (8,898,293 um2 against 8,125,000 um2), and
-  the top's utilization is 36.4% against 50%. Two floorplans at the goal
-  did not reach a global route without overflow, with 771 nets across the
-  spine and 936 across the corridor (runs/stilt_acq_outline.rst). A third
-  was not tried.
-- Placement regions for the top's units could not be used: the global
-  placer diverges with them (GPL-0304).
-- Flat timing fails on hold at the fast corner by 0.014 ns on one input
-  path, on the flow's extraction.
-- Weakness found by reading the paths: at global route the worst setup
-  path of the top (`u_map.cand[61]` to `u_map.pair[26]`, launched by the
-  map's pipeline subtree and captured by its tree subtree) carried two
-  hold delay cells of 0.67 ns each, at the start and at the end of the
-  path. Hold repair put them there, and the reason was not traced. The
-  routed top meets setup, but part of its margin is spent on them.
+- `stilt_acq` is not signed off, so the design is not signed off: the die
+  area misses its goal (8,898,293 um2 against 8,125,000 um2), and the top's
+  utilization is 36.4% against 50%. Three floorplans at the goal did not
+  reach a global route without overflow. The third gathered the units at
+  a target density of 0.85 and left 2% of its 5,620 overflow in the spine;
+  the rest lies on north-south wires past the map column, which at the
+  goal has only the 114.52 um corridor and TopMetal1 over the macros. At a
+  2:1 die of that area the spine and the corridor cannot both grow, so the
+  goal needs a map column that sends fewer wires north and south.
+- Flat timing fails on setup at the slow corner in func by 0.061 ns on the
+  flow's extraction (sign-off reads +0.091 ns on the same path). The path,
+  `u_map.cand[61]` to `u_map.pair[42]`, carries two 0.67 ns hold delay
+  cells that hold repair placed at global route, because the map's tree
+  subtree clocks its capture registers about 0.4 ns after the pipeline
+  subtree clocks its launch registers (delay buffers of the tree builder
+  ahead of the tree gate, and two leaf repeaters). Setup at sign-off fell
+  from +0.262 ns in release 1.0 to +0.091 ns; which change cost it was not
+  traced.
+- Placement regions for the top's units are not used: the global placer
+  counts every placement blockage against each region and diverges
+  (GPL-0304), and with the blockages lifted the unit labels split
+  pipelines at their registers (runs/stilt_acq_outline.rst).
 - Weakness found by analysis: a stricter reading of the kit's antenna deck,
   which gives no credit to a diode that only a higher layer joins, found
   gates inside `acq_branch` with ratios up to 257 against 200 (eight gate
   areas near x 1,295 to 1,318 um, y 153 to 164 um of the branch, Metal3 and
   up). signoff's antenna check and the kit's deck pass them. The project
-  keeps no check of its own for this; protecting those gates in the branch
-  flow is open work.
+  keeps no check of its own for this. Protecting those gates changes the
+  signed branch layout and every top stage after it, and was not done.
+- The project's own IR estimate at a stated 70 mA read 0.968% (VDD) at the
+  top in release 1.0. Its worst node lies under the aclk delay chain (24
+  `sg13g2_buf_16` legalized together at the south edge beside the `aclk`
+  pin), where the estimate's current, spread over cells by area, gathers.
+  `make ir-levels` now follows the top's sign-off and adds the sign-off
+  drops of both levels.
 - The saturating map add cannot be reached at the ports and the 1,024-dwell
   decision does not fit the bench's time; the model's self-test covers the
   first and the bench checks only that DWELLS stores 1,024.
@@ -151,7 +162,7 @@ Verilator. Other targets:
 | `make load-views LEVEL=acq_branch` | the level's LEF and Liberty loaded in a fresh session and timed through |
 | `make checks` | the project's own checks (four-state simulation, kit layer, scan shift, port results) |
 | `make flat-timing ir-levels` | flat timing across the levels and IR drop added across them |
-| `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, then the project's own checks and the view load test |
+| `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, the project's own checks and the view load test, then IR drop across the levels |
 | `make signoff-fast` | `signoff run` of sources, bench, coverage and mutants at both levels |
 
 Tools: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and
