@@ -96,6 +96,95 @@ if {$aclk_port ne "NULL"} {
 eco_parasitics
 
 # --------------------------------------------------------------------------
+# Hold cells on setup paths
+# --------------------------------------------------------------------------
+
+# Hold repair puts its delay cell at a driver for all the loads that lack
+# hold on its estimate, so a load on a long path can carry the cell too.
+# At the top of commit 435aeb1, u_map.cand[61] to u_map.pair[42] carried
+# two 0.67 ns sg13g2_dlygate4sd3_1 and missed setup by 0.061 ns on the
+# flow's extraction; one of them sat ahead of a functional load and a scan
+# load, and the functional load kept 0.080 ns of hold without it. On each
+# path under the setup margin (func mode), each load of a delay cell goes
+# back to the cell's input net, and stays there if its hold slack at both
+# corners, with the test inputs free, is not negative; a cell left
+# without loads is removed. Hold repair afterwards pads the loads that
+# still need it, where setup leaves room.
+proc bypass_hold_cells {setup_margin} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_inputs
+  set cells [dict create]
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin -sort_by_slack] {
+    incr ends
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {[string match sg13g2_dlygate* [get_property [get_property $inst liberty_cell] name]]} {
+        dict set cells [get_full_name $inst] 1
+      }
+    }
+  }
+  unset_case_analysis $test_inputs
+  set moved 0
+  set removed 0
+  dict for {name _} $cells {
+    set inst [get_cells $name]
+    set in_net [get_nets -of_objects [get_pins $name/A]]
+    set out_net [get_nets -of_objects [get_pins $name/X]]
+    set kept 0
+    foreach load [get_pins -of_objects $out_net -filter "direction == input"] {
+      disconnect_pin $out_net $load
+      connect_pin $in_net $load
+      set hold [get_property $load slack_min]
+      if {$hold < 0} {
+        disconnect_pin $in_net $load
+        connect_pin $out_net $load
+        incr kept
+      } else {
+        incr moved
+        puts [format "ECO: %s moved ahead of hold cell %s, hold slack %.3f ns" [get_full_name $load] $name $hold]
+      }
+    }
+    if {!$kept} {
+      puts "ECO: hold cell $name removed with its net [get_full_name $out_net]"
+      delete_instance $inst
+      delete_net $out_net
+      incr removed
+    }
+  }
+  puts "ECO: $ends setup ends under the margin, [dict size $cells] hold cells on them, $moved loads moved ahead, $removed cells removed"
+  return [list [dict size $cells] $moved $removed]
+}
+
+lassign [bypass_hold_cells 0.10] hold_cells moved removed
+set handle [open $eco_figures a]
+puts $handle [format "hold cells on setup paths under the margin: %d, loads moved ahead %d, cells removed %d" \
+  $hold_cells $moved $removed]
+close $handle
+# The estimate is made again after the edits (the repair stops on an
+# inconsistent state otherwise, EST-0104), and with it the extraction is
+# read again. That names the removed cells and their output nets
+# (STA-1648, STA-1650), which the stage would take for constraints that
+# name missing objects, so those two messages are held back for this read
+# alone; the same files were read without either message just before, and
+# the removed cells are listed above.
+if {$removed} {
+  suppress_message STA 1648
+  suppress_message STA 1650
+}
+eco_parasitics
+if {$removed} {
+  unsuppress_message STA 1648
+  unsuppress_message STA 1650
+}
+slack_line eco_bypass $eco_figures
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 

@@ -49,9 +49,9 @@ if {$step eq "global"} {
   # gate that a branch drives.
   set diode_master [[ord::get_db] findMaster $diode_cell]
   set diode_count 0
-  proc add_diode {net x y} {
+  proc add_diode {net x y {prefix edge_diode}} {
     global diode_master diode_count
-    set diode [odb::dbInst_create [block] $diode_master edge_diode_[incr diode_count]]
+    set diode [odb::dbInst_create [block] $diode_master ${prefix}_[incr diode_count]]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
@@ -82,12 +82,74 @@ if {$step eq "global"} {
       }
     }
   }
+  set edge_diodes $diode_count
+  puts "Branch edge diodes: $edge_diodes"
+
+  # ------------------------------------------------------------------------
+  # Diodes at SRAM inputs on long nets
+  # ------------------------------------------------------------------------
+
+  # A stricter reading of the kit's antenna deck, which gives a gate no
+  # credit for a driver that only a higher layer joins, found six gates
+  # inside the branch's FFT macro (u_fft.u_work.u_macro), 40 um in from
+  # its address pins, at ratios up to 264 against 200 on Metal3 and up
+  # (branch of release 1.1, commit 435aeb1). The macro alone passes that
+  # reading, and the address nets at those pins span 318 to 370 um.
+  # check_antennas, the kit's deck and signoff's antenna check pass them,
+  # since the driver joins the net on a higher layer. Each SRAM input whose net spans more
+  # than the reach gets a diode beside its pin, just outside the macro's
+  # halo, so that the router joins it to the pin on the low layers.
+  set sram_diode_reach 150.0
+  set sram_halo 12.0
+  foreach macro [macro_insts] {
+    if {[[$macro getMaster] getName] eq "acq_branch"} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        set other_box [$other getBBox]
+        lappend xs [$other_box xMin] [$other_box xMax]
+        lappend ys [$other_box yMin] [$other_box yMax]
+      }
+      foreach bterm [$net getBTerms] {
+        set other_box [$bterm getBBox]
+        lappend xs [$other_box xMin] [$other_box xMax]
+        lappend ys [$other_box yMin] [$other_box yMax]
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+      if {$span <= $sram_diode_reach} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set halo [expr {round($sram_halo * 1000)}]
+      if {[$pin yMax] >= [$box yMax]} {
+        set y [expr {[$box yMax] + $halo}]
+      } elseif {[$pin yMin] <= [$box yMin]} {
+        set y [expr {[$box yMin] - $halo - 4000}]
+      } else {
+        fail "[$macro getName]/[[$iterm getMTerm] getName]: pin on neither the north nor the south edge"
+      }
+      set core [[block] getCoreArea]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4000)}]
+      add_diode $net $x $y sram_diode
+    }
+  }
+  puts "SRAM input diodes: [expr {$diode_count - $edge_diodes}]"
+
   if {$diode_count} {
     global_connect
     detailed_placement {*}$legalize_args
     check_placement -verbose -report_file_name $out_dir/reports/groute_check_placement.rpt
   }
-  puts "Branch edge diodes: $diode_count"
 
   # ------------------------------------------------------------------------
   # Clock parasitics at the top

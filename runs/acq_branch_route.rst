@@ -169,3 +169,47 @@ from a run with ``--record``.
   each with antenna diodes among its loads. Without the diodes each is
   within 8, and the sign-off's electrical check, which sets diodes aside,
   passed.
+
+8 Diodes at SRAM inputs
+=======================
+
+Cause
+-----
+
+A stricter reading of the kit's antenna deck, which gives a gate no credit
+for a diode or driver that only a higher layer joins (the reading that
+``signoff help closing`` gives for IHP), was run by hand on the branch's
+GDS of release 1.1 (commit 435aeb1). It is an analysis, not a project
+check. It marked six gates inside the FFT macro ``u_fft.u_work.u_macro``,
+at x 1,294.9 and 1,317.8 um, y 153 to 160 um of the branch, about 40 um in
+from the macro's address pins, with a sum of partial ratios up to 264 on
+Metal3 and above, against 200. The same reading of the macro's own GDS
+from the kit marked nothing, and the functional address nets at those
+pins, each driven by an ``sg13g2_buf_2``, span 318 to 370 um, so the area
+is the branch's wiring on Metal3. The same reading of the top's GDS of
+release 1.1 (15 minutes) marked these six gates in the branch cell and
+nothing else.
+
+Change
+------
+
+Before global routing, each SRAM input whose net spans more than 150 um
+gets an ``sg13g2_antennanp`` beside its pin, just outside the macro's halo,
+so that the router joins it to the pin on the low layers (flow/route.tcl).
+The branch gets 74, the top 269 at its map macros.
+
+Runs
+----
+
+Development build, branch stages from global route on::
+
+    SRAM input diodes: 74
+    FIGURES repaired   setup -0.194 ns  tns -1.441 ns  hold 0.002 ns
+    FIGURES antenna    setup 0.254 ns  tns 0.000 ns  hold 0.092 ns
+    FIGURES route      setup 0.242 ns  tns 0.000 ns  hold -0.013 ns
+    FIGURES eco        setup 0.246 ns  tns 0.000 ns  hold 0.053 ns
+
+The stricter reading of the new GDS marked nothing (6 minutes). The
+branch's sign-off on that layout (``signoff run signoff/acq_branch.toml
+--record``) gave SIGNOFF PASS: setup +0.285 ns, hold +0.082 ns, DRC, LVS
+and antenna clean, cell area 397,020 um2 (396,724 before).

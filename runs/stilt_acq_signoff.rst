@@ -452,3 +452,80 @@ power (mW)              73.07           73.32
 Setup at sign-off fell by 0.171 ns. The worst path is the map path of the
 section above in both releases (to ``pair[26]`` in release 1.0, to
 ``pair[42]`` now); which change cost the difference was not traced.
+
+8 Fifth routed top: hold cells off the setup paths, SRAM input diodes
+======================================================================
+
+Cause
+-----
+
+Flat timing of release 1.1 missed setup by 0.061 ns at the slow corner in
+``func``, on ``u_map.cand[61]`` to ``u_map.pair[42]`` (section 7, Not
+fixed). Read on that release's eco.odb with its extraction at the fast
+corner, with the test inputs free:
+
+- ``hold13718`` after ``cand[61]/Q`` drove a functional load (``_23850_``,
+  on the way to ``pair[42]`` and ``pair[17]``) and a scan load (toward
+  ``rdata[19]_reg/SCD``). Its hold slack was 0.251 ns (scan) and 0.333 ns
+  (functional); without it the functional load kept 0.080 ns.
+- ``hold13646`` before ``pair[11]/D`` had a hold slack of 0.267 ns
+  without it.
+- ``hold13700`` before ``pair[42]/D`` was still needed: its short path
+  from ``cand[86]`` has 0.207 ns with it, because ``pair[42]``'s clock
+  comes 0.4 ns after ``cand[86]``'s at the fast corner.
+
+Hold repair at global route had put each cell at a driver for all the
+loads that lacked hold on the estimate; on the extraction, some of those
+loads no longer need it.
+
+Changes
+-------
+
+- The ECO (flow/eco.tcl), before its repair, takes every setup path under
+  its 0.10 ns margin in ``func``, and moves each load of a delay cell on it
+  back to the cell's input net where the load's hold slack stays at or
+  above zero at both corners with the test inputs free. A cell left
+  without loads is removed. Its hold repair then pads the loads that still
+  need it where setup leaves room. Tried in a scratch session on the eco.odb
+  of release 1.1: ``_23850_`` and ``pair[11]/D`` moved ahead, one cell
+  removed, setup -0.061 ns to +0.036 ns, hold unchanged (+0.024 ns).
+- Diodes at SRAM inputs on nets over 150 um, at both levels (Run record:
+  routed branch, section 8): 269 at the top's map macros.
+
+Runs
+----
+
+The branch's views changed with its diodes, so the top was built again
+from its floorplan (development build). The first route stage stopped
+after the ECO: reading the extraction again after the removal named the
+two removed cells and their nets (STA-1648, STA-1650), which the stage
+takes for missing objects. Without that read, the repair stopped on
+EST-0104. The ECO now holds those two messages back for that one read.
+The second route stage::
+
+    Branch edge diodes: 770
+    SRAM input diodes: 269
+    FIGURES cts        setup -0.106 ns  tns -0.106 ns  hold 0.020 ns
+    FIGURES repaired   setup 0.184 ns  tns 0.000 ns  hold 0.028 ns
+    FIGURES antenna    setup -0.157 ns  tns -0.157 ns  hold 0.034 ns
+    FIGURES route      setup -0.020 ns  tns -0.030 ns  hold -0.329 ns
+    ECO: u_map.pair[59]_reg/D moved ahead of hold cell hold13698, hold slack 0.066 ns
+    ECO: u_map.pair[1]_reg/D moved ahead of hold cell hold13198, hold slack 0.031 ns
+    FIGURES eco_bypass setup -0.010 ns  tns -0.010 ns  hold -0.329 ns
+    FIGURES eco_repair setup 0.118 ns  tns 0.000 ns  hold 0.100 ns
+    legalized 463 cells, farthest move 749.6 um
+    FIGURES eco        setup 0.122 ns  tns 0.000 ns  hold 0.056 ns
+    after the reroute: 6 cells changed, farthest move 0.5 um
+    FIGURES eco_late   setup 0.122 ns  tns 0.000 ns  hold 0.056 ns
+
+``make flat-timing`` on it passed at every corner and mode: setup +0.122
+ns (slow, ``func``, ``u_peak.pair_carry_q[37]`` to the tracking loop's
+clock gate), hold +0.041 ns (fast, ``u_branch2/disc_freq[7]`` to
+``u_track.capture_freq[39]``).
+
+Its sign-off (``signoff run signoff/stilt_acq.toml --record``, development
+build) gave SIGNOFF OPEN with only the die area goal open: setup +0.229
+ns, hold +0.085 ns, clock slew 56.7 ps at typ, port skew 0.343 ns (clk)
+and 0.330 ns (aclk) at the slow corner, worst slew 0.515 ns against
+0.595 ns at a map macro's ``A_DIN``, IR 0.151% (VDD), 73.82 mW, cell area
+587,027 um2, DRC, LVS and antenna clean.
