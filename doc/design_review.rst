@@ -157,14 +157,14 @@ O1   serious  At a 2,012 um die the corridor is      Test pins under the row    
               about 119 um, with about 576 derated   channel; units held to the     check after global placement:
               upright tracks against 564 measured    spine by placement regions,    998 in the third attempt at the
               crossings.                             so only the AXI request and    goal outline (936 in the
-                                                     response cross.                second), 787 on the routed
+                                                     response cross.                second), 780 on the routed
                                                                                     outline, all over 400. Regions
                                                                                     were not usable (run record:
                                                                                     top floorplans at the outline
                                                                                     goal). Open.
 O2   serious  A 144 um spine has about 464 derated   Crossings cut to those the     Same check: 530 in the third
               horizontal tracks against 487          function needs, about 280.     attempt at the goal outline
-              measured crossings.                                                   (771 in the second) and 502 on
+              measured crossings.                                                   (771 in the second) and 510 on
                                                                                     the routed outline, over 325.
                                                                                     Open.
 O3   moderate TopMetal1 is at 3.28 um pitch, so      Budgets at 3.28 um; the branch Routed top's global route over

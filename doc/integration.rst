@@ -18,10 +18,10 @@ cycle timing are given in the Stilt-ACQ interface document, and its function
 in the Stilt-ACQ specification.
 
 The partition is signed off (SIGNOFF PASS). The top is not. Its sign-off
-run in the release run of version 1.1 (Run record: release 1.1), commit
-435aeb1, passes every check but the die area goal: DRC, LVS, antenna, IR
+run in the release run of version 1.2 (Run record: release 1.2), commit
+a29ca1b, passes every check but the die area goal: DRC, LVS, antenna, IR
 drop, power, clocks, electrical limits, setup and hold at every corner and
-mode (setup +0.091 ns, hold +0.059 ns) and the port skew limit. The die
+mode (setup +0.229 ns, hold +0.085 ns) and the port skew limit. The die
 area misses its goal (section 5). Every view of the top in section 9 is
 taken from that layout.
 
@@ -155,7 +155,7 @@ south  the test ports under the row channel between ``u_branch2`` and
        the south end of the east region
 ====== ==================================================================
 
-The routed layout of release 1.1 has the sizes and pin rows below. The
+The routed layout of release 1.2 has the sizes and pin rows below. The
 pin order view gives every pin's position, clock and budget (section 9).
 
 ============== ==========================================================
@@ -214,11 +214,11 @@ shares and the measured drops.
 level          share   VSS                VDD                run
 ============== ======= ================== ================== ==================
 ``acq_branch`` 1.5%    0.053% (0.64 mV)   0.073% (0.87 mV)   branch sign-off
-``stilt_acq``  1.0%    0.102% (1.22 mV)   0.086% (1.03 mV)   top sign-off
-added          2.5%    0.155%             0.158%             ``make ir-levels``
+``stilt_acq``  1.0%    0.121% (1.45 mV)   0.151% (1.81 mV)   top sign-off
+added          2.5%    0.174%             0.224%             ``make ir-levels``
 ============== ======= ================== ================== ==================
 
-The figures are those of the release run (Run record: release 1.1). The
+The figures are those of the release run (Run record: release 1.2). The
 added figures are the sum of the two sign-off drops. The drop in the SoC's
 own grid up to the TopMetal2 straps is not included in any of these
 figures. No dynamic drop was analysed.
@@ -236,12 +236,12 @@ glitch power is left out. Every pin was annotated from that run.
 ============== ========== =================================================
 level          power      run
 ============== ========== =================================================
-``acq_branch`` 14.25 mW   branch sign-off
-``stilt_acq``  73.32 mW   top sign-off, in which each branch counts at the
-                          14.25 mW of its own run (57.0 mW for four)
+``acq_branch`` 14.24 mW   branch sign-off
+``stilt_acq``  73.82 mW   top sign-off, in which each branch counts at the
+                          14.24 mW of its own run (56.9 mW for four)
 ============== ========== =================================================
 
-The top's own cells and map macros take the remaining 16.32 mW (release
+The top's own cells and map macros take the remaining 16.88 mW (release
 run). Power was
 not computed at the slow or fast corner, nor with activity from a
 simulation with cell delays.
@@ -369,53 +369,52 @@ setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
 The first table gives the worst slack of the whole design in the flat run
-of the release run (Run record: release 1.1), with the flow's extraction
+of the release run (Run record: release 1.2), with the flow's extraction
 scaled per corner.
 
 ========= ========= ============ ============ ============================
 mode      corner    setup (ns)   hold (ns)    worst path
 ========= ========= ============ ============ ============================
-``func``  slow      -0.061       0.120        setup: ``u_map.cand[61]`` to
-                                              ``u_map.pair[42]``
-``func``  typ       2.641        0.110        hold: inside a branch, read
-                                              data to a store register
-``func``  fast      3.183        0.024        hold: ``branch_q[14]`` to
-                                              ``u_samples.in_q[13]`` (SCD)
-``shift`` slow      13.733       0.120        as in ``func``
-``shift`` typ       17.743       0.110        as in ``func``
-``shift`` fast      20.007       0.024        as in ``func``
+``func``  slow      0.122        0.228        setup: ``u_peak`` carry
+                                              register to the tracking
+                                              loop's clock gate
+``func``  typ       2.277        0.123        hold: ``disc_freq[7]`` of
+                                              ``u_branch2`` to
+                                              ``u_track.capture_freq[39]``
+``func``  fast      3.111        0.041        hold: as at typ
+``shift`` slow      13.362       0.228        as in ``func``
+``shift`` typ       17.447       0.123        as in ``func``
+``shift`` fast      19.731       0.041        as in ``func``
 ========= ========= ============ ============ ============================
 
-The only miss is setup at the slow corner in ``func``, by 0.061 ns on the
-flow's extraction, on a path inside the top's map logic; the top's
-sign-off, on its own extraction, reads +0.091 ns there. The next table
-gives the worst path across the branch edge in each case, its slack on the
-Liberty view, and the range of the model error over the 20 compared paths
-of each check.
+Every case passes, on the flow's extraction, with every net annotated.
+The next table gives the worst path across the branch edge in each case,
+its slack on the Liberty view, and the range of the model error over the
+20 compared paths of each check.
 
 ========= ========= ======= ========== ============= =================
 mode      corner    check   flat (ns)  Liberty (ns)  error range (ns)
 ========= ========= ======= ========== ============= =================
-``func``  slow      setup   1.221      1.526         -0.156 to +0.305
-``func``  slow      hold    0.303      0.406         -0.034 to +0.264
-``func``  typ       setup   2.641      2.559         -0.088 to +0.184
-``func``  typ       hold    0.129      0.205         -0.036 to +0.150
-``func``  fast      setup   3.345      3.292         -0.056 to +0.114
-``func``  fast      hold    0.032      0.091         -0.021 to +0.083
-``shift`` slow      setup   13.733     14.123        -0.155 to +0.390
-``shift`` slow      hold    0.303      0.406         -0.100 to +0.196
-``shift`` typ       setup   17.743     17.965        -0.087 to +0.245
-``shift`` typ       hold    0.129      0.205         -0.073 to +0.107
-``shift`` fast      setup   20.007     20.144        -0.054 to +0.172
-``shift`` fast      hold    0.032      0.091         -0.036 to +0.068
+``func``  slow      setup   0.611      1.036         -0.160 to +0.425
+``func``  slow      hold    0.271      0.372         -0.065 to +0.242
+``func``  typ       setup   2.277      2.549         -0.099 to +0.272
+``func``  typ       hold    0.123      0.204         -0.017 to +0.133
+``func``  fast      setup   3.208      3.386         -0.060 to +0.178
+``func``  fast      hold    0.041      0.104         -0.013 to +0.085
+``shift`` slow      setup   14.093     14.360        -0.160 to +0.425
+``shift`` slow      hold    0.271      0.372         -0.149 to +0.158
+``shift`` typ       setup   17.885     18.069        -0.099 to +0.272
+``shift`` typ       hold    0.123      0.204         -0.056 to +0.095
+``shift`` fast      setup   20.015     20.149        -0.058 to +0.178
+``shift`` fast      hold    0.041      0.104         -0.038 to +0.064
 ========= ========= ======= ========== ============= =================
 
 The model's setup and hold constraints at a branch input are single values
 that do not depend on the input slew, so a top net that reaches a branch
-pin with a slow edge is timed optimistically by up to 0.305 ns in
-``func`` and 0.390 ns in ``shift`` at the slow corner. Paths out of a
-branch are modelled pessimistically, by up to 0.156 ns. An integrator who
-times the top on the Liberty views should keep at least 0.31 ns of setup
-margin and 0.27 ns of hold margin at branch inputs in ``func``, or time it
-flat.
+pin with a slow edge is timed optimistically, by up to 0.425 ns at the
+slow corner (a scan input to a branch's scan data pin, in both modes).
+Paths out of a branch are modelled pessimistically, by up to 0.160 ns. An
+integrator who times the top on the Liberty views should keep at least
+0.43 ns of setup margin and 0.25 ns of hold margin at branch inputs, or
+time it flat.
 

@@ -451,6 +451,6 @@ goal outline, street closed       690       801          stopped
 goal outline, street at 40%       771       936          stopped
 goal outline, density 0.85        530       998          5,620 best,
                                                            stopped
-routed outline (240 um spine)     502       787          no overflow
+routed outline (240 um spine)     510       780          no overflow
 budget                            325       400
 ================================= ========= ============ ===========

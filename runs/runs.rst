@@ -93,8 +93,8 @@ stilt_acq   sign-off, release     +0.262    0         +0.024    --         0    
 acq_branch  sign-off, release     +0.335    0         +0.076    --         0     396,724      SIGNOFF PASS
             run of 6b9034b
 stilt_acq   goal outline,         -0.540    -18.71    +0.065    5,620      --    6,815,914    stilt_acq_outline.rst
-            attempt 3, clock                                        best,
-            tree and global                                         stopped
+            attempt 3, clock                                    best,
+            tree and global                                     stopped
             route
 stilt_acq   clock tree, trunk     -0.190    -0.372    +0.012    --         --    6,834,779    stilt_acq_signoff.rst
             sinks buffered,
@@ -124,6 +124,31 @@ stilt_acq   sign-off, release     +0.091    0         +0.059    --         0    
             run of 435aeb1
 acq_branch  sign-off, release     +0.335    0         +0.076    --         0     396,724      SIGNOFF PASS
             run of 435aeb1
+stilt_acq   ECO hold-cell bypass  +0.036    0         +0.024    --         --    --           stilt_acq_signoff.rst
+            on release 1.1's
+            eco.odb (scratch, no
+            reroute)
+acq_branch  SRAM input diodes     +0.246    0         +0.053    --         0     --           acq_branch_route.rst
+            (74), ECO, a29ca1b
+acq_branch  sign-off of a29ca1b   +0.285    0         +0.082    --         0     397,020      SIGNOFF PASS
+stilt_acq   route stage with the  +0.122    0         +0.056    --         0     --           stilt_acq_signoff.rst
+            bypass, first run                                                                   (stopped: STA-1650 on
+                                                                                                the read after the
+                                                                                                removal)
+stilt_acq   route stage without   -0.010    -0.010    -0.329    --         --    --           stilt_acq_signoff.rst
+            the read after the                                                                  (stopped: EST-0104)
+            removal
+stilt_acq   ECO with the bypass   +0.122    0         +0.056    --         0     --           stilt_acq_signoff.rst
+            (2 cells removed),
+            a29ca1b
+stilt_acq   sign-off of a29ca1b   +0.229    0         +0.085    --         0     587,027      SIGNOFF OPEN (goals)
+stilt_acq   ECO with the bypass,  +0.122    0         +0.056    --         0     --           release_1.2.rst
+            release run of
+            a29ca1b
+stilt_acq   sign-off, release     +0.229    0         +0.085    --         0     587,027      SIGNOFF OPEN (goals)
+            run of a29ca1b
+acq_branch  sign-off, release     +0.285    0         +0.082    --         0     397,020      SIGNOFF PASS
+            run of a29ca1b
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -134,7 +159,7 @@ alike (route, ECO), with 5% OCV.
 
 The sign-off figures of both levels are recorded in runs/signoff.csv by
 ``signoff run signoff/NAME.toml --record``. The top's sign-off area
-(581,903 um2 in release 1.1) is the area of its own standard cells alone.
+(587,027 um2 in release 1.2) is the area of its own standard cells alone.
 The four map macros (600,410 um2) and the branches are not in it.
 
 2 Pictures
@@ -142,8 +167,8 @@ The four map macros (600,410 um2) and the branches are not in it.
 
 The committed layout pictures are acq_branch_place.png,
 acq_branch_route.png, stilt_acq_place.png and stilt_acq_route.png, the
-last of the top's layout in release 1.1, drawn by flow/route_picture.py
-from the GDS of the release run of commit 435aeb1.
+last of the top's layout in release 1.2, drawn by flow/route_picture.py
+from the GDS of the release run of commit a29ca1b.
 
 stilt_acq_goal_congestion.png shows the global-route overflow of the
 third attempt at the outline goal over its placed cells

@@ -14,33 +14,33 @@ AXI4-Lite. The design holds 16 SRAM macros.
 ## Results
 
 The table gives the specification's targets against the measured results.
-Every figure is from the release run of version 1.1: `make signoff` in a
-clean clone at commit 435aeb1 (runs/release_1.1.rst). The sign-off figures
+Every figure is from the release run of version 1.2: `make signoff` in a
+clean clone at commit a29ca1b (runs/release_1.2.rst). The sign-off figures
 are `signoff run`'s, the flow figures the route stage's own reports, and
 the project's checks ran inside `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.335 ns, hold +0.076 ns; top: setup +0.091 ns, hold +0.059 ns | sign-off of each level, release run |
-| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.297 / +0.051 ns against +0.335 / +0.076 ns; top -0.061 / +0.024 ns against +0.091 / +0.059 ns | route stage reports, release run |
+| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.285 ns, hold +0.082 ns; top: setup +0.229 ns, hold +0.085 ns | sign-off of each level, release run |
+| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.246 / +0.053 ns against +0.285 / +0.082 ns; top +0.122 / +0.056 ns against +0.229 / +0.085 ns | route stage reports, release run |
 | sweep throughput | sweep_cycles * lanes <= 65,536 | 32,768 * 2 = 65,536 | bench, workload run |
 | sweep lanes | 2, 4 or 8, nearest the planned size | 2 | runs/first_synthesis.rst |
 | size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, release run |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
 | branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check |
 | top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; three floorplans at the goal did not route, the third stopped at 5,620 overflow on north-south wires past the map column | runs/stilt_acq_outline.rst |
-| crossings | at most about 325 nets across the spine and 400 across the corridor | 502 and 787 after the top's global placement (530 and 998 in the third goal attempt) | place stage report, release run |
+| crossings | at most about 325 nets across the spine and 400 across the corridor | 510 and 780 after the top's global placement (530 and 998 in the third goal attempt) | place stage report, release run |
 | keep-out | no cells, no routing below TopMetal1 | no cells; Metal1 to Metal5 obstructed | floorplan check |
 | branch channels | at most 40 um | 39.84 um | floorplan check |
-| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.102% (VSS) at sign-off; added by make ir-levels from both sign-offs 0.158% (VDD) and 0.155% (VSS) | sign-off of each level, make ir-levels, release run |
-| flat timing | every level's netlist and SPEF, all corners and modes | hold passes at every corner and mode (fast +0.024 ns); setup fails at the slow corner in func by 0.061 ns (`u_map.cand[61]` to `u_map.pair[42]`) on the flow's extraction, where the top's sign-off reads +0.091 ns; every net annotated | make flat-timing, release run |
-| timing models | the branch's Liberty views against flat timing | setup error -0.156 to +0.305 ns (slow), -0.088 to +0.184 ns (typ), -0.056 to +0.114 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.034 to +0.264 ns (slow) | make flat-timing, release run |
-| clock slew | 150 ps at the typical corner | met at both levels; top worst 45.7 ps | sign-off of each level, release run |
-| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.362 ns at `u_map.s1[118]` (slow corner) | sign-off of each level, release run |
-| electrical | Liberty's slew, capacitance and fanout limits | met at both levels; top worst slew 0.514 ns against 0.595 ns at a map macro's `A_DIN` | sign-off of each level, release run |
+| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.151% (VDD) at sign-off; added by make ir-levels from both sign-offs 0.224% (VDD) and 0.174% (VSS) | sign-off of each level, make ir-levels, release run |
+| flat timing | every level's netlist and SPEF, all corners and modes | passes at every corner and mode: setup +0.122 ns (slow, func), hold +0.041 ns (fast); every net annotated | make flat-timing, release run |
+| timing models | the branch's Liberty views against flat timing | setup error -0.160 to +0.425 ns (slow), -0.099 to +0.272 ns (typ), -0.060 to +0.178 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.065 to +0.242 ns (slow) | make flat-timing, release run |
+| clock slew | 150 ps at the typical corner | met at both levels; top worst 56.7 ps | sign-off of each level, release run |
+| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.343 ns at `u_map.s3[120]` (slow corner) | sign-off of each level, release run |
+| electrical | Liberty's slew, capacitance and fanout limits | met at both levels; top worst slew 0.515 ns against 0.595 ns at a map macro's `A_DIN` | sign-off of each level, release run |
 | DRC, LVS | clean | clean at both levels | sign-off of each level, release run |
-| antenna | signoff's antenna check | clean at both levels | sign-off of each level, release run |
-| power | at the sustained workload | top 73.32 mW (branch 14.25 mW each), typical corner | sign-off, release run |
+| antenna | signoff's antenna check | clean at both levels; a stricter reading of the kit's deck, run by hand as an analysis, marks nothing in the branch (six gates in release 1.1) | sign-off of each level, release run; runs/acq_branch_route.rst |
+| power | at the sustained workload | top 73.82 mW (branch 14.24 mW each), typical corner | sign-off, release run |
 | port results | IHP netlists equal the sky130 reference on the workload | equal: 1,755 `dmd_*` changes and 4,096 map reads, 0 differences, on the routed IHP netlists of both levels | make port-results, release run |
 | scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift, release run |
 | four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff, release run |
@@ -48,27 +48,29 @@ the project's checks ran inside `make signoff`.
 | mutants | 26 of 30, 14 of 20 | both levels pass | sign-off, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, release run |
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 is commit 435aeb1. Its release run is `make signoff` in a
-clean clone at that commit (runs/release_1.1.rst). `acq_branch` gave
+Version 1.2 is commit a29ca1b. Its release run is `make signoff` in a
+clean clone at that commit (runs/release_1.2.rst). `acq_branch` gave
 SIGNOFF PASS and `stilt_acq` SIGNOFF OPEN, with 29 checks passed and only
-the die area goal open. `make signoff` exited 2 after 4,632 s, because the
-project's flat-timing check failed; every other project check ran and
-passed.
+the die area goal open. `make signoff` exited 0 after 5,204 s: every
+project check ran and passed.
 
 - `acq_branch` signs off: SIGNOFF PASS.
 - `stilt_acq` does not, so the design is not signed off. Its one open
   sign-off item is the die area, 8,898,293 um2 against 8,125,000 um2,
   listed in signoff/pending after three floorplans at the goal outline
   failed to route.
-- The project's own rows in signoff/pending: the top's utilization (36.4%
-  against 50%), and flat timing, which misses setup by 0.061 ns on the
-  flow's extraction.
+- The project's own row in signoff/pending: the top's utilization (36.4%
+  against 50%), which follows from the same outline.
+- Every project check passes, flat timing included.
 
-Release 1.0 (commit 6b9034b, runs/release_1.0.rst) left clock slew and
-electrical misses at the top. Release 1.1 fixes both at their cause
-(runs/stilt_acq_signoff.rst, section 7).
+Release 1.1 (commit 435aeb1, runs/release_1.1.rst) failed flat timing by
+0.061 ns of setup, on a path that carried two hold cells placed for short
+paths that shared its nets. In release 1.2 the ECO moves loads off hold
+cells on setup paths wherever their hold stays met, and global route puts
+diodes at the SRAM inputs on long nets (runs/stilt_acq_signoff.rst,
+section 8).
 
 ## State
 
@@ -85,9 +87,11 @@ Closed:
   both levels, through `make`. Every repair stage loads both corners with
   sign-off's RC scale and 5% OCV. The top's clock wires take a model fitted
   to the extraction of a routed top, and keep it at global route. The tree
-  stage buffers registers hung on trunk nets. The route stage runs the ECO
-  (flow/eco.tcl) in its own session, in the chain to GDS, with a second
-  electrical round on the rerouted extraction.
+  stage buffers registers hung on trunk nets. Global route puts diodes at
+  the branch edges and at SRAM inputs on long nets. The route stage runs
+  the ECO (flow/eco.tcl) in its own session, in the chain to GDS: it moves
+  loads off hold cells on setup paths where hold allows, repairs, and runs
+  a second electrical round on the rerouted extraction.
 - Hand-off views of each level (`make views`): LEF, Liberty per corner,
   netlists with and without physical cells, SPEF per corner with every net
   annotated, SDC per mode and, for the top, the pin order with each port's
@@ -96,6 +100,13 @@ Closed:
 - `acq_branch` is routed, streamed and signed off: SIGNOFF PASS.
 - `stilt_acq` meets setup, hold, clocks, electrical, antenna, port skew,
   DRC, LVS, IR drop and power at sign-off.
+- Flat timing across the levels passes at every corner and mode.
+- The antenna concern of a stricter reading of the kit's deck (gates in
+  the branch's FFT macro behind address nets of 318 to 370 um, ratios up
+  to 264 against 200 in release 1.1) is fixed in the layout: SRAM inputs on
+  nets over 150 um get a diode beside the pin, and the same reading of the
+  new branch marks nothing. It was run by hand as an analysis; the project
+  keeps no check of its own for it (runs/acq_branch_route.rst, section 8).
 - Three floorplans at the goal outline were built and judged at global
   route (runs/stilt_acq_outline.rst). `make ... LEVEL=stilt_acq
   TOP_OUTLINE=goal` builds the third.
@@ -113,26 +124,19 @@ Open (signoff/pending):
   goal has only the 114.52 um corridor and TopMetal1 over the macros. At a
   2:1 die of that area the spine and the corridor cannot both grow, so the
   goal needs a map column that sends fewer wires north and south.
-- Flat timing fails on setup at the slow corner in func by 0.061 ns on the
-  flow's extraction (sign-off reads +0.091 ns on the same path). The path,
-  `u_map.cand[61]` to `u_map.pair[42]`, carries two 0.67 ns hold delay
-  cells that hold repair placed at global route, because the map's tree
-  subtree clocks its capture registers about 0.4 ns after the pipeline
-  subtree clocks its launch registers (delay buffers of the tree builder
-  ahead of the tree gate, and two leaf repeaters). Setup at sign-off fell
-  from +0.262 ns in release 1.0 to +0.091 ns; which change cost it was not
-  traced.
 - Placement regions for the top's units are not used: the global placer
   counts every placement blockage against each region and diverges
   (GPL-0304), and with the blockages lifted the unit labels split
   pipelines at their registers (runs/stilt_acq_outline.rst).
-- Weakness found by analysis: a stricter reading of the kit's antenna deck,
-  which gives no credit to a diode that only a higher layer joins, found
-  gates inside `acq_branch` with ratios up to 257 against 200 (eight gate
-  areas near x 1,295 to 1,318 um, y 153 to 164 um of the branch, Metal3 and
-  up). signoff's antenna check and the kit's deck pass them. The project
-  keeps no check of its own for this. Protecting those gates changes the
-  signed branch layout and every top stage after it, and was not done.
+- In release 1.1 the map's tree subtree clocked some capture registers
+  up to 0.4 ns after the pipeline subtree's launch registers (the tree
+  builder's delay buffers ahead of the tree gate, and leaf repeaters), so
+  short paths between them need hold cells. The tree stage was not
+  changed; the ECO moves loads off those cells on setup paths under its
+  margin where hold allows.
+- Sign-off setup fell from +0.262 ns in release 1.0 to +0.091 ns in
+  release 1.1; which change cost it was not traced. The worst path of
+  release 1.1 carried 1.33 ns of hold cells.
 - The project's own IR estimate at a stated 70 mA read 0.968% (VDD) at the
   top in release 1.0. Its worst node lies under the aclk delay chain (24
   `sg13g2_buf_16` legalized together at the south edge beside the `aclk`
