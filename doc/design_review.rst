@@ -236,3 +236,76 @@ O20  minor    The corridor comment of the floorplan  Comment corrected.         
               script named a 40% gap that the script
               does not build.
 ==== ======== ====================================== ============================== ==================================
+
+5 Findings of the map column review
+===================================
+
+Three floorplans at the goal outline failed at global route on
+north-south wires over the map macros. The floorplan section was amended
+with a rearranged map column (channel B level with the spine, each pair's
+logic in its own channel) and reviewed by arithmetic against the budgets
+(M1 to M4). The change that builds it (``TOP_OUTLINE=goal`` floorplan,
+per-pair clock gates and read selection in ``map_ctrl``, the crossing
+counts) was then reviewed by one reviewer who read only the requirements,
+the floorplan section and the change (M5 to M12). The runs named below are
+in the run record of the rearranged map column. The per-pair gates were
+tried and are not in the design, so M3 and the findings on them stay open.
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+M1   serious  Every net between the spine and the    Counted after global placement Crossing count ``mouth``: 409 to
+              east region crosses the spine's mouth  and judged at global route;    533 in every goal run, 426 at the
+              (x 3,110.9 um, about 474 derated       moving the register file and   routed outline, all over 325.
+              tracks); with the register file, track the peak check east was        Moving those units east raised it
+              loop and adder tree in the spine it    tried.                         (591 to 635). Open.
+              carries about 554 nets against 325.
+M2   moderate The corridor count took the worst      Counted at each macro's        ``bank_0`` to ``bank_3`` in the
+              level line of the map column, inside   mid-height, over the corridor  crossing report, with
+              channel A below bank 1's halo, and     and the macro.                 ``bank_N_worst`` beside them.
+              counted bank 1's own pin nets.
+M3   moderate One pipe gate (1,012 sinks) and one    One pipe gate and one tree     Tried: locked testbench 12 of 12
+              tree gate serve both pairs, so each    gate per pair, and one for the runs passed; at the routed
+              gated subtree spans both channels      best stage.                    outline the demodulator port
+              608.5 um apart.                                                       registers then missed port skew
+                                                                                    (0.721 ns). Not in the design.
+                                                                                    Open.
+M4   minor    The east pin row check added 111       The floorplan script bounds    ``east_pins_y_um`` in the
+              pitches to its start, so the row ended the first and last pin         floorplan report (939.12 to
+              0.34 um past the halo although the pin centres.                       1,077.72 um).
+              centres fit.
+M5   serious  The crossing count at each macro's     The worst line over each macro ``bank_N_worst`` in the crossing
+              mid-height misses nets that turn into  (2 um steps, 5 um clear of its report. Not held to a budget.
+              the spine or a channel before that     edges) is reported beside the
+              line (released placement: bank 2 537   mid-height count.
+              at mid-height, 652 at its worst).
+M6   moderate A channel count missed nets to a       Pins within 2 um of the        ``channel_0`` and ``channel_1``
+              macro pin, whose centre lies just      channel count; the spine's     and ``spine_worst`` in the
+              inside the macro; the spine was        worst line is reported too.    crossing report.
+              counted only at its mouth.
+M7   moderate The channel cap counted scan at an     Scan flops at their scan area  Floorplan report
+              eighth and left out the read           and the demodulator registers  ``map_channel_cells``.
+              selection and the demodulator          in channel B; a cap per
+              registers: 65% against 71% and 78%     channel.
+              needed.
+M8   moderate The goal floorplan read two            Plain settings in the script.  Goal floorplan in CI.
+              environment variables that nothing
+              set and that no stage key held.
+M9   moderate flow/stilt_acq/units.tcl was not       Added.                         CI from a clean checkout.
+              under version control though two
+              stages name it as an input.
+M10  minor    At L = 2 banks 0 and 2 (1 and 3) are   None needed: the gated         Open with M3.
+              hit together, so synthesis merges      subtrees are per channel,
+              their valid registers and both pipe    which is the point of the
+              gates' enables trace to the same 13    split.
+              flops.
+M11  minor    Per-pair gated clocks stop synthesis   Recorded in the run record.    Open with M3.
+              merging registers across pairs: +142
+              flops and about 10,300 um2, which
+              leaves about 2,200 um2 before the goal
+              die grows a row.
+M12  note     With ``test_mode`` raised during       None: no pattern set is        Open with M3.
+              operation, unused pair and best        delivered, and the ports'
+              registers hold other values than       function is unchanged.
+              before.
+==== ======== ====================================== ============================== ==================================

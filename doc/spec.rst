@@ -439,7 +439,20 @@ the outline that 50% of the area left to the top gives, plus one row. A
 147.42 um spine and a 114.52 um corridor give it (4,029.60 x 2,014.74 um,
 8,118,596 um2, 49.4%). Three floorplans at that outline did not reach a
 global route without overflow (run record: top floorplans at the outline
-goal), so the routed top keeps the outline above and misses the goal.
+goal), and neither did three rearranged map columns after them (run
+record: rearranged map column at the outline goal), so the routed top
+keeps the outline above and misses the goal.
+
+At the goal the map column is rearranged from the data flow: pair A over
+the 120 um AXI strip, a 65.70 um gap, then bank 2, channel B level with
+the spine (y 938.44 to 1,078.64 um between the halos) and bank 3, with
+the demodulator pins at channel B's east end. Each channel's density cap
+follows from its pair's cells (70% each), no cells stand north of bank 3,
+the corridor below channel B is held at 40% and the row channel beside
+the branches at 10%. The crossings are counted at the spine's mouth
+(x 3,110.9 um), into each map channel (budget 355, the corridor's share
+of the channel's 515 derated tracks) and across the corridor and each map
+macro at its mid-height.
 
 The table gives the nets counted across the worst cut of the spine and of
 the corridor after placement, against the budgets of section 8.
@@ -452,5 +465,7 @@ goal outline, street at 40%       771       936          stopped
 goal outline, density 0.85        530       998          5,620 best,
                                                            stopped
 routed outline (240 um spine)     510       780          no overflow
+goal, rearranged map column       451       594          10,536 best,
+(mouth, worst macro mid-height)                          stopped
 budget                            325       400
 ================================= ========= ============ ===========

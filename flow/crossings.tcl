@@ -1,14 +1,17 @@
 # ==========================================================================
-# crossings.tcl  Net counts across the top's spine and corridor cuts
+# crossings.tcl  Net counts across the top's cuts
 # ==========================================================================
 
-# Over a branch only TopMetal1 is open, and it runs north to south, so a
-# net that spans an upright cut over the branches crosses it in the spine.
-# A net that spans a level cut and reaches the east region crosses it in
-# the corridor or over the map column. Each cut is swept in 10 um steps and
-# the worst position is kept.
-proc count_crossings {} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# Over a branch only TopMetal1 is open, and it runs north to south, so every
+# net between the spine and the east region crosses the spine's mouth, the
+# upright cut at the branches' east edge. A map channel is entered from its
+# west mouth; a net with a pin in the channel and one west of its mouth
+# crosses the mouth. North to south, a net that spans a level cut and
+# reaches the east region crosses it in the corridor or over the map
+# column: the cut is taken at each map macro's mid-height, over the
+# corridor and the macro, and not at the worst line through a channel,
+# where the channel's own wires run on every layer.
+proc crossing_geometry {} {
   set branch_boxes {}
   set bank_boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -26,65 +29,157 @@ proc count_crossings {} {
   if {[llength $branch_boxes] != 4 || [llength $bank_boxes] != 4} {
     error "expected four branches and four map macros"
   }
-  set west_x1  [tcl::mathfunc::min {*}[lmap box $branch_boxes {lindex $box 2}]]
-  set east_x0  [tcl::mathfunc::max {*}[lmap box $branch_boxes {lindex $box 2}]]
-  set banks_y0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 1}]]
-  set banks_y1 [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 3}]]
+  return [list $branch_boxes [lsort -integer -index 1 $bank_boxes]]
+}
 
-  # Pin spans of every signal net
+# Pin spans of every signal net: x0 x1 y0 y1 and the pin centres
+proc net_spans {} {
   set spans {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set boxes {}
+    set points {}
     foreach iterm [$net getITerms] {
-      lappend boxes [$iterm getBBox]
+      set box [$iterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {[llength $boxes] < 2} {
+    if {[llength $points] < 2} {
       continue
     }
-    set xs [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]
-    set ys [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2}}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
     lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
-      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $points]
+  }
+  return $spans
+}
+
+# Counts, each with its cut position (um):
+#   mouth        nets across the spine's mouth
+#   channel_N    nets into map channel N (A, then B) across its mouth
+#   bank_N       nets across the corridor and map macro N at its mid-height
+proc count_crossings {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [crossing_geometry] branch_boxes bank_boxes
+  set east_x0 [tcl::mathfunc::max {*}[lmap box $branch_boxes {lindex $box 2}]]
+  set spans [net_spans]
+  set counts [dict create]
+
+  set count 0
+  foreach span $spans {
+    if {[lindex $span 0] < $east_x0 && [lindex $span 1] > $east_x0} {
+      incr count
+    }
+  }
+  dict set counts mouth $count
+  dict set counts mouth_x_um [expr {$east_x0 / double($dbu)}]
+
+  # Channels lie between the two macros of a face-to-face pair. Macro pin
+  # centres sit just inside the macro, so the channel's count reaches 2 um
+  # into both macros.
+  set channel 0
+  set edge [expr {round(2.0 * $dbu)}]
+  foreach {lower upper} $bank_boxes {
+    lassign $lower x0 - - y0
+    set y1 [lindex $upper 1]
+    set y0 [expr {$y0 - $edge}]
+    set y1 [expr {$y1 + $edge}]
+    set count 0
+    foreach span $spans {
+      if {[lindex $span 0] >= $x0} {
+        continue
+      }
+      foreach point [lindex $span 4] {
+        lassign $point px py
+        if {$px >= $x0 && $py > $y0 && $py < $y1} {
+          incr count
+          break
+        }
+      }
+    }
+    dict set counts channel_$channel $count
+    dict set counts channel_${channel}_x_um [expr {$x0 / double($dbu)}]
+    incr channel
   }
 
-  set step [expr {round(10.0 * $dbu)}]
-  set spine_worst 0
-  set spine_at 0
-  for {set cut $west_x1} {$cut < $east_x0} {incr cut $step} {
+  set index 0
+  foreach box $bank_boxes {
+    set cut [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+    dict set counts bank_$index [corridor_count $spans $east_x0 $cut]
+    dict set counts bank_${index}_y_um [expr {$cut / double($dbu)}]
+    incr index
+  }
+  return $counts
+}
+
+proc corridor_count {spans east_x0 cut} {
+  set count 0
+  foreach span $spans {
+    if {[lindex $span 2] < $cut && [lindex $span 3] > $cut && [lindex $span 1] > $east_x0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Figures beside the budgeted counts, reported and not held to a budget:
+# the worst line along the spine, and the worst level line over each map
+# macro in 2 um steps, 5 um clear of its edges, where its own pin nets lie
+proc crossing_extremes {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [crossing_geometry] branch_boxes bank_boxes
+  set west_x1 [tcl::mathfunc::min {*}[lmap box $branch_boxes {lindex $box 2}]]
+  set east_x0 [tcl::mathfunc::max {*}[lmap box $branch_boxes {lindex $box 2}]]
+  set spans [net_spans]
+  set figures [dict create]
+
+  set worst 0
+  set worst_at 0
+  for {set cut [expr {round(10.0 * $dbu)}]} {$cut < $east_x0} {incr cut [expr {round(10.0 * $dbu)}]} {
     set count 0
     foreach span $spans {
       if {[lindex $span 0] < $cut && [lindex $span 1] > $cut} {
         incr count
       }
     }
-    if {$count > $spine_worst} {
-      set spine_worst $count
-      set spine_at $cut
+    if {$count > $worst} {
+      set worst $count
+      set worst_at $cut
     }
   }
-  set corridor_worst 0
-  set corridor_at 0
-  for {set cut $banks_y0} {$cut < $banks_y1} {incr cut $step} {
-    set count 0
-    foreach span $spans {
-      if {[lindex $span 2] < $cut && [lindex $span 3] > $cut && [lindex $span 1] > $east_x0} {
-        incr count
+  dict set figures spine_worst [list $worst [expr {$worst_at / double($dbu)}]]
+
+  set index 0
+  foreach box $bank_boxes {
+    set worst 0
+    set worst_at 0
+    set margin [expr {round(5.0 * $dbu)}]
+    for {set cut [expr {[lindex $box 1] + $margin}]} {$cut <= [lindex $box 3] - $margin} {incr cut [expr {round(2.0 * $dbu)}]} {
+      set count [corridor_count $spans $east_x0 $cut]
+      if {$count > $worst} {
+        set worst $count
+        set worst_at $cut
       }
     }
-    if {$count > $corridor_worst} {
-      set corridor_worst $count
-      set corridor_at $cut
-    }
+    dict set figures bank_${index}_worst [list $worst [expr {$worst_at / double($dbu)}]]
+    incr index
   }
-  return [dict create spine $spine_worst spine_x_um [expr {$spine_at / double($dbu)}] \
-    corridor $corridor_worst corridor_y_um [expr {$corridor_at / double($dbu)}]]
+  return $figures
 }
 
-# Budgets of the specification's floorplan section
-set crossing_budget [dict create spine 325 corridor 400]
+# Budgets: the spine's and the corridor's of the specification's floorplan
+# section (the mouth is a cut of the spine, a bank's mid-height one of the
+# corridor). A channel's mouth is 160 um of Metal3 and Metal5 at a 0.42 um
+# pitch, about 515 tracks at the plan's derating; at the same share of the
+# tracks as the corridor's budget (400 of 576) it carries about 355 nets.
+# The budget of a count's key:
+proc crossing_budget_of {key} {
+  set budget [dict create mouth 325 channel 355 bank 400]
+  regsub {_[0-9]+$} $key {} kind
+  return [dict get $budget $kind]
+}

@@ -90,7 +90,7 @@ $(BUILD_ROOT)/%/synth.v: FORCE
 $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/synth.v FORCE
 	@$(STAGE) floorplan $(BUILD_ROOT)/$* \
 	  -i $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/$*/floorplan.tcl $(common_scripts) \
-	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
+	     $(if $(filter stilt_acq,$*),$(FLOW_DIR)/stilt_acq/units.tcl $(branch_lef) $(branch_libs)) \
 	  -o $@ -- \
 	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
 
@@ -104,7 +104,7 @@ $(BUILD_ROOT)/%/grid.odb: $(BUILD_ROOT)/%/floorplan.odb FORCE
 $(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/grid.odb FORCE
 	@$(STAGE) place $(BUILD_ROOT)/$* \
 	  -i $< $(SDC_$*) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(common_scripts) \
-	     $(if $(filter stilt_acq,$*),$(FLOW_DIR)/stilt_acq/regions.tcl $(FLOW_DIR)/crossings.tcl) \
+	     $(if $(filter stilt_acq,$*),$(FLOW_DIR)/stilt_acq/regions.tcl $(FLOW_DIR)/stilt_acq/units.tcl $(FLOW_DIR)/crossings.tcl) \
 	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
 	  -o $@ -- \
 	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/place.tcl

@@ -149,6 +149,22 @@ stilt_acq   sign-off, release     +0.229    0         +0.085    --         0    
             run of a29ca1b
 acq_branch  sign-off, release     +0.285    0         +0.082    --         0     397,020      SIGNOFF PASS
             run of a29ca1b
+stilt_acq   goal, map column 1    -1.172    -1.429    +0.034    1,613      --    --           stilt_acq_map_column.rst
+            (g), tree and global                                best,
+            route, split gates                                  stopped
+stilt_acq   goal, map column 1    -0.500    -0.500    -0.166    10,536     --    --           stilt_acq_map_column.rst
+            (g2, released RTL),                                 best,
+            tree and global route                               stopped
+stilt_acq   goal, AXI under       -1.089    -1.498    +0.055    7,433      --    --           stilt_acq_map_column.rst
+            u_branch3, tree and                                 best,
+            global route                                        stopped
+stilt_acq   goal, pair A alone    +0.285    0         --        4,836 and  --    --           stilt_acq_map_column.rst
+            south, global route                                 10,148
+            of the placed
+            database
+stilt_acq   routed outline, split -0.152    -0.152    +0.034    --         --    --           stilt_acq_map_column.rst
+            gates, ECO and                                                                    (port skew 0.721 ns)
+            sign-off, development
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -173,3 +189,7 @@ from the GDS of the release run of commit a29ca1b.
 stilt_acq_goal_congestion.png shows the global-route overflow of the
 third attempt at the outline goal over its placed cells
 (stilt_acq_outline.rst).
+stilt_acq_map_column_congestion.png, drawn by flow/congestion_picture.py,
+shows the overflow of a three-iteration global route of the placed
+database of the rearranged map column (variant g in
+stilt_acq_map_column.rst).

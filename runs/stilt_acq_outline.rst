@@ -237,3 +237,10 @@ TopMetal1 over the macros.
 At a 2:1 die of the goal's area the spine and the corridor cannot both
 grow, so a routable top at this area needs a map column that passes fewer
 wires north and south, not a better placement.
+
+Three rearranged map columns followed, with their own run record
+(rearranged map column at the outline goal), and none routed either.
+``TOP_OUTLINE=goal`` now builds the first of them, and the crossing
+report counts the spine's mouth, the map channels and the corridor at
+each map macro's mid-height, so the commands above no longer rebuild
+attempt 3 or its crossing figures.

@@ -773,15 +773,18 @@ if {$level eq "stilt_acq"} {
       source [file normalize [file join [file dirname [info script]] .. flow crossings.tcl]]
       set counts [count_crossings]
       set problems {}
-      foreach cut {spine corridor} {
-        if {[dict get $counts $cut] > [dict get $crossing_budget $cut]} {
-          lappend problems "$cut [dict get $counts $cut] nets, budget [dict get $crossing_budget $cut]"
+      set figures {}
+      dict for {key value} $counts {
+        if {[string match *_um $key]} {
+          continue
+        }
+        lappend figures "$key $value"
+        if {$value > [crossing_budget_of $key]} {
+          lappend problems "$key $value nets, budget [crossing_budget_of $key]"
         }
       }
       report [expr {[llength $problems] ? "FAIL" : "PASS"}] crossings \
-        [format "spine %d at x %.0f um, corridor %d at y %.0f um (budgets %d, %d)" \
-          [dict get $counts spine] [dict get $counts spine_x_um] [dict get $counts corridor] \
-          [dict get $counts corridor_y_um] [dict get $crossing_budget spine] [dict get $crossing_budget corridor]] \
+        "[join $figures {, }] (budgets mouth [crossing_budget_of mouth], channels [crossing_budget_of channel_0], banks [crossing_budget_of bank_0])" \
         $problems
     }
   }

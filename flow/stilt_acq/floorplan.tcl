@@ -101,15 +101,29 @@ if {$keep_out_x0 < $east_x0} {
 }
 
 # Two face-to-face pairs above the AXI logic, pins toward each channel. Over
-# a macro only TopMetal1 runs upright, so no logic may sit north or south of
-# one: the gap between the pairs is a routing street with the demodulator
-# pins at its east end, and its height holds their pin row.
+# a macro only TopMetal1 runs upright, so no map net should have to cross
+# one.
 set axi_height 120.0
-set pair_gap   240.0
 set map_x [expr {$core_x1 - $map_width}]
 set pair_height [expr {ceil(($map_height + $map_channel) / $row_height) * $row_height + $map_height}]
 set pair_a [expr {$core_y0 + ceil($axi_height / $row_height) * $row_height}]
-set pair_b [expr {$pair_a + ceil(($pair_height + $pair_gap) / $row_height) * $row_height}]
+if {$top_outline eq "goal"} {
+  # At the goal the spine runs straight east into channel B: bank 2 below
+  # the spine's level, bank 3 above it, pair A over the AXI strip. The
+  # spine's nets then meet pair B's logic in its channel, and the corridor
+  # carries pair A's nets and the AXI's.
+  set channel_height [expr {$pair_height - 2 * $map_height}]
+  set pair_b [expr {$core_y0 + round(($spine_y - $channel_height / 2 - $map_height - $core_y0) / $row_height) * $row_height}]
+  if {$pair_b - ($pair_a + $pair_height) < 2 * $map_halo + 4 * $row_height} {
+    fail [format "the gap between the map pairs is %.2f um, under both halos and four rows" \
+      [expr {$pair_b - ($pair_a + $pair_height)}]]
+  }
+} else {
+  # The gap between the pairs is a routing street with the demodulator pins
+  # at its east end, and its height holds their pin row
+  set pair_gap 240.0
+  set pair_b [expr {$pair_a + ceil(($pair_height + $pair_gap) / $row_height) * $row_height}]
+}
 place_macro_at $bank(0) $map_x $pair_a MX
 place_macro_at $bank(1) $map_x [expr {$pair_a + $pair_height - $map_height}] R0
 place_macro_at $bank(2) $map_x $pair_b MX
@@ -125,6 +139,10 @@ if {$pair_b + $pair_height + $map_halo > $keep_out_y0} {
 if {$map_x - $map_halo < $east_x0} {
   fail "the map macros reach the branches"
 }
+set channel_a_y0 [expr {$pair_a + $map_height + $map_halo}]
+set channel_a_y1 [expr {$pair_a + $pair_height - $map_height - $map_halo}]
+set channel_b_y0 [expr {$pair_b + $map_height + $map_halo}]
+set channel_b_y1 [expr {$pair_b + $pair_height - $map_height - $map_halo}]
 
 # --------------------------------------------------------------------------
 # Blockages
@@ -135,15 +153,33 @@ foreach index {0 1 2 3} {
   halo_blockage $bank($index) $map_halo
 }
 
-# Map read channels held at 50% for read registers, hold delays and ties
-foreach {lower pair_y} [list 0 $pair_a 2 $pair_b] {
-  create_blockage -region [list $map_x [expr {$pair_y + $map_height + $map_halo}] \
-    $core_x1 [expr {$pair_y + $pair_height - $map_height - $map_halo}]] -max_density 50
+# Map read channels. At the routed outline they are held at 50% for the
+# read registers, hold delays and ties. At the goal each channel holds its
+# pair's read-modify-write stages, read registers, candidate and pair
+# stages, gates and read multiplexer (channel B also the demodulator output
+# registers), and its cap follows from those cells.
+set channel_caps {50 50}
+if {$top_outline eq "goal"} {
+  source $flow_dir/stilt_acq/units.tcl
+  set channel_area [expr {$map_width * ($channel_a_y1 - $channel_a_y0)}]
+  set channel_caps {}
+  set figures {}
+  # The tree, hold delays and repair add about a fifth
+  foreach area [map_pair_area] {
+    set need [expr {$area * 1.2 / $channel_area}]
+    lappend channel_caps [expr {min(90, max(50, int(ceil(100 * $need / 5.0)) * 5))}]
+    lappend figures [format "%.0f um2 (%.1f%% with growth)" $area [expr {100 * $need}]]
+  }
+  lappend floorplan_notes [format "%-28s A %s, B %s, caps %d%% and %d%%" \
+    map_channel_cells {*}$figures {*}$channel_caps]
+}
+foreach {y0 y1} [list $channel_a_y0 $channel_a_y1 $channel_b_y0 $channel_b_y1] cap $channel_caps {
+  create_blockage -region [list $map_x $y0 $core_x1 $y1] -max_density $cap
 }
 
-# Gap between the pairs and the strip above bank 3: no cells, except the
-# demodulator port buffers at the east end of the gap. At the goal outline
-# the gap is open, and so is the corridor below.
+# Routed outline: the gap between the pairs is a street without cells,
+# except the demodulator port buffers at its east end, and the strip above
+# bank 3 is empty. At the goal the gap is open.
 set port_strip 20.0
 set street_x0 [expr {$map_x - $map_halo}]
 set street_y0 [expr {$pair_a + $pair_height + $map_halo}]
@@ -152,19 +188,38 @@ if {$top_outline ne "goal"} {
   odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] [expr {round($street_y0 * $dbu)}] \
     [expr {round(($core_x1 - $port_strip) * $dbu)}] [expr {round($street_y1 * $dbu)}]
 }
-odb::dbBlockage_create [block] [expr {round($street_x0 * $dbu)}] \
-  [expr {round(($pair_b + $pair_height + $map_halo) * $dbu)}] \
-  [expr {round($core_x1 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}]
 
-# The corridor is held at 50%, so that its cells leave room for the wires
-# that pass through it. At the goal outline the cap, with the gap between
-# the pairs at 40% density, left the placer 1.03 mm2 of free area, against
-# 1.20 mm2 with both open, and it spread the map and the peak check north
-# and south of the map column, where their nets crossed the macros. The
-# goal leaves the gap and the corridor open.
+# North of bank 3 no cells at either outline. Cells there (the map's pipe
+# and the peak check at the goal) send their nets south across bank 3 and
+# the corridor beside it, where only TopMetal1 and the corridor's tracks
+# run north to south.
+set north_x0 [expr {$top_outline eq "goal" ? $east_x0 : $street_x0}]
+set north_y1 [expr {$top_outline eq "goal" ? $core_y1 : $keep_out_y0}]
+odb::dbBlockage_create [block] [expr {round($north_x0 * $dbu)}] \
+  [expr {round(($pair_b + $pair_height + $map_halo) * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($north_y1 * $dbu)}]
+
+# The corridor is held at 50% at the routed outline and at 40% below
+# channel B at the goal, so that its cells leave room for the wires that
+# pass through it. Unheld, it filled with the register file's cells along
+# its whole height.
 if {$top_outline ne "goal"} {
   create_blockage -region [list $east_x0 [expr {$core_y0 + $axi_height}] \
     [expr {$map_x - $map_halo}] [expr {$pair_b + $pair_height}]] -max_density 50
+} else {
+  create_blockage -region [list $east_x0 [expr {$core_y0 + $axi_height}] \
+    [expr {$map_x - $map_halo}] $channel_b_y0] -max_density 40
+}
+
+# Row channel between the branches: at the goal held at 10% beside the
+# branches, for the repeaters of the test nets that run through it. A
+# cell there reaches the spine only over a branch, where no horizontal
+# layer is open, and at the goal's density global placement filled it.
+if {$top_outline eq "goal"} {
+  set row_x0 [expr {$core_x0 + $branch_width}]
+  foreach {y0 y1} [list $core_y0 $spine_y0 $spine_y1 $core_y1] {
+    create_blockage -region [list $row_x0 $y0 $east_x $y1] -max_density 10
+  }
 }
 
 # Keep-out for the fuse bank: no cells, and no routing on Metal1 to Metal5
@@ -217,14 +272,24 @@ if {$west_bottom < $spine_y0 + $branch_halo || $west_top > $spine_y1 - $branch_h
   fail "west pins run past the spine between the branch halos"
 }
 
-# Demodulator outputs leave east through the street between the pairs, since
-# level with the spine they would sit behind bank 2
+# Demodulator outputs leave east: at the goal from channel B's east end,
+# level with the spine; at the routed outline through the street between
+# the pairs, since level with the spine they would sit behind bank 2. The
+# pin centres must lie between the halos of the macros beside them.
 set east [ports_matching {dmd_*}]
-set street_y [expr {($street_y0 + $street_y1) / 2}]
-set east_top [centred_row $east Metal3 E $street_y $pin_pitch_y 0.42]
-set east_bottom [expr {$east_top - [llength $east] * $pin_pitch_y}]
-if {$east_bottom < $street_y0 || $east_top > $street_y1} {
-  fail "demodulator pins run past the street between the map pairs"
+if {$top_outline eq "goal"} {
+  set east_y0 $channel_b_y0
+  set east_y1 $channel_b_y1
+} else {
+  set east_y0 $street_y0
+  set east_y1 $street_y1
+}
+set east_end [centred_row $east Metal3 E [expr {($east_y0 + $east_y1) / 2}] $pin_pitch_y 0.42]
+set east_first [expr {$east_end - [llength $east] * $pin_pitch_y}]
+set east_last [expr {$east_end - $pin_pitch_y}]
+if {$east_first < $east_y0 || $east_last > $east_y1} {
+  fail [format "demodulator pin centres %.2f to %.2f um run past %.2f to %.2f um" \
+    $east_first $east_last $east_y0 $east_y1]
 }
 
 # Test pins under the row channel between u_branch2 and u_branch3, so that
@@ -274,5 +339,9 @@ lappend floorplan_notes [format "%-28s %.2f" row_channel_um [expr {$east_x - $co
 lappend floorplan_notes [format "%-28s %.2f" east_region_um [expr {$core_x1 - $east_x0}]]
 lappend floorplan_notes [format "%-28s %.2f" corridor_um [expr {$map_x - $map_halo - $east_x0}]]
 lappend floorplan_notes [format "%-28s %.2f" keep_out_um $keep_out]
+lappend floorplan_notes [format "%-28s A %.2f to %.2f, B %.2f to %.2f (spine %.2f to %.2f)" map_channels_y_um \
+  $channel_a_y0 $channel_a_y1 $channel_b_y0 $channel_b_y1 $spine_y0 $spine_y1]
+lappend floorplan_notes [format "%-28s %.2f" map_pair_gap_um [expr {$pair_b - $pair_a - $pair_height}]]
+lappend floorplan_notes [format "%-28s %.2f to %.2f" east_pins_y_um $east_first $east_last]
 lappend floorplan_notes [format "%-28s rows %.0f, width %.0f, area %.0f" height_limits_um \
   $height_rows $height_width $height_area]

@@ -2,56 +2,7 @@
 # regions.tcl  Placement regions of the top's units
 # ==========================================================================
 
-# Synthesis is flat, so a unit's gates carry no name of their own. Each
-# gate joins the unit of the first named register or macro that its output
-# reaches. A branch claims the cones that drive its inputs, which keeps
-# every register on a branch port in the spine.
-proc unit_of_name {name} {
-  set name [string map {\\ {}} $name]
-  if {[regexp {^(u_branch[0-3])$} $name -> unit]} {
-    return $unit
-  }
-  if {[regexp {^(u_[a-z0-9_]+)[.]} $name -> unit]} {
-    return $unit
-  }
-  return {}
-}
-
-proc label_units {} {
-  array set unit {}
-  set queue {}
-  foreach inst [[block] getInsts] {
-    set name [unit_of_name [$inst getName]]
-    if {$name ne ""} {
-      set unit([$inst getId]) $name
-      lappend queue $inst
-    }
-  }
-  for {set index 0} {$index < [llength $queue]} {incr index} {
-    set inst [lindex $queue $index]
-    set name $unit([$inst getId])
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        set source [$driver getInst]
-        if {![info exists unit([$source getId])] && ![[$source getMaster] isBlock]} {
-          set unit([$source getId]) $name
-          lappend queue $source
-        }
-      }
-    }
-  }
-  return [array get unit]
-}
+source $flow_dir/stilt_acq/units.tcl
 
 # Region geometry from the fixed macros
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -146,10 +97,14 @@ proc after_global_placement {} {
     puts $handle "region   $line"
   }
   dict for {key value} $crossings {
-    puts $handle [format "%-16s %s" $key $value]
+    if {[string match *_um $key]} {
+      continue
+    }
+    set at [dict get $crossings [expr {[string match bank_* $key] ? "${key}_y_um" : "${key}_x_um"}]]
+    puts $handle [format "%-16s %5d  at %7.1f um, budget %d" $key $value $at [crossing_budget_of $key]]
   }
-  dict for {key value} $crossing_budget {
-    puts $handle [format "%-16s %s" ${key}_budget $value]
+  dict for {key figure} [crossing_extremes] {
+    puts $handle [format "%-16s %5d  at %7.1f um, not budgeted" $key {*}$figure]
   }
   close $handle
   puts "Crossings: $crossings"

@@ -28,8 +28,8 @@ the project's checks ran inside `make signoff`.
 | size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, release run |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
 | branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check |
-| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; three floorplans at the goal did not route, the third stopped at 5,620 overflow on north-south wires past the map column | runs/stilt_acq_outline.rst |
-| crossings | at most about 325 nets across the spine and 400 across the corridor | 510 and 780 after the top's global placement (530 and 998 in the third goal attempt) | place stage report, release run |
+| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; six floorplans at the goal (three placements, then three rearranged map columns) did not route, the best at 1,613 overflow with the tried per-pair map gates and 10,536 on the released RTL, on north-south wires over the map macros | runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst |
+| crossings | at most about 325 nets across the spine and 400 across the corridor | release run (worst lines): 510 and 780. Counted at the spine's mouth and the corridor at each map macro's mid-height (place stage report of the current scripts, routed outline): 426 and 330, 489, 524, 426; goal, rearranged map column: 451 and 230, 520, 594, 63 | place stage report |
 | keep-out | no cells, no routing below TopMetal1 | no cells; Metal1 to Metal5 obstructed | floorplan check |
 | branch channels | at most 40 um | 39.84 um | floorplan check |
 | static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.151% (VDD) at sign-off; added by make ir-levels from both sign-offs 0.224% (VDD) and 0.174% (VSS) | sign-off of each level, make ir-levels, release run |
@@ -107,9 +107,10 @@ Closed:
   nets over 150 um get a diode beside the pin, and the same reading of the
   new branch marks nothing. It was run by hand as an analysis; the project
   keeps no check of its own for it (runs/acq_branch_route.rst, section 8).
-- Three floorplans at the goal outline were built and judged at global
-  route (runs/stilt_acq_outline.rst). `make ... LEVEL=stilt_acq
-  TOP_OUTLINE=goal` builds the third.
+- Six floorplans at the goal outline were built and judged at global
+  route (runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst).
+  `make ... LEVEL=stilt_acq TOP_OUTLINE=goal` builds the rearranged map
+  column (channel B level with the spine), whose floorplan check CI runs.
 - CI (`.ci/run`): tests, sign-off of sources, bench, coverage and mutants,
   early sign-off of the constraints, and the floorplan check of the placed
   branch and of the top's floorplan.
@@ -118,12 +119,21 @@ Open (signoff/pending):
 - `stilt_acq` is not signed off, so the design is not signed off: the die
   area misses its goal (8,898,293 um2 against 8,125,000 um2), and the top's
   utilization is 36.4% against 50%. Three floorplans at the goal did not
-  reach a global route without overflow. The third gathered the units at
-  a target density of 0.85 and left 2% of its 5,620 overflow in the spine;
-  the rest lies on north-south wires past the map column, which at the
-  goal has only the 114.52 um corridor and TopMetal1 over the macros. At a
-  2:1 die of that area the spine and the corridor cannot both grow, so the
-  goal needs a map column that sends fewer wires north and south.
+  reach a global route without overflow, and neither did three
+  rearranged map columns after them: channel B level with the spine
+  (best 1,613 overflow with the tried per-pair gates and 10,536 without,
+  not converging), the AXI pins under `u_branch3`
+  (7,433) and pair A alone south of channel B (4,836 on the placed
+  database). What is left lies on north-south wires over the map macros'
+  east ends, between the two pairs and their shared readers, and moving a
+  reader moves its wires to another cut. The spine's mouth carries 409 to
+  533 nets against 325 in every arrangement. Release 1.2 stays the layout
+  of record (runs/stilt_acq_map_column.rst).
+- The map's clock gates split per pair (review finding M3) were written
+  and tried: the locked testbench passed, and at the goal they cut the
+  corridor's load by about 150 nets, but at the routed outline the
+  demodulator port registers then missed port skew (0.721 ns against
+  0.5 ns), so the change is not in the design.
 - Placement regions for the top's units are not used: the global placer
   counts every placement blockage against each region and diverges
   (GPL-0304), and with the blockages lifted the unit labels split
