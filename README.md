@@ -134,6 +134,11 @@ Open (signoff/pending):
   corridor's load by about 150 nets, but at the routed outline the
   demodulator port registers then missed port skew (0.721 ns against
   0.5 ns), so the change is not in the design.
+- The floorplan check's crossing counts fail their budgets on the placed
+  top at both outlines (routed outline: mouth 442 against 325, banks 1 to
+  3 at 436 to 537 against 400). No automated step runs that check on the
+  placed top; CI checks the top's floorplans before placement, where the
+  crossings are not yet counted.
 - Placement regions for the top's units are not used: the global placer
   counts every placement blockage against each region and diverges
   (GPL-0304), and with the blockages lifted the unit labels split
