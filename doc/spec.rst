@@ -364,6 +364,92 @@ every SRAM. The top routes signals up to TopMetal1 and adds TopMetal2 for
 power. The static IR-drop limit of 2.5% per rail is split as 1.5% in a
 branch and 1.0% at the top, because the drops of the two levels add.
 
+8.1 Stacked outline
+-------------------
+
+The stacked outline is a derivative floorplan of both levels for the
+outline goal. The four branches are long strips stacked from the south,
+samples entering each strip on its west edge and every other branch pin
+leaving on its east edge. A narrow west column of the top holds the sample
+pipe, and one column east of the strips holds the rest of the top. No top
+net crosses a strip, so the strip's abstract obstructs every layer that
+the branch occupies, TopMetal1 included. Nets between the west column and
+the east column run along the row channels between the strips.
+
+The outline option selects the branch's outline, pin edges, macro
+placement and abstract layers together with the top's, and each outline
+builds in its own folder with its own branch sign-off.
+
+The table gives the top's floorplan from the south-west corner.
+
+==================== ======================================================
+item                 place
+==================== ======================================================
+west column          35.04 um at the west edge, full height: the sample
+                     pipe, with a buffer at every sample pin
+``u_branch0``        R0, at the south edge of the core
+``u_branch1``        R0, north of ``u_branch0`` across an 18.90 um channel
+``u_branch2``        MX, north of ``u_branch1`` across an 18.90 um channel
+``u_branch3``        MX, north of ``u_branch2`` across an 18.90 um channel
+band                 270.16 um between the strips' east edges and the map
+                     macros' halos, full height: adder tree and track loop
+                     level with channel B, the register file and AXI logic
+                     at the south end
+map column           four map macros at the east edge, bank 0 (MX) and
+                     bank 1 (R0) above a 120 um AXI strip, bank 2 (MX) and
+                     bank 3 (R0) with channel B level with the middle of
+                     the stack, each channel 160.20 um between pin edges
+keep-out             501.79 um square at the north-east corner
+==================== ======================================================
+
+The orientations bring the four east pin rows of the strips (at the north
+end of the east edge in R0) towards the middle of the band, where the
+partial-sum adders and the loop filter sit. Each map channel holds its
+pair's read-modify-write stages, read registers, candidate and pair
+stages, and its density cap follows from those cells. No cells stand north
+of bank 3 over the map column, and the row channels are held at 10%.
+
+The sample pins of each strip enter the west edge level with the strip's
+west pin row, and ``smp_valid`` level with the middle row channel. The
+demodulator outputs leave the east edge from channel B's east end, with
+their centres between the halos of banks 2 and 3. The test, clock, reset,
+AXI and ``irq`` pins lie on the south edge of the east column, so that
+both clock trees start under it. ``clk`` reaches the west column along a
+row channel, and the sample registers there are port registers like the
+others.
+
+Inside a strip (R0 view) the data flow runs west to east: front end, FFT
+with its working store, power stage, the power store pair and the sweep
+lanes next to the east pins. The two power macros face each other at the
+strip's east end across 92.16 um between pin edges, the most that 126
+rows allow, with a 160.16 um lane strip east of them for the sweep lanes
+and the east pin logic. The channel holds the read registers, the SRAM
+hold delays and ties at a 50% cap. The working store sits at the south
+edge west of the pair, pins up, 84 um from it, so that the rails between
+them reach a TopMetal1 strap.
+
+The strip's pins are on Metal3 at a 1.26 um pitch. The east row holds 168
+pins at L = 2, from 7.56 um below the north corner (246.96 to 476.28 um in
+R0), in the groups partial sums, discriminator, NCO, clock and reset,
+configuration and test. The west row holds the 25 sample pins, centred
+on the edge.
+
+The budgets of the stacked outline follow from the flow's tracks
+(0.48 um upright and 0.42 um level on Metal1 to Metal5, 3.28 um on
+TopMetal1) at 47% of the raw tracks, the share of the two-row spine's
+budget. The crossings are counted after global placement.
+
+================================ ============================== ==========
+cut                              tracks                         budget
+================================ ============================== ==========
+band, level cut at any height    Metal2 and Metal4 in 260 um,   545 nets
+                                 and TopMetal1
+map channel's west mouth         Metal3 and Metal5 in 160 um    355 nets
+power-store channel's east mouth Metal3 and Metal5 in 92 um     205 nets
+west column's east edge          Metal3 and Metal5 in three     126 nets
+                                 18.9 um row channels
+================================ ============================== ==========
+
 9 Test
 ======
 
@@ -469,3 +555,34 @@ goal, rearranged map column       451       594          10,536 best,
 (mouth, worst macro mid-height)                          stopped
 budget                            325       400
 ================================= ========= ============ ===========
+
+
+10.4 Stacked outline sizes
+--------------------------
+
+The strip keeps the branch's 52% over a core of 126 rows. Its core
+margins are about halved from the two-row branch's (4.80 um across and
+3.78 um up), since its perimeter is 40% longer and the full margins would
+leave the core 0.6% short within the branch's area goal. The core's
+length follows from the area (714,648 um2 at 52% needs 1,374,323 um2) in
+whole sites.
+
+The top's height is the largest of three: the stack of four strips with
+three row channels of at least five rows (2,007.18 um), the width of the
+west column, a strip, a band of at least 260 um and the map column at
+2:1 (2,002.02 um), and 50% of the area left to the top (2,007.18 um). The
+stack sets it, and the spare rows widen the channels.
+
+The table gives the outline of both levels, from the floorplan reports of
+``make floorplan OUTLINE=stacked``.
+
+============ ======================= ============== ============
+level        die (um)                die (um2)      utilization
+============ ======================= ============== ============
+acq_branch   2,895.36 x 483.84       1,400,891      52.0%
+stilt_acq    4,014.24 x 2,007.18     8,057,302      49.2%
+============ ======================= ============== ============
+
+The top's area left (core less the strips and the keep-out) is
+2,112,779 um2, of which the top's own cells, scan growth and map macros
+(1,039,674 um2) fill 49.2%.

@@ -14,7 +14,7 @@ if {$corner eq "lef"} {
   read_physical_views
   read_db $out_dir/place.odb
   source $flow_dir/abstract_lef.tcl
-  write_open_abstract $view_dir/$level.lef $out_dir/place.def
+  write_branch_abstract $view_dir/$level.lef $out_dir/place.def
   exit
 }
 

@@ -1,6 +1,19 @@
 # ==========================================================================
-# abstract_lef.tcl  Branch abstract open to the top on TopMetal1
+# abstract_lef.tcl  Branch abstract for the top's outline
 # ==========================================================================
+
+# Two-row outline: the top's north-south nets cross the branches on
+# TopMetal1 between straps, so the abstract is open there. Stacked outline:
+# no top net crosses a strip, so the abstract obstructs every layer that
+# the branch occupies, TopMetal1 included.
+proc write_branch_abstract {path def_file} {
+  if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
+    write_abstract_lef -bloat_occupied_layers $path
+    puts "Abstract obstructs every occupied layer (stacked outline)"
+  } else {
+    write_open_abstract $path $def_file
+  }
+}
 
 # Metal1 to Metal5 are obstructed whole. TopMetal1 carries only the supply
 # straps, which are the abstract's VDD and VSS pins, so its whole-layer

@@ -183,3 +183,133 @@ proc crossing_budget_of {key} {
   regsub {_[0-9]+$} $key {} kind
   return [dict get $budget $kind]
 }
+
+# --------------------------------------------------------------------------
+# Stacked outline
+# --------------------------------------------------------------------------
+
+# In the stacked outline no top net may cross a strip, so every net between
+# the west column and the east column runs along a row channel, and the
+# band beside the strips carries the top's north-south traffic. Counts,
+# each with its cut position (um):
+#   west        nets from the west column that run along the row channels
+#   band        the worst level cut of the band, taken every 2 um up the
+#               core: nets that span the cut, reach east of the strips and
+#               do not lie wholly in the map column
+#   channel_N   nets into map channel N (A, then B) across its west mouth
+proc count_crossings_stacked {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [crossing_geometry] branch_boxes bank_boxes
+  set core [[ord::get_db_block] getCoreArea]
+  set strip_x0 [tcl::mathfunc::min {*}[lmap box $branch_boxes {lindex $box 0}]]
+  set strip_x1 [tcl::mathfunc::max {*}[lmap box $branch_boxes {lindex $box 2}]]
+  set map_x0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
+  set map_edge [expr {$map_x0 - round(10.0 * $dbu)}]
+  set spans [net_spans]
+  set counts [dict create]
+
+  # The strips' own west pins lie just inside their edge, so the cut is
+  # taken 10 um east of it
+  set west_cut [expr {$strip_x0 + round(10.0 * $dbu)}]
+  set count 0
+  foreach span $spans {
+    if {[lindex $span 0] < $west_cut && [lindex $span 1] > $west_cut} {
+      incr count
+    }
+  }
+  dict set counts west $count
+  dict set counts west_x_um [expr {$west_cut / double($dbu)}]
+
+  set worst 0
+  set worst_at [$core yMin]
+  set step [expr {round(2.0 * $dbu)}]
+  for {set cut [expr {[$core yMin] + $step}]} {$cut < [$core yMax]} {incr cut $step} {
+    set count 0
+    foreach span $spans {
+      if {[lindex $span 2] < $cut && [lindex $span 3] > $cut && [lindex $span 1] > $strip_x1 &&
+          [lindex $span 0] < $map_edge} {
+        incr count
+      }
+    }
+    if {$count > $worst} {
+      set worst $count
+      set worst_at $cut
+    }
+  }
+  dict set counts band $worst
+  dict set counts band_y_um [expr {$worst_at / double($dbu)}]
+
+  set channel 0
+  set edge [expr {round(2.0 * $dbu)}]
+  foreach {lower upper} $bank_boxes {
+    lassign $lower x0 - - y0
+    set y1 [lindex $upper 1]
+    set y0 [expr {$y0 - $edge}]
+    set y1 [expr {$y1 + $edge}]
+    set count 0
+    foreach span $spans {
+      if {[lindex $span 0] >= $x0} {
+        continue
+      }
+      foreach point [lindex $span 4] {
+        lassign $point px py
+        if {$px >= $x0 && $py > $y0 && $py < $y1} {
+          incr count
+          break
+        }
+      }
+    }
+    dict set counts channel_$channel $count
+    dict set counts channel_${channel}_x_um [expr {$x0 / double($dbu)}]
+    incr channel
+  }
+  return $counts
+}
+
+# Branch strip: nets across the power-store channel's east mouth, those with
+# a pin between the two power macros (2 um into each, where their pins lie)
+# and a pin east of the pair
+proc count_crossings_strip {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] != 2} {
+    error "expected two power store macros, found [llength $boxes]"
+  }
+  lassign [lsort -integer -index 1 $boxes] lower upper
+  set x1 [lindex $lower 2]
+  set edge [expr {round(2.0 * $dbu)}]
+  set y0 [expr {[lindex $lower 3] - $edge}]
+  set y1 [expr {[lindex $upper 1] + $edge}]
+  set count 0
+  foreach span [net_spans] {
+    if {[lindex $span 1] <= $x1} {
+      continue
+    }
+    foreach point [lindex $span 4] {
+      lassign $point px py
+      if {$px >= [lindex $lower 0] && $px <= $x1 && $py > $y0 && $py < $y1} {
+        incr count
+        break
+      }
+    }
+  }
+  return [dict create ps_mouth $count ps_mouth_x_um [expr {$x1 / double($dbu)}]]
+}
+
+# Budgets of the stacked outline (specification, section 8.1), at 47% of the
+# flow's raw tracks: the band's level cut at about 545 nets (Metal2 and
+# Metal4 at 0.48 um and TopMetal1 in 260 um), a map channel's west mouth at
+# about 355 (Metal3 and Metal5 at 0.42 um in 160 um), the power-store
+# channel's east mouth at about 205 (92 um), and the west column's edge at
+# 126 (Metal3 and Metal5 in three 18.9 um row channels, 42 nets each)
+proc crossing_budget_stacked {key} {
+  set budget [dict create west 126 band 545 channel 355 ps_mouth 205]
+  regsub {_[0-9]+$} $key {} kind
+  return [dict get $budget $kind]
+}

@@ -177,7 +177,7 @@ proc check_ports_placed {} {
 
 source $flow_dir/outline.tcl
 set floorplan_notes {}
-source $flow_dir/$level/floorplan.tcl
+source $flow_dir/$level/[expr {$outline eq "stacked" ? "floorplan_stacked.tcl" : "floorplan.tcl"}]
 
 # --------------------------------------------------------------------------
 # Rows, scan flops and supplies

@@ -4,7 +4,24 @@
 
 LEVEL       ?= acq_branch
 FLOW_THREADS ?= 8
+
+# The outline of both levels (flow/outline.tcl): two_row, the layout of
+# release 1.2, or stacked, the branch strips at the outline goal. Each
+# outline builds in its own folder, and the two-row build keeps its stage
+# command lines, so that it still reproduces release 1.2.
+OUTLINE     ?= two_row
+ifeq ($(filter two_row stacked,$(OUTLINE)),)
+$(error OUTLINE is two_row or stacked, not $(OUTLINE))
+endif
+ifeq ($(OUTLINE),two_row)
 BUILD_ROOT  ?= build
+outline_env :=
+floorplan_script := floorplan.tcl
+else
+BUILD_ROOT  ?= build/$(OUTLINE)
+outline_env := OUTLINE=$(OUTLINE)
+floorplan_script := floorplan_$(OUTLINE).tcl
+endif
 PKG_FILE    ?= rtl/stilt_pkg.sv
 CLOCK_PERIOD_PS ?= 8680
 
@@ -71,7 +88,7 @@ block_env_stilt_acq := TOP_OUTLINE=$(TOP_OUTLINE) BLOCK_LEFS="$(branch_lef)" \
   BLOCK_LIBS_fast="$(branch_top_views)/acq_branch_fast.lib"
 
 openroad_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(FLOW_THREADS) \
-  SDC_FILE=$(SDC_$(1)) $(block_env_$(1))
+  SDC_FILE=$(SDC_$(1)) $(outline_env) $(block_env_$(1))
 
 common_scripts := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/common.tcl
 
@@ -89,7 +106,7 @@ $(BUILD_ROOT)/%/synth.v: FORCE
 
 $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/synth.v FORCE
 	@$(STAGE) floorplan $(BUILD_ROOT)/$* \
-	  -i $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/$*/floorplan.tcl $(common_scripts) \
+	  -i $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/$*/$(floorplan_script) $(common_scripts) \
 	     $(if $(filter stilt_acq,$*),$(FLOW_DIR)/stilt_acq/units.tcl $(branch_lef) $(branch_libs)) \
 	  -o $@ -- \
 	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
@@ -105,6 +122,7 @@ $(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/grid.odb FORCE
 	@$(STAGE) place $(BUILD_ROOT)/$* \
 	  -i $< $(SDC_$*) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(common_scripts) \
 	     $(if $(filter stilt_acq,$*),$(FLOW_DIR)/stilt_acq/regions.tcl $(FLOW_DIR)/stilt_acq/units.tcl $(FLOW_DIR)/crossings.tcl) \
+	     $(if $(filter stacked,$(OUTLINE)),$(FLOW_DIR)/crossings.tcl) \
 	     $(if $(filter stilt_acq,$*),$(branch_lef) $(branch_libs)) \
 	  -o $@ -- \
 	  $(call openroad_env,$*) $(OPENROAD) $(FLOW_DIR)/place.tcl

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_chains.tcl
 
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "two_row"}]
 load_repair_corners $out_dir/grid.odb
 read_constraints
 load_wire_models {slow fast}
@@ -32,10 +33,21 @@ if {$level eq "acq_branch"} {
 }
 global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 1
 
-# The top's crossings of the spine and the corridor, against their budgets
+# The top's crossings of the spine and the corridor (the band, the map
+# channels and the west column when stacked), against their budgets
 if {$level eq "stilt_acq"} {
   source $flow_dir/stilt_acq/regions.tcl
   after_global_placement
+}
+# The strip's power-store channel mouth, against its budget
+if {$level eq "acq_branch" && $outline eq "stacked"} {
+  source $flow_dir/crossings.tcl
+  set crossings [count_crossings_strip]
+  set handle [open $out_dir/reports/crossings.txt w]
+  puts $handle [format "%-16s %5d  at %7.1f um, budget %d" ps_mouth [dict get $crossings ps_mouth] \
+    [dict get $crossings ps_mouth_x_um] [crossing_budget_stacked ps_mouth]]
+  close $handle
+  puts "Crossings: $crossings"
 }
 
 # Partial blockages steer global placement only. The detailed placer takes

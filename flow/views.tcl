@@ -22,7 +22,7 @@ if {$view eq "layout"} {
   read_db $out_dir/final.odb
   if {$level eq "acq_branch"} {
     source $flow_dir/abstract_lef.tcl
-    write_open_abstract $view_dir/$level.lef $out_dir/final.def
+    write_branch_abstract $view_dir/$level.lef $out_dir/final.def
   } else {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   }

@@ -246,6 +246,61 @@ proc first_stage {inst asynchronous_ports} {
   return 0
 }
 
+# Registers and clock gates that a net reaches through combinational cells,
+# and the hardened blocks that it reaches before any of them
+proc first_registers {start_net} {
+  set registers {}
+  set blocks {}
+  set visited {}
+  set nets [list $start_net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || $net in $visited} {
+        continue
+      }
+      lappend visited $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          lappend blocks $inst
+        } elseif {[$master findMTerm CLK] ne "NULL"} {
+          lappend registers $inst
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $nets]} {
+    error "the logic after [$start_net getName] is deeper than 16 cells"
+  }
+  return [list [lsort -unique $registers] [lsort -unique $blocks]]
+}
+
+# Counts over placed cells are taken only when every cell is placed, since
+# an unplaced cell sits at the origin
+proc require_placed {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      incr count
+    }
+  }
+  if {$count} {
+    error "$count cells are not placed"
+  }
+}
+
 # Walks one chain from its scan input. Returns the flops in order and the
 # end: {port NAME} or {block INST PIN}.
 proc walk_chain {start_net limit} {
@@ -359,16 +414,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Outline kind. A stacked strip is about six times as long as it is high,
+# the two-row branch under twice, so the branch's shape tells them apart:
+# the die at the branch, the branch master at the top, which a turned or
+# moved instance does not change. OUTLINE, where it is set, must agree.
+set outline ""
+if {$level eq "acq_branch"} {
+  set outline [expr {$die_width > 3 * $die_height ? "stacked" : "two_row"}]
+} elseif {[dict size $branches]} {
+  set master [[lindex [dict values $branches] 0] getMaster]
+  set outline [expr {[$master getWidth] > 3 * [$master getHeight] ? "stacked" : "two_row"}]
+}
+set outline_option [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : ""}]
+set outline_seen [expr {$outline ne ""}]
+if {!$outline_seen} {
+  set outline [expr {$outline_option eq "stacked" ? "stacked" : "two_row"}]
+}
+
+# Stacked outline targets
+set min_row_channel  18.9
+set min_west_column  35.0
+set min_band         260.0
+set map_halo         10.0
+set strip_corner     5.0
+set strip_pin_pitch  1.26
+set strip_pin_layer  Metal3
+
+# The strip's 126 rows leave 92.16 um between its power macros, so the
+# strip's 90 um replaces the two-row branch's minimum
+if {$outline eq "stacked" && $level eq "acq_branch"} {
+  set min_macro_channel 90.0
+}
+
 # Keep-out square at the north-east corner, a quarter of the die height
 set keep_out_side [expr {$die_height / 4}]
 set keep_out [list [expr {[lindex $die 2] - $keep_out_side}] [expr {[lindex $die 3] - $keep_out_side}] \
   [lindex $die 2] [lindex $die 3]]
 
-puts "check_floorplan $level [file tail $odb_file]: die [format %.2f [um $die_width]] x [format %.2f [um $die_height]] um"
+puts "check_floorplan $level [file tail $odb_file]: die [format %.2f [um $die_width]] x [format %.2f [um $die_height]] um, $outline outline"
 
 # ===========================================================================
 # Outline
 # ===========================================================================
+
+if {!$outline_seen || $outline_option ne ""} {
+  run_check outline_option {
+    if {!$outline_seen} {
+      report FAIL outline_option "no branch instance shows the outline, taken as $outline"
+    } elseif {$outline_option ne $outline} {
+      report FAIL outline_option "the database holds the $outline outline, OUTLINE is $outline_option"
+    } else {
+      report PASS outline_option "$outline, as OUTLINE says"
+    }
+  }
+}
 
 if {$level eq "stilt_acq"} {
   run_check outline {
@@ -551,6 +650,7 @@ if {$level eq "stilt_acq"} {
 
 run_check pin_sides {
   set sides [dict create]
+  set pin_boxes [dict create]
   set problems {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -571,9 +671,29 @@ run_check pin_sides {
     set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
     set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
     dict set sides [$bterm getName] [nearest_edge [list $x0 $y0 $x1 $y1]]
+    dict set pin_boxes [$bterm getName] [list $x0 $y0 $x1 $y1]
   }
 
-  if {$level eq "acq_branch"} {
+  if {$level eq "acq_branch" && $outline eq "stacked"} {
+    # Pin centres keep clear of the strip's corners by the halo that the
+    # top draws around every strip
+    set corner [expr {round($strip_corner * $dbu)}]
+    set counts [dict create N 0 S 0 E 0 W 0]
+    dict for {name edge} $sides {
+      dict incr counts $edge
+      set wanted [expr {[string match smp_* $name] ? "W" : "E"}]
+      lassign [dict get $pin_boxes $name] x0 y0 x1 y1
+      set centre [expr {($y0 + $y1) / 2.0}]
+      if {$edge ne $wanted} {
+        lappend problems "$name on $edge, planned $wanted"
+      } elseif {($edge eq "W" && $x0 != [lindex $die 0]) || ($edge eq "E" && $x1 != [lindex $die 2])} {
+        lappend problems "$name does not reach the $edge edge"
+      } elseif {$centre < [lindex $die 1] + $corner || $centre > [lindex $die 3] - $corner} {
+        lappend problems [format "%s centre at y %.2f um, within %.1f um of a corner" $name [um $centre] $strip_corner]
+      }
+    }
+    set figure "W [dict get $counts W], E [dict get $counts E], S [dict get $counts S], N [dict get $counts N]"
+  } elseif {$level eq "acq_branch"} {
     set edges [lsort -unique [dict values $sides]]
     set long [expr {$die_width >= $die_height ? {N S} : {E W}}]
     if {[llength $edges] != 1} {
@@ -595,6 +715,20 @@ run_check pin_sides {
       aclk      S
       aresetn   S
     }
+    if {$outline eq "stacked"} {
+      set rules {
+        smp_*     W
+        dmd_*     E
+        clk       S
+        rst_n     S
+        axi_*     S
+        irq       S
+        scan_*    S
+        test_mode S
+        aclk      S
+        aresetn   S
+      }
+    }
     set counts [dict create N 0 S 0 E 0 W 0]
     dict for {name edge} $sides {
       dict incr counts $edge
@@ -612,8 +746,81 @@ run_check pin_sides {
       }
     }
     set figure "W [dict get $counts W], E [dict get $counts E], S [dict get $counts S], N [dict get $counts N]"
+
+    # Stacked: demodulator pins between channel B's macro halos, south
+    # pins under the east column
+    if {$outline eq "stacked"} {
+      set map_boxes [lsort -integer -index 1 [lmap inst $srams {
+        expr {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]] ? [box_of $inst] : [continue]}
+      }]]
+      set strip_x1 [tcl::mathfunc::max {*}[lmap box [lmap inst [dict values $branches] {box_of $inst}] {lindex $box 2}]]
+      set channel_b {}
+      if {[llength $map_boxes] != 4} {
+        lappend problems "[llength $map_boxes] map macros, so channel B is not found"
+      } else {
+        set channel_b [list [expr {[lindex $map_boxes 2 3] + round($map_halo * $dbu)}] \
+          [expr {[lindex $map_boxes 3 1] - round($map_halo * $dbu)}]]
+        append figure [format ", dmd_* within y %.2f to %.2f um" {*}[lmap y $channel_b {um $y}]]
+      }
+      dict for {name edge} $sides {
+        lassign [dict get $pin_boxes $name] x0 y0 x1 y1
+        if {$edge eq "E" && [string match dmd_* $name] && [llength $channel_b]} {
+          set centre [expr {($y0 + $y1) / 2.0}]
+          if {$centre < [lindex $channel_b 0] || $centre > [lindex $channel_b 1]} {
+            lappend problems [format "%s centre at y %.2f um, outside channel B" $name [um $centre]]
+          }
+        } elseif {$edge eq "S" && $x0 < $strip_x1} {
+          lappend problems [format "%s at x %.2f um, west of the strips' east edge" $name [um $x0]]
+        }
+      }
+    }
   }
   report [expr {[llength $problems] ? "FAIL" : "PASS"}] pin_sides "$figure, [llength $problems] misplaced" $problems
+}
+
+# Strip pin rows: Metal3, centres on whole multiples of the row pitch
+if {$level eq "acq_branch" && $outline eq "stacked"} {
+  run_check pin_rows {
+    set pitch [expr {round($strip_pin_pitch * $dbu)}]
+    set rows [dict create W {} E {}]
+    set problems {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne $strip_pin_layer} {
+            lappend problems "[$bterm getName] on [expr {$layer eq "NULL" ? "no layer" : [$layer getName]}]"
+          }
+        }
+      }
+      set box [rect_of [$bterm getBBox]]
+      set edge [nearest_edge $box]
+      if {$edge in {W E}} {
+        dict lappend rows $edge [list [$bterm getName] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+      }
+    }
+    set figures {}
+    dict for {edge row} $rows {
+      set row [lsort -integer -index 1 $row]
+      lappend figures "[llength $row] $edge"
+      for {set i 1} {$i < [llength $row]} {incr i} {
+        lassign [lindex $row $i-1] lower_name lower
+        lassign [lindex $row $i] upper_name upper
+        set step [expr {$upper - $lower}]
+        if {$step < $pitch || $step % $pitch} {
+          lappend problems [format "%s to %s %.3f um" $lower_name $upper_name [um $step]]
+        }
+      }
+    }
+    if {![llength [dict get $rows E]] || ![llength [dict get $rows W]]} {
+      lappend problems "no pin row on the [expr {[llength [dict get $rows W]] ? "east" : "west"}] edge"
+    }
+    report [expr {[llength $problems] ? "FAIL" : "PASS"}] pin_rows \
+      "[join $figures {, }] pins on $strip_pin_layer at [format %.2f $strip_pin_pitch] um steps" $problems
+  }
 }
 
 # ===========================================================================
@@ -635,7 +842,81 @@ run_check macro_orient {
   }
   set figure "[llength $srams] SRAMs"
 
-  if {$level eq "stilt_acq"} {
+  # Strip: power store pair at the east end, PS0 on the south edge with
+  # its pins up, the working store on the south edge west of the pair
+  if {$level eq "acq_branch" && $outline eq "stacked"} {
+    set stores [dict create]
+    foreach inst $srams {
+      foreach role {u_ps0 u_ps1 u_work} {
+        if {[regexp "(?:^|\[./\])${role}(?:\[./\]|\$)" [$inst getName]]} {
+          dict set stores $role $inst
+        }
+      }
+    }
+    foreach {role orient} {u_ps0 MX u_ps1 R0 u_work MX} {
+      if {![dict exists $stores $role]} {
+        lappend problems "$role is missing"
+      } elseif {[[dict get $stores $role] getOrient] ne $orient} {
+        lappend problems "$role in [[dict get $stores $role] getOrient], planned $orient"
+      }
+    }
+    if {[dict size $stores] == 3} {
+      lassign [lmap role {u_ps0 u_ps1 u_work} {box_of [dict get $stores $role]}] ps0 ps1 work
+      foreach {role box} [list u_ps0 $ps0 u_work $work] {
+        if {[lindex $box 1] != [lindex $core 1]} {
+          lappend problems [format "%s at y %.2f um, not on the core's south edge" $role [um [lindex $box 1]]]
+        }
+      }
+      if {[lindex $ps1 1] < [lindex $ps0 3]} {
+        lappend problems "u_ps1 is not north of u_ps0"
+      }
+      if {[lindex $work 2] > [lindex $ps0 0]} {
+        lappend problems "u_work is not west of u_ps0"
+      }
+    }
+    append figure ", " [join [lmap role {u_ps0 u_ps1 u_work} {
+      expr {[dict exists $stores $role] ? "$role [[dict get $stores $role] getOrient]" : "$role -"}
+    }] ", "]
+  }
+
+  # Stacked top: strips from the south in one column, map macros from the
+  # south in two face-to-face pairs
+  if {$level eq "stilt_acq" && $outline eq "stacked"} {
+    foreach {index orient} {0 R0 1 R0 2 MX 3 MX} {
+      if {![dict exists $branches $index]} {
+        lappend problems "u_branch$index is missing"
+      } elseif {[[dict get $branches $index] getOrient] ne $orient} {
+        lappend problems "u_branch$index in [[dict get $branches $index] getOrient], planned $orient"
+      }
+    }
+    if {[dict size $branches] == 4} {
+      set boxes [lmap index {0 1 2 3} {box_of [dict get $branches $index]}]
+      for {set index 1} {$index < 4} {incr index} {
+        if {[lindex $boxes $index 1] < [lindex $boxes $index-1 3]} {
+          lappend problems "u_branch$index is not north of u_branch[expr {$index - 1}]"
+        }
+      }
+      if {[llength [lsort -unique [lmap box $boxes {lindex $box 0}]]] != 1} {
+        lappend problems "the strips do not share a west edge"
+      }
+    }
+    set banks [lsort -integer -index 1 [lmap inst $srams {
+      expr {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]] ? [list $inst [lindex [box_of $inst] 1]] : [continue]}
+    }]]
+    set banks [lmap item $banks {lindex $item 0}]
+    if {[llength $banks] != 4} {
+      lappend problems "[llength $banks] map macros, expected 4"
+    } else {
+      foreach inst $banks orient {MX R0 MX R0} position {1 2 3 4} {
+        if {[$inst getOrient] ne $orient} {
+          lappend problems "map macro $position from the south ([$inst getName]) in [$inst getOrient], planned $orient"
+        }
+      }
+    }
+    append figure ", branches " [join [lmap index {0 1 2 3} {
+      expr {[dict exists $branches $index] ? [[dict get $branches $index] getOrient] : "-"}
+    }] " "] ", banks " [join [lmap inst $banks {$inst getOrient}] " "]
+  } elseif {$level eq "stilt_acq"} {
     set planned {0 MX 1 R180 2 R0 3 MY}
     foreach {index orient} $planned {
       if {![dict exists $branches $index]} {
@@ -709,7 +990,49 @@ run_check macro_channel {
     "[join $widths {, }] um (at least [format %.0f $min_macro_channel])" $problems
 }
 
-if {$level eq "stilt_acq"} {
+# Stacked top: row channels between the strips, the west column and the
+# band between the strips and the map macros
+if {$level eq "stilt_acq" && $outline eq "stacked"} {
+  run_check branch_channel {
+    set problems {}
+    set widths {}
+    set boxes [lsort -integer -index 1 [lmap inst [dict values $branches] {box_of $inst}]]
+    if {[llength $boxes] != 4} {
+      lappend problems "[llength $boxes] strips, expected 4"
+    }
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+      set width [um [expr {[lindex $boxes $i 1] - [lindex $boxes $i-1 3]}]]
+      lappend widths [format %.2f $width]
+      if {$width < $min_row_channel || $width > $max_branch_channel} {
+        lappend problems [format "row channel %d, %.2f um" $i $width]
+      }
+    }
+    report [expr {[llength $problems] ? "FAIL" : "PASS"}] branch_channel \
+      "[join $widths {, }] um ([format %.1f $min_row_channel] to [format %.0f $max_branch_channel])" $problems
+  }
+
+  run_check west_column {
+    if {![dict size $branches]} {
+      error "no strip found"
+    }
+    set strip_x0 [tcl::mathfunc::min {*}[lmap inst [dict values $branches] {lindex [box_of $inst] 0}]]
+    set width [um [expr {$strip_x0 - [lindex $core 0]}]]
+    report [expr {$width >= $min_west_column ? "PASS" : "FAIL"}] west_column \
+      [format "%.2f um from the core's west edge to the strips (at least %.0f)" $width $min_west_column]
+  }
+
+  run_check band {
+    set map_x0 [tcl::mathfunc::min {*}[lmap inst $srams {
+      expr {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]] ? [lindex [box_of $inst] 0] : [continue]}
+    }]]
+    set strip_x1 [tcl::mathfunc::max {*}[lmap inst [dict values $branches] {lindex [box_of $inst] 2}]]
+    set width [expr {[um [expr {$map_x0 - $strip_x1}]] - $map_halo}]
+    report [expr {$width >= $min_band ? "PASS" : "FAIL"}] band \
+      [format "%.2f um from the strips to the map macros' halos (at least %.0f)" $width $min_band]
+  }
+}
+
+if {$level eq "stilt_acq" && $outline ne "stacked"} {
   run_check branch_channel {
     set problems {}
     set widths {}
@@ -730,7 +1053,7 @@ if {$level eq "stilt_acq"} {
 }
 
 # The west pins face the spine between the branch halos
-if {$level eq "stilt_acq"} {
+if {$level eq "stilt_acq" && $outline ne "stacked"} {
   run_check west_pins {
     set halo [expr {round(5.0 * $dbu)}]
     set south_top [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {
@@ -765,7 +1088,7 @@ if {$level eq "stilt_acq"} {
 
 # Nets across the spine and the corridor after placement, against the
 # budgets of the specification's floorplan section
-if {$level eq "stilt_acq"} {
+if {$level eq "stilt_acq" && $outline ne "stacked"} {
   if {$stage eq "floorplan"} {
     puts [format "%-4s %-18s %s" SKIP crossings "not checked before placement"]
   } else {
@@ -786,6 +1109,93 @@ if {$level eq "stilt_acq"} {
       report [expr {[llength $problems] ? "FAIL" : "PASS"}] crossings \
         "[join $figures {, }] (budgets mouth [crossing_budget_of mouth], channels [crossing_budget_of channel_0], banks [crossing_budget_of bank_0])" \
         $problems
+    }
+  }
+}
+
+# The sample pipe's first registers sit in the west column, so that the
+# samples reach the strips with the release's timing
+if {$level eq "stilt_acq" && $outline eq "stacked"} {
+  if {$stage eq "floorplan"} {
+    puts [format "%-4s %-18s %s" SKIP sample_registers "not checked before placement"]
+  } else {
+    run_check sample_registers {
+      require_placed
+      if {![dict size $branches]} {
+        error "no strip found"
+      }
+      set strip_x0 [tcl::mathfunc::min {*}[lmap inst [dict values $branches] {lindex [box_of $inst] 0}]]
+      set problems {}
+      set ports 0
+      set registers {}
+      foreach bterm [$block getBTerms] {
+        if {![string match smp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+          continue
+        }
+        incr ports
+        lassign [first_registers [$bterm getNet]] found blocks
+        foreach inst $blocks {
+          lappend problems "[$bterm getName] reaches [$inst getName] before a register"
+        }
+        if {![llength $found]} {
+          lappend problems "[$bterm getName] reaches no register"
+        }
+        foreach inst $found {
+          if {[lsearch -exact $registers $inst] >= 0} {
+            continue
+          }
+          lappend registers $inst
+          set box [box_of $inst]
+          if {[lindex $box 2] > $strip_x0} {
+            lappend problems [format "%s (from %s) at x %.2f um" [$inst getName] [$bterm getName] [um [lindex $box 0]]]
+          }
+        }
+      }
+      if {!$ports} {
+        lappend problems "no smp_* input port"
+      }
+      report [expr {[llength $problems] ? "FAIL" : "PASS"}] sample_registers \
+        [format "%d ports, %d first registers, west of x %.2f um" $ports [llength $registers] [um $strip_x0]] $problems
+    }
+  }
+}
+
+# Nets across the stacked outline's cuts after placement, against the
+# budgets of the specification's stacked outline section
+if {$outline eq "stacked"} {
+  if {$stage eq "floorplan"} {
+    puts [format "%-4s %-18s %s" SKIP crossings "not checked before placement"]
+  } else {
+    run_check crossings {
+      require_placed
+      source [file normalize [file join [file dirname [info script]] .. flow crossings.tcl]]
+      if {$level eq "stilt_acq"} {
+        set counts [count_crossings_stacked]
+        set keys {west band channel_0 channel_1}
+      } else {
+        set counts [count_crossings_strip]
+        set keys {ps_mouth}
+      }
+      set problems {}
+      set figures {}
+      set budgets {}
+      foreach key $keys {
+        set budget [crossing_budget_stacked $key]
+        regsub {_[0-9]+$} $key {} kind
+        if {"$kind $budget" ni $budgets} {
+          lappend budgets "$kind $budget"
+        }
+        if {![dict exists $counts $key]} {
+          lappend problems "$key was not counted"
+          continue
+        }
+        lappend figures "$key [dict get $counts $key]"
+        if {[dict get $counts $key] > $budget} {
+          lappend problems "$key [dict get $counts $key] nets, budget $budget"
+        }
+      }
+      report [expr {[llength $problems] ? "FAIL" : "PASS"}] crossings \
+        "[join $figures {, }] (budgets [join $budgets {, }])" $problems
     }
   }
 }

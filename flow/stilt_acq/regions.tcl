@@ -89,8 +89,22 @@ proc region_notes {} {
 # --------------------------------------------------------------------------
 
 proc after_global_placement {} {
-  global out_dir flow_dir crossing_budget
+  global out_dir flow_dir crossing_budget outline
   source $flow_dir/crossings.tcl
+  if {$outline eq "stacked"} {
+    set crossings [count_crossings_stacked]
+    set handle [open $out_dir/reports/crossings.txt w]
+    dict for {key value} $crossings {
+      if {[string match *_um $key]} {
+        continue
+      }
+      set at [dict get $crossings [expr {$key eq "band" ? "band_y_um" : "${key}_x_um"}]]
+      puts $handle [format "%-16s %5d  at %7.1f um, budget %d" $key $value $at [crossing_budget_stacked $key]]
+    }
+    close $handle
+    puts "Crossings: $crossings"
+    return
+  }
   set crossings [count_crossings]
   set handle [open $out_dir/reports/crossings.txt w]
   foreach line [region_notes] {
