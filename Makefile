@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all model model-test bench test signoff signoff-branch flow-top signoff-top project-checks signoff-fast clean-build
+.PHONY: all model model-test bench test signoff signoff-branch flow-top signoff-top project-checks floorplan-checks signoff-fast clean-build
 
 all: test
 
@@ -50,23 +50,30 @@ test: model-test bench
 # project's checks run beside the top's sign-off.
 BRANCH_JOBS ?= 7
 
+# The project's checks read the default outline's build folder, so they run
+# with the stacked outline only. The two-row outline's sign-off reports go
+# to build/signoff/two_row_NAME.
+stacked := $(filter stacked,$(OUTLINE))
+signoff_out = $(if $(stacked),,--out build/signoff/$(OUTLINE)_$(1))
+
 signoff:
 	$(MAKE) final views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
 	$(MAKE) -j2 signoff-branch flow-top
 	@status=0; \
-	$(MAKE) -j2 -k signoff-top project-checks || status=1; \
-	$(MAKE) ir-levels || status=1; \
+	$(MAKE) -j2 -k signoff-top $(if $(stacked),project-checks) || status=1; \
+	$(if $(stacked),$(MAKE) ir-levels || status=1;) \
 	exit $$status
 
 signoff-branch:
-	signoff run signoff/acq_branch.toml -j $(BRANCH_JOBS)
+	signoff run signoff/acq_branch.toml -D build=$(BUILD_ROOT) -j $(BRANCH_JOBS) $(call signoff_out,acq_branch)
 
 # The flow's stages run one at a time (-j1), as they were written to
 flow-top:
 	$(MAKE) -j1 final views LEVEL=stilt_acq FLOW_THREADS=$(THREADS)
 
 signoff-top:
-	signoff run signoff/stilt_acq.toml -j $(THREADS)
+	signoff run signoff/stilt_acq.toml -D build=$(BUILD_ROOT) -D branch_views=$(BUILD_ROOT)/acq_branch/views \
+	  -j $(THREADS) $(call signoff_out,stilt_acq)
 
 # The project's own checks run beside the top's sign-off, each even when an
 # earlier one fails. IR drop across the levels follows the top's sign-off,
@@ -74,14 +81,22 @@ signoff-top:
 # its own estimate at a stated current.
 project-checks:
 	@status=0; \
-	$(MAKE) -j1 -k checks flat-timing || status=1; \
+	$(MAKE) -j1 -k checks flat-timing floorplan-checks || status=1; \
 	$(MAKE) -j1 load-views LEVEL=acq_branch || status=1; \
 	$(MAKE) -j1 load-views LEVEL=stilt_acq || status=1; \
 	exit $$status
 
+# The floorplan check of both placed levels. The top's band crossings
+# stand as a listed miss (signoff/pending, floorplan_crossings).
+floorplan-checks:
+	scripts/check_floorplan.tcl build/acq_branch/place.odb acq_branch
+	CHECK_LISTED="crossings" scripts/check_floorplan.tcl build/stilt_acq/place.odb stilt_acq
+
 signoff-fast:
-	signoff run signoff/acq_branch.toml --only lock,design,bench,coverage,mutants --out build/signoff/acq_branch.fast
-	signoff run signoff/stilt_acq.toml -D branch_views=build/acq_branch/abstract --only lock,design,bench,coverage,mutants --out build/signoff/stilt_acq.fast
+	signoff run signoff/acq_branch.toml -D build=$(BUILD_ROOT) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/acq_branch.fast
+	signoff run signoff/stilt_acq.toml -D build=$(BUILD_ROOT) -D branch_views=$(BUILD_ROOT)/acq_branch/abstract \
+	  --only lock,design,bench,coverage,mutants --out build/signoff/stilt_acq.fast
 
 clean-build:
 	rm -rf build/*

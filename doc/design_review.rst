@@ -309,3 +309,92 @@ M12  note     With ``test_mode`` raised during       None: no pattern set is    
               registers hold other values than       function is unchanged.
               before.
 ==== ======== ====================================== ============================== ==================================
+
+6 Findings of the stacked outline review
+========================================
+
+Six two-row floorplans at the goal outline failed at global route, with
+the spine's mouth over its budget in every run. The floorplan section was
+amended with a derivative arrangement: four branch strips stacked from the
+south, a west column for the sample pipe and one column east of the
+strips. The plan's arrangement was reviewed by arithmetic against the
+budgets (D1 to D5). The specification's stacked outline section, written
+from it, was then reviewed by one reviewer who read only the requirements
+and that section, with the kit's LEF and Liberty for figures (S1 to S18).
+The runs named below are in the run record of the stacked outline.
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+D1   serious  The sample pipe (two register stages,  A 35.04 um west column holds   Floorplan check
+              the gap check, ``overrun`` and the     the sample pipe, with a buffer ``sample_registers`` at placement;
+              shared valid) sat between the die's    at every sample pin; ``clk``   top sign-off port skew and
+              sample pins and the strips, and        reaches it along a row         electrical checks; locked
+              carrying 98 sample nets to the band    channel.                       testbench unchanged.
+              and back needs 98 nets in a 20 um
+              channel of 2 x 47 tracks.
+D2   serious  Face to face at the strip's east end   Taken into the strip at        Branch global route of variant 1:
+              the power macros have 92.16 um         92.16 um (variant 1), then     7,656 overflow, mostly Metal3 at
+              between pin edges, not 120 um, and     the power macros laid end to   the power stores; variant 2
+              the channel's mouth is budgeted at     end along the south edge       routed with no overflow.
+              about 205 nets.                        (variant 2).
+D3   serious  Only the top read the outline option,  ``OUTLINE`` is read by both    CI floorplans both outlines; the
+              and a strip abstract obstructing       levels, each outline builds    two-row build keeps release 1.2's
+              TopMetal1 would block the two-row      in its own folder, and the     dies.
+              top's crossings.                       abstract follows the outline.
+D4   moderate The band budget took upright tracks    Budgets from the flow's tracks Floorplan check and the flow's
+              at 0.42 um; the flow's are 0.48 um.    at 47% of raw: band 545, map   crossing report after global
+                                                     channel mouths 355.            placement.
+D5   minor    111 demodulator pins at 1.26 um need   Both map channels are 160 um   Floorplan check ``pin_sides``.
+              138.6 um, more than a 140 um channel   between pin edges.
+              leaves between halos.
+S1   serious  The map column was read as bank 0,     None in the layout: pair B's   Floorplan check ``keep_out`` and
+              channel A, bank 1, channel B, bank 2,  top lies 229 um below the      ``macro_orient``.
+              channel C, bank 3, which puts bank 3   keep-out. The section now
+              in the keep-out.                       names each pair's banks and
+                                                     channel.
+S2   serious  Fed only at their ends, the top's      None: sign-off feeds the top   Top sign-off ``ir`` and the
+              TopMetal2 straps would drop about      at its TopMetal2 supply pins,  project's IR across the levels.
+              3.5% at 553 mA.                        as for the two-row top; the
+                                                     bump plan is the SoC's.
+S3   moderate The demodulator pins were read as      As S1: they lie between the    Floorplan check ``pin_sides``.
+              lying in the keep-out's part of the    halos of banks 2 and 3, at
+              east edge.                             channel B's east end.
+S4   moderate The row channels' rails reach no       A TopMetal2 strap along each   Grid stage connectivity check;
+              TopMetal1 strap, since the straps      row channel, and the core's    sign-off ``grid``.
+              stop at the strips.                    TopMetal1 straps run up to the
+                                                     strips' edges there.
+S5   moderate Inputs with a zero minimum delay miss  Hold repair in the flow.       Top sign-off hold at the fast
+              hold by about 0.5 to 0.7 ns at the                                    corner.
+              capture registers.
+S6   moderate The strip's west registers sit 2.9 mm  The tree's buffers are 200 um  Branch sign-off ``clocks``.
+              from its clock pin, and their arrival  apart in the strip, and it is
+              could leave the 0.5 ns window.         balanced as one tree.
+S7   moderate The power-store channel's mouth        As D2: no channel in variant   Branch crossing report and global
+              budget leaves out nets passing the     2.                             route.
+              pair.
+S8   moderate The map macros' Metal4 supply pins     None: the top's macro grid     Top grid connectivity check and
+              need Metal5 straps.                    has them (24 um pitch).        sign-off ``grid``.
+S9   moderate The pin rows and budgets are sized at  None: L = 2 is the set value   Floorplan check ``pin_rows``.
+              L = 2 and would grow at L = 4 or 8.    (section 10.1).
+S10  moderate Two outlines in one project.           None: the derivative keeps the CI floorplans both outlines.
+                                                     two-row build until the
+                                                     stacked outline signs off.
+S11  minor    TopMetal1 density in a strip is about  None in the layout.            Branch and top sign-off ``drc``.
+              6% against the deck's minimum.
+S12  minor    The keep-out side is 501.795 um, not   None: the floorplan takes a    Floorplan check ``keep_out``.
+              501.79 um.                             quarter of the die height.
+S13  minor    The die is 0.12 um short of 2:1.       None: within the check's       Floorplan check ``outline``.
+                                                     tolerance of 0.005 on the
+                                                     ratio.
+S14  minor    The area condition alone gives a       None: the stack sets the       Floorplan report
+              lower height than stated.              height, as section 10.4 says.  ``height_limits_um``.
+S15  minor    Rows allow 93.60 um between the        As D2.                         As D2.
+              facing power stores, not 92.16 um.
+S16  minor    The map channels' cap was not stated.  70% each, stated.              Floorplan report
+                                                                                    ``map_channel_cells``.
+S17  minor    No pin for a divided AXI clock.        None: ``aclk`` is a port.      Top sign-off ``clocks``.
+S18  note     The loop's legs each cross 2.9 mm.     None: each leg fits one        Branch and top sign-off slack;
+                                                     cycle, as the port budgets     locked testbench.
+                                                     give.
+==== ======== ====================================== ============================== ==================================

@@ -395,10 +395,12 @@ band                 270.16 um between the strips' east edges and the map
                      macros' halos, full height: adder tree and track loop
                      level with channel B, the register file and AXI logic
                      at the south end
-map column           four map macros at the east edge, bank 0 (MX) and
-                     bank 1 (R0) above a 120 um AXI strip, bank 2 (MX) and
-                     bank 3 (R0) with channel B level with the middle of
-                     the stack, each channel 160.20 um between pin edges
+map column           four map macros at the east edge in two face-to-face
+                     pairs, each channel 160.20 um between pin edges: pair
+                     A (bank 0 in MX, channel A, bank 1 in R0) above a
+                     120 um AXI strip, and pair B (bank 2 in MX, channel
+                     B, bank 3 in R0) with channel B level with the middle
+                     of the stack
 keep-out             501.79 um square at the north-east corner
 ==================== ======================================================
 
@@ -406,8 +408,12 @@ The orientations bring the four east pin rows of the strips (at the north
 end of the east edge in R0) towards the middle of the band, where the
 partial-sum adders and the loop filter sit. Each map channel holds its
 pair's read-modify-write stages, read registers, candidate and pair
-stages, and its density cap follows from those cells. No cells stand north
-of bank 3 over the map column, and the row channels are held at 10%.
+stages, and its density cap follows from those cells (70% for both). No
+cells stand between the pairs or north of bank 3 over the map column,
+since their nets would cross a bank, where only TopMetal1 runs upright.
+The row channels are held at 10%, and cells in them that share nets are
+kept in one channel, because no layer crosses a strip. The demodulator
+output registers are held at their pins through global placement.
 
 The sample pins of each strip enter the west edge level with the strip's
 west pin row, and ``smp_valid`` level with the middle row channel. The
@@ -419,14 +425,15 @@ row channel, and the sample registers there are port registers like the
 others.
 
 Inside a strip (R0 view) the data flow runs west to east: front end, FFT
-with its working store, power stage, the power store pair and the sweep
-lanes next to the east pins. The two power macros face each other at the
-strip's east end across 92.16 um between pin edges, the most that 126
-rows allow, with a 160.16 um lane strip east of them for the sweep lanes
-and the east pin logic. The channel holds the read registers, the SRAM
-hold delays and ties at a 50% cap. The working store sits at the south
-edge west of the pair, pins up, 84 um from it, so that the rails between
-them reach a TopMetal1 strap.
+with its working store, power stage, then the power stores with the sweep
+lanes above them next to the east pins. The two power macros lie end to
+end along the south edge at the strip's east end (1,321.28 to 2,890.24 um),
+both in MX with their pins facing the 274.94 um of rows above them. The
+working store sits at the south edge west of them, pins up, 84 um from
+PS0, so that the rails between them reach a TopMetal1 strap. Face to face
+across the 92.16 um that 126 rows allow, the power stores' read and write
+nets overflowed their channel at global route (run record: stacked
+outline).
 
 The strip's pins are on Metal3 at a 1.26 um pitch. The east row holds 168
 pins at L = 2, from 7.56 um below the north corner (246.96 to 476.28 um in
@@ -445,7 +452,8 @@ cut                              tracks                         budget
 band, level cut at any height    Metal2 and Metal4 in 260 um,   545 nets
                                  and TopMetal1
 map channel's west mouth         Metal3 and Metal5 in 160 um    355 nets
-power-store channel's east mouth Metal3 and Metal5 in 92 um     205 nets
+strip, cut over its power stores Metal3 and Metal5 in 275 um    615 nets
+                                 of rows above the macros
 west column's east edge          Metal3 and Metal5 in three     126 nets
                                  18.9 um row channels
 ================================ ============================== ==========

@@ -148,6 +148,15 @@ set hold_margin  0.10
 # At the top some cells land between macros, far from a free row
 set legalize_args [expr {$level eq "stilt_acq" ? {-max_displacement {1500 300}} : {}}]
 
+# Stacked top: cells in the row channels that share nets go into one
+# channel before each legalization (flow/stilt_acq/row_channels.tcl)
+proc gather_row_channels_if_stacked {} {
+  if {$::level eq "stilt_acq" && [info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
+    source $::flow_dir/stilt_acq/row_channels.tcl
+    puts "Row channel cells moved: [gather_row_channels]"
+  }
+}
+
 # Func setup with the test inputs held low, hold with them free
 proc slack_line {label {file {}}} {
   set test_inputs [get_ports {scan_en test_mode}]

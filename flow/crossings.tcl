@@ -266,9 +266,10 @@ proc count_crossings_stacked {} {
   return $counts
 }
 
-# Branch strip: nets across the power-store channel's east mouth, those with
-# a pin between the two power macros (2 um into each, where their pins lie)
-# and a pin east of the pair
+# Branch strip: nets that run east past the working store, over the power
+# stores to the east pins, counted across the upright cut at PS0's west edge
+# and at the middle of the pair. Above the macros only the rows over them
+# and Metal5 across them carry level wires.
 proc count_crossings_strip {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set boxes {}
@@ -281,35 +282,32 @@ proc count_crossings_strip {} {
   if {[llength $boxes] != 2} {
     error "expected two power store macros, found [llength $boxes]"
   }
-  lassign [lsort -integer -index 1 $boxes] lower upper
-  set x1 [lindex $lower 2]
-  set edge [expr {round(2.0 * $dbu)}]
-  set y0 [expr {[lindex $lower 3] - $edge}]
-  set y1 [expr {[lindex $upper 1] + $edge}]
-  set count 0
-  foreach span [net_spans] {
-    if {[lindex $span 1] <= $x1} {
-      continue
-    }
-    foreach point [lindex $span 4] {
-      lassign $point px py
-      if {$px >= [lindex $lower 0] && $px <= $x1 && $py > $y0 && $py < $y1} {
+  lassign [lsort -integer -index 0 $boxes] west east
+  set cuts [list ps_west [lindex $west 0] ps_middle [lindex $west 2]]
+  set spans [net_spans]
+  set counts [dict create]
+  foreach {key cut} $cuts {
+    set count 0
+    foreach span $spans {
+      if {[lindex $span 0] < $cut && [lindex $span 1] > $cut} {
         incr count
-        break
       }
     }
+    dict set counts $key $count
+    dict set counts ${key}_x_um [expr {$cut / double($dbu)}]
   }
-  return [dict create ps_mouth $count ps_mouth_x_um [expr {$x1 / double($dbu)}]]
+  return $counts
 }
 
 # Budgets of the stacked outline (specification, section 8.1), at 47% of the
 # flow's raw tracks: the band's level cut at about 545 nets (Metal2 and
 # Metal4 at 0.48 um and TopMetal1 in 260 um), a map channel's west mouth at
-# about 355 (Metal3 and Metal5 at 0.42 um in 160 um), the power-store
-# channel's east mouth at about 205 (92 um), and the west column's edge at
-# 126 (Metal3 and Metal5 in three 18.9 um row channels, 42 nets each)
+# about 355 (Metal3 and Metal5 at 0.42 um in 160 um), the west column's
+# edge at 126 (Metal3 and Metal5 in three 18.9 um row channels, 42 nets
+# each), and a strip's cut over its power stores at 615 (Metal3 and Metal5
+# in the 275 um of rows above them)
 proc crossing_budget_stacked {key} {
-  set budget [dict create west 126 band 545 channel 355 ps_mouth 205]
+  set budget [dict create west 126 band 545 channel 355 ps_west 615 ps_middle 615]
   regsub {_[0-9]+$} $key {} kind
   return [dict get $budget $kind]
 }

@@ -83,7 +83,9 @@ puts "Clock gates moved to their sinks: $moved_gates"
 # IHP's fanout limit of 8 holds on clock nets too: leaf clusters of 8 at
 # most, and buffers along the root. At 100 um the top's 4 mm trunks took
 # 20 buffer levels and 3.6 ns, so the top spaces them at 200 um.
-set buffer_distance [expr {$level eq "acq_branch" ? 100 : 200}]
+# The stacked outline's 2.9 mm strip is spaced like the top, since at 100 um
+# its registers' mean arrival was 3.28 ns.
+set buffer_distance [expr {$level eq "acq_branch" && !([info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked") ? 100 : 200}]
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
@@ -699,6 +701,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10 
 unset_case_analysis $test_inputs
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 repair_design -slew_margin 20 -cap_margin 20
+gather_row_channels_if_stacked
 detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose -report_file_name $out_dir/reports/cts_check_placement.rpt

@@ -5,22 +5,21 @@
 LEVEL       ?= acq_branch
 FLOW_THREADS ?= 8
 
-# The outline of both levels (flow/outline.tcl): two_row, the layout of
-# release 1.2, or stacked, the branch strips at the outline goal. Each
-# outline builds in its own folder, and the two-row build keeps its stage
-# command lines, so that it still reproduces release 1.2.
-OUTLINE     ?= two_row
+# The outline of both levels (flow/outline.tcl): stacked, the branch strips
+# at the outline goal, or two_row, the layout of release 1.2. Each outline
+# builds in its own folder, the two-row one in build/two_row.
+OUTLINE     ?= stacked
 ifeq ($(filter two_row stacked,$(OUTLINE)),)
 $(error OUTLINE is two_row or stacked, not $(OUTLINE))
 endif
-ifeq ($(OUTLINE),two_row)
+ifeq ($(OUTLINE),stacked)
 BUILD_ROOT  ?= build
+outline_env := OUTLINE=stacked
+floorplan_script := floorplan_stacked.tcl
+else
+BUILD_ROOT  ?= build/two_row
 outline_env :=
 floorplan_script := floorplan.tcl
-else
-BUILD_ROOT  ?= build/$(OUTLINE)
-outline_env := OUTLINE=$(OUTLINE)
-floorplan_script := floorplan_$(OUTLINE).tcl
 endif
 PKG_FILE    ?= rtl/stilt_pkg.sv
 CLOCK_PERIOD_PS ?= 8680
@@ -90,7 +89,8 @@ block_env_stilt_acq := TOP_OUTLINE=$(TOP_OUTLINE) BLOCK_LEFS="$(branch_lef)" \
 openroad_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(FLOW_THREADS) \
   SDC_FILE=$(SDC_$(1)) $(outline_env) $(block_env_$(1))
 
-common_scripts := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/common.tcl
+common_scripts := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/common.tcl \
+  $(if $(filter stacked,$(OUTLINE)),$(FLOW_DIR)/stilt_acq/row_channels.tcl)
 
 # --------------------------------------------------------------------------
 # Stages

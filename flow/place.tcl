@@ -31,7 +31,34 @@ set place_modes -timing_driven
 if {$level eq "acq_branch"} {
   lappend place_modes -routability_driven
 }
+# Stacked top: the demodulator output registers are held at their pins at
+# channel B's east end through global placement, so that they draw the
+# track loop towards the middle. Left free they followed the loop to the
+# north end and sent 111 nets back across bank 3.
+set anchored {}
+if {$level eq "stilt_acq" && $outline eq "stacked"} {
+  foreach bterm [[block] getBTerms] {
+    if {![string match dmd_* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [$bterm getBBox]
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {[$pin xMin] - 40 * [[ord::get_db_tech] getDbUnitsPerMicron] - $width}] [$pin yMin]
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+    }
+  }
+  puts "Demodulator registers held at their pins: [llength $anchored]"
+}
 global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 1
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # The top's crossings of the spine and the corridor (the band, the map
 # channels and the west column when stacked), against their budgets
@@ -39,13 +66,15 @@ if {$level eq "stilt_acq"} {
   source $flow_dir/stilt_acq/regions.tcl
   after_global_placement
 }
-# The strip's power-store channel mouth, against its budget
+# The strip's cuts over its power stores, against their budget
 if {$level eq "acq_branch" && $outline eq "stacked"} {
   source $flow_dir/crossings.tcl
   set crossings [count_crossings_strip]
   set handle [open $out_dir/reports/crossings.txt w]
-  puts $handle [format "%-16s %5d  at %7.1f um, budget %d" ps_mouth [dict get $crossings ps_mouth] \
-    [dict get $crossings ps_mouth_x_um] [crossing_budget_stacked ps_mouth]]
+  foreach key {ps_west ps_middle} {
+    puts $handle [format "%-16s %5d  at %7.1f um, budget %d" $key [dict get $crossings $key] \
+      [dict get $crossings ${key}_x_um] [crossing_budget_stacked $key]]
+  }
   close $handle
   puts "Crossings: $crossings"
 }
@@ -77,6 +106,7 @@ stitch_scan_chains $chain_ports $out_dir/reports/scan_chains.txt
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+gather_row_channels_if_stacked
 detailed_placement {*}$legalize_args
 
 # Repeaters planned on a straight line across a branch or macro are moved to
@@ -85,6 +115,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
 repair_design -slew_margin 20 -cap_margin 20
+gather_row_channels_if_stacked
 detailed_placement {*}$legalize_args
 optimize_mirroring
 global_connect

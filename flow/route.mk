@@ -14,7 +14,7 @@ ROUTE_STA      := sta -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 # branch's views change.
 
 route_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(ROUTE_THREADS) \
-  SDC_FILE=$(SDC_$(1)) $(block_env_$(1))
+  SDC_FILE=$(SDC_$(1)) $(outline_env) $(block_env_$(1))
 
 route_branch_inputs = $(if $(filter stilt_acq,$(1)),$(branch_lef) $(branch_libs))
 

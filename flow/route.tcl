@@ -24,12 +24,20 @@ set_dont_use $dont_use_cells
 
 # With the common adjustments the top's first global route overflowed
 # Metal3 to TopMetal1 by about 10% in the gcells at the map macros' west
-# edge, where the read channels open, so the top derates them less
+# edge, where the read channels open, so the top derates them less. In the
+# stacked outline the band's upright tracks bind: with the clock trees'
+# double spacing and Metal2 at 0.5 global route did not converge (best
+# 1,849), and with neither it reached no overflow.
 if {$level ne "acq_branch"} {
   set_global_routing_layer_adjustment Metal3    0.35
   set_global_routing_layer_adjustment Metal4    0.05
   set_global_routing_layer_adjustment Metal5    0.05
   set_global_routing_layer_adjustment TopMetal1 0.05
+  if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
+    set_global_routing_layer_adjustment Metal2    0.3
+    set_global_routing_layer_adjustment Metal4    0.0
+    set_global_routing_layer_adjustment TopMetal1 0.0
+  }
 
   # Overflow of each congestion iteration in the log
   set_debug_level GRT congestionIterations 1
@@ -195,6 +203,20 @@ if {$step eq "global"} {
   # Global route
   # ------------------------------------------------------------------------
 
+  # Stacked top: the clock nets route at single spacing. With the tree's
+  # double spacing the router dropped the rule on congested nets only after
+  # a hundred iterations, and never converged in the band.
+  if {$level ne "acq_branch" && [info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
+    set ndr_nets 0
+    foreach net [[block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+      }
+    }
+    puts "Clock nets at single spacing: $ndr_nets"
+  }
+
   # Congestion is judged here and stops the flow. The route is kept with
   # its report, which exists only where the route overflows, so that the
   # map can be read.
@@ -210,6 +232,7 @@ if {$step eq "global"} {
   # placement estimates
   repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
+  gather_row_channels_if_stacked
   detailed_placement {*}$legalize_args
   global_route -end_incremental -congestion_report_file $congestion
   estimate_global_route
@@ -220,6 +243,7 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   repair_design -slew_margin 30 -cap_margin 30
   global_route -start_incremental
+  gather_row_channels_if_stacked
   detailed_placement {*}$legalize_args
   global_route -end_incremental -congestion_report_file $congestion
   estimate_global_route

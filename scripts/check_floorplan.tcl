@@ -440,11 +440,9 @@ set strip_corner     5.0
 set strip_pin_pitch  1.26
 set strip_pin_layer  Metal3
 
-# The strip's 126 rows leave 92.16 um between its power macros, so the
-# strip's 90 um replaces the two-row branch's minimum
-if {$outline eq "stacked" && $level eq "acq_branch"} {
-  set min_macro_channel 90.0
-}
+# The strip's power stores lie end to end with their pins facing the rows
+# above them, which must hold at least 250 um
+set min_rows_above 250.0
 
 # Keep-out square at the north-east corner, a quarter of the die height
 set keep_out_side [expr {$die_height / 4}]
@@ -842,8 +840,8 @@ run_check macro_orient {
   }
   set figure "[llength $srams] SRAMs"
 
-  # Strip: power store pair at the east end, PS0 on the south edge with
-  # its pins up, the working store on the south edge west of the pair
+  # Strip: power stores end to end at the east end of the south edge, pins
+  # up, the working store on the south edge west of them
   if {$level eq "acq_branch" && $outline eq "stacked"} {
     set stores [dict create]
     foreach inst $srams {
@@ -853,7 +851,7 @@ run_check macro_orient {
         }
       }
     }
-    foreach {role orient} {u_ps0 MX u_ps1 R0 u_work MX} {
+    foreach {role orient} {u_ps0 MX u_ps1 MX u_work MX} {
       if {![dict exists $stores $role]} {
         lappend problems "$role is missing"
       } elseif {[[dict get $stores $role] getOrient] ne $orient} {
@@ -862,13 +860,13 @@ run_check macro_orient {
     }
     if {[dict size $stores] == 3} {
       lassign [lmap role {u_ps0 u_ps1 u_work} {box_of [dict get $stores $role]}] ps0 ps1 work
-      foreach {role box} [list u_ps0 $ps0 u_work $work] {
+      foreach {role box} [list u_ps0 $ps0 u_ps1 $ps1 u_work $work] {
         if {[lindex $box 1] != [lindex $core 1]} {
           lappend problems [format "%s at y %.2f um, not on the core's south edge" $role [um [lindex $box 1]]]
         }
       }
-      if {[lindex $ps1 1] < [lindex $ps0 3]} {
-        lappend problems "u_ps1 is not north of u_ps0"
+      if {[lindex $ps1 0] < [lindex $ps0 2]} {
+        lappend problems "u_ps1 is not east of u_ps0"
       }
       if {[lindex $work 2] > [lindex $ps0 0]} {
         lappend problems "u_work is not west of u_ps0"
@@ -949,6 +947,31 @@ run_check macro_orient {
 # one at the bottom, and the channel between them is wide enough for the
 # read registers and the hold delays
 run_check macro_channel {
+  if {$level eq "acq_branch" && $outline eq "stacked"} {
+    set problems {}
+    set stores [lmap inst $srams {
+      expr {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]] ? $inst : [continue]}
+    }]
+    if {[llength $stores] != 2} {
+      lappend problems "[llength $stores] 512x64 macros, expected 2"
+      set above 0.0
+    } else {
+      set above [expr {[um [lindex $core 3]] - max([um [lindex [box_of [lindex $stores 0]] 3]], [um [lindex [box_of [lindex $stores 1]] 3]])}]
+      foreach inst $stores {
+        if {[pin_edge $inst] ne "N"} {
+          lappend problems "[$inst getName] has its pins on edge [pin_edge $inst], not facing the rows above"
+        }
+        if {[lindex [box_of $inst] 1] != [lindex $core 1]} {
+          lappend problems [format "%s at y %.2f um, not on the core's south edge" [$inst getName] [um [lindex [box_of $inst] 1]]]
+        }
+      }
+      if {$above < $min_rows_above} {
+        lappend problems [format "%.1f um of rows above the power stores" $above]
+      }
+    }
+    report [expr {[llength $problems] ? "FAIL" : "PASS"}] macro_channel \
+      [format "power stores end to end, %.1f um of rows above them (at least %.0f)" $above $min_rows_above] $problems
+  } else {
   set stores [lsort -integer -index 1 [lmap inst $srams {
     expr {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]] ? [list $inst [lindex [box_of $inst] 1]] : [continue]}
   }]]
@@ -988,6 +1011,7 @@ run_check macro_channel {
   }
   report [expr {[llength $problems] ? "FAIL" : "PASS"}] macro_channel \
     "[join $widths {, }] um (at least [format %.0f $min_macro_channel])" $problems
+  }
 }
 
 # Stacked top: row channels between the strips, the west column and the
@@ -1174,7 +1198,7 @@ if {$outline eq "stacked"} {
         set keys {west band channel_0 channel_1}
       } else {
         set counts [count_crossings_strip]
-        set keys {ps_mouth}
+        set keys {ps_west ps_middle}
       }
       set problems {}
       set figures {}

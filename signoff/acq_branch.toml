@@ -5,6 +5,10 @@
 include = "signoff/acq_branch.limits.toml"
 design  = "designs/acq_branch.json"
 
+# The outline's build folder: -D build=build/stacked for OUTLINE=stacked
+[vars]
+build = "build"
+
 # ===========================================================================
 # Modes
 # ===========================================================================
@@ -162,9 +166,9 @@ reason = "test_mode must be low in functional operation (Stilt-ACQ interface, se
 # ===========================================================================
 
 [files]
-synth = "build/acq_branch/synth.v"
-odb   = "build/acq_branch/final.odb"
-gds   = "build/acq_branch/final.gds"
+synth = "$build/acq_branch/synth.v"
+odb   = "$build/acq_branch/final.odb"
+gds   = "$build/acq_branch/final.gds"
 
 # ===========================================================================
 # Structure

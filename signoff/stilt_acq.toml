@@ -17,6 +17,9 @@ related_clocks = [["clk", "aclk"]]
 # the placed branch's abstract instead, as CI does before routing.
 [vars]
 branch_views = "build/acq_branch/views"
+# The outline's build folder: -D build=build/stacked for OUTLINE=stacked,
+# with branch_views under it
+build = "build"
 
 # ===========================================================================
 # Modes
@@ -130,7 +133,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "acq_branch"
 lef  = "$branch_views/acq_branch.lef"
-gds  = "build/acq_branch/final.gds"
+gds  = "$build/acq_branch/final.gds"
 lib  = { slow = "$branch_views/acq_branch_slow.lib", typical = "$branch_views/acq_branch_typ.lib", fast = "$branch_views/acq_branch_fast.lib" }
 
 # ===========================================================================
@@ -192,6 +195,6 @@ reason = "the saturating map add cannot be reached at the ports: one dwell adds 
 # ===========================================================================
 
 [files]
-synth = "build/stilt_acq/synth.v"
-odb   = "build/stilt_acq/final.odb"
-gds   = "build/stilt_acq/final.gds"
+synth = "$build/stilt_acq/synth.v"
+odb   = "$build/stilt_acq/final.odb"
+gds   = "$build/stilt_acq/final.gds"

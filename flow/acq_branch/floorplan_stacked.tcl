@@ -5,8 +5,8 @@
 # The stacked outline (specification, section 8.1): the branch is a long
 # strip, samples entering on its west edge and every other pin leaving on
 # its east edge, with the data flow running west to east: front end, FFT
-# with its working store, power stage, the power store pair and the sweep
-# lanes next to the east pins.
+# with its working store, power stage, then the power stores with the sweep
+# lanes above them next to the east pins.
 
 # --------------------------------------------------------------------------
 # Outline
@@ -41,11 +41,11 @@ set core_y1 [expr {$die_height - $margin_y}]
 # Memories
 # --------------------------------------------------------------------------
 
-# The power store halves face each other at the east end across the widest
-# channel that the strip's rows allow (PS0 at the south edge, mirrored so
-# that its pins face north; PS1 on the highest row that holds it). The
-# channel's east mouth opens onto the sweep lanes and the east pins, which
-# take the lane strip east of the pair.
+# The power store halves lie end to end along the south edge at the east
+# end, mirrored so that their pins face north into the full height of rows
+# above them, where the power stage, the read registers and the sweep lanes
+# sit next to the east pins. Face to face across the 92 um that 126 rows
+# allow, their read and write nets overflowed the channel at global route.
 set power_store_0 [find_macro RM_IHPSG13_1P_512x64* u_ps0]
 set power_store_1 [find_macro RM_IHPSG13_1P_512x64* u_ps1]
 set working_store [find_macro RM_IHPSG13_1P_512x32* u_work]
@@ -53,47 +53,35 @@ set working_store [find_macro RM_IHPSG13_1P_512x32* u_work]
 set macro_height [expr {[[$power_store_0 getMaster] getHeight] / double($dbu)}]
 set ps_width     [expr {[[$power_store_0 getMaster] getWidth] / double($dbu)}]
 set work_width   [expr {[[$working_store getMaster] getWidth] / double($dbu)}]
-set lane_strip   160.0
-set min_channel  90.0
 set halo         10.0
 
-set ps_x  [expr {round(($core_x1 - $lane_strip - $ps_width) / $site_width) * $site_width}]
-set ps1_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $macro_height) / $row_height) * $row_height}]
-place_macro_at $power_store_0 $ps_x $core_y0 MX
-place_macro_at $power_store_1 $ps_x $ps1_y   R0
+set ps1_x [expr {floor(($core_x1 - $ps_width) / $site_width) * $site_width}]
+set ps0_x [expr {$ps1_x - $ps_width}]
+place_macro_at $power_store_0 $ps0_x $core_y0 MX
+place_macro_at $power_store_1 $ps1_x $core_y0 MX
 
 # The working store sits at the south edge west of the pair, pins up, with
-# the FFT above it and the power stage between the FFT and the channel's
-# west mouth. The gap between the working store and PS0 is wider than one
-# TopMetal1 strap pitch (75.6 um), so that the rails in it reach a strap.
+# the FFT above it. The gap to PS0 is wider than one TopMetal1 strap pitch
+# (75.6 um), so that the rails in it reach a strap.
 set work_gap 84.0
-set work_x [expr {round(($ps_x - $work_gap - $work_width) / $site_width) * $site_width}]
+set work_x [expr {round(($ps0_x - $work_gap - $work_width) / $site_width) * $site_width}]
 place_macro_at $working_store $work_x $core_y0 MX
 
-foreach {inst edge} [list $power_store_0 N $power_store_1 S $working_store N] {
-  if {[pin_edge $inst] ne $edge} {
-    fail "[$inst getName] has its pins on edge [pin_edge $inst], expected $edge"
+foreach inst [list $power_store_0 $power_store_1 $working_store] {
+  if {[pin_edge $inst] ne "N"} {
+    fail "[$inst getName] has its pins on edge [pin_edge $inst], expected N"
   }
 }
-set channel [expr {$ps1_y - $core_y0 - $macro_height}]
-if {$channel < $min_channel} {
-  fail "power store channel is $channel um, under $min_channel um"
-}
-if {$ps1_y + $macro_height > $core_y1} {
-  fail "the power store pair does not fit the strip's height"
-}
+set open_height [expr {$core_y1 - $core_y0 - $macro_height - $halo}]
 
 # --------------------------------------------------------------------------
 # Blockages
 # --------------------------------------------------------------------------
 
-# Hard halos keep pin access free. The channel is held at 50% for the read
-# registers, the SRAM hold delays and ties.
+# Hard halos keep pin access free
 foreach inst [list $power_store_0 $power_store_1 $working_store] {
   halo_blockage $inst $halo
 }
-create_blockage -region [list $ps_x [expr {$core_y0 + $macro_height + $halo}] \
-  [expr {$ps_x + $ps_width}] [expr {$ps1_y - $halo}]] -max_density 50
 
 # --------------------------------------------------------------------------
 # Pins
@@ -137,7 +125,8 @@ if {$east_south < $corner_gap} {
 }
 check_ports_placed
 
-lappend floorplan_notes [format "%-28s %.2f" power_store_channel_um $channel]
-lappend floorplan_notes [format "%-28s %.2f" lane_strip_um [expr {$core_x1 - $ps_x - $ps_width}]]
+lappend floorplan_notes [format "%-28s %.2f to %.2f" power_stores_x_um $ps0_x [expr {$ps1_x + $ps_width}]]
+lappend floorplan_notes [format "%-28s %.2f" working_store_x_um $work_x]
+lappend floorplan_notes [format "%-28s %.2f" rows_above_power_stores_um $open_height]
 lappend floorplan_notes [format "%-28s %.2f to %.2f" pins_east_y_um $east_south $east_north]
 lappend floorplan_notes [format "%-28s %.2f to %.2f" pins_west_y_um $start [expr {$west_end - $pin_pitch}]]

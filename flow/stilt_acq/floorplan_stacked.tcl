@@ -193,11 +193,16 @@ foreach {y0 y1} [list $channel_a_y0 $channel_a_y1 $channel_b_y0 $channel_b_y1] c
   create_blockage -region [list $map_x $y0 $core_x1 $y1] -max_density $cap
 }
 
-# No cells north of bank 3 over the map column: their nets would cross
-# bank 3, where only Metal5 and TopMetal1 are open
+# No cells north of bank 3 or between the pairs over the map column: their
+# nets would cross a bank, where only TopMetal1 runs upright. Placed there,
+# the map's shared stages sent about 250 nets across banks 1 and 2, against
+# about 190 TopMetal1 tracks.
 odb::dbBlockage_create [block] [expr {round(($map_x - $map_halo) * $dbu)}] \
   [expr {round(($pair_b + $pair_height + $map_halo) * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}]
+odb::dbBlockage_create [block] [expr {round(($map_x - $map_halo) * $dbu)}] \
+  [expr {round(($pair_a + $pair_height + $map_halo) * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round(($pair_b - $map_halo) * $dbu)}]
 
 # Row channels between the strips are held at 10%: a cell there reaches
 # the band or the west column only along the channel, and they carry the

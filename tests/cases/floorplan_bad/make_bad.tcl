@@ -85,7 +85,7 @@ if {$outline eq "two_row"} {
   puts "moved [$moved getName] to the north-east corner"
 }
 
-# Stacked strip: power store channel narrowed by 12 um, and the sample
+# Stacked strip: u_ps1 moved 12 um south off the core's edge, and the sample
 # valid pin moved to the east edge on Metal4
 if {$outline eq "stacked" && [$block getName] eq "acq_branch"} {
   set upper [find_sram {(^|\.)u_ps1(\.|$)}]
