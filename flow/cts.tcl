@@ -76,6 +76,14 @@ foreach inst [[block] getInsts] {
 detailed_placement {*}$legalize_args
 puts "Clock gates moved to their sinks: $moved_gates"
 
+# Stacked top: the west column's own tree, trunk and feed
+# (flow/stilt_acq/west_clock.tcl)
+set west_trunk_pin {}
+if {$level ne "acq_branch" && [info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
+  source $flow_dir/stilt_acq/west_clock.tcl
+  set west_trunk_pin [build_west_clock]
+}
+
 # --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
@@ -98,6 +106,34 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The west column's feed starts on the clock port's net, beside the tree.
+# Its own tree left the main one compact, with a register mean of 2.22 ns
+# against the strips' 2.33 ns inside, so the strips' clock pins could not
+# be hung early enough. Seven buffers of the tree's cell at the port delay
+# the main tree by about 0.6 ns, and the three nearest the port the west
+# column's feed as well, whose trunk is the longer path.
+if {$west_trunk_pin ne {}} {
+  set clock_port [[block] findBTerm clk]
+  $west_trunk_pin connect [$clock_port getNet]
+  set port_box [$clock_port getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set port_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) + 10.0}]]
+  for {set index 1} {$index <= 7} {incr index} {
+    set net [$clock_port getNet]
+    set loads {}
+    set load_iterms {}
+    foreach iterm [$net getITerms] {
+      if {$index > 4 || [$iterm getInst] ne [$west_trunk_pin getInst]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend load_iterms $iterm
+      }
+    }
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_16 -location $port_location \
+      -buffer_name clk_root_delay_$index -net_name clk_root_delay_net_$index
+    [[lindex $load_iterms 0] getNet] setSigType CLOCK
+  }
+}
 
 proc iterm_xy {iterm} {
   set box [$iterm getBBox]
@@ -597,7 +633,7 @@ foreach entry $early_sinks {
   set candidates {}
   set near {}
   foreach net [tree_nets $clock] {
-    if {[string match early_* [$net getName]]} {
+    if {[string match early_* [$net getName]] || [string match west_* [$net getName]]} {
       continue
     }
     set driver {}
@@ -623,7 +659,9 @@ foreach entry $early_sinks {
       lappend near $candidate
     }
   }
-  if {[llength $near]} {
+  # A strip's clock pin needs an early tap, which in the stacked top lies
+  # near the port, not near the pin
+  if {[llength $near] && !([[$sink_inst getMaster] getName] eq "acq_branch" && $west_trunk_pin ne {})} {
     set candidates $near
   }
   if {![llength $candidates]} {

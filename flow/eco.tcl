@@ -320,6 +320,30 @@ repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -skip_last_gasp -ma
 unset_case_analysis $test_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 repair_design -slew_margin 20 -cap_margin 20
+
+# The stacked top's first routed ECO put hold cells on the loads of long
+# setup paths (an aclk request to the track loop and the peak check carried
+# three, 2.7 ns) and read setup -0.885 ns once routed. Loads whose hold
+# allows it go back ahead of those cells, and hold is padded again only
+# where 0.1 ns of setup is left.
+if {$level ne "acq_branch" && [info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
+  slack_line eco_hold $eco_figures
+  lassign [bypass_hold_cells 0.10] hold_cells moved removed
+  set handle [open $eco_figures a]
+  puts $handle [format "after hold repair: hold cells on setup paths %d, loads moved ahead %d, cells removed %d" \
+    $hold_cells $moved $removed]
+  close $handle
+  if {$removed} {
+    suppress_message STA 1648
+    suppress_message STA 1650
+  }
+  eco_parasitics
+  if {$removed} {
+    unsuppress_message STA 1648
+    unsuppress_message STA 1650
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.10 -max_buffer_percent 5
+}
 slack_line eco_repair $eco_figures
 lassign [legalize_changed] changed farthest
 

@@ -28,7 +28,7 @@ kit_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/place.odb FORCE
 	@$(STAGE) cts $(BUILD_ROOT)/$* \
-	  -i $< $(SDC_$*) $(FLOW_DIR)/cts.tcl $(common_scripts) $(call route_branch_inputs,$*) \
+	  -i $< $(SDC_$*) $(FLOW_DIR)/cts.tcl $(if $(filter stacked,$(OUTLINE)),$(FLOW_DIR)/stilt_acq/west_clock.tcl) $(common_scripts) $(call route_branch_inputs,$*) \
 	  -o $@ -- \
 	  $(call route_env,$*) $(ROUTE_OPENROAD) $(FLOW_DIR)/cts.tcl
 

@@ -165,6 +165,34 @@ stilt_acq   goal, pair A alone    +0.285    0         --        4,836 and  --   
 stilt_acq   routed outline, split -0.152    -0.152    +0.034    --         --    --           stilt_acq_map_column.rst
             gates, ECO and                                                                    (port skew 0.721 ns)
             sign-off, development
+acq_branch  stacked 1 (power      -0.257    -0.257    +0.082    7,656      --    --           stilt_acq_stacked.rst
+            stores face to face),                               (5 iter.),
+            clock tree and global                               stopped
+            route, e101e17
+stilt_acq   stacked 1, clock tree +0.129    0         +0.042    5,648      --    --           stilt_acq_stacked.rst
+            and global route                                    best,
+            (placed strip)                                      stopped
+acq_branch  stacked 2 (power      -0.027    -0.027    +0.093    --         --    --           stilt_acq_stacked.rst
+            stores end to end),
+            clock tree
+acq_branch  global route, repair  -0.703    -8.225    +0.087    0          --    --           stilt_acq_stacked.rst
+acq_branch  ECO in the route      +0.022    0         +0.052    --         0     --           stilt_acq_stacked.rst
+            session
+acq_branch  sign-off, development +0.347    0         +0.075    --         0     401,530      SIGNOFF FAIL (record
+            build                                                                               of release 1.2)
+stilt_acq   stacked 2, clock tree -0.347    -0.347    +0.061    1,849      --    --           stilt_acq_stacked.rst
+            and global route                                    best,
+            (placed strip)                                      stopped
+stilt_acq   stacked 3 (gap        -0.205    -0.428    +0.083    2,552      --    --           stilt_acq_stacked.rst
+            closed), clock tree                                 best,
+            and global route                                    stopped
+stilt_acq   stacked 3, band       +0.103    0         +0.025    0          --    --           stilt_acq_stacked.rst
+            derated less, global
+            route, repair
+stilt_acq   stacked 3 on the      +0.049    0         +0.032    0          --    --           stilt_acq_stacked.rst
+            routed strip, global
+            route and repair,
+            09e656a
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

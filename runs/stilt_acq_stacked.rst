@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. stilt_acq_stacked.rst  Stacked branch strips at the outline goal
+.. ===========================================================================
+
+==========================================================
+Run record: stacked branch strips at the outline goal
+==========================================================
+
+1 Starting point
+================
+
+Six two-row floorplans at the goal outline failed at global route (run
+records: top floorplans at the outline goal, rearranged map column at the
+outline goal). The specification's stacked outline (section 8.1) stacks
+the four branches as strips of 2,895.36 x 483.84 um from the south, with a
+35.04 um west column for the sample pipe and one east column of
+1,064.64 um for the band (270.16 um), the map column and the AXI strip.
+The top's die is 4,014.24 x 2,007.18 um (8,057,302 um2, 49.2% of the area
+left to the top at the floorplan).
+
+This record gives the three variants that were built, in order. Each was
+judged at global route. Unless a line says otherwise the top ran on the
+placed branch's abstract (``TOP_BRANCH_VIEWS=placed``), with seven flow
+threads and eight route threads. Crossings are the flow's counts after
+global placement (flow/crossings.tcl). Setup and hold are the flow's
+figures (slow and fast corner, scaled RC, 5% OCV).
+
+2 Variant 1: power stores face to face at the strip's east end
+=================================================================
+
+Commit e101e17. The plan's strip: PS0 (MX) at the south edge and PS1 (R0)
+at the north edge at the east end, 92.16 um between their pin edges, a
+160.16 um lane strip east of them, the working store 84 um west of PS0.
+The top as in section 8.1, with the map pairs' gap open.
+
+The strip's placement already showed the trouble. The placer's routability
+estimate read 247 overflow against 48 for the two-row branch, and the
+branch's global route dropped the clock rules and ran five rounds of 100
+iterations without converging before it was stopped. A five-iteration
+global route of its tree database, clock rules removed, left 7,656
+overflow, 6,696 of it level, on Metal3 (5,161) and Metal5 (1,531), all
+between x 1,800 and 2,700 um, at the working store and the power stores::
+
+    y\x   1800  2000  2200  2400  2600
+    400    112   391   317   177   108
+    300    232   786   474   100    18
+    200    333   779   438   104     4
+    100    286   833   461   126    36
+      0    154   545   458   246   138
+
+The nets in those gcells were the power stores' write data, read data and
+read registers (``ps_wr_data``, ``u_sweep.u_ps0.dout``,
+``u_sweep.read_data``): 64 write bits, 128 read bits and the addresses
+run along a 92 um channel to both mouths, and Metal3 over the macros
+carries nothing. The channel's east mouth count (67 against 205) did not
+show it, because the load runs along the channel, not out of it.
+
+The top, on this strip's abstract, placed with setup -0.271 ns (the sample
+pipe's reset recovery, repaired later) and built its tree with setup
++0.129 ns and hold +0.042 ns. Its crossings were 663 across the band at
+y 1,067.6 um against 545, and 116 and 133 into the map channels against
+355. Its global route reached 5,648 at iteration 16, then diverged
+(23,302 at 24) and was stopped. A three-iteration global route of the
+tree database left 5,565, 98% of it upright: in the band near y 500 and
+1,100 um, and over the map macros, where only TopMetal1 runs upright. Two
+clock nets also hopped from one row channel to another across a strip,
+where no layer is open.
+
+3 Variant 2: power stores end to end along the strip's south edge
+====================================================================
+
+Both power stores lie at the east end of the strip's south edge in MX
+(1,321.28 to 2,890.24 um), their pins facing the 274.94 um of rows above
+them, where the power stage, the read registers and the sweep lanes sit.
+The strip's clock buffers are 200 um apart (at 100 um its registers'
+mean arrival was 3.28 ns). At the top, cells in the row channels that
+share nets are gathered into one channel before each legalization, and
+the west count is taken 10 um inside the strips, past their own sample
+pins.
+
+The strip now routes. Its placement estimate read 22 overflow, the cuts
+over its power stores carried 192 and 303 nets against 615, and its
+global route ended without overflow and without extra iterations.
+
+================ =============================== ======================
+stage            setup / hold                    other
+================ =============================== ======================
+placement        -0.027 / -0.648 ns              ps_west 192,
+                                                 ps_middle 303
+clock tree       -0.027 / +0.093 ns              register arrival
+                                                 2.656 ns (mean)
+global route     -1.054 / -0.165 ns, repaired    no overflow
+                 -0.703 / +0.087 ns
+routed, ECO      -0.111 / -0.057 ns, after the   flow's figures
+                 ECO +0.022 / +0.052 ns
+sign-off         +0.347 / +0.075 ns              every check passed but
+                                                 ``record``
+================ =============================== ======================
+
+The sign-off of this development build (``signoff run
+signoff/acq_branch.toml -D build=build/stacked``) passed every check except
+``record``, which compares with runs/signoff.csv as written for release
+1.2's two-row branch (wire length 1.2825e+06 against 1.1435e+06 um).
+
+The top on this strip (gathered row channels, Metal2 derated at 0.5 in
+global route) crossed the band 657 times at y 1,165.6 um, the west column
+5 times and the map channels 121 and 139 times. It built its tree at
+-0.347 / +0.061 ns. Global route reached 1,849 at iteration 18 and rose
+again (3,475 at 21), so it was stopped. Counting the nets that lie wholly
+over the map column showed why the map macros overflow: 114, 270, 246 and
+167 nets cross banks 0 to 3, against about 190 TopMetal1 tracks over a
+macro. The map's shared stages sat in the gap between the pairs, and the
+demodulator output registers followed the track loop to the north end,
+111 nets from channel B's east pins.
+
+4 Variant 3: the map column's gap closed, router capacity in the band
+========================================================================
+
+No cells between the pairs or north of bank 3 over the map column, and
+the demodulator output registers held at their pins through global
+placement. With the global route's settings of variant 2 this did not
+converge either (best 2,552 at iteration 16, 5,131 at 21, stopped): the
+band stayed near 680 nets and each map macro near 160 to 230.
+
+What remained was router capacity, not placement. A global route of the
+same tree database with the clock nets at single spacing and Metal2,
+Metal4 and TopMetal1 derated at 0.3, 0 and 0 (Metal3 0.35, Metal5 0.05)
+reached no overflow at iteration 24. The flow's global route with those
+settings did the same:
+
+================ =============================== ======================
+top stage        setup / hold                    other
+================ =============================== ======================
+placement        +0.298 / -0.613 ns              band 678 at 1,147.6 um,
+                                                 channels 166 and 152,
+                                                 west 5
+clock tree       -0.205 / +0.083 ns
+global route     -1.013 / -0.039 ns, repaired    no overflow at
+                 +0.103 / +0.025 ns              iteration 24
+================ =============================== ======================
+
+On the routed strip's views (development build, commit 09e656a's
+scripts) the top placed at +0.467 / -0.639 ns with the band at 680 nets
+(y 681.6 um), built its tree at -0.380 / +0.078 ns, reached no overflow
+at iteration 24 and repaired to +0.049 / +0.032 ns (+0.176 / +0.026 ns
+after the antenna step). Its branch clock pins were hung 0.40 to 0.63 ns
+after their targets, as in release 1.2. This variant is the stacked
+outline's default and the layout of the release run (run record:
+release 2.0).
+
+5 Budgets against the router
+============================
+
+The band's budget (545) takes 47% of its raw upright tracks, the share of
+the two-row spine's budget. Every stacked top crossed the band 657 to 713
+times after placement, and the third variant routes without overflow
+with the band's upright layers derated less, so the budget holds the band
+to fewer nets than the router needs. The count stays a listed miss of the
+floorplan check (signoff/pending, ``floorplan_crossings``).
