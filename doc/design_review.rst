@@ -367,9 +367,12 @@ S4   moderate The row channels' rails reach no       A TopMetal2 strap along eac
 S5   moderate Inputs with a zero minimum delay miss  Hold repair in the flow.       Top sign-off hold at the fast
               hold by about 0.5 to 0.7 ns at the                                    corner.
               capture registers.
-S6   moderate The strip's west registers sit 2.9 mm  The tree's buffers are 200 um  Branch sign-off ``clocks``.
-              from its clock pin, and their arrival  apart in the strip, and it is
-              could leave the 0.5 ns window.         balanced as one tree.
+S6   moderate The strip's west registers sit 2.9 mm  In the strip the tree's        Branch sign-off ``clocks``:
+              from its clock pin, and their arrival  buffers are 200 um apart and   0.405 ns. Top: 0.960 ns at
+              could leave the 0.5 ns window; at the  it is balanced as one tree.    commit 09e656a; the column's own
+              top the west column lies 4.8 mm from   At the top the west column has tree in b13b319 (run record,
+              the root.                              a tree of its own, fed from    section 6).
+                                                     the clock pin.
 S7   moderate The power-store channel's mouth        As D2: no channel in variant   Branch crossing report and global
               budget leaves out nets passing the     2.                             route.
               pair.

@@ -420,9 +420,11 @@ west pin row, and ``smp_valid`` level with the middle row channel. The
 demodulator outputs leave the east edge from channel B's east end, with
 their centres between the halos of banks 2 and 3. The test, clock, reset,
 AXI and ``irq`` pins lie on the south edge of the east column, so that
-both clock trees start under it. ``clk`` reaches the west column along a
-row channel, and the sample registers there are port registers like the
-others.
+both clock trees start under it. The west column has a ``clk`` tree of its
+own, fed from the clock pin up the band and along the middle row channel,
+and the main tree starts behind a delay at the pin that matches the
+column's longer path, so that the sample registers there are port
+registers like the others, within the same port skew.
 
 Inside a strip (R0 view) the data flow runs west to east: front end, FFT
 with its working store, power stage, then the power stores with the sweep
@@ -534,8 +536,10 @@ the outline that 50% of the area left to the top gives, plus one row. A
 8,118,596 um2, 49.4%). Three floorplans at that outline did not reach a
 global route without overflow (run record: top floorplans at the outline
 goal), and neither did three rearranged map columns after them (run
-record: rearranged map column at the outline goal), so the routed top
-keeps the outline above and misses the goal.
+record: rearranged map column at the outline goal), so the routed two-row
+top keeps the outline above and misses the goal. The stacked outline
+(section 8.1) reaches the goal and routes, but its top is not signed off
+(run record: stacked branch strips at the outline goal).
 
 At the goal the map column is rearranged from the data flow: pair A over
 the 120 um AXI strip, a 65.70 um gap, then bank 2, channel B level with

@@ -193,6 +193,18 @@ stilt_acq   stacked 3 on the      +0.049    0         +0.032    0          --   
             routed strip, global
             route and repair,
             09e656a
+acq_branch  stacked, clean-clone   +0.347    0         +0.075    --         0     401,529      SIGNOFF FAIL (record),
+            run of 09e656a                                                                      SIGNOFF PASS with
+                                                                                                --record
+stilt_acq   stacked, clean-clone   -0.885    -60.72    +0.058    0          0     --           stilt_acq_stacked.rst
+            run of 09e656a, ECO
+stilt_acq   sign-off timing of    -0.761    -21.71    --        --         --    --           SIGNOFF FAIL (slack,
+            09e656a (--only                                                                     clocks: port skew
+            slack, clocks,                                                                      0.960 ns)
+            electrical)
+stilt_acq   west column tree,     -0.531    -6.864    +0.088    --         --    --           stilt_acq_stacked.rst
+            clock tree, b13b319
+stilt_acq   global route, repair  -0.043    -0.043    +0.052    0          --    --           stilt_acq_stacked.rst
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -217,6 +229,10 @@ from the GDS of the release run of commit a29ca1b.
 stilt_acq_goal_congestion.png shows the global-route overflow of the
 third attempt at the outline goal over its placed cells
 (stilt_acq_outline.rst).
+stilt_acq_stacked_route.png and acq_branch_strip_route.png show the
+stacked outline's routed top and strip of the clean-clone run of commit
+09e656a (stilt_acq_stacked.rst, section 5), drawn by flow/route_picture.py
+from that run's GDS. That top does not sign off.
 stilt_acq_map_column_congestion.png, drawn by flow/congestion_picture.py,
 shows the overflow of a three-iteration global route of the placed
 database of the rearranged map column (variant g in

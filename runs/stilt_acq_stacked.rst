@@ -148,7 +148,111 @@ after their targets, as in release 1.2. This variant is the stacked
 outline's default and the layout of the release run (run record:
 release 2.0).
 
-5 Budgets against the router
+5 Clean-clone run of commit 09e656a
+===================================
+
+``make signoff`` ran in a clean clone of commit 09e656a, which made the
+stacked outline the default, with an empty build folder and an empty
+HOME. It started 2026-12-25T21:25:34Z and stopped with exit 2 after
+4,398 s: the branch's sign-off failed only its ``record`` check, since
+runs/signoff.csv holds release 1.2's two-row branch figures, so the top's
+sign-off and the project's checks did not start. The top's flow ran to
+its views.
+
+========== ======================================================
+level      stage times (s)
+========== ======================================================
+branch     synth 12, floorplan 2, grid 1, place 98, cts 119,
+           groute 103, route 695, finish 22, gds 5, views 57
+top        synth 10, floorplan 7, grid 1, place 143, cts 265,
+           groute 300, route 2,429, finish 34, gds 9, views 80
+========== ======================================================
+
+The strip's flow figures equalled the development build's at every stage.
+Its sign-off passed every check but ``record``: setup +0.347 ns, hold
++0.075 ns, IR 0.065% (VSS), 14.0 mW, cell area 401,529 um2. Its clock
+reaches its registers at 2.208 ns on average at the slow corner, and its
+port registers lie within 0.405 ns of that (0.5 ns allowed), with a clock
+slew of 97 ps. ``signoff run signoff/acq_branch.toml --record`` on the same
+layout then gave SIGNOFF PASS (28 passed, ``record`` not applicable).
+
+The top placed at +0.467 / -0.639 ns (band 680 nets at y 681.6 um), built
+its tree at -0.380 / +0.078 ns and routed globally without overflow
+(+0.049 / +0.032 ns after repair). Routed with 0 DRC, it read -0.107 /
+-0.321 ns: 913 hold misses, most in the map's candidate and read
+registers and the read data, on scan and functional paths alike. The
+ECO's hold repair put 220 cells in and setup fell to -0.734 ns, and to
+-0.885 ns once rerouted (+0.058 ns hold). A sign-off of the timing checks
+alone (``--only slack,clocks,electrical``) on this layout gave:
+
+.. code-block:: text
+
+    FAIL  slack   setup/func/slow: -0.76073 ns, req_toggle_reg/Q to
+                  u_regs.u_config_gate.u_cell/GATE; 126 of 9232 endpoints miss
+    FAIL  clocks  port_skew/func/slow/clk: 0.9597 ns (at most 0.5),
+                  u_samples.in_q[26]_reg/CLK at 4.172, mean 3.212;
+                  100 of 224 port registers over
+    PASS  electrical
+
+The port-skew spreads at that sign-off, against the mean arrival of each
+clock's port registers at the slow corner:
+
+======== ============= ============= ====================================
+clock    mean arrival  worst spread  registers over the 0.5 ns allowance
+======== ============= ============= ====================================
+``clk``  3.212 ns      0.960 ns      100 of 224 (the west column's)
+``aclk`` 2.929 ns      0.128 ns      0 of 112
+======== ============= ============= ====================================
+
+At the typical corner ``clk`` spread 0.743 ns and at the fast corner
+0.589 ns (49 over), with a clock slew of 54.7 ps at typ.
+
+The routed top and strip are pictured in stilt_acq_stacked_route.png and
+acq_branch_strip_route.png (flow/route_picture.py on this run's GDS).
+
+The setup misses run from the AXI request toggle through two hold cells
+(1.45 ns) into the track loop, the peak check and a configuration clock
+gate. The port-skew miss is the west column: the tree builder spread its
+upper levels over the whole die, legalization moved them into the row
+channels, and the sample registers arrived 0.96 ns after the mean.
+
+Hold cells on the inputs, counted on this run's global-route database
+between each input port and its first cell that is not a buffer: two on
+each of the 97 ``smp_*`` ports (194 cells), one on 37 of the 71 ``axi_*``
+inputs, one on ``aresetn`` and two on ``rst_n``.
+
+6 West column clock and the route ECO
+=====================================
+
+Commit b13b319 gives the west column a tree of its own
+(flow/stilt_acq/west_clock.tcl): a root at the middle row channel's
+height, two buffers, four quarter buffers up the column and leaves of
+eight, the sample pipe's clock gate on the root with a buffer after it,
+a trunk of ten repeaters along the middle row channel and a feed of two
+up the band from the clock pin. Seven buffers at the port delay the main
+tree, the three nearest the port the west feed as well, so that the
+strips' clock pins can be hung early, and a strip's pin may take a tap
+anywhere on the tree. The route ECO moves loads back ahead of its own hold
+cells on setup paths and pads hold again only where 0.1 ns of setup is
+left.
+
+On the placed estimate of the tree stage the west column's 197 registers
+arrive at 2.611 ns on average (2.512 to 2.699) against 2.665 ns for the
+other 3,809 (2.494 to 2.882), where the first version of the column's
+tree, without the port delay and with two levels of wide buffers, gave
+3.175 ns (2.485 to 3.862) against 2.222 ns. The strips' clock pins were
+hung 0.19 to 0.44 ns after their targets (0.40 to 0.63 ns in 09e656a).
+The tree stage read -0.531 / +0.088 ns.
+
+Global route of that tree database reached no overflow at iteration 5 and
+repaired to -0.043 / +0.052 ns (+0.099 / +0.052 ns after the antenna
+step). Its detailed route, run on a copy of the clean clone's build with
+commit b13b319's scripts, still held 39 to 49 violations after 43
+iterations, slower than the 09e656a top's, and had not finished when this
+record was written, so neither its ECO nor its sign-off was reached. The
+stacked top is therefore not signed off.
+
+7 Budgets against the router
 ============================
 
 The band's budget (545) takes 47% of its raw upright tracks, the share of

@@ -28,7 +28,7 @@ the project's checks ran inside `make signoff`.
 | size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, release run |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
 | branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check |
-| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; six floorplans at the goal (three placements, then three rearranged map columns) did not route, the best at 1,613 overflow with the tried per-pair map gates and 10,536 on the released RTL, on north-south wires over the map macros | runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst |
+| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; six two-row floorplans at the goal did not route (best 1,613 overflow with the tried per-pair map gates, 10,536 on the released RTL); the stacked outline's 4,014.24 x 2,007.18 um (8,057,302 um2, 49.2%) routes but does not sign off yet (section "Stacked outline") | runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst, runs/stilt_acq_stacked.rst |
 | crossings | at most about 325 nets across the spine and 400 across the corridor | release run (worst lines): 510 and 780. Counted at the spine's mouth and the corridor at each map macro's mid-height (place stage report of the current scripts, routed outline): 426 and 330, 489, 524, 426; goal, rearranged map column: 451 and 230, 520, 594, 63 | place stage report |
 | keep-out | no cells, no routing below TopMetal1 | no cells; Metal1 to Metal5 obstructed | floorplan check |
 | branch channels | at most 40 um | 39.84 um | floorplan check |
@@ -47,6 +47,40 @@ the project's checks ran inside `make signoff`.
 | views | every view loads in a fresh session and times | every view built, its SPEF fully annotated at three corners, and loaded and timed at three corners at both levels | make views load-views, release run |
 | mutants | 26 of 30, 14 of 20 | both levels pass | sign-off, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, release run |
+
+## Stacked outline
+
+`OUTLINE=stacked` builds a derivative floorplan of both levels at the
+outline goal (specification, section 8.1), in build/stacked. The four
+branches are strips of 2,895.36 x 483.84 um stacked from the south, a
+35.04 um west column holds the sample pipe, and one east column holds the
+band, the map column and the AXI strip. The top's die is 4,014.24 x
+2,007.18 um (8,057,302 um2, 49.2% of the area left to the top at the
+floorplan), inside the goal. Three variants were built and judged at
+global route (runs/stilt_acq_stacked.rst):
+
+| variant | strip | top |
+|---|---|---|
+| 1, power stores face to face at the strip's east end | global route did not converge (7,656 overflow on a five-iteration route, at the power stores) | best 5,648, not converging |
+| 2, power stores end to end along the strip's south edge | routes with no overflow and signs off | best 1,849, not converging |
+| 3, map pairs' gap closed, band's upright layers derated less at global route | as variant 2 | no overflow; routed with 0 DRC |
+
+The clean-clone run of commit 09e656a, which made the stacked outline
+the default, signed off the strip (SIGNOFF PASS with `--record`: setup
++0.347 ns, hold +0.075 ns) and routed the top with 0 DRC, but the top's
+sign-off timing checks missed setup by 0.761 ns (AXI request paths
+through hold cells that the route ECO placed) and port skew by 0.460 ns
+(the west column's sample registers 0.96 ns after the mean), so the
+top's full sign-off did not run (runs/stilt_acq_stacked.rst, section 5).
+Commit b13b319 gives the west column a clock tree of its own, which the
+tree stage's estimate balances with the rest (2.611 against 2.665 ns),
+and keeps the route ECO's hold cells off setup paths. Its global route
+has no overflow and repairs to -0.043 / +0.052 ns, but
+its detailed route had not finished in this session, so the stacked top's
+sign-off with these changes was not reached.
+
+The two-row outline stays the default and release 1.2 the layout of
+record until both stacked levels sign off from a clean checkout.
 
 ## Release 1.2
 
@@ -107,15 +141,25 @@ Closed:
   nets over 150 um get a diode beside the pin, and the same reading of the
   new branch marks nothing. It was run by hand as an analysis; the project
   keeps no check of its own for it (runs/acq_branch_route.rst, section 8).
-- Six floorplans at the goal outline were built and judged at global
-  route (runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst).
-  `make ... LEVEL=stilt_acq TOP_OUTLINE=goal` builds the rearranged map
-  column (channel B level with the spine), whose floorplan check CI runs.
+- Six two-row floorplans at the goal outline were built and judged at
+  global route (runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst).
+  `make ... LEVEL=stilt_acq TOP_OUTLINE=goal` still builds the rearranged
+  map column (channel B level with the spine); CI no longer checks it.
+- The stacked outline (section "Stacked outline" above): both levels'
+  floorplans, the strip's placement and the stacked top's floorplan pass
+  the floorplan check in CI, and the check fails its bad case for either
+  outline.
 - CI (`.ci/run`): tests, sign-off of sources, bench, coverage and mutants,
-  early sign-off of the constraints, and the floorplan check of the placed
-  branch and of the top's floorplan.
+  early sign-off of the constraints, the floorplan check of the placed
+  branch and of the top's floorplan at both outlines, and release 1.2's
+  two-row dies.
 
 Open (signoff/pending):
+- The stacked outline is not signed off: its top missed setup and port
+  skew at commit 09e656a, and the fixes of commit b13b319 were not routed
+  to the end in this session (section "Stacked outline"). No release 2.0
+  was made. The band's crossing count (about 680) stays over its budget
+  (545) although the band routes.
 - `stilt_acq` is not signed off, so the design is not signed off: the die
   area misses its goal (8,898,293 um2 against 8,125,000 um2), and the top's
   utilization is 36.4% against 50%. Three floorplans at the goal did not
@@ -135,10 +179,11 @@ Open (signoff/pending):
   demodulator port registers then missed port skew (0.721 ns against
   0.5 ns), so the change is not in the design.
 - The floorplan check's crossing counts fail their budgets on the placed
-  top at both outlines (routed outline: mouth 442 against 325, banks 1 to
-  3 at 436 to 537 against 400). No automated step runs that check on the
-  placed top; CI checks the top's floorplans before placement, where the
-  crossings are not yet counted.
+  top at every outline (two-row: mouth 442 against 325, banks 1 to 3 at
+  436 to 537 against 400; stacked: the band at 678 to 713 against 545,
+  which routes without overflow). `make signoff` now runs the check on
+  both placed levels, with the top's crossings, die area and utilization
+  as listed misses (signoff/pending).
 - Placement regions for the top's units are not used: the global placer
   counts every placement blockage against each region and diverges
   (GPL-0304), and with the blockages lifted the unit labels split
@@ -183,6 +228,7 @@ Verilator. Other targets:
 | `make flat-timing ir-levels` | flat timing across the levels and IR drop added across them |
 | `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, the project's own checks and the view load test, then IR drop across the levels |
 | `make signoff-fast` | `signoff run` of sources, bench, coverage and mutants at both levels |
+| `OUTLINE=stacked` | on any flow or sign-off target, the stacked outline in build/stacked (sign-off reports in build/signoff/stacked_NAME); the default is `two_row`, release 1.2's layout |
 
 Tools: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and
 OpenSTA, KLayout, Python 3 with NumPy, the IHP SG13G2 and sky130 kits under
