@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all model model-test bench test signoff signoff-branch flow-top signoff-top project-checks floorplan-checks signoff-fast clean-build
+.PHONY: all model model-test bench test signoff signoff-branch flow-top signoff-top project-checks floorplan-checks signoff-fast clean-build \
+        step-signoff-branch step-flow-top step-signoff-top step-project-checks step-ir-levels
 
 all: test
 
@@ -43,26 +44,39 @@ test: model-test bench
 # ---------------------------------------------------------------------------
 
 # Every level from RTL to GDS, the whole sign-off of each and the project's
-# own checks, which all run even when one fails. A failure stops the
-# target, so it is the next work. The branch's sign-off runs beside the
+# own checks. Only the branch's flow stops the target, since without it
+# there is nothing to sign off. Every later step runs whatever happened
+# before, and the target ends with the list of the steps that failed, so
+# that one run shows every miss. The branch's sign-off runs beside the
 # top's flow, which needs only the branch's views (the flow's 8 threads and
 # BRANCH_JOBS checks fill the 15 cores of the project's machine), and the
 # project's checks run beside the top's sign-off.
 BRANCH_JOBS ?= 7
 
-# The project's checks read the default outline's build folder, so they run
-# with the two-row outline only. The stacked outline's sign-off reports go
-# to build/signoff/stacked_NAME.
-default_outline := $(filter two_row,$(OUTLINE))
-signoff_out = $(if $(default_outline),,--out build/signoff/$(OUTLINE)_$(1))
+# Sign-off reports of a level, the stacked outline's in
+# build/signoff/stacked_NAME
+signoff_dir = build/signoff/$(if $(filter two_row,$(OUTLINE)),,$(OUTLINE)_)$(1)
+signoff_out = $(if $(filter two_row,$(OUTLINE)),,--out $(call signoff_dir,$(1)))
+
+signoff_steps  := signoff-branch flow-top signoff-top project-checks ir-levels
+signoff_failed  = $(BUILD_ROOT)/signoff_failed.txt
 
 signoff:
 	$(MAKE) final views LEVEL=acq_branch FLOW_THREADS=$(THREADS)
-	$(MAKE) -j2 signoff-branch flow-top
+	@mkdir -p $(BUILD_ROOT) && rm -f $(signoff_failed)
 	@status=0; \
-	$(MAKE) -j2 -k signoff-top $(if $(default_outline),project-checks) || status=1; \
-	$(if $(default_outline),$(MAKE) ir-levels || status=1;) \
-	exit $$status
+	$(MAKE) -j2 -k step-signoff-branch step-flow-top || status=1; \
+	$(MAKE) -j2 -k step-signoff-top step-project-checks || status=1; \
+	$(MAKE) step-ir-levels || status=1; \
+	if [ $$status -ne 0 ]; then \
+	  echo "make signoff: failed: $$(tr '\n' ' ' < $(signoff_failed))"; \
+	  exit 1; \
+	fi; \
+	echo "make signoff: no step failed"
+
+# Each step notes its own failure for the list at the end
+$(addprefix step-,$(signoff_steps)): step-%:
+	@$(MAKE) $* || { echo $* >> $(signoff_failed); exit 1; }
 
 signoff-branch:
 	signoff run signoff/acq_branch.toml -D build=$(BUILD_ROOT) -j $(BRANCH_JOBS) $(call signoff_out,acq_branch)
@@ -86,17 +100,24 @@ project-checks:
 	$(MAKE) -j1 load-views LEVEL=stilt_acq || status=1; \
 	exit $$status
 
-# The floorplan check of both placed levels. The two-row top's die area,
-# utilization and crossings stand as listed misses (signoff/pending).
+# The floorplan check of both placed levels, the top's even when the
+# branch's fails. The two-row top's die area, utilization and crossings
+# are listed misses (signoff/pending). The stacked top has none.
+floorplan_listed_two_row := die_area utilization crossings
+floorplan_listed_stacked :=
+
 floorplan-checks:
-	scripts/check_floorplan.tcl build/acq_branch/place.odb acq_branch
-	CHECK_LISTED="die_area utilization crossings" scripts/check_floorplan.tcl build/stilt_acq/place.odb stilt_acq
+	@status=0; \
+	scripts/check_floorplan.tcl $(BUILD_ROOT)/acq_branch/place.odb acq_branch || status=1; \
+	CHECK_LISTED="$(floorplan_listed_$(OUTLINE))" \
+	  scripts/check_floorplan.tcl $(BUILD_ROOT)/stilt_acq/place.odb stilt_acq || status=1; \
+	exit $$status
 
 signoff-fast:
 	signoff run signoff/acq_branch.toml -D build=$(BUILD_ROOT) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/acq_branch.fast
+	  --out $(call signoff_dir,acq_branch).fast
 	signoff run signoff/stilt_acq.toml -D build=$(BUILD_ROOT) -D branch_views=$(BUILD_ROOT)/acq_branch/abstract \
-	  --only lock,design,bench,coverage,mutants --out build/signoff/stilt_acq.fast
+	  --only lock,design,bench,coverage,mutants --out $(call signoff_dir,stilt_acq).fast
 
 clean-build:
 	rm -rf build/*

@@ -443,22 +443,57 @@ R0), in the groups partial sums, discriminator, NCO, clock and reset,
 configuration and test. The west row holds the 25 sample pins, centred
 on the edge.
 
-The budgets of the stacked outline follow from the flow's tracks
-(0.48 um upright and 0.42 um level on Metal1 to Metal5, 3.28 um on
-TopMetal1) at 47% of the raw tracks, the share of the two-row spine's
-budget. The crossings are counted after global placement.
+The band's budget is the number of nets that the global router can carry
+across a level cut of the band, derived below. The other budgets of the
+stacked outline are planning figures from the flow's tracks (0.48 um
+upright and 0.42 um level on Metal1 to Metal5, 3.28 um on TopMetal1) at
+47% of the raw tracks, the share of the two-row spine's budget. The
+crossings are counted after global placement.
 
 ================================ ============================== ==========
 cut                              tracks                         budget
 ================================ ============================== ==========
-band, level cut at any height    Metal2 and Metal4 in 260 um,   545 nets
-                                 and TopMetal1
+band, level cut at any height    Metal2, Metal4 and TopMetal1   961 nets
+                                 in 270.16 um, at the global
+                                 route's reserves, less power
 map channel's west mouth         Metal3 and Metal5 in 160 um    355 nets
 strip, cut over its power stores Metal3 and Metal5 in 275 um    615 nets
                                  of rows above the macros
 west column's east edge          Metal3 and Metal5 in three     126 nets
                                  18.9 um row channels
 ================================ ============================== ==========
+
+A net crosses a level cut of the band on an upright layer, and the top's
+signals may use all three: Metal2, Metal4 and TopMetal1. The band is
+270.16 um wide, from the strips' east edges, which their abstract
+obstructs on every layer, to the map macros' halos. For the stacked top
+the global route holds back 30% of Metal2 and nothing of Metal4 and
+TopMetal1, and it applies that reserve to the tracks that obstructions
+leave. In the band the core grid runs seven TopMetal1 straps, 2.20 um
+wide and 37.80 um apart, and joins each to every rail by a via stack
+whose 1.84 um pads on Metal2 and Metal4 close the tracks beside them. A
+track counts as taken where a wire of minimum width on it would break
+the minimum spacing to a power shape. No other blockage lies in the band.
+
+The table gives the derivation.
+
+=========== ========= ========== ======== ======= ============ ========
+layer       direction pitch (um) tracks   reserve taken by     usable
+                                 in band          power
+=========== ========= ========== ======== ======= ============ ========
+Metal2      upright   0.48       562      30%     35 (5 each)  368
+Metal4      upright   0.48       562      0%      35 (5 each)  527
+TopMetal1   upright   3.28       82       0%      16 (2 or 3)  66
+total                            1,206            86           961
+=========== ========= ========== ======== ======= ============ ========
+
+The global router's own capacity agrees. With the same layers and
+reserves and no nets routed, its gcell grid (7.2 um) offers at least 959
+tracks across every gcell row of the band's 38 columns (Metal2 354,
+Metal4 533, TopMetal1 72). It takes four Metal2 and Metal4 tracks and one
+TopMetal1 track for a strap, fewer than the spacing rule does, but rounds
+the Metal2 reserve down in each gcell. The budget must be derived again
+when the reserves or the grid change.
 
 9 Test
 ======

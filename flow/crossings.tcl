@@ -32,7 +32,7 @@ proc crossing_geometry {} {
   return [list $branch_boxes [lsort -integer -index 1 $bank_boxes]]
 }
 
-# Pin spans of every signal net: x0 x1 y0 y1 and the pin centres
+# Pin spans of every signal net: x0 x1 y0 y1, the pin centres and the net
 proc net_spans {} {
   set spans {}
   foreach net [[ord::get_db_block] getNets] {
@@ -54,7 +54,7 @@ proc net_spans {} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
-      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $points]
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $points $net]
   }
   return $spans
 }
@@ -200,7 +200,6 @@ proc crossing_budget_of {key} {
 proc count_crossings_stacked {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [crossing_geometry] branch_boxes bank_boxes
-  set core [[ord::get_db_block] getCoreArea]
   set strip_x0 [tcl::mathfunc::min {*}[lmap box $branch_boxes {lindex $box 0}]]
   set strip_x1 [tcl::mathfunc::max {*}[lmap box $branch_boxes {lindex $box 2}]]
   set map_x0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
@@ -220,22 +219,7 @@ proc count_crossings_stacked {} {
   dict set counts west $count
   dict set counts west_x_um [expr {$west_cut / double($dbu)}]
 
-  set worst 0
-  set worst_at [$core yMin]
-  set step [expr {round(2.0 * $dbu)}]
-  for {set cut [expr {[$core yMin] + $step}]} {$cut < [$core yMax]} {incr cut $step} {
-    set count 0
-    foreach span $spans {
-      if {[lindex $span 2] < $cut && [lindex $span 3] > $cut && [lindex $span 1] > $strip_x1 &&
-          [lindex $span 0] < $map_edge} {
-        incr count
-      }
-    }
-    if {$count > $worst} {
-      set worst $count
-      set worst_at $cut
-    }
-  }
+  lassign [band_worst_cut [band_spans $spans $strip_x1 $map_edge]] worst worst_at
   dict set counts band $worst
   dict set counts band_y_um [expr {$worst_at / double($dbu)}]
 
@@ -264,6 +248,99 @@ proc count_crossings_stacked {} {
     incr channel
   }
   return $counts
+}
+
+# Spans of the nets that reach east of the strips and do not lie wholly in
+# the map column, the band's candidates
+proc band_spans {spans strip_x1 map_edge} {
+  set band {}
+  foreach span $spans {
+    if {[lindex $span 1] > $strip_x1 && [lindex $span 0] < $map_edge} {
+      lappend band $span
+    }
+  }
+  return $band
+}
+
+proc band_cut_spans {spans cut} {
+  set crossing {}
+  foreach span $spans {
+    if {[lindex $span 2] < $cut && [lindex $span 3] > $cut} {
+      lappend crossing $span
+    }
+  }
+  return $crossing
+}
+
+# Worst level cut over the band's spans, every 2 um up the core: the count
+# and the cut (dbu), the lowest where several tie
+proc band_worst_cut {spans} {
+  set core [[ord::get_db_block] getCoreArea]
+  set step [expr {round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set worst 0
+  set worst_at [$core yMin]
+  for {set cut [expr {[$core yMin] + $step}]} {$cut < [$core yMax]} {incr cut $step} {
+    set count [llength [band_cut_spans $spans $cut]]
+    if {$count > $worst} {
+      set worst $count
+      set worst_at $cut
+    }
+  }
+  return [list $worst $worst_at]
+}
+
+# Unit of an instance: its label in units (instance id to unit), else the
+# first part of its hierarchical name, the strip's own name for a strip,
+# and top for any other instance of the top
+proc instance_unit {inst units} {
+  if {[dict exists $units [$inst getId]]} {
+    return [dict get $units [$inst getId]]
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^([^./]+)[./]} $name -> unit]} {
+    return $unit
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return $name
+  }
+  return top
+}
+
+# The band's worst level cut by the units that its nets join, each net
+# counted once under the set of its pins' units, a top pin as port.
+# Synthesis is flat, so the top's gates carry a unit only through units,
+# such as label_units gives; without it they count as top. Returns band,
+# band_y_um and sets, unit set and net count pairs, largest first.
+proc band_cut_composition {{units {}}} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [crossing_geometry] branch_boxes bank_boxes
+  set strip_x1 [tcl::mathfunc::max {*}[lmap box $branch_boxes {lindex $box 2}]]
+  set map_x0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
+  set map_edge [expr {$map_x0 - round(10.0 * $dbu)}]
+  set spans [band_spans [net_spans] $strip_x1 $map_edge]
+  lassign [band_worst_cut $spans] worst cut
+
+  set sets [dict create]
+  foreach span [band_cut_spans $spans $cut] {
+    set net [lindex $span 5]
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+
+      # Antenna diodes sit on a net beside another unit's pin and belong
+      # to none, so they are left out
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      lappend members [instance_unit $inst $units]
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend members port
+    }
+    dict incr sets [join [lsort -unique $members] +]
+  }
+  set sets [lsort -stride 2 -index 1 -integer -decreasing $sets]
+  return [dict create band $worst band_y_um [expr {$cut / double($dbu)}] sets $sets]
 }
 
 # Branch strip: nets that run east past the working store, over the power
@@ -299,15 +376,19 @@ proc count_crossings_strip {} {
   return $counts
 }
 
-# Budgets of the stacked outline (specification, section 8.1), at 47% of the
-# flow's raw tracks: the band's level cut at about 545 nets (Metal2 and
-# Metal4 at 0.48 um and TopMetal1 in 260 um), a map channel's west mouth at
-# about 355 (Metal3 and Metal5 at 0.42 um in 160 um), the west column's
-# edge at 126 (Metal3 and Metal5 in three 18.9 um row channels, 42 nets
-# each), and a strip's cut over its power stores at 615 (Metal3 and Metal5
-# in the 275 um of rows above them)
+# Budgets of the stacked outline (specification, section 8.1). The band's
+# level cut takes the upright tracks of its 270.16 um at the stacked top's
+# global route reserves, less those of the power grid: Metal2 562 less 35
+# at 70% (368), Metal4 562 less 35 (527) and TopMetal1 82 less 16 (66),
+# 961 nets. Derive it again when those reserves or the grid change, since
+# it holds the band to what the router can carry. The others take 47% of
+# the flow's raw tracks: a map channel's west mouth at about 355 (Metal3
+# and Metal5 at 0.42 um in 160 um), the west column's edge at 126 (Metal3
+# and Metal5 in three 18.9 um row channels, 42 nets each), and a strip's
+# cut over its power stores at 615 (Metal3 and Metal5 in the 275 um of
+# rows above them)
 proc crossing_budget_stacked {key} {
-  set budget [dict create west 126 band 545 channel 355 ps_west 615 ps_middle 615]
+  set budget [dict create west 126 band 961 channel 355 ps_west 615 ps_middle 615]
   regsub {_[0-9]+$} $key {} kind
   return [dict get $budget $kind]
 }

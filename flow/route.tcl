@@ -37,6 +37,17 @@ if {$level ne "acq_branch"} {
     set_global_routing_layer_adjustment Metal2    0.3
     set_global_routing_layer_adjustment Metal4    0.0
     set_global_routing_layer_adjustment TopMetal1 0.0
+
+    # The stacked top's clock nets route on Metal4 to TopMetal1. On every
+    # layer from Metal2 up, the router of commit 09e656a put 182 of the
+    # clock's 244 mm on Metal2 and Metal3 (2.5 and 1.5 ohm/um), so that the
+    # routed tree arrived 0.27 ns (fast) and 0.49 ns (slow) later than the
+    # tree stage's estimate on the fitted clock wire (0.60 ohm/um, 0.13
+    # fF/um at nominal, near Metal4 and Metal5), and unevenly: 0.17 to
+    # 0.68 ns at fast, which explained 238 of its 239 routed hold misses
+    # between registers (runs/stilt_acq_stacked.rst, routed against
+    # estimated clock arrival).
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
   }
 
   # Overflow of each congestion iteration in the log
@@ -203,18 +214,34 @@ if {$step eq "global"} {
   # Global route
   # ------------------------------------------------------------------------
 
-  # Stacked top: the clock nets route at single spacing. With the tree's
-  # double spacing the router dropped the rule on congested nets only after
-  # a hundred iterations, and never converged in the band.
+  # Stacked top: the clock's leaf nets route at single spacing, and its
+  # trunk nets, which drive only buffers and gates of the tree, keep the
+  # tree's double spacing. With the rule on every net the router dropped it
+  # on congested nets only after a hundred iterations and never converged
+  # in the band; without it on any, the trunk's coupling was left to chance.
   if {$level ne "acq_branch" && [info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
-    set ndr_nets 0
+    set leaf_nets 0
+    set trunk_nets 0
     foreach net [[block] getNets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+      }
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
+            && ![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {$leaf} {
         $net setNonDefaultRule NULL
-        incr ndr_nets
+        incr leaf_nets
+      } else {
+        incr trunk_nets
       }
     }
-    puts "Clock nets at single spacing: $ndr_nets"
+    puts "Clock nets at single spacing: $leaf_nets leaf, $trunk_nets trunk nets keep the rule"
   }
 
   # Congestion is judged here and stops the flow. The route is kept with

@@ -4,9 +4,10 @@
 # Usage: FLAT_MODE=func|shift FLAT_CORNER=slow|typ|fast sta -exit scripts/flat_timing.tcl
 #   FLAT_BRANCH=liberty times the top on the branch Liberty view instead and
 #   compares the paths across the branch edge with the flat run's.
-#   FLAT_BUILD is the build folder of the views, FLAT_BRANCH_NETLIST,
-#   FLAT_TOP_NETLIST and FLAT_SDC replace the views' inputs, and
-#   FLAT_NO_PARASITICS=1 permits a trial without SPEF.
+#   BUILD_ROOT is the build folder of the views (default build), FLAT_OUT
+#   the report folder, FLAT_BRANCH_NETLIST, FLAT_TOP_NETLIST and FLAT_SDC
+#   replace the views' inputs, and FLAT_NO_PARASITICS=1 permits a trial
+#   without SPEF.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
@@ -42,8 +43,8 @@ if {$mode ni {func shift} || $corner ni {slow typ fast} || $branch_view ni {netl
   exit 1
 }
 set trial    [expr {[setting FLAT_NO_PARASITICS 0] eq "1"}]
-set build    [setting FLAT_BUILD build]
-set out_dir  [setting FLAT_OUT build/postroute/flat_timing]
+set build    [setting BUILD_ROOT build]
+set out_dir  [setting FLAT_OUT $build/postroute/flat_timing]
 file mkdir $out_dir
 set name     ${mode}_$corner[expr {$branch_view eq "liberty" ? "_liberty" : ""}]
 set report   $out_dir/$name.rpt

@@ -11,7 +11,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 replacements=${1:-}
-work=build/checks/four_state
+work=${BUILD_ROOT:-build}/checks/four_state
 timeout_seconds=600
 mkdir -p "$work"
 rm -f "$work"/*.v "$work/four_state.vvp"

@@ -2,7 +2,8 @@
 # ===========================================================================
 # ir_levels.py  Static IR drop added across branch and top
 # ===========================================================================
-"""Usage: scripts/ir_levels.py [--signoff-root DIR] [--database LEVEL=ODB] [--trial]"""
+"""Usage: scripts/ir_levels.py [--build-root DIR] [--signoff-root DIR] [--signoff-dir LEVEL=DIR]
+                             [--database LEVEL=ODB] [--out DIR] [--trial]"""
 
 import argparse
 import csv
@@ -65,9 +66,8 @@ def drops_from_csv(path, rail):
 # Sign-off figures
 # ---------------------------------------------------------------------------
 
-def signoff_drops(root, level):
+def signoff_drops(folder):
     """{rail: (mV, where)} from a whole sign-off run, or the reason that there is none."""
-    folder = os.path.join(root, level)
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
         return None, f"no {report_path}"
@@ -166,24 +166,31 @@ def own_drops(level, database, out_root, branch_ma):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop added across branch and top")
-    parser.add_argument("--signoff-root", default="build/signoff")
+    parser.add_argument("--build-root", default="build", help="the outline's build folder")
+    parser.add_argument("--signoff-root", default="build/signoff", help="sign-off runs in SIGNOFF_ROOT/LEVEL")
+    parser.add_argument("--signoff-dir", action="append", default=[], metavar="LEVEL=DIR",
+                        help="one level's sign-off run in place of SIGNOFF_ROOT/LEVEL")
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB")
-    parser.add_argument("--out", default="build/postroute/ir_levels")
+    parser.add_argument("--out", help="own analysis folder (default BUILD_ROOT/postroute/ir_levels)")
     parser.add_argument("--trial", action="store_true", help="accept databases other than final.odb")
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    out_root = args.out or os.path.join(args.build_root, "postroute", "ir_levels")
 
-    databases = {level: f"build/{level}/final.odb" for level in LEVELS}
-    for entry in args.database:
-        level, _, path = entry.partition("=")
-        if level not in LEVELS or not path:
-            print(f"FAIL ir levels: --database takes LEVEL=ODB with LEVEL one of {', '.join(LEVELS)}")
-            return 1
-        databases[level] = path
+    signoff_dirs = {level: os.path.join(args.signoff_root, level) for level in LEVELS}
+    databases = {level: os.path.join(args.build_root, level, "final.odb") for level in LEVELS}
+    for option, table, entries in (("--signoff-dir", signoff_dirs, args.signoff_dir),
+                                   ("--database", databases, args.database)):
+        for entry in entries:
+            level, _, path = entry.partition("=")
+            if level not in LEVELS or not path:
+                print(f"FAIL ir levels: {option} {entry!r}: LEVEL=PATH with LEVEL one of {', '.join(LEVELS)}")
+                return 1
+            table[level] = path
 
     # A branch at the top draws its own run's power where one exists
     branch_ma, branch_basis = CURRENT_MA["acq_branch"], "stated"
-    branch_report = os.path.join(args.signoff_root, "acq_branch", "report.json")
+    branch_report = os.path.join(signoff_dirs["acq_branch"], "report.json")
     if os.path.isfile(branch_report):
         try:
             with open(branch_report) as stream:
@@ -199,14 +206,14 @@ def main():
     drops = {}
     for level in LEVELS:
         try:
-            found, reason = signoff_drops(args.signoff_root, level)
+            found, reason = signoff_drops(signoff_dirs[level])
             if found is None:
                 print(f"{level}: {reason}, so own analysis")
                 if level == "stilt_acq":
                     print(f"{level}: each branch draws {branch_ma:.1f} mA ({branch_basis})")
                 if not databases[level].endswith("/final.odb") and not args.trial:
                     raise Missing(f"{level}: {databases[level]} is not a final database (--trial accepts it)")
-                found = own_drops(level, databases[level], args.out, branch_ma)
+                found = own_drops(level, databases[level], out_root, branch_ma)
             drops[level] = found
         except Missing as error:
             problems.append(str(error))

@@ -11,7 +11,7 @@ cd "$root"
 
 ihp_kit=${1:-rtl/kit/ihp}
 sky130_kit=${2:-rtl/kit/sky130}
-work=build/checks/kit_layer
+work=${BUILD_ROOT:-build}/checks/kit_layer
 mkdir -p "$work"
 failures=0
 

@@ -1,7 +1,7 @@
 # ===========================================================================
 # load_views.tcl  A level's LEF and Liberty in a scratch design
 # ===========================================================================
-# Usage: LEVEL=acq_branch|stilt_acq CORNER=slow|typ|fast VIEW_DIR=build/LEVEL/views
+# Usage: LEVEL=acq_branch|stilt_acq CORNER=slow|typ|fast VIEW_DIR=BUILD_ROOT/LEVEL/views
 #        REPORT=FILE openroad -exit scripts/load_views.tcl
 
 set level    $::env(LEVEL)

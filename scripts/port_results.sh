@@ -4,13 +4,15 @@
 # ===========================================================================
 # Usage: scripts/port_results.sh [IHP_RECORD SKY130_RECORD]
 #   With two record files, only the comparisons are run on them.
+#   Netlists come from BUILD_ROOT (default build).
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-work=build/checks/port_results
+build_root=${BUILD_ROOT:-build}
+work=$build_root/checks/port_results
 threads=${CHECK_THREADS:-4}
 jobs=$(( threads > 1 ? threads / 2 : 1 ))
 timeout_seconds=900
@@ -45,14 +47,14 @@ else
   # -------------------------------------------------------------------------
 
   # The routed netlists once both levels have one, else the synthesized
-  if [[ -f build/acq_branch/final.v && -f build/stilt_acq/final.v ]]; then
-    ihp_netlists=(build/stilt_acq/final.v build/acq_branch/final.v)
-    echo "IHP netlist: routed (build/stilt_acq/final.v with build/acq_branch/final.v)"
+  if [[ -f $build_root/acq_branch/final.v && -f $build_root/stilt_acq/final.v ]]; then
+    ihp_netlists=("$build_root/stilt_acq/final.v" "$build_root/acq_branch/final.v")
+    echo "IHP netlist: routed (${ihp_netlists[0]} with ${ihp_netlists[1]})"
   else
-    ihp_netlists=(build/stilt_acq/synth.v build/acq_branch/synth.v)
-    echo "IHP netlist: synthesized, no routed netlist yet (build/stilt_acq/synth.v with build/acq_branch/synth.v)"
+    ihp_netlists=("$build_root/stilt_acq/synth.v" "$build_root/acq_branch/synth.v")
+    echo "IHP netlist: synthesized, no routed netlist yet (${ihp_netlists[0]} with ${ihp_netlists[1]})"
   fi
-  sky130_netlist=build/ref/stilt_acq_sky130.v
+  sky130_netlist=$build_root/ref/stilt_acq_sky130.v
   echo "sky130 netlist: $sky130_netlist"
   for file in "${ihp_netlists[@]}" "$sky130_netlist"; do
     [[ -f "$file" ]] || fail "$file missing (make synth LEVEL=..., make ref)"

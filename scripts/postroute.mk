@@ -2,7 +2,7 @@
 # postroute.mk  Flat timing and IR drop across the levels
 # ===========================================================================
 
-POSTROUTE_DIR ?= build/postroute
+POSTROUTE_DIR ?= $(BUILD_ROOT)/postroute
 FLAT_TIMEOUT  ?= 3600
 FLAT_MODES    ?= func shift
 FLAT_CORNERS  ?= slow typ fast
@@ -23,7 +23,7 @@ IR_TOP_MA    ?= 70
 # IR_TRIAL=placed analyses the placed databases. Neither is a result.
 placed_dir := $(POSTROUTE_DIR)/placed
 
-$(placed_dir)/%.v: build/%/place.odb
+$(placed_dir)/%.v: $(BUILD_ROOT)/%/place.odb
 	@mkdir -p $(placed_dir)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(placed_dir)/write_$*.tcl
 	openroad -no_init -no_splash -exit -threads 1 $(placed_dir)/write_$*.tcl > $(placed_dir)/write_$*.log 2>&1
@@ -35,7 +35,8 @@ flat_env    := FLAT_BRANCH_NETLIST=$(placed_dir)/acq_branch.v FLAT_TOP_NETLIST=$
 endif
 
 ifeq ($(IR_TRIAL),placed)
-ir_options := --trial --database acq_branch=build/acq_branch/place.odb --database stilt_acq=build/stilt_acq/place.odb
+ir_options := --trial --database acq_branch=$(BUILD_ROOT)/acq_branch/place.odb \
+              --database stilt_acq=$(BUILD_ROOT)/stilt_acq/place.odb
 endif
 
 # ---------------------------------------------------------------------------
@@ -53,7 +54,7 @@ flat-timing: $(flat_inputs)
 	    for branch in netlist liberty; do \
 	      log=$(POSTROUTE_DIR)/flat_timing/$${mode}_$${corner}_$$branch.log; \
 	      echo "== flat timing $$mode $$corner, branches by their $$branch"; \
-	      env $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BRANCH=$$branch \
+	      env $(flat_env) BUILD_ROOT=$(BUILD_ROOT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BRANCH=$$branch \
 	        FLAT_OUT=$(POSTROUTE_DIR)/flat_timing \
 	        timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	      result=$$?; \
@@ -69,12 +70,17 @@ flat-timing: $(flat_inputs)
 	done; \
 	exit $$status
 
+# Each level's figures come from its own outline's sign-off (signoff_dir,
+# Makefile section Sign-off)
+ir_signoff = $(foreach level,acq_branch stilt_acq,--signoff-dir $(level)=$(call signoff_dir,$(level)))
+
 ir-levels:
 	IR_BRANCH_MA=$(IR_BRANCH_MA) IR_TOP_MA=$(IR_TOP_MA) \
-	  timeout 7200 $(PYTHON) scripts/ir_levels.py --out $(POSTROUTE_DIR)/ir_levels $(ir_options)
+	  timeout 7200 $(PYTHON) scripts/ir_levels.py --build-root $(BUILD_ROOT) $(ir_signoff) \
+	  --out $(POSTROUTE_DIR)/ir_levels $(ir_options)
 
 # Each script fails on its bad inputs
 postroute-cases:
-	tests/cases/flat_timing_bad/run.sh
-	tests/cases/views_annotation_bad/run.sh
-	tests/cases/ir_levels_bad/run.sh
+	BUILD_ROOT=$(BUILD_ROOT) tests/cases/flat_timing_bad/run.sh
+	BUILD_ROOT=$(BUILD_ROOT) tests/cases/views_annotation_bad/run.sh
+	BUILD_ROOT=$(BUILD_ROOT) tests/cases/ir_levels_bad/run.sh

@@ -4,13 +4,15 @@
 # ===========================================================================
 # Usage: scripts/scan_shift.sh [BRANCH_NETLIST TOP_NETLIST]
 #   Without arguments the netlists are written from the latest databases.
+#   Databases and chain reports come from BUILD_ROOT (default build).
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-work=build/checks/scan_shift
+build_root=${BUILD_ROOT:-build}
+work=$build_root/checks/scan_shift
 threads=${CHECK_THREADS:-4}
 timeout_seconds=300
 mkdir -p "$work"
@@ -32,10 +34,10 @@ command -v yosys > /dev/null || fail "yosys not found"
 
 # The final database once it exists, else the placed one
 for level in acq_branch stilt_acq; do
-  database=build/$level/final.odb
-  [[ -f "$database" ]] || database=build/$level/place.odb
-  [[ -f "$database" ]] || fail "$level: no placed or final database"
-  report=build/$level/reports/scan_chains.txt
+  database=$build_root/$level/final.odb
+  [[ -f "$database" ]] || database=$build_root/$level/place.odb
+  [[ -f "$database" ]] || fail "$level: no placed or final database in $build_root/$level"
+  report=$build_root/$level/reports/scan_chains.txt
   [[ -f "$report" ]] || fail "$report missing"
   cp "$report" "$work/${level}_chains.txt"
   echo "$level: $database, chains from $report"

@@ -8,8 +8,8 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
-build=${FLAT_BUILD:-build}
-work=${CASE_DIR:-build/postroute/cases/flat_timing_bad}
+build=${BUILD_ROOT:-build}
+work=${CASE_DIR:-$build/postroute/cases/flat_timing_bad}
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
 case_dir=tests/cases/four_state_bad
-work=build/checks/four_state_bad
+work=${BUILD_ROOT:-build}/checks/four_state_bad
 
 # Patched copy of the AXI slave
 rm -rf "$work"

@@ -8,7 +8,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
-work=build/postroute/cases/ir_levels_bad
+work=${BUILD_ROOT:-build}/postroute/cases/ir_levels_bad
 rm -rf "$work"
 mkdir -p "$work"
 python3 tests/cases/ir_levels_bad/make_bad.py "$work" || { echo "FAIL cannot write the cases"; exit 1; }

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
 case_dir=tests/cases/kit_layer_bad
-work=build/checks/kit_layer_bad
+work=${BUILD_ROOT:-build}/checks/kit_layer_bad
 
 # Patched copy of the sky130 kit
 rm -rf "$work"

@@ -8,7 +8,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
-work=build/checks/port_results_bad
+work=${BUILD_ROOT:-build}/checks/port_results_bad
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -9,14 +9,15 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
 case_dir=tests/cases/scan_shift_bad
-work=build/checks/scan_shift_bad
+build_root=${BUILD_ROOT:-build}
+work=$build_root/checks/scan_shift_bad
 rm -rf "$work"
 mkdir -p "$work"
 
 # Netlists from the databases that scripts/scan_shift.sh reads
 for level in acq_branch stilt_acq; do
-  database=build/$level/final.odb
-  [[ -f "$database" ]] || database=build/$level/place.odb
+  database=$build_root/$level/final.odb
+  [[ -f "$database" ]] || database=$build_root/$level/place.odb
   printf 'read_db %s\nwrite_verilog %s\n' "$database" "$work/$level.v" > "$work/write_$level.tcl"
   openroad -no_init -no_splash -exit -threads 1 "$work/write_$level.tcl" > "$work/write_$level.log" 2>&1 \
     || { echo "FAIL openroad could not write the $level netlist"; exit 1; }

@@ -8,9 +8,9 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
-build=${VIEWS_BUILD:-build}
+build=${VIEWS_BUILD:-${BUILD_ROOT:-build}}
 views=$build/acq_branch/views
-work=${CASE_DIR:-build/postroute/cases/views_annotation_bad}
+work=${CASE_DIR:-$build/postroute/cases/views_annotation_bad}
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

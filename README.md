@@ -179,11 +179,12 @@ Open (signoff/pending):
   demodulator port registers then missed port skew (0.721 ns against
   0.5 ns), so the change is not in the design.
 - The floorplan check's crossing counts fail their budgets on the placed
-  top at every outline (two-row: mouth 442 against 325, banks 1 to 3 at
-  436 to 537 against 400; stacked: the band at 678 to 713 against 545,
-  which routes without overflow). `make signoff` now runs the check on
-  both placed levels, with the top's crossings, die area and utilization
-  as listed misses (signoff/pending).
+  two-row top (mouth 442 against 325, banks 1 to 3 at 436 to 537 against
+  400). The stacked top's band (678 to 713 nets) is inside its budget of
+  961, which the specification (section 8.1) derives from the global
+  router's capacity at the flow's reserves. `make signoff` runs the check
+  on both placed levels at either outline, with the two-row top's
+  crossings, die area and utilization as listed misses (signoff/pending).
 - Placement regions for the top's units are not used: the global placer
   counts every placement blockage against each region and diverges
   (GPL-0304), and with the blockages lifted the unit labels split
@@ -226,9 +227,9 @@ Verilator. Other targets:
 | `make load-views LEVEL=acq_branch` | the level's LEF and Liberty loaded in a fresh session and timed through |
 | `make checks` | the project's own checks (four-state simulation, kit layer, scan shift, port results) |
 | `make flat-timing ir-levels` | flat timing across the levels and IR drop added across them |
-| `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, the project's own checks and the view load test, then IR drop across the levels |
+| `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, the project's own checks and the view load test, then IR drop across the levels; after the branch's flow every step runs even where an earlier one failed, and the target ends with the list of failed steps and exits non-zero if there is one |
 | `make signoff-fast` | `signoff run` of sources, bench, coverage and mutants at both levels |
-| `OUTLINE=stacked` | on any flow or sign-off target, the stacked outline in build/stacked (sign-off reports in build/signoff/stacked_NAME); the default is `two_row`, release 1.2's layout |
+| `OUTLINE=stacked` | on any flow or sign-off target, the stacked outline in build/stacked (sign-off reports in build/signoff/stacked_NAME, the project's checks' work in build/stacked/checks and build/stacked/postroute); the default is `two_row`, release 1.2's layout |
 
 Tools: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and
 OpenSTA, KLayout, Python 3 with NumPy, the IHP SG13G2 and sky130 kits under
