@@ -401,3 +401,53 @@ S18  note     The loop's legs each cross 2.9 mm.     None: each leg fits one    
                                                      cycle, as the port budgets     locked testbench.
                                                      give.
 ==== ======== ====================================== ============================== ==================================
+
+7 Findings of the stacked top's closure
+=======================================
+
+The records of the stacked top (runs 5 and 6 of its run record) were read
+for the causes of its sign-off misses. Each reading below was checked
+against the reports before anything was changed, and the run record of
+the stacked outline gives the figures (sections 8 to 12).
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+C1   serious  Routed, the 09e656a top read hold      The stacked top's clock nets   Routed against estimated clock
+              -0.321 ns against +0.078 ns at its     route on Metal4 to TopMetal1,  arrival of the d997075 route
+              tree stage. Confirmed: the router put  and the tree's trunk nets keep (scripts/clock_compare.py): +0.12
+              182 of the clock's 244 mm on Metal2    their double spacing.          / +0.16 ns mean, 23 hold misses at
+              and Metal3, and the tree arrived 0.27                                 fast; sign-off hold.
+              ns (fast) and 0.49 ns (slow) later
+              than its estimate, unevenly (0.17 to
+              0.68 ns at fast), which explains 238
+              of the 239 hold misses between
+              registers.
+C2   serious  ``aclk`` port registers arrived at     None of its own: the 0.28 ns   Sign-off ``clocks`` of the d997075
+              2.929 ns and ``clk`` ones at 3.212 ns  came from the routed ``clk``   ECO database: ``clk`` 2.833 ns,
+              at the 09e656a sign-off, and the hold  tree (C1). On the tree         ``aclk`` 2.808 ns.
+              cells on the paths between them cost   estimate the two were 0.09 ns
+              1.45 ns of setup. Confirmed as a       apart, and the ECO balances
+              consequence of C1.                     them again on the extraction.
+C3   moderate With Metal4 and TopMetal1 at no        Open. A TopMetal1 reserve over Route and ECO violation counts by
+              reserve, detailed routing was slow.    the map column (wire +12%,     iteration, and the band's cut
+              Read: every violation left after 40    setup -0.954 ns at global      composition (run record, sections
+              iterations was a Metal5 short to a map route) and a reroute of the    10 and 12).
+              macro's Metal5 stripe, over banks 1    nets in the ECO (2 shorts
+              and 2 under a TopMetal1 strap, on nets became 8, then 126) failed.
+              from one map pair's channel to the     Wider Metal5 strap spacing
+              other's. The band itself routed clean. over the map macros is the
+                                                     next fix.
+C4   moderate ``make signoff`` stopped at the        Every step after the branch's  ``make -n signoff`` at both
+              branch's ``record`` check, so the      flow runs, the target lists    outlines; a stubbed run with
+              top's sign-off and the project checks  the failed steps and exits     failing steps.
+              never ran on a stacked layout.         non-zero, and the project
+                                                     checks read the outline's
+                                                     build folder.
+C5   moderate The band's budget of 545 was 47% of    The budget is derived from the Specification, section 8.1; the
+              its raw tracks, a planning figure, and global router's capacity at    floorplan check (band 713 at the
+              every stacked top crossed it 657 to    the flow's reserves, less the  placed top, 961 allowed).
+              713 times.                             power grid: 961 nets. The
+                                                     router's own capacity read
+                                                     959.
+==== ======== ====================================== ============================== ==================================

@@ -30,7 +30,8 @@ set handle [open $eco_figures w]
 puts $handle [format "routed   setup %.3f ns  hold %.3f ns  electrical %d" $setup $hold $electrical]
 close $handle
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+# A route with violations goes through the reroute, which reports them
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $violations == 0} {
   puts "ECO: nothing to repair"
   file copy -force $out_dir/route.odb $out_dir/eco.odb
   return

@@ -205,6 +205,23 @@ stilt_acq   sign-off timing of    -0.761    -21.71    --        --         --   
 stilt_acq   west column tree,     -0.531    -6.864    +0.088    --         --    --           stilt_acq_stacked.rst
             clock tree, b13b319
 stilt_acq   global route, repair  -0.043    -0.043    +0.052    0          --    --           stilt_acq_stacked.rst
+stilt_acq   clock on Metal4 to    -0.072    -0.072    +0.017    0          --    --           stilt_acq_stacked.rst
+            TopMetal1, global
+            route and repair,
+            d997075
+stilt_acq   route, d997075        -0.155    -0.236    -0.192    --         2     --           stilt_acq_stacked.rst
+stilt_acq   ECO, legalized,       -0.415    -10.04    +0.100    --         2     --           route stage failed on 2
+            before its reroute                                                                shorts
+stilt_acq   sign-off timing of    +0.109    0         +0.109    --         --    --           SIGNOFF FAIL (electrical:
+            the d997075 ECO                                                                   2 capacitance misses)
+            database (--only
+            slack, clocks,
+            electrical)
+stilt_acq   TopMetal1 reserve     -0.954    -71.13    -0.002    0          --    --           stilt_acq_stacked.rst,
+            over the map column,                                                              stopped
+            global route
+acq_branch  stacked, clean-clone  +0.347    0         +0.075    --         0     401,529      SIGNOFF FAIL (record),
+            run of d997075                                                                    SIGNOFF PASS with --record
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

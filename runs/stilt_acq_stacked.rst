@@ -261,3 +261,164 @@ times after placement, and the third variant routes without overflow
 with the band's upright layers derated less, so the budget holds the band
 to fewer nets than the router needs. The count stays a listed miss of the
 floorplan check (signoff/pending, ``floorplan_crossings``).
+
+8 Routed clock against its estimate
+===================================
+
+The tree stage balances the top's clock on the placement estimate with
+the fitted clock wire (0.60 ohm/um and 0.13 fF/um at nominal, near
+Metal4 and Metal5). scripts/clock_arrivals.tcl writes every register's
+clock arrival on a database, from that estimate or from an extraction,
+and scripts/clock_compare.py sets two such files side by side. On the
+09e656a clean-clone layout, the routed ``clk`` tree arrived later than its
+estimate, and unevenly:
+
+======== ============================ =============== ===============
+corner   unit                         09e656a (ns)    d997075 (ns)
+======== ============================ =============== ===============
+fast     ``clk``, mean                +0.268          +0.124
+fast     ``clk``, least to most       +0.17 to +0.68  +0.06 to +0.36
+fast     ``aclk``, mean               +0.078          +0.077
+slow     ``clk``, mean                +0.492          +0.162
+slow     ``clk``, least to most       +0.34 to +1.08  +0.06 to +0.50
+slow     west column (``u_samples``)  +0.941          +0.155
+======== ============================ =============== ===============
+
+The table gives routed minus estimated arrival. At 09e656a the router had
+put 182 of the clock's 244 mm on Metal2 and Metal3 (2.5 and 1.5 ohm/um):
+Metal2 85,079 um, Metal3 96,969, Metal4 34,612, Metal5 25,645 and
+TopMetal1 1,439. Of the 239 routed hold misses between registers at the
+fast corner, the skew that the estimate did not see explains 238.
+
+Commit d997075 routes the stacked top's clock nets on Metal4 to TopMetal1
+and keeps the tree's double spacing on its 117 trunk nets (every net that
+had it). Its global route had no overflow (3,699,295 um of wire against
+3,699,036 at b13b319),
+and the routed layout read -0.155 / -0.192 ns with 23 hold misses at the
+fast corner against 331. What is left lies mostly in the peak check and
+the map registers at the die's south edge (up to +0.50 ns at slow).
+
+9 aclk against clk
+==================
+
+On the tree estimate of 09e656a the ``aclk`` registers arrived 0.09 ns
+after the ``clk`` ones at the slow corner (2.799 against 2.711 ns). At
+its sign-off ``aclk`` led by 0.28 ns (2.929 against 3.212 ns), because the
+routed ``clk`` tree was slow (section 8), not the ``aclk`` tree, which is
+mostly the cells of its delay chain (+0.13 ns routed). With the clock on
+the upper layers the route ECO of d997075 read ``aclk`` 0.016 ns ahead of
+``clk``, and sign-off 2.808 against 2.833 ns. No change of its own was
+made.
+
+10 Detailed-route violations and the band
+=========================================
+
+Commit b13b319's route was run again on its global route. It repeated the
+first attempt's counts iteration by iteration (18,294, 8,362, 7,100, 524
+... 50 at iteration 19), and the first attempt had held 13 violations
+through 27 iterations after its antenna round, so it was stopped at
+iteration 22. Its last report named only Metal5 shorts between signal
+wires and the map macros' Metal5 stripes, over banks 1 and 2 at x 3,665
+to 3,729 um.
+
+The d997075 route went from 20,627 violations to 1 at iteration 32 and
+ended its first pass with 2. Every later pass of the stage (the antenna
+rounds and the ECO's reroute) cleared its own violations down to the same
+2 and then ran to iteration 60 without change. Both are Metal5 shorts to
+``VDD`` at y 892.42 um, over bank 2, on nets ``_07104_`` and ``_06963_``.
+Each joins a cell in the channel between banks 2 and 3 (y about 947 um)
+to one in the channel between banks 0 and 1 (y about 430 um) at x 3,727
+to 3,785 um, right under a TopMetal1 strap, so the router came down
+through the stripes on Metal5. The stage took 4,626 s and failed on
+them.
+
+A TopMetal1 reserve of 0.15 over the map column, to keep such nets off
+it, was tried on the same tree database: the global route's wire grew
+from 3,699,295 to 4,143,931 um, setup at global route fell from -0.729
+to -0.954 ns, and it was stopped before its repair ended.
+
+A second fix removed, in the route ECO, the wires of the nets that its
+reroute left in violation and routed them again from a new global route.
+On the same database the first round routed ``_07104_`` and ``_06963_``
+again and left 8 violations (58 at its first iteration, 7 at its 52nd):
+the same two shorts and six more of the same kind on neighbouring nets
+(``u_map.g_bank[3].read_reg[52]`` and ``[53]``, ``net9083``) over banks
+1 and 2 at x 3,698 to 3,770 um. The second round on those 8 nets started
+at 297, was at 126 after 18 iterations and was stopped. The change was
+taken out of the flow again.
+
+The band routed clean in every run. Its worst level cut, broken down by
+the units that its nets join (scripts/band_cut.tcl, 09e656a), is given in
+the next table for the placed and the routed database. Nets that join only
+the map's cells are the largest share, so map gates sit in the band.
+
+============================ ===================== =====================
+units joined                 placed, y 1,157.6 um  routed, y 477.6 um
+============================ ===================== =====================
+``u_map`` only               208                   180
+``u_regs`` only              under 8               152
+``u_peak`` only              9                     87
+``u_track`` only             84                    27
+one branch only              31 to 8 each          77 (``u_branch0``)
+a branch and ``u_psum``      16, 15, 12            36
+a branch and ``u_track``     27, 18                30
+other sets                   the rest              the rest
+total                        713                   788
+============================ ===================== =====================
+
+Both are inside the budget of 961 that the specification now derives from
+the global router's capacity (section 8.1 of the specification).
+
+11 Sign-off timing of the d997075 ECO
+=====================================
+
+The ECO database that the failed stage left (eco_failed.odb, with the two
+shorts) was finished to GDS and views by hand, and ``signoff run
+signoff/stilt_acq.toml --only slack,clocks,electrical`` was run on it:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  electrical   capacitance/func/slow: 2 pins over; worst
+                       place9133/X 304.5 fF (at most 300), place9134/X 302 fF
+    figures: setup_slack_ns=0.10925 hold_slack_ns=0.10909
+
+Port skew was 0.372 ns (0.5 allowed) with ``clk`` at 2.833 ns and
+``aclk`` at 2.808 ns, and the clock slew 49.7 ps. The two capacitance
+misses are again nets from one map channel to the other, longer once
+routed. The ECO's late electrical round, which runs after the reroute,
+was not reached, because the stage stopped on the two shorts first.
+
+12 State of the stacked top
+===========================
+
+Routing the clock on the upper layers closed the top's timing classes:
+on the d997075 ECO database sign-off's slack and clocks checks pass, with
+setup +0.109 ns, hold +0.109 ns and port skew 0.372 ns. What stands
+between the stacked top and SIGNOFF PASS is the class of detailed-route
+violations over the map column: two Metal5 shorts between signal jogs and
+the map macros' Metal5 straps, on nets that run from one map pair's
+channel to the other's under a TopMetal1 strap. Two fixes of that class
+are recorded as failing above (the TopMetal1 reserve over the map column
+and the ECO's reroute of the nets). A third, the map macros' Metal5
+straps at a 48 um pitch in place of 24 um in the stacked top, so that
+the router's jogs between TopMetal1 tracks find room, was started from
+the grid stage of the d997075 database when this record was written, and
+its result is not in it. The two capacitance misses of section 11 await
+the ECO's late electrical round, which runs once the reroute is clean.
+
+The strip's sign-off in this session's clean clone of commit d997075
+(``make signoff OUTLINE=stacked``) equalled the 09e656a strip's figures,
+and ``signoff run signoff/acq_branch.toml --record`` on it gave SIGNOFF
+PASS. runs/signoff.csv keeps the two-row figures until the stacked top
+signs off too. The clone's top flow was stopped, since it repeated the
+development build's.
+
+Stage times of the d997075 top (8 threads): place 144 s, global route
+116 s, and 4,626 s for the route stage, which ended on the two shorts.
+Every detailed-route pass of that stage (the first, three antenna rounds
+and the ECO's reroute) went to iteration 60 on the same two violations.
+The routed top of that database is pictured in
+stilt_acq_stacked_d997075_route.png (flow/route_picture.py on the GDS
+finished from the ECO database).

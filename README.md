@@ -74,10 +74,25 @@ through hold cells that the route ECO placed) and port skew by 0.460 ns
 top's full sign-off did not run (runs/stilt_acq_stacked.rst, section 5).
 Commit b13b319 gives the west column a clock tree of its own, which the
 tree stage's estimate balances with the rest (2.611 against 2.665 ns),
-and keeps the route ECO's hold cells off setup paths. Its global route
-has no overflow and repairs to -0.043 / +0.052 ns, but
-its detailed route had not finished in this session, so the stacked top's
-sign-off with these changes was not reached.
+and keeps the route ECO's hold cells off setup paths. Its detailed route
+repeated a first attempt that held 13 Metal5 shorts over the map macros,
+and was stopped.
+
+The routed clock of 09e656a arrived 0.27 ns (fast) and 0.49 ns (slow)
+later than the tree stage's estimate, unevenly, because the router put
+three quarters of it on Metal2 and Metal3; that skew explains 238 of its
+239 routed hold misses between registers, and the 0.28 ns by which
+`aclk` led `clk` at sign-off. Commit d997075 routes the stacked top's
+clock on Metal4 to TopMetal1 with the trunk at double spacing. On its ECO
+database sign-off's slack and clocks checks pass (setup +0.109 ns, hold
++0.109 ns, port skew 0.372 ns, `clk` 2.833 ns and `aclk` 2.808 ns), but
+the route leaves two Metal5 shorts to the map macros' straps, on nets
+from one map pair's channel to the other's under a TopMetal1 strap, and
+two nets 1.5% over the capacitance limit that the ECO's late round would
+take once the reroute is clean. A TopMetal1 reserve over the map column
+and a reroute of the nets in the ECO did not clear the shorts; wider
+Metal5 strap spacing over the map macros is the next fix
+(runs/stilt_acq_stacked.rst, sections 8 to 12).
 
 The two-row outline stays the default and release 1.2 the layout of
 record until both stacked levels sign off from a clean checkout.
@@ -155,11 +170,11 @@ Closed:
   two-row dies.
 
 Open (signoff/pending):
-- The stacked outline is not signed off: its top missed setup and port
-  skew at commit 09e656a, and the fixes of commit b13b319 were not routed
-  to the end in this session (section "Stacked outline"). No release 2.0
-  was made. The band's crossing count (about 680) stays over its budget
-  (545) although the band routes.
+- The stacked outline is not signed off: its strip signs off, and its
+  top's timing passes sign-off on the d997075 ECO database, but its route
+  leaves two Metal5 shorts over the map macros (section "Stacked
+  outline"). No release 2.0 was made, and runs/signoff.csv holds the
+  two-row figures.
 - `stilt_acq` is not signed off, so the design is not signed off: the die
   area misses its goal (8,898,293 um2 against 8,125,000 um2), and the top's
   utilization is 36.4% against 50%. Three floorplans at the goal did not
