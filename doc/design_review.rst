@@ -435,9 +435,9 @@ C3   moderate With Metal4 and TopMetal1 at no        Open. A TopMetal1 reserve o
               iterations was a Metal5 short to a map route) and a reroute of the    10 and 12).
               macro's Metal5 stripe, over banks 1    nets in the ECO (2 shorts
               and 2 under a TopMetal1 strap, on nets became 8, then 126) failed.
-              from one map pair's channel to the     Wider Metal5 strap spacing
-              other's. The band itself routed clean. over the map macros is the
-                                                     next fix.
+              from one map pair's channel to the     Metal5 straps over the map
+              other's. The band itself routed clean. macros at 48 um are being
+                                                     tried.
 C4   moderate ``make signoff`` stopped at the        Every step after the branch's  ``make -n signoff`` at both
               branch's ``record`` check, so the      flow runs, the target lists    outlines; a stubbed run with
               top's sign-off and the project checks  the failed steps and exits     failing steps.

@@ -88,7 +88,8 @@ block_env_stilt_acq := TOP_OUTLINE=$(TOP_OUTLINE) BLOCK_LEFS="$(branch_lef)" \
   BLOCK_LIBS_fast="$(branch_top_views)/acq_branch_fast.lib"
 
 openroad_env = env LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) THREADS=$(FLOW_THREADS) \
-  SDC_FILE=$(SDC_$(1)) $(outline_env) $(block_env_$(1))
+  SDC_FILE=$(SDC_$(1)) $(outline_env) $(block_env_$(1)) \
+  $(if $(SRAM_STRAP_PITCH),SRAM_STRAP_PITCH=$(SRAM_STRAP_PITCH))
 
 common_scripts := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/common.tcl \
   $(if $(filter stacked,$(OUTLINE)),$(FLOW_DIR)/stilt_acq/row_channels.tcl)

@@ -394,19 +394,25 @@ was not reached, because the stage stopped on the two shorts first.
 ===========================
 
 Routing the clock on the upper layers closed the top's timing classes:
-on the d997075 ECO database sign-off's slack and clocks checks pass, with
-setup +0.109 ns, hold +0.109 ns and port skew 0.372 ns. What stands
+on the d997075 ECO database sign-off's slack and clocks checks pass,
+with setup +0.109 ns, hold +0.109 ns and port skew 0.372 ns. What stands
 between the stacked top and SIGNOFF PASS is the class of detailed-route
-violations over the map column: two Metal5 shorts between signal jogs and
-the map macros' Metal5 straps, on nets that run from one map pair's
+violations over the map column: two Metal5 shorts between signal jogs
+and the map macros' Metal5 straps, on nets that run from one map pair's
 channel to the other's under a TopMetal1 strap. Two fixes of that class
 are recorded as failing above (the TopMetal1 reserve over the map column
 and the ECO's reroute of the nets). A third, the map macros' Metal5
-straps at a 48 um pitch in place of 24 um in the stacked top, so that
-the router's jogs between TopMetal1 tracks find room, was started from
-the grid stage of the d997075 database when this record was written, and
-its result is not in it. The two capacitance misses of section 11 await
-the ECO's late electrical round, which runs once the reroute is clean.
+straps at a 48 um pitch in place of 24 um (``SRAM_STRAP_PITCH=48`` on
+the flow's command line), so that the router's jogs between TopMetal1
+tracks find room, was started from the grid stage of the d997075
+database. Its placement gave d997075's figures (+0.467 / -0.639 ns), and
+its global route repaired to -0.072 / +0.050 ns with no overflow. Its
+first detailed-route pass fell faster (62 violations at iteration 5,
+against 350) but stayed between 31 and 89 from iteration 11 to 29, where
+d997075 had 1 to 4 from iteration 22. It was still running when this
+record was written, so whether it clears the class is not known. The two
+capacitance misses of section 11 await the ECO's late electrical round,
+which runs once the reroute is clean.
 
 The strip's sign-off in this session's clean clone of commit d997075
 (``make signoff OUTLINE=stacked``) equalled the 09e656a strip's figures,

@@ -36,7 +36,13 @@ add_pdn_connect -grid branch -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_*} -grid_over_boundary \
   -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer Metal5 -width 1.80 -pitch 24.0 -offset 4.0
+# SRAM_STRAP_PITCH widens the straps' spacing for trials over the stacked
+# top's map column (runs/stilt_acq_stacked.rst, section 12)
+set sram_strap_pitch 24.0
+if {[info exists ::env(SRAM_STRAP_PITCH)]} {
+  set sram_strap_pitch $::env(SRAM_STRAP_PITCH)
+}
+add_pdn_stripe -grid sram -layer Metal5 -width 1.80 -pitch $sram_strap_pitch -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

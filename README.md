@@ -91,7 +91,7 @@ from one map pair's channel to the other's under a TopMetal1 strap, and
 two nets 1.5% over the capacitance limit that the ECO's late round would
 take once the reroute is clean. A TopMetal1 reserve over the map column
 and a reroute of the nets in the ECO did not clear the shorts; wider
-Metal5 strap spacing over the map macros is the next fix
+Metal5 strap spacing over the map macros is being tried
 (runs/stilt_acq_stacked.rst, sections 8 to 12).
 
 The two-row outline stays the default and release 1.2 the layout of
