@@ -408,7 +408,7 @@ S18  note     The loop's legs each cross 2.9 mm.     None: each leg fits one    
 The records of the stacked top (runs 5 and 6 of its run record) were read
 for the causes of its sign-off misses. Each reading below was checked
 against the reports before anything was changed, and the run record of
-the stacked outline gives the figures (sections 8 to 12).
+the stacked outline gives the figures (sections 8 to 13).
 
 ==== ======== ====================================== ============================== ==================================
 id   severity failing case                           fix                            covered by
@@ -429,15 +429,17 @@ C2   serious  ``aclk`` port registers arrived at     None of its own: the 0.28 n
               cells on the paths between them cost   estimate the two were 0.09 ns
               1.45 ns of setup. Confirmed as a       apart, and the ECO balances
               consequence of C1.                     them again on the extraction.
-C3   moderate With Metal4 and TopMetal1 at no        Open. A TopMetal1 reserve over Route and ECO violation counts by
-              reserve, detailed routing was slow.    the map column (wire +12%,     iteration, and the band's cut
-              Read: every violation left after 40    setup -0.954 ns at global      composition (run record, sections
-              iterations was a Metal5 short to a map route) and a reroute of the    10 and 12).
-              macro's Metal5 stripe, over banks 1    nets in the ECO (2 shorts
-              and 2 under a TopMetal1 strap, on nets became 8, then 126) failed.
-              from one map pair's channel to the     Metal5 straps over the map
-              other's. The band itself routed clean. macros at 48 um are being
-                                                     tried.
+C3   moderate With Metal4 and TopMetal1 at no        The global router counted no   The top's route with the
+              reserve, detailed routing was slow.    TopMetal1 track as lost to the obstructions: 0
+              Read: every violation left after 40    2.2 um power straps, which     violations at iteration 6 of the
+              iterations was a Metal5 short to a map cover no track centre; the     first pass (d997075: 2 after 60).
+              macro's Metal5 stripe, over banks 1    detailed router loses 2 or 3   Fixes that failed: a region
+              and 2 under a TopMetal1 strap, on nets beside each (22%). Over the    reserve (it acted on the whole
+              from one map pair's channel to the     map column, where TopMetal1 is die), a reroute in the ECO, and
+              other's. The band itself routed clean. the only upright layer, those  Metal5 straps at 48 um (run
+                                                     tracks get routing             record, sections 10, 12 and 13).
+                                                     obstructions for the global
+                                                     router.
 C4   moderate ``make signoff`` stopped at the        Every step after the branch's  ``make -n signoff`` at both
               branch's ``record`` check, so the      flow runs, the target lists    outlines; a stubbed run with
               top's sign-off and the project checks  the failed steps and exits     failing steps.

@@ -197,6 +197,54 @@ proc macro_insts {} {
   return $macros
 }
 
+# Routing obstructions on the tracks of LAYER (upright) that the detailed
+# router cannot use beside each supply strap inside BOX (database units):
+# a track is lost where its wire would come within the layer's spacing of
+# the strap. Each obstruction spans those track centres and 0.1 um more,
+# so it stays further than a spacing from every free track's wire. Returns
+# the number of obstructions made.
+proc strap_track_obstructions {layer_name box} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set pitch [$layer getPitchX]
+  set offset [$layer getOffsetX]
+  set half [expr {[$layer getWidth] / 2}]
+  set space [$layer getSpacing]
+  set edge [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 10}]
+  lassign $box bx0 by0 bx1 by1
+  set count 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set x1 [$shape xMax]
+        set y0 [expr {max([$shape yMin], $by0)}]
+        set y1 [expr {min([$shape yMax], $by1)}]
+        if {$x1 <= $bx0 || $x0 >= $bx1 || $y1 <= $y0 || $x1 - $x0 >= [$shape yMax] - [$shape yMin]} {
+          continue
+        }
+        # Track centres strictly inside (lo, hi) are lost
+        set lo [expr {$x0 - $space - $half}]
+        set hi [expr {$x1 + $space + $half}]
+        set first [expr {int(floor(double($lo - $offset) / $pitch)) + 1}]
+        set last [expr {int(ceil(double($hi - $offset) / $pitch)) - 1}]
+        if {$last < $first} {
+          continue
+        }
+        odb::dbObstruction_create [block] $layer \
+          [expr {$offset + $first * $pitch - $edge}] $y0 [expr {$offset + $last * $pitch + $edge}] $y1
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Inside the core, on the manufacturing grid, and no overlap
 proc check_macros {} {
   set core [[block] getCoreArea]

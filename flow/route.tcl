@@ -242,6 +242,41 @@ if {$step eq "global"} {
       }
     }
     puts "Clock nets at single spacing: $leaf_nets leaf, $trunk_nets trunk nets keep the rule"
+
+    # Over the map macros TopMetal1 is the only upright layer. The global
+    # router counts a TopMetal1 track as blocked only where a power strap
+    # covers its centre line, and a 2.2 um strap on the 3.28 um pitch covers
+    # none, so it saw every track over the map column as free. The detailed
+    # router loses the two or three tracks beside each strap to its spacing,
+    # 5 of each 23 under a VDD and VSS pair (22%). In d997075's route the
+    # map column's east half (x 3,600 to 3,900 um) carried a net on every
+    # track that the detailed router could use, three nets more came down
+    # through the macro grid's Metal5 stripes, and two of those stayed
+    # shorted (runs/stilt_acq_stacked.rst, section 13). An obstruction on
+    # the tracks that each strap takes from the detailed router gives the
+    # global router the same count there. It lies a spacing and more from
+    # every free track, so the detailed router loses nothing more to it.
+    set map_box {}
+    foreach macro [macro_insts] {
+      if {[string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+        set box [$macro getBBox]
+        if {$map_box eq {}} {
+          set map_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          lassign $map_box x0 y0 x1 y1
+          set map_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+      }
+    }
+    if {$map_box eq {}} {
+      fail "no map macro found for the TopMetal1 strap obstructions"
+    }
+    set strap_obstructions [strap_track_obstructions TopMetal1 $map_box]
+    if {$strap_obstructions == 0} {
+      fail "no TopMetal1 strap found over the map column"
+    }
+    puts "TopMetal1 strap obstructions over the map column: $strap_obstructions"
   }
 
   # Congestion is judged here and stops the flow. The route is kept with

@@ -335,7 +335,8 @@ them.
 A TopMetal1 reserve of 0.15 over the map column, to keep such nets off
 it, was tried on the same tree database: the global route's wire grew
 from 3,699,295 to 4,143,931 um, setup at global route fell from -0.729
-to -0.954 ns, and it was stopped before its repair ended.
+to -0.954 ns, and it was stopped before its repair ended. (Section 13
+shows that this reserve did not stay inside the map column.)
 
 A second fix removed, in the route ECO, the wires of the nets that its
 reroute left in violation and routed them again from a new global route.
@@ -428,3 +429,74 @@ and the ECO's reroute) went to iteration 60 on the same two violations.
 The routed top of that database is pictured in
 stilt_acq_stacked_d997075_route.png (flow/route_picture.py on the GDS
 finished from the ECO database).
+
+13 The TopMetal1 tracks over the map column
+===========================================
+
+The third fix of section 12, the map macros' Metal5 straps at 48 um, was
+stopped by the end of its session after 29 iterations of its first
+detailed-route pass. Its counts by iteration were 21,305, 9,070, 7,795,
+457, 175, 62, 59, 59, 41, 40, 40, 33, 33, 33, 33, 31, 89, 80, 80, 80, 33,
+33, 33, 33, 65, 61, 61, 32 and 32, where d997075 had 1 to 4 from
+iteration 22. It did not clear the class, and its default stays 24 um.
+
+The d997075 route database was then read net by net (every signal
+wire that crosses a level line over the map column, by layer):
+
+- At y 800 um, over bank 2, 128 nets cross the column on TopMetal1 and
+  none on Metal5. At y 600 um, over bank 1, 125 cross on TopMetal1 and
+  three on Metal5 (``_06963_``, ``net9072`` and
+  ``u_map.g_bank[3].read_reg[53]``, at x 3,693 to 3,741 um). The two
+  shorts lie in the same x range (3,722 and 3,729 um, y 892.42 um).
+- Between x 3,600 and 3,900 um, the east part of the column where bank 2
+  and 3's upper read bits and the map's cross-pair gates lie, every
+  TopMetal1 track that the detailed router can use carries a net (73
+  nets). Across the whole column 128 of about 197 usable tracks are
+  taken.
+- The core's TopMetal1 straps (2.2 um, VDD and VSS alternating every
+  37.8 um) cost the detailed router two tracks beside each VDD strap and
+  three beside each VSS strap, whose offsets differ against the 3.28 um
+  track grid: 5 of each 23 tracks (22%).
+- The global router counts a TopMetal1 track as blocked only where a
+  shape covers its centre line, and a 2.2 um strap on that pitch covers
+  none: its resource table gives TopMetal1 92,970 of 92,970 with no
+  reduction. So it filled the east part of the column to a capacity 22%
+  above the detailed router's, and the detailed router had nowhere to go
+  but down through the macro grid's Metal5 stripes.
+
+That also explains why neither fix 2 nor fix 3 could work: both left the
+global router's count as it was.
+
+Fix 1 did not test a reserve over the column. On the d997075 global
+route (``global_route`` alone, no timing), ``set_global_routing_region_adjustment``
+over the map column's box on TopMetal1 at 0, 0.15 and 0.5 gave the
+router TopMetal1 resources of 92,462, 79,424 and 76,107. The column holds
+about 10,500 of them (239 tracks by 44 gcell rows), so the 13,546 that
+0.15 took came from outside the column: the reserve of section 10 acted
+on the whole die, and its wire growth is that of a die-wide reserve.
+
+Fix 4 gives the global router the detailed router's count where
+TopMetal1 is the only upright layer. Over the map column's box, each
+core strap gets a routing obstruction on TopMetal1 over exactly the
+track centres that the strap takes from the detailed router, plus
+0.1 um, so that it stands more than a spacing from every free track and
+costs the detailed router nothing (flow/common.tcl,
+``strap_track_obstructions``; flow/route.tcl). On the d997075 global
+route (30 congestion iterations, no timing) the 21 obstructions took
+TopMetal1 from 92,970 to 89,930, the wire grew from 3,684,326 to
+3,686,623 um (0.06%), neither route overflowed, and the routes crossing
+y 800 um on TopMetal1 between x 3,598 and 3,900 um fell from 72 to 62
+(guides counted by their west edge in bins of 75.6 um: at most 19 before
+and 18 after, against 18 to 19 usable tracks in a bin).
+
+The top was then built again from the floorplan with the obstructions
+(8 threads). Placement and the tree stage gave d997075's figures again
+(+0.467 / -0.639 ns placed, -0.531 / +0.088 ns at the tree), and the
+21 obstructions took the global router's TopMetal1 from 92,970 to
+89,930 with no overflow, 3,709,274 um of wire, and setup and hold at
+global route of -0.830 / -0.002 ns, repaired to +0.239 / +0.058 ns
+(d997075: -0.072 / +0.017 ns). The detailed route's first pass went
+20,712, 8,714, 7,912, 379, 7 and 0 violations in its first six
+iterations, and each antenna round's reroute ended at 0 too (3,644 to 0
+in seven iterations, 84 to 0 in four): ``FIGURES route drc 0``, with
+setup -0.075 ns and hold -0.121 ns routed, before the ECO.
