@@ -53,10 +53,10 @@ test: model-test bench
 # project's checks run beside the top's sign-off.
 BRANCH_JOBS ?= 7
 
-# Sign-off reports of a level, the stacked outline's in
-# build/signoff/stacked_NAME
-signoff_dir = build/signoff/$(if $(filter two_row,$(OUTLINE)),,$(OUTLINE)_)$(1)
-signoff_out = $(if $(filter two_row,$(OUTLINE)),,--out $(call signoff_dir,$(1)))
+# Sign-off reports of a level, the two-row outline's in
+# build/signoff/two_row_NAME
+signoff_dir = build/signoff/$(if $(filter stacked,$(OUTLINE)),,$(OUTLINE)_)$(1)
+signoff_out = $(if $(filter stacked,$(OUTLINE)),,--out $(call signoff_dir,$(1)))
 
 signoff_steps  := signoff-branch flow-top signoff-top project-checks ir-levels
 signoff_failed  = $(BUILD_ROOT)/signoff_failed.txt
@@ -101,8 +101,10 @@ project-checks:
 	exit $$status
 
 # The floorplan check of both placed levels, the top's even when the
-# branch's fails. The two-row top's die area, utilization and crossings
-# are listed misses (signoff/pending). The stacked top has none.
+# branch's fails. The stacked top (the default) has no listed miss. The
+# two-row top (OUTLINE=two_row) keeps release 1.2's misses, die area,
+# utilization and crossings (runs/release_1.2.rst; its crossings stay in
+# signoff/pending).
 floorplan_listed_two_row := die_area utilization crossings
 floorplan_listed_stacked :=
 

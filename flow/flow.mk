@@ -5,20 +5,19 @@
 LEVEL       ?= acq_branch
 FLOW_THREADS ?= 8
 
-# The outline of both levels (flow/outline.tcl): two_row, the layout of
-# release 1.2, or stacked, the branch strips at the outline goal, which
-# builds in build/stacked. The stacked outline becomes the default once
-# both of its levels sign off.
-OUTLINE     ?= two_row
+# The outline of both levels (flow/outline.tcl): stacked, the branch strips
+# at the outline goal (release 2.0's layout), or two_row, the layout of
+# release 1.2, which builds in build/two_row.
+OUTLINE     ?= stacked
 ifeq ($(filter two_row stacked,$(OUTLINE)),)
 $(error OUTLINE is two_row or stacked, not $(OUTLINE))
 endif
 ifeq ($(OUTLINE),stacked)
-BUILD_ROOT  ?= build/stacked
+BUILD_ROOT  ?= build
 outline_env := OUTLINE=stacked
 floorplan_script := floorplan_stacked.tcl
 else
-BUILD_ROOT  ?= build
+BUILD_ROOT  ?= build/two_row
 outline_env :=
 floorplan_script := floorplan.tcl
 endif

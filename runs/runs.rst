@@ -222,6 +222,30 @@ stilt_acq   TopMetal1 reserve     -0.954    -71.13    -0.002    0          --   
             global route
 acq_branch  stacked, clean-clone  +0.347    0         +0.075    --         0     401,529      SIGNOFF FAIL (record),
             run of d997075                                                                    SIGNOFF PASS with --record
+stilt_acq   Metal5 straps over    -0.072    -0.072    +0.050    0          32    --           stilt_acq_stacked.rst
+            the map macros at 48                                                              (32 after 29 iterations
+            um, global route and                                                              of the first pass),
+            repair; first route                                                               stopped with its session
+            pass
+stilt_acq   TopMetal1 strap       +0.239    0         +0.058    0          --    --           stilt_acq_stacked.rst
+            obstructions over the
+            map column, global
+            route and repair,
+            3cf2e00
+stilt_acq   route, 3cf2e00        -0.075    -0.106    -0.121    --         0     --           stilt_acq_stacked.rst
+stilt_acq   ECO after its late    -0.109    -0.228    +0.074    --         0     --           stilt_acq_stacked.rst
+            electrical round,
+            3cf2e00
+stilt_acq   sign-off, development +0.027    0         +0.106    --         0     564,050      SIGNOFF FAIL (goals: the
+            build of 3cf2e00                                                                  die-area row of
+                                                                                              signoff/pending, which
+                                                                                              the run read before it
+                                                                                              was removed); every
+                                                                                              other check passed
+acq_branch  sign-off, development +0.347    0         +0.075    --         0     401,530      SIGNOFF PASS, --record
+            build of d997075
+            (unchanged in
+            3cf2e00)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

@@ -428,7 +428,7 @@ if {$level eq "acq_branch"} {
 set outline_option [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : ""}]
 set outline_seen [expr {$outline ne ""}]
 if {!$outline_seen} {
-  set outline [expr {$outline_option eq "stacked" ? "stacked" : "two_row"}]
+  set outline [expr {$outline_option eq "two_row" ? "two_row" : "stacked"}]
 }
 
 # Stacked outline targets

@@ -5,7 +5,7 @@
 include = "signoff/acq_branch.limits.toml"
 design  = "designs/acq_branch.json"
 
-# The outline's build folder: -D build=build/stacked for OUTLINE=stacked
+# The outline's build folder: -D build=build/two_row for OUTLINE=two_row
 [vars]
 build = "build"
 

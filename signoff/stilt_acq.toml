@@ -17,7 +17,7 @@ related_clocks = [["clk", "aclk"]]
 # the placed branch's abstract instead, as CI does before routing.
 [vars]
 branch_views = "build/acq_branch/views"
-# The outline's build folder: -D build=build/stacked for OUTLINE=stacked,
+# The outline's build folder: -D build=build/two_row for OUTLINE=two_row,
 # with branch_views under it
 build = "build"
 

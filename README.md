@@ -50,14 +50,15 @@ the project's checks ran inside `make signoff`.
 
 ## Stacked outline
 
-`OUTLINE=stacked` builds a derivative floorplan of both levels at the
-outline goal (specification, section 8.1), in build/stacked. The four
-branches are strips of 2,895.36 x 483.84 um stacked from the south, a
-35.04 um west column holds the sample pipe, and one east column holds the
-band, the map column and the AXI strip. The top's die is 4,014.24 x
-2,007.18 um (8,057,302 um2, 49.2% of the area left to the top at the
-floorplan), inside the goal. Three variants were built and judged at
-global route (runs/stilt_acq_stacked.rst):
+The stacked outline is the default of every flow and sign-off target;
+`OUTLINE=two_row` builds release 1.2's
+layout in build/two_row. The four branches are strips of 2,895.36 x
+483.84 um stacked from the south, a 35.04 um west column holds the sample
+pipe, and one east column holds the band, the map column and the AXI
+strip (specification, section 8.1). The top's die is 4,014.24 x 2,007.18
+um (8,057,302 um2, 49.2% of the area left to the top at the floorplan),
+inside the goal. Three floorplan variants were built and judged at global
+route (runs/stilt_acq_stacked.rst):
 
 | variant | strip | top |
 |---|---|---|
@@ -65,37 +66,36 @@ global route (runs/stilt_acq_stacked.rst):
 | 2, power stores end to end along the strip's south edge | routes with no overflow and signs off | best 1,849, not converging |
 | 3, map pairs' gap closed, band's upright layers derated less at global route | as variant 2 | no overflow; routed with 0 DRC |
 
-The clean-clone run of commit 09e656a, which made the stacked outline
-the default, signed off the strip (SIGNOFF PASS with `--record`: setup
-+0.347 ns, hold +0.075 ns) and routed the top with 0 DRC, but the top's
-sign-off timing checks missed setup by 0.761 ns (AXI request paths
-through hold cells that the route ECO placed) and port skew by 0.460 ns
-(the west column's sample registers 0.96 ns after the mean), so the
-top's full sign-off did not run (runs/stilt_acq_stacked.rst, section 5).
-Commit b13b319 gives the west column a clock tree of its own, which the
-tree stage's estimate balances with the rest (2.611 against 2.665 ns),
-and keeps the route ECO's hold cells off setup paths. Its detailed route
-repeated a first attempt that held 13 Metal5 shorts over the map macros,
-and was stopped.
+The top's closure then took three causes, each found in the reports
+(runs/stilt_acq_stacked.rst, sections 5 to 13; design review, section 7):
 
-The routed clock of 09e656a arrived 0.27 ns (fast) and 0.49 ns (slow)
-later than the tree stage's estimate, unevenly, because the router put
-three quarters of it on Metal2 and Metal3; that skew explains 238 of its
-239 routed hold misses between registers, and the 0.28 ns by which
-`aclk` led `clk` at sign-off. Commit d997075 routes the stacked top's
-clock on Metal4 to TopMetal1 with the trunk at double spacing. On its ECO
-database sign-off's slack and clocks checks pass (setup +0.109 ns, hold
-+0.109 ns, port skew 0.372 ns, `clk` 2.833 ns and `aclk` 2.808 ns), but
-the route leaves two Metal5 shorts to the map macros' straps, on nets
-from one map pair's channel to the other's under a TopMetal1 strap, and
-two nets 1.5% over the capacitance limit that the ECO's late round would
-take once the reroute is clean. A TopMetal1 reserve over the map column
-and a reroute of the nets in the ECO did not clear the shorts; wider
-Metal5 strap spacing over the map macros is being tried
-(runs/stilt_acq_stacked.rst, sections 8 to 12).
+- The west column's sample registers missed port skew by 0.46 ns: the
+  column has its own clock tree since commit b13b319.
+- The routed clock arrived 0.27 ns (fast) and 0.49 ns (slow) later than
+  the tree stage's estimate, unevenly, because the router put three
+  quarters of it on Metal2 and Metal3; that explained 238 of 239 routed
+  hold misses. Since commit d997075 the top's clock routes on Metal4 to
+  TopMetal1 with the trunk at double spacing.
+- Two Metal5 shorts over the map macros stayed through every pass of the
+  router. Over the map column TopMetal1 is the only upright layer, and
+  the global router counted none of its tracks as lost to the 2.2 um
+  power straps, which cover no track centre, while the detailed router
+  loses two or three beside each (22%). Since commit 3cf2e00 those tracks
+  carry routing obstructions over the map column. Three other fixes had
+  failed first (a region reserve that acted on the whole die, a reroute in
+  the ECO, and Metal5 straps at 48 um).
 
-The two-row outline stays the default and release 1.2 the layout of
-record until both stacked levels sign off from a clean checkout.
+On the development build of commit 3cf2e00 the top's detailed route
+reached 0 violations at the sixth iteration, the route stage took
+2,485 s, and every sign-off check of the top passed (setup +0.027 ns,
+hold +0.106 ns, port skew 0.260 ns against 0.5); its run failed only on the
+pending die-area row, which was then removed because nothing fails
+under it. The strip gives SIGNOFF PASS (setup +0.347 ns, hold
++0.075 ns). runs/signoff.csv holds both stacked levels' figures, written
+by `signoff run --record` on that build.
+
+Release 2.0 is made by a release run of `make signoff` in a clean clone;
+until its record is in runs/, release 1.2 stays the layout of record.
 
 ## Release 1.2
 
@@ -170,24 +170,15 @@ Closed:
   two-row dies.
 
 Open (signoff/pending):
-- The stacked outline is not signed off: its strip signs off, and its
-  top's timing passes sign-off on the d997075 ECO database, but its route
-  leaves two Metal5 shorts over the map macros (section "Stacked
-  outline"). No release 2.0 was made, and runs/signoff.csv holds the
-  two-row figures.
-- `stilt_acq` is not signed off, so the design is not signed off: the die
-  area misses its goal (8,898,293 um2 against 8,125,000 um2), and the top's
-  utilization is 36.4% against 50%. Three floorplans at the goal did not
-  reach a global route without overflow, and neither did three
-  rearranged map columns after them: channel B level with the spine
-  (best 1,613 overflow with the tried per-pair gates and 10,536 without,
-  not converging), the AXI pins under `u_branch3`
-  (7,433) and pair A alone south of channel B (4,836 on the placed
-  database). What is left lies on north-south wires over the map macros'
-  east ends, between the two pairs and their shared readers, and moving a
-  reader moves its wires to another cut. The spine's mouth carries 409 to
-  533 nets against 325 in every arrangement. Release 1.2 stays the layout
-  of record (runs/stilt_acq_map_column.rst).
+- Release 2.0, the stacked layout, has not been made yet: its release run
+  of `make signoff` in a clean clone is the next step (section "Stacked
+  outline"). Until its record lands, release 1.2 stays the layout of
+  record, and release 1.2's top is not signed off: its die area
+  (8,898,293 um2) misses the goal of 8,125,000 um2 and its utilization is
+  36.4% against 50%. Six two-row floorplans at the goal did not reach a
+  global route without overflow (runs/stilt_acq_outline.rst,
+  runs/stilt_acq_map_column.rst); the stacked outline is the answer to
+  that.
 - The map's clock gates split per pair (review finding M3) were written
   and tried: the locked testbench passed, and at the goal they cut the
   corridor's load by about 150 nets, but at the routed outline the
@@ -198,8 +189,9 @@ Open (signoff/pending):
   400). The stacked top's band (678 to 713 nets) is inside its budget of
   961, which the specification (section 8.1) derives from the global
   router's capacity at the flow's reserves. `make signoff` runs the check
-  on both placed levels at either outline, with the two-row top's
-  crossings, die area and utilization as listed misses (signoff/pending).
+  on both placed levels at either outline; at `OUTLINE=two_row` the top's
+  crossings (signoff/pending), die area and utilization (release 1.2's
+  misses) print MISS and do not fail it.
 - Placement regions for the top's units are not used: the global placer
   counts every placement blockage against each region and diverges
   (GPL-0304), and with the blockages lifted the unit labels split
@@ -244,7 +236,7 @@ Verilator. Other targets:
 | `make flat-timing ir-levels` | flat timing across the levels and IR drop added across them |
 | `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, the project's own checks and the view load test, then IR drop across the levels; after the branch's flow every step runs even where an earlier one failed, and the target ends with the list of failed steps and exits non-zero if there is one |
 | `make signoff-fast` | `signoff run` of sources, bench, coverage and mutants at both levels |
-| `OUTLINE=stacked` | on any flow or sign-off target, the stacked outline in build/stacked (sign-off reports in build/signoff/stacked_NAME, the project's checks' work in build/stacked/checks and build/stacked/postroute); the default is `two_row`, release 1.2's layout |
+| `OUTLINE=two_row` | on any flow or sign-off target, release 1.2's two-row outline in build/two_row (sign-off reports in build/signoff/two_row_NAME, the project's checks' work in build/two_row/checks and build/two_row/postroute); the default is `stacked`, the outline at the goal |
 
 Tools: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and
 OpenSTA, KLayout, Python 3 with NumPy, the IHP SG13G2 and sky130 kits under
