@@ -507,8 +507,28 @@ proc upsize_electrical_misses {margin} {
   return $count
 }
 
+# --------------------------------------------------------------------------
+# Setup after the reroute (top)
+# --------------------------------------------------------------------------
+
+# Setup repair runs on the estimate, ahead of legalization and the
+# reroute. On the stacked top (commit 3cf2e00) the ECO's repair read
+# -0.192 ns, legalization moved cells up to 175 um, and the routed top
+# read -0.109 ns on an aclk request through the register read mux, whose
+# sg13g2_buf_1 repeaters drove 104 to 115 fF. Sign-off read +0.043 ns on
+# that path, flat timing on the flow's extraction -0.109 ns. Where routed
+# setup is under the margin, drivers on the failing paths are sized up in
+# place, and the changed nets are routed again with the electrical round.
+set late_setup_margin 0.05
+set test_inputs [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_inputs
+set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+unset_case_analysis $test_inputs
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
-if {$level ne "acq_branch" && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+set late_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set late_setup [expr {$routed_setup < $late_setup_margin}]
+if {$level ne "acq_branch" && ($late_electrical || $late_setup)} {
   set routed_masters [dict create]
   foreach inst [[block] getInsts] {
     dict set routed_masters [$inst getName] [[$inst getMaster] getName]
@@ -520,7 +540,16 @@ if {$level ne "acq_branch" && [sta::max_slew_violation_count] + [sta::max_capaci
     }
   }
   global_route -start_incremental
-  upsize_electrical_misses 5
+  if {$late_setup} {
+    set_case_analysis 0 $test_inputs
+    repair_timing -setup -setup_margin $late_setup_margin -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 10
+    unset_case_analysis $test_inputs
+    slack_line eco_sized $eco_figures
+  }
+  if {$late_electrical} {
+    upsize_electrical_misses 5
+  }
   lassign [legalize_changed] changed farthest
   set handle [open $eco_figures a]
   puts $handle [format "after the reroute: %d cells changed, farthest move %.1f um" [llength $changed] $farthest]

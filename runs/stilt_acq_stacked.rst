@@ -500,3 +500,44 @@ global route of -0.830 / -0.002 ns, repaired to +0.239 / +0.058 ns
 iterations, and each antenna round's reroute ended at 0 too (3,644 to 0
 in seven iterations, 84 to 0 in four): ``FIGURES route drc 0``, with
 setup -0.075 ns and hold -0.121 ns routed, before the ECO.
+
+The ECO then repaired hold (+0.100 ns on the estimate), legalized 459
+new or resized cells (farthest move 174.7 um), routed the changed nets
+again with 0 violations, and its late electrical round resized five
+drivers and routed them again with 0 violations: ``FIGURES eco_late
+setup -0.109 ns hold 0.074 ns``. The route stage took 2,485 s, against
+4,626 s for d997075's, which failed.
+
+``signoff run --record`` on this build passed every check of both
+levels, except that the top's run read the die-area row of
+signoff/pending before it was removed and so failed ``goals`` on it
+(nothing failed under the row). The figures:
+
+.. code-block:: text
+
+    stilt_acq   setup +0.027 ns (u_core_reset.chain[7]_reg to the peak
+                check's result clock gate), hold +0.106 ns, port skew
+                0.260 ns (clk, slow) and 0.119 ns (aclk), clock slew
+                49.8 ps, die 8,057,302 um2, 70.51 mW, DRC and LVS clean
+    acq_branch  SIGNOFF PASS, setup +0.347 ns, hold +0.075 ns
+
+Flat timing on the same build (``make flat-timing``) failed at func/slow
+with the branches by their netlist: setup -0.109 ns on ``req_raddr[2]``
+(``aclk``) to ``rdata[7]`` (``clk``), the register read mux, where
+sign-off read +0.043 ns. Flat timing reads the flow's own extraction
+(views SPEF), as the ECO's figures do, and sign-off its own, so the
+flat check sees what the ECO left. Every other corner and mode passed
+(hold at func/fast +0.037 ns, on a branch's ``psum_data`` into the
+top's adder).
+
+The path runs through placement and fanout repeaters of
+``sg13g2_buf_1`` that drive 104 to 115 fF, and an ``sg13g2_a221oi_1``
+at a 1.36 ns slew. The ECO's setup repair ran on the estimate, ahead of
+legalization and the reroute, and nothing repaired setup on the routed
+extraction. On this build's ECO database, with its routed extraction, a
+scratch session of ``repair_timing -setup`` limited to sizing up and pin
+swaps (margin 0.05 ns, no buffering, cloning or removal) resized six
+cells and swapped two pins' inputs and read setup +0.061 ns before any
+reroute, with hold unchanged at +0.074 ns. The ECO now runs that step
+after its reroute wherever routed setup is under 0.05 ns, and routes the
+changed nets again together with the late electrical round.
