@@ -246,6 +246,10 @@ acq_branch  sign-off, development +0.347    0         +0.075    --         0    
             build of d997075
             (unchanged in
             3cf2e00)
+stilt_acq   ECO with routed setup +0.040    0         +0.074    --         0     --           stilt_acq_stacked.rst
+            sizing, 269c87c
+stilt_acq   sign-off, development +0.220    0         +0.106    --         0     564,080      SIGNOFF PASS, --record
+            build of 269c87c
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

@@ -541,3 +541,14 @@ cells and swapped two pins' inputs and read setup +0.061 ns before any
 reroute, with hold unchanged at +0.074 ns. The ECO now runs that step
 after its reroute wherever routed setup is under 0.05 ns, and routes the
 changed nets again together with the late electrical round.
+
+The route stage was run again with that step on the same global route
+(8 threads). It repeated the first run's counts and figures up to the
+ECO's reroute (``FIGURES eco setup -0.110 ns``). The new step resized
+drivers on the failing paths in place (``FIGURES eco_sized setup 0.077
+ns``), the electrical round resized the same five drivers as before, and
+the 10 changed cells (farthest move 5.2 um) were routed again with 0
+violations: ``FIGURES eco_late setup 0.040 ns hold 0.074 ns``. The
+route stage took 2,814 s. Flat timing at func/slow and func/fast on this
+build passed: setup +0.022 ns (inside ``u_branch3``'s pilot wipe-off) and
++0.040 ns with the branches by their Liberty view, hold +0.037 ns.

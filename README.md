@@ -86,13 +86,16 @@ The top's closure then took three causes, each found in the reports
   the ECO, and Metal5 straps at 48 um).
 
 On the development build of commit 3cf2e00 the top's detailed route
-reached 0 violations at the sixth iteration, the route stage took
-2,485 s, and every sign-off check of the top passed (setup +0.027 ns,
-hold +0.106 ns, port skew 0.260 ns against 0.5); its run failed only on the
-pending die-area row, which was then removed because nothing fails
-under it. The strip gives SIGNOFF PASS (setup +0.347 ns, hold
-+0.075 ns). runs/signoff.csv holds both stacked levels' figures, written
-by `signoff run --record` on that build.
+reached 0 violations at the sixth iteration, and every sign-off check of
+the top passed, but flat timing on the flow's extraction missed setup by
+0.109 ns on the `aclk` request through the register read mux, which the
+ECO had repaired only on the estimate. Since commit 269c87c the ECO sizes
+up drivers on paths under 0.05 ns of routed setup after its reroute. On
+that build the top gives SIGNOFF PASS (setup +0.220 ns, hold +0.106 ns,
+port skew 0.260 ns against 0.5, die 8,057,302 um2), flat timing passes
+at func/slow and func/fast (+0.022 ns), and the strip gives SIGNOFF PASS
+(setup +0.347 ns, hold +0.075 ns). runs/signoff.csv holds both stacked
+levels' figures, written by `signoff run --record` on those builds.
 
 Release 2.0 is made by a release run of `make signoff` in a clean clone;
 until its record is in runs/, release 1.2 stays the layout of record.
