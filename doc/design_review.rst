@@ -454,8 +454,8 @@ C5   moderate The band's budget of 545 was 47% of    The budget is derived from 
                                                      959.
 C6   serious  Flat timing of the stacked top (commit The ECO sizes up drivers on    Flat timing and sign-off of the
               3cf2e00) failed setup by 0.109 ns on   paths under 0.05 ns of routed  ECO database after the step (run
-              the aclk request through the register  setup, in place, and routes    record, section 13).
-              read mux, which sign-off passed at     their nets again with the late
+              the aclk request through the register  setup, in place, and routes    record, section 13) and of the
+              read mux, which sign-off passed at     their nets again with the late release 2.0 run.
               +0.043 ns: the ECO repaired setup only electrical round.
               on the estimate, before legalization
               and the reroute.

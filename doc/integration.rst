@@ -17,18 +17,37 @@ hypothesis-map SRAMs. The SoC sees only the top. Its ports, registers and
 cycle timing are given in the Stilt-ACQ interface document, and its function
 in the Stilt-ACQ specification.
 
-The partition is signed off (SIGNOFF PASS). The top is not. Its sign-off
-run in the release run of version 1.2 (Run record: release 1.2), commit
-a29ca1b, passes every check but the die area goal: DRC, LVS, antenna, IR
-drop, power, clocks, electrical limits, setup and hold at every corner and
-mode (setup +0.229 ns, hold +0.085 ns) and the port skew limit. The die
-area misses its goal (section 5). Every view of the top in section 9 is
-taken from that layout.
+Release 2.0 is built on the stacked outline (Stilt-ACQ specification,
+section 8.1). The four branches are strips of 2,895.36 x 483.84 um stacked
+from the south. A 35.04 um west column holds the sample pipe, and one east
+column holds the band, the map column and the AXI strip. The top die is
+4,014.24 x 2,007.18 um (8,057,302 um2).
 
-The branch abstract is open on TopMetal1 between its supply straps, so that
-the top's signals can cross the branches north to south. The test pins sit
-on the south edge under the row channel between ``u_branch2`` and
-``u_branch3``.
+Compared with release 1.2, release 2.0 changes the die, the pin positions
+and the abstract at the SoC boundary. The die was 4,218.72 x 2,109.24 um
+and its keep-out 527.31 um square, against 501.79 um now. Every pin moves,
+and ``clk`` and ``rst_n`` move from the west edge to the south edge. The
+supply straps of the top's abstract change as well (sections 5, 6 and 9).
+The ports, their budgets and their cycle timing are those of release 1.2.
+An SoC floorplan made for release 1.2 must therefore be redone.
+
+Both levels are signed off in the release run of version 2.0 (Run record:
+release 2.0), commit dfa2c1f. The partition gave SIGNOFF PASS (setup
++0.347 ns, hold +0.075 ns), and so did the top: DRC, LVS, antenna, IR
+drop, power, clocks, electrical limits, setup and hold at every corner and
+mode (setup +0.220 ns, hold +0.106 ns), the port skew limit (0.260 ns
+against 0.5 ns) and the die area goal (8,057,302 um2 against at most
+8,125,000 um2). Every view in section 9 is taken from that layout.
+
+The top's sign-off times the branches by their Liberty views, so its
+slacks on paths across the branch edge rest on the models (section 10).
+Its antenna check does not cover the nets into the branch inputs, because
+the branch abstract gives no gate area.
+
+The strip's abstract obstructs every layer up to TopMetal1, so no top net
+crosses a strip. Nets between the west and east columns run along the
+three row channels between the strips. The test, clock, reset, AXI and
+``irq`` pins sit together on the south edge under the east column.
 
 2 Clocks
 ========
@@ -132,58 +151,74 @@ derated by 5% early and late. In ``func`` the sign-off holds ``scan_en`` and
 
 Each delay counts from the mean arrival of its clock at the top's
 registers, as the sign-off measures it, and not from the clock pin. At the
-slow corner of the routed layout this arrival is 2.834 ns for ``clk`` and
-3.014 ns for ``aclk`` (top sign-off, release run). Every register on a
-port path lies within 0.362 ns of it (``u_map.s1[118]`` is the farthest),
-inside the 0.5 ns allowance. The Liberty views time
-every port against its clock pin, so they include the arrival.
+slow corner this arrival is 2.826 ns for ``clk`` and 2.808 ns for ``aclk``
+(top sign-off, release 2.0). Every register on a
+port path lies within 0.260 ns of it (``u_core_reset.chain[7]`` is the
+farthest), inside the 0.5 ns allowance. The Liberty views time every port
+against its clock pin, so they include the arrival.
 
 5 Floorplan, pins and keep-out
 ==============================
 
 The top is a 2:1 rectangle. Its pin sides follow the data flow (Stilt-ACQ
-specification, section 8), as listed below. No pin is on the north edge.
+specification, section 8.1), as listed below. No pin is on the north edge.
 
 ====== ==================================================================
 edge   ports
 ====== ==================================================================
-west   samples, ``clk``, ``rst_n``, centred on the spine between the
-       branch rows
-east   ``dmd_*``, through the street between the map pairs
-south  the test ports under the row channel between ``u_branch2`` and
-       ``u_branch3``, then ``axi_*``, ``irq``, ``aclk`` and ``aresetn`` at
-       the south end of the east region
+west   samples, the 24 pins of each branch level with its strip's west
+       pin row, and ``smp_valid`` level with the middle row channel
+east   ``dmd_*``, at the east end of map channel B, between the halos of
+       banks 2 and 3
+south  under the east column, from west to east: the test ports,
+       ``clk``, ``rst_n``, ``aclk`` and ``aresetn``, then ``axi_*`` and
+       ``irq``
 ====== ==================================================================
 
-The routed layout of release 1.2 has the sizes and pin rows below. The
-pin order view gives every pin's position, clock and budget (section 9).
+The table sets the sizes and pin rows of release 2.0 against those of
+release 1.2. The release 2.0 column gives the layout of its release run. Positions are pin centres, and the pin order view gives every
+pin's position, clock and budget (section 9).
 
-============== ==========================================================
-item           routed layout
-============== ==========================================================
-die            4,218.72 x 2,109.24 um (8,898,293 um2)
-keep-out       527.31 um square, x 3,691.41 to 4,218.72 um, y 1,581.93 to
-               2,109.24 um
-west pins      99 on Metal3 at 1.26 um pitch, y 992.88 to 1,116.36 um
-east pins      111 on Metal3 at 1.26 um pitch, y 723.66 to 862.26 um
-south pins     82 test pins on Metal4 at 1.92 um pitch, x 1,482.72 to
-               1,638.24 um, and 115 AXI, clock and reset pins, x 3,131.04
-               to 3,349.92 um
-============== ==========================================================
+========== ================================ =================================
+item       release 1.2                      release 2.0
+========== ================================ =================================
+die        4,218.72 x 2,109.24 um           4,014.24 x 2,007.18 um
+           (8,898,293 um2)                  (8,057,302 um2)
+keep-out   527.31 um square, x 3,691.41 to  501.79 um square, x 3,512.45 to
+           4,218.72 um, y 1,581.93 to       4,014.24 um, y 1,505.39 to
+           2,109.24 um                      2,007.18 um
+west pins  99 on Metal3 at 1.26 um pitch,   97 on Metal3 at 1.26 um pitch,
+           y 992.88 to 1,116.36 um          in four rows of 24 at y 235.20
+                                            to 264.18, 737.52 to 766.50,
+                                            1,240.26 to 1,269.24 and
+                                            1,743.42 to 1,772.40 um, and
+                                            ``smp_valid`` at y 1,003.80 um
+east pins  111 on Metal3 at 1.26 um pitch,  111 on Metal3 at 1.26 um pitch,
+           y 723.66 to 862.26 um            y 935.34 to 1,073.94 um
+south pins 82 test pins on Metal4 at 1.92   199 on Metal4 at 1.92 um pitch,
+           um pitch, x 1,482.72 to          x 2,965.44 to 3,345.60 um, with
+           1,638.24 um, and 115 AXI, clock  the 82 test pins up to 3,120.96
+           and reset pins, x 3,131.04 to    um, ``clk``, ``rst_n``,
+           3,349.92 um                      ``aclk`` and ``aresetn`` at
+                                            3,122.88 to 3,128.64 um, and
+                                            the 113 AXI and ``irq`` pins
+                                            from 3,130.56 um
+========== ================================ =================================
 
-The outline goal of the top's limits is at most 8,125,000 um2. Three
-floorplans at that size did not route (Run record: top floorplans at the
-outline goal), so the routed die misses the goal, a miss that is listed.
+The outline goal of the top's limits is at most 8,125,000 um2. Release
+1.2's die missed it, because the two-row floorplans tried at that size did
+not route (Run record: top floorplans at the outline goal). The stacked die
+meets it (Run record: stacked branch strips at the outline goal).
 
 The keep-out at the north-east corner is left for the SoC's fuse bank. Its
-side is a quarter of the die height. It holds no cells and no rows, and the top's database
-obstructs Metal1 to Metal5 over it. The top's TopMetal1 and TopMetal2
-supply straps run through it. The SoC may use Metal1 to Metal5 inside the
-keep-out.
+side is a quarter of the die height. It holds no cells and no rows, and the
+top's database obstructs Metal1 to Metal5 over it. The top's TopMetal1 and
+TopMetal2 supply straps run through it, and no signal wire of the top lies
+in it. The SoC may use Metal1 to Metal5 inside the keep-out.
 
 Over the rest of the block every metal layer is taken. The top routes
 signals up to TopMetal1, its grid uses TopMetal1 and TopMetal2, and the
-branches obstruct Metal1 to Metal5, so the SoC routes no signal over the
+strips obstruct Metal1 to TopMetal1, so the SoC routes no signal over the
 block. Note that the top's LEF obstructs all seven layers over the whole
 die, the keep-out included, so the abstract does not show the keep-out.
 
@@ -192,17 +227,33 @@ die, the keep-out included, so the abstract does not show the keep-out.
 
 The block has one supply pair at 1.20 V nominal (1.08 V at the slow
 corner, 1.32 V at the fast corner). The SRAM supplies are joined to it
-inside. The supply pins of the routed layout are listed below.
+inside. The supply pins of release 2.0 are listed below, each strap by its
+centre.
 
 ====== =========== ========================================================
 pin    layer       shapes
 ====== =========== ========================================================
-VDD    TopMetal2   27 horizontal straps, 4.00 um wide at 75.60 um pitch
-VSS    TopMetal2   28 horizontal straps, 4.00 um wide at 75.60 um pitch
+VDD    TopMetal2   29 horizontal straps, 4.00 um wide: 26 at 75.60 um
+                   pitch from y 75.36 to 1,965.36 um, one at y 1,039.39
+                   um, and two in row channels at y 502.00 and 1,010.00 um
+VSS    TopMetal2   28 horizontal straps, 4.00 um wide: 26 at 75.60 um
+                   pitch from y 37.56 to 1,927.56 um, one at y 1,001.59
+                   um, and one in a row channel at y 1,502.00 um
 ====== =========== ========================================================
 
-The straps run across the core from x 9.60 to 4,209.12 um, with VDD and
-VSS alternating every 37.80 um. The SoC's grid joins them from above.
+The straps on the 75.60 um pitch and those at y 1,001.59 and 1,039.39 um
+run across the core from x 9.60 to 4,004.64 um. On the pitch, VDD and VSS
+alternate every 37.80 um. The three row-channel straps cover the strips
+only, the VDD ones from x 9.60 to 3,010.50 um and the VSS one from x 22.10
+to 2,972.70 um. Release 1.2 had 27 VDD and 28 VSS straps, every one on the
+pitch across its wider die. The IR analysis holds every pin shape at the
+supply, so the SoC's grid must join every strap of both nets.
+
+Inside the top, its own TopMetal1 straps (2.20 um wide, VDD and VSS
+37.80 um apart) cover the west and east columns, the keep-out included,
+and reach into the row channels as stubs. Over a strip the TopMetal2
+straps drop onto the strip's supply pins, 38 VDD and 38 VSS straps on
+TopMetal1, 2.20 um wide at 75.60 um pitch over the strip's full height.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 because their drops add (Stilt-ACQ specification, section 8). Each
@@ -213,14 +264,16 @@ shares and the measured drops.
 ============== ======= ================== ================== ==================
 level          share   VSS                VDD                run
 ============== ======= ================== ================== ==================
-``acq_branch`` 1.5%    0.053% (0.64 mV)   0.073% (0.87 mV)   branch sign-off
-``stilt_acq``  1.0%    0.121% (1.45 mV)   0.151% (1.81 mV)   top sign-off
-added          2.5%    0.174%             0.224%             ``make ir-levels``
+``acq_branch`` 1.5%    0.065% (0.78 mV)   0.055% (0.66 mV)   branch sign-off
+``stilt_acq``  1.0%    0.358% (4.30 mV)   0.164% (1.96 mV)   top sign-off
+added          2.5%    0.423% (5.08 mV)   0.218% (2.62 mV)   ``make ir-levels``
 ============== ======= ================== ================== ==================
 
-The figures are those of the release run (Run record: release 1.2). The
-added figures are the sum of the two sign-off drops. The drop in the SoC's
-own grid up to the TopMetal2 straps is not included in any of these
+The figures are those of the release run of version 2.0, and the added
+drop is the sum of the two sign-off drops. The top's worst VSS drop lies in the row channel between
+``u_branch0`` and ``u_branch1`` (x 1,577.72 um, y 499.26 um), and its worst
+VDD drop in map channel B (x 3,562.80 um, y 941.22 um). The drop in the
+SoC's own grid up to the TopMetal2 straps is not included in any of these
 figures. No dynamic drop was analysed.
 
 7 Power
@@ -231,20 +284,21 @@ its extracted parasitics, in ``func`` at the typical corner
 (typ_1p20V_25C), with ``clk`` at 8.680 ns and ``aclk`` at 17.360 ns. The
 activity comes from the testbench's sustained workload run
 (``test=workload``), 2.94 ms of operation simulated without cell delays, so
-glitch power is left out. Every pin was annotated from that run.
+glitch power is left out. Every pin was annotated from that run. The table
+gives the figures of the release run of version 2.0.
 
 ============== ========== =================================================
 level          power      run
 ============== ========== =================================================
-``acq_branch`` 14.24 mW   branch sign-off
-``stilt_acq``  73.82 mW   top sign-off, in which each branch counts at the
-                          14.24 mW of its own run (56.9 mW for four)
+``acq_branch`` 14.00 mW   branch sign-off
+``stilt_acq``  70.51 mW   top sign-off, in which each branch counts at the
+                          14.00 mW of its own run (56.0 mW for four)
 ============== ========== =================================================
 
-The top's own cells and map macros take the remaining 16.88 mW (release
-run). Power was
-not computed at the slow or fast corner, nor with activity from a
-simulation with cell delays.
+The top's own cells and map macros take the remaining 14.52 mW. These
+figures are estimates, because they rest on the typical corner alone and
+on activity without cell delays. Power was not computed at the slow or
+fast corner, nor with activity from a simulation with cell delays.
 
 8 Scan
 ======
@@ -254,7 +308,7 @@ clock gate through its test enable and passes both resets straight from
 their ports, and ``scan_en`` selects the scan input of every scan flop. Both
 must be low in functional operation. The chains are stitched by location
 after placement, and no chain mixes ``clk`` and ``aclk``. The table gives
-their lengths (scan chain reports of the routed layout).
+their lengths (scan chain reports of the release run of version 2.0).
 
 ============= ============== ======== ==========================================
 port bits     level          clock    flops per chain
@@ -269,22 +323,25 @@ port bits     level          clock    flops per chain
 
 The top holds 4,123 scan flops and each branch 2,220, 13,003 in all. The
 longest chain takes 573 shift cycles, 22.92 us at the 40 ns shift period.
-The scan shift simulation (``make scan-shift``) shifted every chain through
-its reported length on the placed netlists. It does not check timing.
+In the release run of version 2.0 the scan shift simulation
+(``make scan-shift``) shifted every chain through its reported length on
+the final netlists. It does not check timing.
 
 The test ports are timed at 16 ns input and output delay in ``shift``, on
 ``aclk`` for bit 7 and on ``clk`` for the others. Capture is not a mode of
-the sign-off. The hold miss in ``shift`` at the fast corner (section 1)
-runs from ``aresetn`` to the first stage of its synchronizer, at the
-0.0 ns minimum input delay (top sign-off run).
+the sign-off. The worst hold slack in ``shift`` is +0.106 ns at the fast
+corner, on a scan path between two flops of ``u_regs`` (top sign-off,
+release 2.0).
 
 9 Hand-off views
 ================
 
 ``make final views LEVEL=<level>`` builds every view of a level from a
 clean checkout into build/<level>/, with <level> ``acq_branch`` or
-``stilt_acq``. The branch is built first, because the top is built on the
-routed branch's views. The table lists the views.
+``stilt_acq``. The stacked outline is the default, and ``OUTLINE=two_row``
+builds release 1.2's layout into build/two_row/<level>/ instead. The branch
+is built first, because the top is built on the routed branch's views. The
+table lists the views.
 
 ============= ================================== =============================
 view          file                               content
@@ -312,6 +369,30 @@ pin order     views/<level>_pin_order.txt        pins by edge with layer,
                                                  ``func`` delays
 ============= ================================== =============================
 
+Both abstracts differ from those of release 1.2. The table gives them as
+built in the release run of version 2.0.
+
+============== =================== ========================= ==================
+level          size (um)           pins                      obstruction
+============== =================== ========================= ==================
+``stilt_acq``  4,014.24 x 2,007.18 signals on Metal3 (west   Metal1 to
+                                   and east) and Metal4      TopMetal2 over the
+                                   (south), supply on        whole die
+                                   TopMetal2 (section 6)
+``acq_branch`` 2,895.36 x 483.84   25 west and 168 east on   Metal1 to
+                                   Metal3 at 1.26 um pitch,  TopMetal1 over the
+                                   supply as 38 VDD and 38   strip, y 3.15 to
+                                   VSS straps on TopMetal1,  480.69 um
+                                   2.20 um wide at 75.60 um
+                                   pitch
+============== =================== ========================= ==================
+
+In release 1.2 the top was 4,218.72 x 2,109.24 um with 27 VDD straps, and
+the branch 1,530.72 x 926.10 um with TopMetal1 open between its supply
+straps for the top's north-south nets. At the SoC boundary the size, every
+pin position and the supply straps change, so no view of release 1.2 can
+stand in for a view of release 2.0.
+
 Each Liberty view is written in a session that loads its corner alone,
 because with several corners loaded every view takes the slow
 clock-to-output. Both test inputs are left free and the clock ports have no
@@ -323,10 +404,12 @@ The SPEF of each corner is the nominal extraction with its capacitance
 scaled by the spread of the kit's other rule sets. The extractor writes no
 net that has no wire, such as an unloaded ``Q_N`` or an unused input port,
 so the views stage adds an empty ``D_NET`` for each of them (2,011 in a
-branch and 3,709 at the top). The SPEF names the antenna diodes and belongs
-to views/<level>.v. The stage then reads that netlist and SPEF in plain
-OpenSTA and fails unless ``report_parasitic_annotation`` finds every driver
-annotated (report reports/views_annotation_<corner>.rpt).
+branch and 3,709 at the top in the release run of version 2.0).
+The SPEF names the antenna diodes and belongs to views/<level>.v. The
+stage then reads that netlist and SPEF in plain OpenSTA and fails unless
+``report_parasitic_annotation`` finds every driver annotated (report
+reports/views_annotation_<corner>.rpt). On that build every driver of both
+levels was annotated at all three corners.
 
 The SDC of each mode is the committed SDC read with ``SIGNOFF_MODE`` set,
 on the final database at the slow corner, and written again by
@@ -339,7 +422,9 @@ south to north and the north and south edges from west to east.
 ``make load-views LEVEL=<level>`` loads the kit, the level's LEF and one
 corner's Liberty view in a fresh OpenROAD session, places the level in a
 scratch design and fails unless a path runs from an input port into it and
-from it to a register and to an output port, at each corner.
+from it to a register and to an output port, at each corner. In the
+release run of version 2.0 it passed at both levels and all three
+corners.
 
 The GDS is not copied into views/. The corners are listed below.
 
@@ -369,52 +454,67 @@ setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
 The first table gives the worst slack of the whole design in the flat run
-of the release run (Run record: release 1.2), with the flow's extraction
-scaled per corner.
+of the release run of version 2.0, with the flow's extraction scaled per
+corner.
 
-========= ========= ============ ============ ============================
-mode      corner    setup (ns)   hold (ns)    worst path
-========= ========= ============ ============ ============================
-``func``  slow      0.122        0.228        setup: ``u_peak`` carry
-                                              register to the tracking
-                                              loop's clock gate
-``func``  typ       2.277        0.123        hold: ``disc_freq[7]`` of
-                                              ``u_branch2`` to
-                                              ``u_track.capture_freq[39]``
-``func``  fast      3.111        0.041        hold: as at typ
-``shift`` slow      13.362       0.228        as in ``func``
-``shift`` typ       17.447       0.123        as in ``func``
-``shift`` fast      19.731       0.041        as in ``func``
-========= ========= ============ ============ ============================
+========= ========= ============ ============
+mode      corner    setup (ns)   hold (ns)
+========= ========= ============ ============
+``func``  slow      0.022        0.146
+``func``  typ       2.286        0.087
+``func``  fast      3.097        0.037
+``shift`` slow      15.879       0.146
+``shift`` typ       19.054       0.087
+``shift`` fast      20.813       0.037
+========= ========= ============ ============
 
-Every case passes, on the flow's extraction, with every net annotated.
+In ``func`` the worst setup path at the slow corner lies inside
+``u_branch3``'s pilot wipe-off (``wiped_q[3]`` to ``cross_product[23]``),
+at the typical and fast corners it runs from ``u_wipe.pilot[2]`` of
+``u_branch3`` to ``scan_out[34]``, and in ``shift`` from ``rst_n`` to a
+map bank's read clock gate. The worst hold path is a partial-sum bit from
+``u_branch3`` into ``u_psum`` in every case (``psum_data[37]`` at the slow
+and typical corners, ``psum_data[35]`` at the fast corner). Every net is
+annotated and every case passes.
+
+The flow's extraction reads long paths of the top more slowly than the
+sign-off's own. The route stage's ECO read +0.040 ns on the flow's
+extraction where the top's sign-off reads +0.220 ns, and in the
+development build of commit 3cf2e00 the register read path from
+``req_raddr[2]`` to ``rdata[7]`` read -0.109 ns flat against +0.043 ns at
+sign-off. An SoC that times the top on its SPEF views will therefore see
+less setup slack than the sign-off figures of section 1.
+
 The next table gives the worst path across the branch edge in each case,
 its slack on the Liberty view, and the range of the model error over the
-20 compared paths of each check.
+20 compared paths of each check (release run of version 2.0).
 
 ========= ========= ======= ========== ============= =================
 mode      corner    check   flat (ns)  Liberty (ns)  error range (ns)
 ========= ========= ======= ========== ============= =================
-``func``  slow      setup   0.611      1.036         -0.160 to +0.425
-``func``  slow      hold    0.271      0.372         -0.065 to +0.242
-``func``  typ       setup   2.277      2.549         -0.099 to +0.272
-``func``  typ       hold    0.123      0.204         -0.017 to +0.133
-``func``  fast      setup   3.208      3.386         -0.060 to +0.178
-``func``  fast      hold    0.041      0.104         -0.013 to +0.085
-``shift`` slow      setup   14.093     14.360        -0.160 to +0.425
-``shift`` slow      hold    0.271      0.372         -0.149 to +0.158
-``shift`` typ       setup   17.885     18.069        -0.099 to +0.272
-``shift`` typ       hold    0.123      0.204         -0.056 to +0.095
-``shift`` fast      setup   20.015     20.149        -0.058 to +0.178
-``shift`` fast      hold    0.041      0.104         -0.038 to +0.064
+``func``  slow      setup   0.674      1.098         +0.101 to +0.424
+``func``  slow      hold    0.146      0.254         -0.165 to +0.114
+``func``  typ       setup   2.286      2.355         +0.065 to +0.254
+``func``  typ       hold    0.087      0.169         -0.107 to +0.084
+``func``  fast      setup   3.097      3.154         +0.053 to +0.159
+``func``  fast      hold    0.037      0.100         -0.048 to +0.067
+``shift`` slow      setup   16.380     16.642        +0.006 to +0.409
+``shift`` slow      hold    0.146      0.254         -0.008 to +0.230
+``shift`` typ       setup   19.269     19.412        +0.006 to +0.216
+``shift`` typ       hold    0.087      0.169         -0.006 to +0.151
+``shift`` fast      setup   20.886     20.955        -0.010 to +0.102
+``shift`` fast      hold    0.037      0.100         +0.027 to +0.114
 ========= ========= ======= ========== ============= =================
 
 The model's setup and hold constraints at a branch input are single values
-that do not depend on the input slew, so a top net that reaches a branch
-pin with a slow edge is timed optimistically, by up to 0.425 ns at the
-slow corner (a scan input to a branch's scan data pin, in both modes).
-Paths out of a branch are modelled pessimistically, by up to 0.160 ns. An
-integrator who times the top on the Liberty views should keep at least
-0.43 ns of setup margin and 0.25 ns of hold margin at branch inputs, or
-time it flat.
+that do not depend on the input slew, the reset pin included, where the
+flat run checks recovery and removal. A top net that reaches a branch pin
+with a slow edge is therefore timed optimistically. At the slow corner this
+reaches 0.424 ns of setup in ``func`` and 0.409 ns in ``shift``, both at
+the core reset's recovery at ``disc_freq[2]`` of ``u_branch0``. Paths out
+of a branch are modelled optimistically in hold, by up to 0.23 ns in
+``shift`` at the slow corner, the partial sums into ``u_psum`` included.
+An integrator who times the top on the Liberty views should keep at least
+0.43 ns of setup margin and 0.23 ns of hold margin across the branch edge,
+or time it flat.
 

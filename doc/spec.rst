@@ -573,8 +573,8 @@ global route without overflow (run record: top floorplans at the outline
 goal), and neither did three rearranged map columns after them (run
 record: rearranged map column at the outline goal), so the routed two-row
 top keeps the outline above and misses the goal. The stacked outline
-(section 8.1) reaches the goal and routes, but its top is not signed off
-(run record: stacked branch strips at the outline goal).
+(section 8.1) reaches the goal, and both of its levels are signed off in
+release 2.0 (run record: release 2.0).
 
 At the goal the map column is rearranged from the data flow: pair A over
 the 120 um AXI strip, a 65.70 um gap, then bank 2, channel B level with

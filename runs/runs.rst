@@ -248,8 +248,14 @@ acq_branch  sign-off, development +0.347    0         +0.075    --         0    
             3cf2e00)
 stilt_acq   ECO with routed setup +0.040    0         +0.074    --         0     --           stilt_acq_stacked.rst
             sizing, 269c87c
-stilt_acq   sign-off, development +0.220    0         +0.106    --         0     564,080      SIGNOFF PASS, --record
+stilt_acq   sign-off, development +0.220    0         +0.106    --         0     564,075      SIGNOFF PASS, --record
             build of 269c87c
+acq_branch  sign-off, release     +0.347    0         +0.075    --         0     401,529      SIGNOFF PASS
+            run of dfa2c1f
+stilt_acq   ECO, release run of   +0.040    0         +0.074    --         0     --           release_2.0.rst
+            dfa2c1f
+stilt_acq   sign-off, release     +0.220    0         +0.106    --         0     564,075      SIGNOFF PASS
+            run of dfa2c1f
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -266,10 +272,12 @@ The four map macros (600,410 um2) and the branches are not in it.
 2 Pictures
 ==========
 
-The committed layout pictures are acq_branch_place.png,
+stilt_acq_release_2.0_route.png is the top's layout in release 2.0,
+drawn by flow/route_picture.py from the GDS of the release run of commit
+dfa2c1f. The earlier layout pictures are acq_branch_place.png,
 acq_branch_route.png, stilt_acq_place.png and stilt_acq_route.png, the
-last of the top's layout in release 1.2, drawn by flow/route_picture.py
-from the GDS of the release run of commit a29ca1b.
+last of the top's two-row layout in release 1.2, drawn by
+flow/route_picture.py from the GDS of the release run of commit a29ca1b.
 
 stilt_acq_goal_congestion.png shows the global-route overflow of the
 third attempt at the outline goal over its placed cells
@@ -277,7 +285,8 @@ third attempt at the outline goal over its placed cells
 stilt_acq_stacked_route.png and acq_branch_strip_route.png show the
 stacked outline's routed top and strip of the clean-clone run of commit
 09e656a (stilt_acq_stacked.rst, section 5), drawn by flow/route_picture.py
-from that run's GDS. That top does not sign off.
+from that run's GDS. That top does not sign off; release 2.0's strip
+gives the same sign-off figures as that strip.
 stilt_acq_map_column_congestion.png, drawn by flow/congestion_picture.py,
 shows the overflow of a three-iteration global route of the placed
 database of the rearranged map column (variant g in

@@ -9,64 +9,89 @@ hypotheses, picks and checks the peak, and hands off to frequency- and
 phase-lock loops that steer all four NCOs. Control and map readout use
 AXI4-Lite. The design holds 16 SRAM macros.
 
-![stilt_acq routed](runs/stilt_acq_route.png)
+![stilt_acq routed](runs/stilt_acq_release_2.0_route.png)
 
 ## Results
 
 The table gives the specification's targets against the measured results.
-Every figure is from the release run of version 1.2: `make signoff` in a
-clean clone at commit a29ca1b (runs/release_1.2.rst). The sign-off figures
-are `signoff run`'s, the flow figures the route stage's own reports, and
-the project's checks ran inside `make signoff`.
+Every figure is from the release run of version 2.0: `make signoff` in a
+clean clone at commit dfa2c1f (runs/release_2.0.rst), on the stacked
+outline. The sign-off figures are `signoff run`'s, the flow figures the
+route stage's own reports, and the project's checks ran inside `make
+signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.285 ns, hold +0.082 ns; top: setup +0.229 ns, hold +0.085 ns | sign-off of each level, release run |
-| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.246 / +0.053 ns against +0.285 / +0.082 ns; top +0.122 / +0.056 ns against +0.229 / +0.085 ns | route stage reports, release run |
+| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.347 ns, hold +0.075 ns; top: setup +0.220 ns, hold +0.106 ns | sign-off of each level, release run |
+| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.022 / +0.052 ns against +0.347 / +0.075 ns; top +0.040 / +0.074 ns against +0.220 / +0.106 ns | route stage reports, release run |
 | sweep throughput | sweep_cycles * lanes <= 65,536 | 32,768 * 2 = 65,536 | bench, workload run |
 | sweep lanes | 2, 4 or 8, nearest the planned size | 2 | runs/first_synthesis.rst |
 | size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 21,223 top, 103,671 in all (logic cells) | sign-off size checks, release run |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
-| branch outline | 52% utilization, die at most 1,420,000 um2 | 1,530.72 x 926.10 um (1,417,600 um2), 53.1% placed | floorplan check |
-| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,218.72 x 2,109.24 um (8,898,293 um2), 36.4%; six two-row floorplans at the goal did not route (best 1,613 overflow with the tried per-pair map gates, 10,536 on the released RTL); the stacked outline's 4,014.24 x 2,007.18 um (8,057,302 um2, 49.2%) routes but does not sign off yet (section "Stacked outline") | runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst, runs/stilt_acq_stacked.rst |
-| crossings | at most about 325 nets across the spine and 400 across the corridor | release run (worst lines): 510 and 780. Counted at the spine's mouth and the corridor at each map macro's mid-height (place stage report of the current scripts, routed outline): 426 and 330, 489, 524, 426; goal, rearranged map column: 451 and 230, 520, 594, 63 | place stage report |
-| keep-out | no cells, no routing below TopMetal1 | no cells; Metal1 to Metal5 obstructed | floorplan check |
-| branch channels | at most 40 um | 39.84 um | floorplan check |
-| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.073% (VDD), top 0.151% (VDD) at sign-off; added by make ir-levels from both sign-offs 0.224% (VDD) and 0.174% (VSS) | sign-off of each level, make ir-levels, release run |
-| flat timing | every level's netlist and SPEF, all corners and modes | passes at every corner and mode: setup +0.122 ns (slow, func), hold +0.041 ns (fast); every net annotated | make flat-timing, release run |
-| timing models | the branch's Liberty views against flat timing | setup error -0.160 to +0.425 ns (slow), -0.099 to +0.272 ns (typ), -0.060 to +0.178 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.065 to +0.242 ns (slow) | make flat-timing, release run |
-| clock slew | 150 ps at the typical corner | met at both levels; top worst 56.7 ps | sign-off of each level, release run |
-| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.343 ns at `u_map.s3[120]` (slow corner) | sign-off of each level, release run |
-| electrical | Liberty's slew, capacitance and fanout limits | met at both levels; top worst slew 0.515 ns against 0.595 ns at a map macro's `A_DIN` | sign-off of each level, release run |
+| branch outline | 52% utilization, die at most 1,420,000 um2 | strip of 2,895.36 x 483.84 um (1,400,891 um2), 52.0% at the floorplan, 53.5% placed | floorplan check, release run |
+| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,014.24 x 2,007.18 um (8,057,302 um2), 49.2% at the floorplan, 51.0% placed | floorplan check and sign-off goals, release run |
+| crossings | the stacked top's cuts within the budgets that the global router's capacity gives (specification, section 8.1) | band 713 against 961, the map channels 183 and 179 against 355, the west column's edge 78 against 126 | floorplan check of the placed top, release run |
+| keep-out | no cells, no routing below TopMetal1 | 501.79 um square, no cells; Metal1 to Metal5 obstructed | floorplan check |
+| row channels | at least 18.9 um between the strips | 18.90 um, three channels | floorplan check |
+| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.065% (VSS), top 0.358% (VSS) at sign-off; added by make ir-levels from both sign-offs 0.423% (VSS) and 0.218% (VDD) | sign-off of each level, make ir-levels, release run |
+| flat timing | every level's netlist and SPEF, all corners and modes | passes at every corner and mode: setup +0.022 ns (slow, func, inside `u_branch3`), hold +0.037 ns (fast); every net annotated | make flat-timing, release run |
+| timing models | the branch's Liberty views against flat timing | setup error +0.101 to +0.424 ns (slow), +0.065 to +0.254 ns (typ), +0.053 to +0.159 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.165 to +0.114 ns (slow, func) and up to +0.230 ns (slow, shift) | make flat-timing, release run |
+| clock slew | 150 ps at the typical corner | met at both levels; top worst 49.8 ps | sign-off of each level, release run |
+| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.260 ns at `u_core_reset.chain[7]` (`clk`, slow corner), 0.119 ns on `aclk` | sign-off of each level, release run |
+| electrical | Liberty's slew, capacitance and fanout limits | met at both levels; top worst slew 0.507 ns against 0.595 ns at a map macro's `A_DIN` | sign-off of each level, release run |
 | DRC, LVS | clean | clean at both levels | sign-off of each level, release run |
-| antenna | signoff's antenna check | clean at both levels; a stricter reading of the kit's deck, run by hand as an analysis, marks nothing in the branch (six gates in release 1.1) | sign-off of each level, release run; runs/acq_branch_route.rst |
-| power | at the sustained workload | top 73.82 mW (branch 14.24 mW each), typical corner | sign-off, release run |
+| antenna | signoff's antenna check | clean at both levels; the top's check does not see the nets into the branch inputs, whose abstract has no gate area | sign-off of each level, release run |
+| power | at the sustained workload | top 70.51 mW (branch 14.00 mW each), typical corner (estimate: typical corner and zero-delay activity) | sign-off, release run |
 | port results | IHP netlists equal the sky130 reference on the workload | equal: 1,755 `dmd_*` changes and 4,096 map reads, 0 differences, on the routed IHP netlists of both levels | make port-results, release run |
 | scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift, release run |
 | four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff, release run |
 | views | every view loads in a fresh session and times | every view built, its SPEF fully annotated at three corners, and loaded and timed at three corners at both levels | make views load-views, release run |
-| mutants | 26 of 30, 14 of 20 | both levels pass | sign-off, release run |
+| mutants | 26 of 30, 14 of 20 | both levels pass (top 27 of 30 and 19 of 20, branch 26 of 30 and 14 of 20) | sign-off, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, release run |
+
+## Release 2.0
+
+Version 2.0 is commit dfa2c1f. Its release run is `make signoff` in a
+clean clone at that commit, with an empty build folder and HOME
+(runs/release_2.0.rst). It started 2026-12-26T09:18:42Z, and `make
+signoff` exited 0 after 6,347 s with no failed step.
+
+- `acq_branch`: SIGNOFF PASS, 29 checks passed, record included.
+- `stilt_acq`: SIGNOFF PASS, 30 checks passed, record and goals included,
+  with the die at 8,057,302 um2 against at most 8,125,000 um2.
+- Every project check passes: flat timing, IR across the levels, the
+  floorplan check of both placed levels, scan shift, four-state, kit
+  layer, port results on the routed netlists and the view load test.
+- `signoff run --release` on both released layouts, in the release
+  clone, gave SIGNOFF PASS at both levels.
+- The testbench is equal to the locked copy (`signoff lock` in the working
+  copy; the clean clone has no lock beside it).
+
+Release 2.0 changes the die, the pin positions and the partition abstract
+at the SoC boundary. The top's die is 4,014.24 x 2,007.18 um against
+release 1.2's 4,218.72 x 2,109.24 um, every pin moves (`clk` and `rst_n`
+from the west edge to the south edge), the keep-out is 501.79 um square,
+and the branch is a strip of 2,895.36 x 483.84 um that obstructs every
+layer up to TopMetal1. Ports, registers, cycle timing and port budgets are
+those of release 1.2. The integration notes give the new pin rows,
+supply straps and abstracts.
 
 ## Stacked outline
 
-The stacked outline is the default of every flow and sign-off target;
-`OUTLINE=two_row` builds release 1.2's
-layout in build/two_row. The four branches are strips of 2,895.36 x
-483.84 um stacked from the south, a 35.04 um west column holds the sample
-pipe, and one east column holds the band, the map column and the AXI
-strip (specification, section 8.1). The top's die is 4,014.24 x 2,007.18
-um (8,057,302 um2, 49.2% of the area left to the top at the floorplan),
-inside the goal. Three floorplan variants were built and judged at global
-route (runs/stilt_acq_stacked.rst):
+`OUTLINE=stacked`, the default, builds the floorplan of specification
+section 8.1 in build/; `OUTLINE=two_row` builds release 1.2's layout in
+build/two_row. The four branches are strips stacked from the south, a
+35.04 um west column holds the sample pipe, and one east column holds the
+band, the map column and the AXI strip. Three floorplan variants were
+judged at global route (runs/stilt_acq_stacked.rst):
 
 | variant | strip | top |
 |---|---|---|
 | 1, power stores face to face at the strip's east end | global route did not converge (7,656 overflow on a five-iteration route, at the power stores) | best 5,648, not converging |
 | 2, power stores end to end along the strip's south edge | routes with no overflow and signs off | best 1,849, not converging |
-| 3, map pairs' gap closed, band's upright layers derated less at global route | as variant 2 | no overflow; routed with 0 DRC |
+| 3, map pairs' gap closed, band's upright layers derated less at global route | as variant 2 | no overflow |
 
-The top's closure then took three causes, each found in the reports
+The top's closure then took four causes, each found in the reports
 (runs/stilt_acq_stacked.rst, sections 5 to 13; design review, section 7):
 
 - The west column's sample registers missed port skew by 0.46 ns: the
@@ -81,48 +106,27 @@ The top's closure then took three causes, each found in the reports
   the global router counted none of its tracks as lost to the 2.2 um
   power straps, which cover no track centre, while the detailed router
   loses two or three beside each (22%). Since commit 3cf2e00 those tracks
-  carry routing obstructions over the map column. Three other fixes had
-  failed first (a region reserve that acted on the whole die, a reroute in
-  the ECO, and Metal5 straps at 48 um).
-
-On the development build of commit 3cf2e00 the top's detailed route
-reached 0 violations at the sixth iteration, and every sign-off check of
-the top passed, but flat timing on the flow's extraction missed setup by
-0.109 ns on the `aclk` request through the register read mux, which the
-ECO had repaired only on the estimate. Since commit 269c87c the ECO sizes
-up drivers on paths under 0.05 ns of routed setup after its reroute. On
-that build the top gives SIGNOFF PASS (setup +0.220 ns, hold +0.106 ns,
-port skew 0.260 ns against 0.5, die 8,057,302 um2), flat timing passes
-at func/slow and func/fast (+0.022 ns), and the strip gives SIGNOFF PASS
-(setup +0.347 ns, hold +0.075 ns). runs/signoff.csv holds both stacked
-levels' figures, written by `signoff run --record` on those builds.
-
-Release 2.0 is made by a release run of `make signoff` in a clean clone;
-until its record is in runs/, release 1.2 stays the layout of record.
+  carry routing obstructions over the map column, and the first
+  detailed-route pass reaches 0 violations at its sixth iteration. Three
+  other fixes had failed first (a region reserve that acted on the whole
+  die, a reroute in the ECO, and Metal5 straps at 48 um).
+- Flat timing on the flow's extraction then missed setup by 0.109 ns on
+  the `aclk` request through the register read mux, which the ECO had
+  repaired only on the estimate. Since commit 269c87c the ECO sizes up
+  drivers on paths under 0.05 ns of routed setup after its reroute.
 
 ## Release 1.2
 
-Version 1.2 is commit a29ca1b. Its release run is `make signoff` in a
-clean clone at that commit (runs/release_1.2.rst). `acq_branch` gave
-SIGNOFF PASS and `stilt_acq` SIGNOFF OPEN, with 29 checks passed and only
-the die area goal open. `make signoff` exited 0 after 5,204 s: every
-project check ran and passed.
-
-- `acq_branch` signs off: SIGNOFF PASS.
-- `stilt_acq` does not, so the design is not signed off. Its one open
-  sign-off item is the die area, 8,898,293 um2 against 8,125,000 um2,
-  listed in signoff/pending after three floorplans at the goal outline
-  failed to route.
-- The project's own row in signoff/pending: the top's utilization (36.4%
-  against 50%), which follows from the same outline.
-- Every project check passes, flat timing included.
-
-Release 1.1 (commit 435aeb1, runs/release_1.1.rst) failed flat timing by
-0.061 ns of setup, on a path that carried two hold cells placed for short
-paths that shared its nets. In release 1.2 the ECO moves loads off hold
-cells on setup paths wherever their hold stays met, and global route puts
-diodes at the SRAM inputs on long nets (runs/stilt_acq_signoff.rst,
-section 8).
+Version 1.2 is commit a29ca1b, the two-row layout (runs/release_1.2.rst).
+`acq_branch` gave SIGNOFF PASS and `stilt_acq` SIGNOFF OPEN, with only the
+die area goal open (8,898,293 um2 against 8,125,000 um2) and the top's
+utilization at 36.4% against 50%. Six two-row floorplans at the goal
+outline did not reach a global route without overflow
+(runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst). Its picture
+is runs/stilt_acq_route.png. `OUTLINE=two_row` still builds its dies. Its
+sign-off would read the stacked figures of runs/signoff.csv and release
+2.0's pending list, so its record and goals checks would fail; that was
+not run.
 
 ## State
 
@@ -143,16 +147,17 @@ Closed:
   the branch edges and at SRAM inputs on long nets. The route stage runs
   the ECO (flow/eco.tcl) in its own session, in the chain to GDS: it moves
   loads off hold cells on setup paths where hold allows, repairs, and runs
-  a second electrical round on the rerouted extraction.
+  a late round on the rerouted extraction that sizes up drivers on paths
+  under 0.05 ns of setup and mends slew and capacitance.
 - Hand-off views of each level (`make views`): LEF, Liberty per corner,
   netlists with and without physical cells, SPEF per corner with every net
   annotated, SDC per mode and, for the top, the pin order with each port's
   clock and budget. `make load-views` loads the LEF and Liberty in a fresh
   session and times through the placed level.
-- `acq_branch` is routed, streamed and signed off: SIGNOFF PASS.
-- `stilt_acq` meets setup, hold, clocks, electrical, antenna, port skew,
-  DRC, LVS, IR drop and power at sign-off.
-- Flat timing across the levels passes at every corner and mode.
+- Release 2.0 (stacked outline): both levels are routed, streamed and
+  signed off, SIGNOFF PASS at `acq_branch` and at `stilt_acq`, with the
+  top's die inside the goal, and every project check passes
+  (runs/release_2.0.rst).
 - The antenna concern of a stricter reading of the kit's deck (gates in
   the branch's FFT macro behind address nets of 318 to 370 um, ratios up
   to 264 against 200 in release 1.1) is fixed in the layout: SRAM inputs on
@@ -163,25 +168,25 @@ Closed:
   global route (runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst).
   `make ... LEVEL=stilt_acq TOP_OUTLINE=goal` still builds the rearranged
   map column (channel B level with the spine); CI no longer checks it.
-- The stacked outline (section "Stacked outline" above): both levels'
-  floorplans, the strip's placement and the stacked top's floorplan pass
-  the floorplan check in CI, and the check fails its bad case for either
-  outline.
 - CI (`.ci/run`): tests, sign-off of sources, bench, coverage and mutants,
   early sign-off of the constraints, the floorplan check of the placed
-  branch and of the top's floorplan at both outlines, and release 1.2's
-  two-row dies.
+  branch and of the top's floorplan at both outlines (the check fails its
+  bad case for either outline), and release 1.2's two-row dies.
 
-Open (signoff/pending):
-- Release 2.0, the stacked layout, has not been made yet: its release run
-  of `make signoff` in a clean clone is the next step (section "Stacked
-  outline"). Until its record lands, release 1.2 stays the layout of
-  record, and release 1.2's top is not signed off: its die area
-  (8,898,293 um2) misses the goal of 8,125,000 um2 and its utilization is
-  36.4% against 50%. Six two-row floorplans at the goal did not reach a
-  global route without overflow (runs/stilt_acq_outline.rst,
-  runs/stilt_acq_map_column.rst); the stacked outline is the answer to
-  that.
+Open (signoff/pending holds only the two-row top's crossings):
+- The top's supply grid: 39 TopMetal1 supply stubs in the row channels
+  overlap a TopMetal2 strap by less than a via and get none (PDN-0110 in
+  the grid stage's log), and the row channel between `u_branch0` and
+  `u_branch1` carries a VDD TopMetal2 strap but no VSS one. The top's
+  worst VSS drop, 0.358% of its 1.0% share, lies in that channel. It
+  passes, and the grid was not changed.
+- The flow's extraction reads paths more slowly than sign-off's own: the
+  route stage's figures are +0.022 ns against sign-off's +0.347 ns in the
+  branch and +0.040 against +0.220 ns at the top, and on the register
+  read path of commit 3cf2e00 -0.109 against +0.043 ns. Flat timing,
+  which reads the flow's SPEF views, passes at func/slow by 0.022 ns, on a
+  path inside `u_branch3`. Why the two extractions differ was not
+  traced.
 - The map's clock gates split per pair (review finding M3) were written
   and tried: the locked testbench passed, and at the goal they cut the
   corridor's load by about 150 nets, but at the routed outline the
@@ -189,12 +194,12 @@ Open (signoff/pending):
   0.5 ns), so the change is not in the design.
 - The floorplan check's crossing counts fail their budgets on the placed
   two-row top (mouth 442 against 325, banks 1 to 3 at 436 to 537 against
-  400). The stacked top's band (678 to 713 nets) is inside its budget of
-  961, which the specification (section 8.1) derives from the global
-  router's capacity at the flow's reserves. `make signoff` runs the check
-  on both placed levels at either outline; at `OUTLINE=two_row` the top's
-  crossings (signoff/pending), die area and utilization (release 1.2's
-  misses) print MISS and do not fail it.
+  400), listed in signoff/pending. The stacked top's band (680 nets in
+  release 2.0) is inside its budget of 961, which the specification
+  (section 8.1) derives from the global router's capacity at the flow's
+  reserves. At `OUTLINE=two_row` the top's crossings, die area and
+  utilization (release 1.2's misses) print MISS and do not fail the
+  floorplan check.
 - Placement regions for the top's units are not used: the global placer
   counts every placement blockage against each region and diverges
   (GPL-0304), and with the blockages lifted the unit labels split
