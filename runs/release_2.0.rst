@@ -98,7 +98,38 @@ Stage times of the flow (build/LEVEL/reports/stage_times.txt)::
 The top's layout picture (runs/stilt_acq_release_2.0_route.png) was drawn
 from this run's GDS by flow/route_picture.py.
 
-3 What was not checked
+3 Clocks and input hold cells
+=============================
+
+The strip's own clock insertion delay (the mean arrival at its registers,
+branch sign-off) is 2.208 ns at the slow corner, 1.404 ns at the typical
+and 0.956 ns at the fast corner. At the top the registers on port paths
+arrive as the next table gives (top sign-off, ``func``). The ``clk`` port
+registers include the west column's sample registers.
+
+======== ======== ============= =============
+clock    corner   mean arrival  worst spread
+======== ======== ============= =============
+``clk``  slow     2.826 ns      0.260 ns
+``clk``  typ      1.843 ns      0.204 ns
+``clk``  fast     1.296 ns      0.175 ns
+``aclk`` slow     2.808 ns      0.119 ns
+``aclk`` typ      1.807 ns      0.074 ns
+``aclk`` fast     1.279 ns      0.049 ns
+======== ======== ============= =============
+
+No port register is over the 0.5 ns allowance at any corner. The worst
+``clk`` register is ``u_core_reset.chain[7]`` in every corner.
+
+Buffers between each input port and its first cell that is not a buffer,
+counted on the final database: two on each of the 97 ``smp_*`` ports (194
+cells), 109 on 67 of the 71 ``axi_*`` inputs, two on ``aresetn`` and one on
+``rst_n``. The routed clock arrival against the tree stage's estimate and
+the band's cut composition were recorded on the layouts with the same
+clock routing and floorplan (Run record: stacked branch strips at the
+outline goal, sections 8 and 10), and were not measured again here.
+
+4 What was not checked
 ======================
 
 - The top's sign-off times the branches by their Liberty views; flat
