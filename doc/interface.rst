@@ -51,10 +51,11 @@ smp_i0..3      in    [11:0] in-phase sample of branch 0 to 3
 smp_q0..3      in    [11:0] quadrature sample of branch 0 to 3
 ============== ===== =====================================================
 
-A valid sample that follows the previous valid sample by fewer than four
-cycles is an overrun. It is dropped at the input register and sets
-IRQ_STATUS.OVERRUN. Samples presented while the core is in reset are
-ignored.
+A valid sample that follows the previous sample with ``smp_valid`` high,
+dropped or not, by fewer than four cycles is an overrun. It is dropped at
+the input register, and IRQ_STATUS.OVERRUN is set at E+1, where E is the
+dropped sample's top input edge. Samples presented while the core is in
+reset are ignored.
 
 1.3 Demodulator outputs (east edge)
 -----------------------------------
@@ -203,19 +204,24 @@ offset  name         type reset       fields
 + 4n                                  n = 256 * rate + bin
 ======= ============ ==== =========== =====================================
 
-A write to DWELLS stores 1 for a value of 0 and 1024 for values above 1024.
-CTRL reads 0. A read or write of an address that is neither a register nor
-the map, and any write to the map, is answered with SLVERR and changes
-nothing. A write to a read-only register is answered with OKAY and changes
-nothing.
+Address bits 1:0 are ignored. A write to DWELLS stores 1 for a value of 0
+and 1024 for values above 1024. The byte strobes are applied first, and the
+clamp acts on bits 10:0, so bits 31:11 are ignored (a write of 0x00010005
+stores 5). CTRL reads 0. A read or write of an address that is neither a
+register nor the map, and any write to the map, is answered with SLVERR and
+changes nothing. A write to a read-only register is answered with OKAY and
+changes nothing.
 
 Configuration (DWELLS, POWER_SHIFT, BASE_FREQ, THRESHOLD, NBR_RATIO, SLOPE)
 may be written at any time. DWELLS, POWER_SHIFT, BASE_FREQ and SLOPE are
 copied into the acquisition at START and do not affect an acquisition that
 is running. THRESHOLD and NBR_RATIO are read at the decision, and LOOP_GAIN
-at every loop update.
+at every loop update. A LOOP_GAIN write performed at a filter edge counts
+from the next update.
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. After
+IRQ_STATUS AND IRQ_ENABLE changes at edge X, ``irq`` rises at the first
+``aclk`` edge at or after X+2, or falls at the first at or after X+3.
 
 4 Operation
 ===========
@@ -243,12 +249,13 @@ A = C+19 branches capture both; the acquisition's first sample is the
 ======== ==============================================================
 
 STOP at edge C stops the loops, clears BUSY and TRACKING, and sends
-``acq_stop`` and ``nco_load`` (BASE_FREQ, correction 0) at C+1.
+``acq_stop`` and ``nco_load`` (the BASE_FREQ register, correction 0) at
+C+1.
 
-After START or STOP at edge C, ``dmd_track`` falls at C+2, and a loop
-update whose filter edge is at or after C is dropped. STATUS.DWELLS_DONE
-is cleared at START and counts each dwell as the top captures its last
-beat. SWEEP_CYCLES keeps its value across START.
+After START or STOP at edge C, ``dmd_track`` falls at C+2, and a loop update
+whose filter edge is at or after C is dropped. STATUS.DWELLS_DONE is cleared
+at START and counts each dwell at B+1, the edge after the top captures its
+last beat. SWEEP_CYCLES keeps its value across START.
 
 Each branch collects 256-point segments, stores 16 spectra per dwell and
 sweeps them (specification, section 3.8). The top adds the four branches'
@@ -261,6 +268,19 @@ and SEED_FREQ and SEGMENTS are written only on a detection. On a detection
 the loops start at B+40 and ``dmd_handoff``, ``dmd_update`` and
 ``dmd_track`` rise at B+42. A loop update whose filter edge is B+40 is
 dropped.
+
+STATUS.SWEEPING is set at W+2, where W is the sweep's first store read, and
+is cleared at B+1 or by START or STOP. STATUS.TRACKING is set at B+40 on a
+detection. SWEEP_CYCLES is written at B+1 of every dwell.
+
+A START or STOP at B+40 acts after the decision, which writes PEAK,
+PEAK_VALUE and DONE, and SEED_FREQ and SEGMENTS on a detection. After STOP,
+BUSY is clear, DETECT holds the result and no hand-off leaves. After START,
+BUSY stays set, DETECT is clear, and ``dmd_handoff`` and ``dmd_update``
+still pulse at B+42 with the peak's ``dmd_rate``, ``dmd_bin`` and seed
+while ``dmd_track`` stays low. A START or STOP at B+41 leaves the hand-off
+of B+42 in place (the ``dmd_*`` strobes and the seed's ``nco_load``), and
+``dmd_track`` falls at C+2.
 
 4.2 Peak and neighbor check
 ---------------------------
@@ -316,16 +336,20 @@ discriminator register loads at E+9 and ``dmd_update`` rises at E+14.
 
 The slave accepts AW and W together, in the same ``aclk`` cycle, and one
 request at a time. With the core out of reset and no request outstanding,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are high. A request
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are high, and they are
+high again from the ``aclk`` edge of the response handshake. A request
 crosses to the core as a toggle, is executed by the core once at the next
 ``clk`` edge, and is answered from a toggle that the ``aclk`` side reads at
-its next edge. For a handshake at ``aclk`` edge X:
+its next edge. A read performed at edge C returns the registers as they
+stood before C, so BUSY reads 1 at the decision edge and 0 one edge later.
+For a handshake at ``aclk`` edge X:
 
 ============================== ==========================================
 request                        response valid at
 ============================== ==========================================
 register write                 ``aclk`` edge X+2 (core edges)
 register read                  ``aclk`` edge X+2
+SLVERR, to any address         ``aclk`` edge X+2
 map read                       at most ``aclk`` edge X+20
 ============================== ==========================================
 

@@ -242,8 +242,10 @@ branches, with KF, KP and KI from LOOP_GAIN::
 
 ``dmd_freq`` is fll and ``dmd_corr_b`` is nco_corr_b. At the hand-off fll
 is set to SEED_FREQ and every pll_b to 0, and the seed is sent to the
-branches with correction 0. Outside tracking the NCOs hold BASE_FREQ with
-correction 0.
+branches with correction 0. Outside tracking the NCOs hold the last word
+sent to them, with correction 0: the BASE_FREQ register at a STOP, the
+copied BASE_FREQ at C+18 of a START, the seed at a hand-off, and 0 after
+reset.
 
 6 Clocks and resets
 ===================
