@@ -93,9 +93,10 @@ S2   serious  A second acquisition seeds from NCOs   START stops the loops and  
               1.125 MHz away.                        NCO before the first segment;
                                                      the seed adds BASE_FREQ.
 S3   serious  An asynchronous reset assertion near   Both resets synchronized in    By construction: no register
-              a clock edge sends a half-cleared      assertion and release; every   takes an asynchronous reset from
-              request across.                        register changes on an edge.   a port. Recovery and removal are
-                                                                                    timed.
+              a clock edge sends a half-cleared      release; every register that   that the request crossing reads
+              request across.                        the crossing reads changes on  takes an asynchronous reset from
+                                                     an edge (the response valids'  a port. Recovery and removal are
+                                                     reset asserts at once, V4).    timed.
 S4   moderate Equal map entries are normal and no    Tie rule by value, smallest    ``test=peaks`` (equal peaks at
               rule picked among them; a strict       slope magnitude, rate, bin;    three rates) and the model's own
               neighbor check rejected a steady       neighbor check by ratio, which test.
@@ -460,3 +461,61 @@ C6   serious  Flat timing of the stacked top (commit The ECO sizes up drivers on
               on the estimate, before legalization
               and the reroute.
 ==== ======== ====================================== ============================== ==================================
+
+8 Findings after release 2.0
+============================
+
+Directed simulation of the top at ``SWEEP_LANES`` = 2 and 8 and a reading
+of the view step found the faults V1 to V5 in release 2.0. The change of
+the tracking loops (V2) was then reviewed as the plan was, by a reviewer
+who had no part in it, working concrete cases against the release's loop
+in simulation (T1 to T3).
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+V1   serious  START 3 to 5 edges after the top       A START or STOP drops every    ``test=stop``: START 3 or 4
+              captures a beat of the final dwell's   map operation in flight, so no edges after the top captures
+              sweep: the beat's operations, already  map write or candidate of the  the beat of the peak entry,
+              in the map pipe, reached the running   ended acquisition follows it.  then all-zero samples; the
+              peak after ``acq_begin`` had cleared                                  next map and peak must be 0.
+              it, and the next acquisition reported
+              and handed off to a stale entry.
+V2   serious  With every NCO held on a clean tone,   The mean phase step moves into ``dmd_freq`` of the tracking
+              ``dmd_freq`` moved 166 to 276 bin per  fll at each update, with the   runs against the model, and at
+              second of samples: fll and every       remainder carried, so fll is   every ``dmd_update`` the step
+              pll_b integrated a discriminator bias  the NCOs' mean frequency       of ``dmd_freq`` less M must be
+              in opposite directions, and only their rounded down (specification,   E <<< KF.
+              sums were steered.                     section 5).
+V3   moderate An update filtered at B+41 reached     ``dmd_freq`` takes a copy of   ``test=track``: an update
+              ``dmd_freq`` at the hand-off strobe    fll made with the NCO control  filtered at B+41 of the second
+              B+42 in place of SEED_FREQ.            word.                          decision; ``dmd_freq`` is
+                                                                                    SEED_FREQ at every hand-off
+                                                                                    strobe.
+V4   moderate ``axi_bvalid`` or ``axi_rvalid``       Their reset asserts as         ``test=reset_axi`` and
+              stayed high for two ``aclk`` edges     ``aresetn`` falls and is       ``test=reset_both``: a held
+              after ``aresetn`` fell, as the AXI     released through two stages;   write and read response, then
+              side's synchronizer passed the fall.   copies inside keep the readies ``aresetn``; monitors of the
+                                                     and the crossing as they were. valids from its fall.
+V5   moderate The top's abstract obstructed Metal1   The view step cuts the         scripts/check_abstract.py in
+              to Metal5 over the fuse-bank keep-out, keep-out out of Metal1 to      ``make load-views`` and its bad
+              so the SoC could neither place nor     Metal5 and writes an OVERLAP   inputs (tests/cases).
+              route there.                           outline of the die less the
+                                                     keep-out.
+T1   moderate The hand-off selected the carried      The remainder is selected by   Reviewer's simulation of the
+              remainder, which put ``accept`` ahead  ``tracking``, a register,      loop against the release's: NCO
+              of a 34-bit add (an estimate of 0.58   with the same results.         words equal over about 230,000
+              ns lost on the path).                                                 updates.
+T2   moderate A pll_b leaves the signed 32-bit range None in the design: the NCO    Specification, section 5 states
+              only when the NCO words are over half  words are unaffected, and      it; README lists it.
+              the range apart (a branch unlocked for locked loops keep the bound.
+              a full lap); ``dmd_freq`` is then off
+              by a multiple of 2^30 until the next
+              hand-off.
+T3   minor    "the mean of the four NCO words" is    The documents take each word   Specification, section 5;
+              not true of plain 32-bit words near    as a signed offset from fll,   interface, section 1.3.
+              the wrap, and "the NCOs hold BASE_FREQ and name every load of the
+              outside tracking" was untrue after     NCOs.
+              reset.
+==== ======== ====================================== ============================== ==================================
+

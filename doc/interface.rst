@@ -71,12 +71,16 @@ dmd_update     out   one-cycle strobe with each new loop output and at
 dmd_handoff    out   one-cycle strobe at the hand-off
 dmd_rate       out   [3:0] rate of the accepted peak
 dmd_bin        out   [7:0] bin of the accepted peak
-dmd_freq       out   [31:0] common NCO frequency word (FLL state)
+dmd_freq       out   [31:0] common NCO frequency word (FLL state),
+                     the four NCO words' mean rounded down
 dmd_corr0..3   out   [15:0] phase correction of branch 0 to 3
 ============== ===== =====================================================
 
 ``dmd_rate`` and ``dmd_bin`` change only at a hand-off. ``dmd_freq`` and
-``dmd_corr*`` change only with ``dmd_update``.
+``dmd_corr*`` change only with ``dmd_update``, and give the loop state of
+the update that the strobe marks: SEED_FREQ and 0 at the hand-off. Taking
+each NCO word as a signed offset from ``dmd_freq``, the four offsets sum to
+0 to 3 while the loops are locked (specification, section 5).
 
 1.4 AXI4-Lite control (south edge)
 ----------------------------------
@@ -253,9 +257,12 @@ STOP at edge C stops the loops, clears BUSY and TRACKING, and sends
 C+1.
 
 After START or STOP at edge C, ``dmd_track`` falls at C+2, and a loop update
-whose filter edge is at or after C is dropped. STATUS.DWELLS_DONE is cleared
-at START and counts each dwell at B+1, the edge after the top captures its
-last beat. SWEEP_CYCLES keeps its value across START.
+whose filter edge is at or after C is dropped. Map updates and peak
+candidates of the ended acquisition that the top has not written by edge C
+are dropped, so none of them reaches the map or the next acquisition's peak.
+STATUS.DWELLS_DONE is cleared at START and counts each dwell at B+1, the
+edge after the top captures its last beat. SWEEP_CYCLES keeps its value
+across START.
 
 Each branch collects 256-point segments, stores 16 spectra per dwell and
 sweeps them (specification, section 3.8). The top adds the four branches'
@@ -365,8 +372,10 @@ sets the same bit at edge C wins.
 ========
 
 Both resets are synchronized in assertion and release, so every register
-changes only at a clock edge. Each must be held low for at least 8 ``aclk``
-cycles (16 ``clk`` cycles), and together they form a power-on reset.
+changes only at a clock edge, except ``axi_bvalid`` and ``axi_rvalid``,
+which are cleared as ``aresetn`` falls. Each must be held low for at least 8
+``aclk`` cycles (16 ``clk`` cycles), and together they form a power-on
+reset.
 
 5.1 Core reset (``rst_n``)
 --------------------------
@@ -383,11 +392,14 @@ register, the map contents excepted, and the crossing toggles on both sides.
 5.2 AXI reset (``aresetn``)
 ---------------------------
 
-``aresetn`` alone returns the AXI side to idle with every valid output low
-and ready low during the reset. It leaves the core and the crossing toggles
-unchanged: a request already passed to the core is executed and its
-response is discarded, and no new request is accepted until that response
-has arrived.
+``aresetn`` alone returns the AXI side to idle. ``axi_bvalid`` and
+``axi_rvalid`` are low from the fall of ``aresetn`` until the AXI side
+leaves reset. The rest of the AXI side enters reset at the second ``aclk``
+edge with ``aresetn`` low, from which every ready output is low, and leaves
+it at the second ``aclk`` edge with ``aresetn`` high. It leaves the core and
+the crossing toggles unchanged: a request already passed to the core is
+executed and its response is discarded, and no new request is accepted until
+that response has arrived.
 
 6 Test
 ======

@@ -234,18 +234,38 @@ branches sets IRQ_STATUS.LOCKSTEP and ends the acquisition as STOP does.
 At each update the top takes disc_phase dp_b and disc_freq df_b of the four
 branches, with KF, KP and KI from LOOP_GAIN::
 
-    E         = df_0 + df_1 + df_2 + df_3
-    fll       = fll + (E <<< KF)                      (mod 2^32)
-    pll_b     = pll_b + (dp_b <<< KI)                 (mod 2^32)
+    E          = df_0 + df_1 + df_2 + df_3
+    P_b        = dp_b <<< KI
+    S          = P_0 + P_1 + P_2 + P_3 + R            (exact)
+    M          = floor(S / 4)
+    R          = S - 4 * M                            (0 to 3)
+    fll        = fll + (E <<< KF) + M                 (mod 2^32)
+    pll_b      = pll_b + P_b - M                      (mod 2^32)
     nco_freq_b = fll + pll_b                          (mod 2^32)
     nco_corr_b = (dp_b <<< KP) mod 2^16
 
-``dmd_freq`` is fll and ``dmd_corr_b`` is nco_corr_b. At the hand-off fll
-is set to SEED_FREQ and every pll_b to 0, and the seed is sent to the
-branches with correction 0. Outside tracking the NCOs hold the last word
-sent to them, with correction 0: the BASE_FREQ register at a STOP, the
-copied BASE_FREQ at C+18 of a START, the seed at a hand-off, and 0 after
-reset.
+The mean phase step M moves from the phase integrators into fll, so that
+after every update the four pll_b, read as signed values, sum to R. fll is
+therefore the mean of the four NCO words, each taken as a signed offset
+from fll, rounded down: 0 to 3/4 LSB below the mean. Without this term the
+loops would steer only the sums fll + pll_b, and a steady bias of the
+discriminators would move fll and every pll_b in opposite directions
+without bound. The NCO words are exactly those of loops in which fll
+integrates E alone and each pll_b its own phase step.
+
+The bound holds while no pll_b leaves the signed 32-bit range, which takes
+the four NCO words more than half the frequency range apart, as with a
+branch that has run a full lap away from the others. The pll_b then sum to
+R plus a multiple of 2^32, and fll is off the mean by a multiple of 2^30
+until the next hand-off. The NCO words are not affected.
+
+``dmd_freq`` is the fll from which the NCO words of the same update were
+formed, and ``dmd_corr_b`` is nco_corr_b. At the hand-off fll is set to
+SEED_FREQ, every pll_b and R to 0, and the seed is sent to the branches
+with correction 0, so ``dmd_freq`` at the hand-off strobe is SEED_FREQ.
+Outside tracking the NCOs hold the last word sent to them, with correction
+0: the BASE_FREQ register at a STOP, the copied BASE_FREQ at C+18 of a
+START, the seed at a hand-off, and 0 after reset.
 
 6 Clocks and resets
 ===================
@@ -257,7 +277,10 @@ two clocks.
 
 Both resets are synchronized in assertion and release (``reset_sync``),
 so the registers' reset pins change only at clock edges and are timed as
-recovery and removal. The core reset runs through eight stages, so it
+recovery and removal. The one exception is the reset of ``axi_bvalid`` and
+``axi_rvalid``, which AXI requires low during reset. It is cleared as
+``aresetn`` falls and released through two stages with the rest of the AXI
+side, and it reaches no other register. The core reset runs through eight stages, so it
 asserts after the AXI side has lowered its ready outputs (Stilt-ACQ
 interface, section 5). Single-bit levels between the domains cross through
 ``sync_bit``. Requests from ``aclk`` to ``clk`` cross as toggles with held

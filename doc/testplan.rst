@@ -99,6 +99,8 @@ For every slot k, presented or missing, the steps below run in order.
        smp_i_b = sat12((chip ? -sig_i_b : sig_i_b) + ni_b)
        smp_q_b = sat12((chip ? -sig_q_b : sig_q_b) + nq_b)
 
+   except that every sample of a slot with E_k at or after ``QUIET`` is 0.
+
    and then ``pilot = {pilot[13:0], pilot[14] ^ pilot[13]}``.
 5. ``phase = phase + freq`` and ``freq = freq + D``, both modulo 2^32.
 
@@ -162,11 +164,11 @@ write               H is the largest even edge at or before
                     reference + offset
 phase step, missing j is the first slot with E_j at or after
 slot, overrun       reference + offset
-END                 reference + offset
+END, QUIET          reference + offset
 =================== ========================================================
 
 An item given as a plain number is a slot number (phase steps, missing
-slots, overruns) or an edge (writes, resets, END).
+slots, overruns) or an edge (writes, resets, END, QUIET).
 
 2.6 Resets
 ----------
@@ -198,6 +200,7 @@ AMP_b      1000       carrier amplitude of branch b
 POFS_b     0, 256,    carrier phase offset of branch b, 1/1024 cycle
            512, 768
 NA         256        noise amplitude
+QUIET                 edge from which every presented sample is 0
 SEED       0x2545F491 noise seed
 steps                 phase steps (j, d)
 missing               missing slots j
@@ -219,7 +222,7 @@ file                          contents
 ============================= ===============================================
 ``<run>_l<L>.res``            results, one ``name value`` line each
 ``<run>_l<L>_<i>.map``        map after decision i, 4,096 lines
-``<run>_l<L>_stop.map``       map after the run's STOP, 4,096 lines
+``<run>_l<L>_stop.map``       map as the run's STOP leaves it, 4,096 lines
 ``<run>_l<L>.dmd``            every change of a ``dmd_*`` output
 ============================= ===============================================
 
@@ -250,11 +253,14 @@ name               value
 ``END``            last edge of the run, as resolved by the model
 ``<REG>.end``      register at the end of the run, for every readable
                    register from ID to SLOPE15
+``<REG>.stop``     register as the run's STOP leaves it, for every readable
+                   register from ID to SLOPE15 (stop run only)
 ================== ==========================================================
 
 A register value after decision i holds from ``done.i`` + 1 up to the next
 scheduled write. The map after decision i holds until the first sweep of
-the next acquisition.
+the next acquisition. The same holds for the registers and the map after
+the STOP, from its edge C + 1.
 
 4 Runs
 ======
@@ -287,13 +293,17 @@ registers   Register writes with byte strobes, DWELLS limits, writes to
 track       Acquisition with a non-zero BASE_FREQ, tracking while
             ``smp_valid`` steps through all four phases of the four-cycle
             pattern (round trip at each phase), then a second acquisition
-            with another BASE_FREQ started during tracking.
+            with another BASE_FREQ started during tracking, whose first
+            loop update follows the hand-off strobe by one edge.
 missing     Two dwells with POWER_SHIFT 0, one sample missing while the
             first dwell's last spectrum is transformed, just before its
             freeze, an overrun in the fourth segment and a gap of five
             segments in the first sweep window.
 stop        DWELLS written as 0xFFFF (stored as 1,024). One dwell
-            completes, then STOP during the second sweep.
+            completes, then STOP during the second sweep. Then START
+            during the sweep of an acquisition of one dwell, just after
+            the top captures its peak's beat, and a third acquisition
+            whose samples are all 0: its map and peak must be 0.
 restart     STOP while the dwell's last spectrum is stored, then START
             with its ``acq_start`` at that spectrum's last store write,
             then the same START alone at the next acquisition's last
@@ -303,13 +313,15 @@ restart     STOP while the dwell's last spectrum is stored, then START
 
 The largest dwell count cannot be run to its decision. At L = 4 a dwell
 takes about 82,000 edges, so 1,024 dwells take about 84 million edges,
-against about 1.2 million for all runs together. The stop run therefore
+against about 1.5 million for all runs together. The stop run therefore
 shows that DWELLS stores 1,024, that the first dwell writes the map and
 that the second adds to it, and that STOP ends the acquisition without a
 decision. The saturating map add cannot be reached at the ports at all. The
 largest sum of one dwell is 4 * 16 * 65,535 = 4,194,240, and 1,024 such
 dwells give 4,294,901,760, which is below 2^32 - 1. The model's self-test
-covers the saturating add.
+covers the saturating add. It also checks the loop arithmetic of the
+specification, section 5: the NCO words equal those of loops without the
+mean step, the pll_b sum to R, and fll is their mean rounded down.
 
 The edges of each run (END + 1) at each L are listed below.
 
@@ -322,9 +334,9 @@ resets         132,157    115,773    107,582
 registers        2,001      2,001      2,001
 track          204,993    172,225    155,842
 missing        199,666    175,090    166,899
-stop           174,234    157,850    149,658
+stop           345,329    310,545    292,646
 restart        137,418    137,418    137,418
-total        1,559,564  1,354,764  1,256,465
+total        1,730,659  1,507,459  1,399,453
 =========== ========== ========== ==========
 
 4.2 Configuration blocks
@@ -470,7 +482,7 @@ parameter           value
 F0                  0xFCBC2A00
 D                   -768 (16 * SPREAD[6])
 steps               (done.1 + 400, 1), (done.1 + 800, 1), (done.1 + 1200,
-                    1), (done.1 + 1600, 1)
+                    1), (done.1 + 1600, 1), (sweep.2 + 1000, 5; 6 at L = 8)
 END                 done.2 + 1500
 block 100           POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, LOOP_GAIN
                     81A, BASE_FREQ 0ABC0000, SPREAD
@@ -480,6 +492,15 @@ block done.1 + 2400 BASE_FREQ F0100000
 The first acquisition puts the carrier at bin 200 (-56). The second START
 arrives while the loops track, so the NCOs must return to the new
 BASE_FREQ at its A and the second seed must match.
+
+The phase step in the second sweep window moves the fourth sample of a
+group to B + 29 of the second decision (``done.2`` - 11), so that the
+first loop update after the hand-off has its filter edge at B + 41 and its
+``dmd_update`` at B + 43, the edge after the hand-off strobe. ``dmd_freq``
+must be SEED_FREQ at B + 42 and carry that update only from B + 43. The
+model checks the two strobes when it writes the run's files. In the other
+runs the filter edges nearest a hand-off are at B + 36 and B + 52, and at
+B + 40 (dropped) in the resets run.
 
 **missing**
 
@@ -520,16 +541,33 @@ parameter       value
 =============== ===========================================================
 F0              0xF7C00000
 D               -2304 (16 * SPREAD[2])
-END             sweep.2 + 8000
+QUIET           sweep.3 + K + 3
+END             done.1 + 600
 block 100       POWER_SHIFT 8, THRESHOLD 3E8, NBR_RATIO 4, DWELLS FFFF,
                 SPREAD
-writes          CTRL = 0x2 (STOP) at sweep.2 + 5000
+block           DWELLS 1, at sweep.2 + 5400
+writes          CTRL = 0x2 (STOP) at sweep.2 + 5000, CTRL = 0x1 (START)
+                at QUIET
 =============== ===========================================================
 
 The map file ``stop_l<L>_stop.map`` holds the second dwell's sum for the
 groups whose sweep finished before the STOP and the first dwell's value
 for the rest. Groups whose last read R lies from C - 31 to C + 1 of the
-STOP may or may not have been added and are written as ``xxxxxxxx``.
+STOP may or may not have been added and are written as ``xxxxxxxx``. The
+registers are read against ``<REG>.stop`` before the DWELLS write, and
+the map before the next acquisition's first sweep (``sweep.3``).
+
+The second acquisition's peak is entry (2, 199) at L = 2, (3, 201) at
+L = 4 and (3, 202) at L = 8, which the model checks on the same run
+without the START. The top captures that entry's beat at ``sweep.3`` + K,
+with K = 16 * n + 19, where n = rate * 256 / L + (bin mod 256 / L) is the
+group's place in the sweep (K one edge later for lanes 4 to 7 at L = 8).
+The START's C is therefore ``sweep.3`` + K + 3 or + K + 4: the top holds
+the beat but has not written it. From QUIET on every sample is 0, so the
+third acquisition's map is 0 everywhere, and its peak is rate 8 (slope 0),
+bin 0 with PEAK_VALUE 0, which THRESHOLD rejects. A map update or peak
+candidate of the cut beat that survived the START would give the entry's
+value instead (over 2,000,000), a detection and a hand-off.
 
 **restart**
 
@@ -580,3 +618,22 @@ expected files, because the interface leaves its timing open:
   ``done.i`` - 20)
 * requests cut by a reset or made in the first cycle after it
 * the edge at which OVERRUN is set
+* ``axi_bvalid`` and ``axi_rvalid`` low at every edge from the fall of
+  ``aresetn`` up to the second ``aclk`` edge with ``aresetn`` high, and an
+  eighth of a period after the fall; every ready output low from the
+  second ``aclk`` edge with ``aresetn`` low up to the same edge (section
+  5.2 of the interface)
+* in the reset_axi and reset_both runs, a lone write and a lone read of
+  THRESHOLD answered while the master holds ``axi_bready`` (``axi_rready``)
+  low, so that the response waits, then ``aresetn`` (with ``rst_n`` in
+  reset_both) falling half a ``clk`` period before an ``aclk`` edge and,
+  in a second pair, half a period after one: the response must be dropped
+  and not come back after the reset, and THRESHOLD must hold the written
+  value (0 after the core reset)
+* the loop arithmetic at each ``dmd_update`` while ``dmd_track`` is high
+  (specification, section 5). At the hand-off strobe ``dmd_freq`` must be
+  the decision's SEED_FREQ and every ``dmd_corr`` 0. At each later update,
+  with KP of 2 or less, the phase steps P_b follow from ``dmd_corr``, and
+  with them M and R. ``dmd_freq`` less its previous value and M must then
+  be E <<< KF, a multiple of 2^KF with \|E\| at most 131,072. With KF of
+  0 this checks only the range.

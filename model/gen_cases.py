@@ -32,6 +32,7 @@ MAP = 0x4000
 START = 1
 STOP = 2
 BIN = 1 << 22
+BINS_PER_MAP = 256
 MASK32 = 0xFFFFFFFF
 
 
@@ -146,7 +147,12 @@ def registers_run():
     return dict(name="registers", overruns=[(10, 2), (250, 3)], writes=writes, end=2000)
 
 
-def track():
+# Phase step in the track run's second sweep window that puts a loop
+# update's filter edge at B + 41 of the second decision, by lane count
+TRACK_HANDOFF_STEP = {2: 5, 4: 5, 8: 6}
+
+
+def track(lanes):
     first_base = 0x0ABC0000
     second_base = 0xF0100000
     slope = SPREAD[6]
@@ -156,8 +162,18 @@ def track():
     writes += block(after("done.1", 2400), [(BASE_FREQ, second_base)])
     # One edge of delay every 400 edges walks smp_valid through all four phases
     steps = [(after("done.1", 400 * n), 1) for n in range(1, 5)]
-    return dict(name="track", f0=frequency, d=16 * slope, writes=writes, steps=steps,
-                end=after("done.2", 1500))
+    # A step in the second sweep window moves the fourth sample of a group
+    # to B + 29, so that the first update after the second hand-off has its
+    # filter edge at B + 41 and its dmd_update at B + 43, one edge after the
+    # hand-off strobe
+    steps.append((after("sweep.2", 1000), TRACK_HANDOFF_STEP[lanes]))
+    run = dict(name="track", f0=frequency, d=16 * slope, writes=writes, steps=steps,
+               end=after("done.2", 1500))
+    model = Model(dict(run, end=after("done.2", 16)), lanes).simulate()
+    done = model.events["done.2"]
+    if not {done + 2, done + 3} <= model.pulses["dmd_update"]:
+        raise ValueError("track: no loop update at B + 43 of the second decision")
+    return run
 
 
 def missing():
@@ -211,15 +227,47 @@ def restart():
     return dict(run, writes=writes, end=RESTART_STORE_SECOND + 2000)
 
 
-def stop():
+# Peak entry (rate, bin) of the stop run's second acquisition at each lane
+# count, whose beat a START cuts
+STOP_ABORT_PEAK = {2: (2, 199), 4: (3, 201), 8: (3, 202)}
+
+
+def beat_capture(lanes, rate, bin_):
+    """Edge, from the sweep's first read, at which the top captures an entry's beat."""
+    groups = BINS_PER_MAP // lanes
+    group = bin_ % groups
+    lane = bin_ // groups
+    last_read = 16 * (rate * groups + group) + 15
+    return last_read + 4 + (1 if lanes == 8 and lane >= 4 else 0)
+
+
+def stop(lanes):
     writes = block(100, [(POWER_SHIFT, 8), (THRESHOLD, 1000), (NBR_RATIO, 4),
                          (DWELLS, 0xFFFF)], SPREAD)
     writes.append((after("sweep.2", 5000), CTRL, STOP))
-    return dict(name="stop", f0=-33 * BIN & MASK32, d=16 * SPREAD[2], writes=writes,
-                end=after("sweep.2", 8000), stop_map=True)
+    # A second acquisition of one dwell, ended by a START three or four
+    # edges after the top captures the beat of its peak entry. Every sample
+    # from that START on is 0, so the third acquisition's map is 0.
+    writes += block(after("sweep.2", 5400), [(DWELLS, 1)])
+    run = dict(name="stop", f0=-33 * BIN & MASK32, d=16 * SPREAD[2], stop_map=True)
+
+    # The cut beat holds the second acquisition's peak, as the same run
+    # without the START finds it
+    rate, bin_ = STOP_ABORT_PEAK[lanes]
+    alone = Model(dict(run, writes=list(writes), end=after("done.1", 16)), lanes).simulate()
+    results = dict(alone.results)
+    if results["PEAK.1"] != (1 << 31) | (rate << 8) | bin_:
+        raise ValueError("stop: second acquisition's peak 0x%08X, expected rate %d bin %d"
+                         % (results["PEAK.1"], rate, bin_))
+    cut = after("sweep.3", beat_capture(lanes, rate, bin_) + 3)
+    writes.append((cut, CTRL, START))
+    return dict(run, writes=writes, quiet=cut, end=after("done.1", 600))
 
 
 RUNS = [workload, peaks, resets, registers_run, track, missing, stop, restart]
+
+# Runs whose schedule depends on the lane count
+LANE_RUNS = [track, stop]
 
 
 # ---------------------------------------------------------------------------
@@ -234,7 +282,7 @@ def hex32(value):
     return "0x%08X" % (int(value) & MASK32)
 
 
-def write_results(path, model, lanes):
+def write_results(path, model, lanes, stop=False):
     lines = [header(lanes)]
     for name, value in model.results:
         if name.startswith(("sweep.", "done.")):
@@ -246,6 +294,11 @@ def write_results(path, model, lanes):
         if name == "CTRL":
             continue
         lines.append("%s.end %s\n" % (name, hex32(model.end_registers[name])))
+    # Registers as the run's first STOP leaves them
+    if stop:
+        for name, _ in REGISTERS:
+            if name != "CTRL":
+                lines.append("%s.stop %s\n" % (name, hex32(model.stop_registers[0][name])))
     path.write_text("".join(lines))
 
 
@@ -278,19 +331,20 @@ def main():
 
     options.out.mkdir(parents=True, exist_ok=True)
     for make in RUNS:
-        run = make()
-        if options.run and run["name"] not in options.run:
+        if options.run and make.__name__.replace("_run", "") not in options.run:
             continue
+        run = make(options.lanes) if make in LANE_RUNS else make()
         began = time.time()
         model = Model(run, options.lanes).simulate()
         stem = "%s_l%d" % (run["name"], options.lanes)
-        write_results(options.out / (stem + ".res"), model, options.lanes)
+        write_results(options.out / (stem + ".res"), model, options.lanes,
+                      run.get("stop_map", False))
         for index, values, known, free in model.maps:
             write_map(options.out / ("%s_%s.map" % (stem, index)), values, known, free,
                       options.lanes)
         if run.get("stop_map"):
-            write_map(options.out / (stem + "_stop.map"), model.map, model.map_known,
-                      model.map_free, options.lanes)
+            values, known, free = model.stop_maps[0]
+            write_map(options.out / (stem + "_stop.map"), values, known, free, options.lanes)
         write_dmd(options.out / (stem + ".dmd"), model, options.lanes)
         summary = " ".join("%s=%s" % item for item in model.results
                            if item[0].startswith(("done.", "PEAK.", "SEED_FREQ.")))

@@ -232,6 +232,8 @@ class Model:
         self.sweeps = 0
         self.decisions = 0
         self.stop_edges = set()
+        self.stop_maps = []
+        self.stop_registers = []
         self.dmd_loads = []
         self.pulses = {"dmd_update": set(), "dmd_handoff": set()}
         self.track_levels = []
@@ -272,6 +274,7 @@ class Model:
         self.previous = [[0, 0] for _ in range(4)]
         self.fll = 0
         self.pll = [0] * 4
+        self.remainder = 0
         self.samples_since_start = 0
 
     def _push(self, edge, priority, action, *args, persistent=False):
@@ -533,6 +536,7 @@ class Model:
             self.track_start = edge
             self.fll = seed
             self.pll = [0] * 4
+            self.remainder = 0
             for branch in range(4):
                 self._push(edge + 2, PRIORITY_BRANCH, self._nco_load, branch, seed, 0)
             self.dmd_loads += [(edge + 2, "dmd_rate", rate), (edge + 2, "dmd_bin", bin_),
@@ -569,9 +573,15 @@ class Model:
         kp = (gain >> 4) & 15
         ki = (gain >> 8) & 15
         error = sum(freq_errors)
-        self.fll = (self.fll + (error << kf)) & MASK32
+        # The mean phase step moves from the phase integrators into fll, with
+        # the remainder carried (specification, section 5)
+        steps = [phase_error << ki for phase_error in phase_errors]
+        total = sum(steps) + self.remainder
+        mean = total >> 2
+        self.remainder = total - 4 * mean
+        self.fll = (self.fll + (error << kf) + mean) & MASK32
         for branch in range(4):
-            self.pll[branch] = (self.pll[branch] + (phase_errors[branch] << ki)) & MASK32
+            self.pll[branch] = (self.pll[branch] + steps[branch] - mean) & MASK32
             freq = (self.fll + self.pll[branch]) & MASK32
             corr = (phase_errors[branch] << kp) & 0xFFFF
             self._push(edge + 2, PRIORITY_BRANCH, self._nco_load, branch, freq, corr)
@@ -656,6 +666,10 @@ class Model:
         base = self.registers["BASE_FREQ"]
         for branch in range(4):
             self._push(edge + 2, PRIORITY_BRANCH, self._nco_load, branch, base, 0)
+        # The map and registers as the STOP leaves them, until the next write
+        # and the next acquisition's first sweep
+        self.stop_maps.append((self.map.copy(), self.map_known.copy(), self.map_free.copy()))
+        self.stop_registers.append(self._register_values())
 
     def _start(self, edge):
         self._stop_loops(edge)

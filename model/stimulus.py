@@ -113,6 +113,8 @@ class Stimulus:
         self.missing = [Timed(when) for when in run.get("missing", [])]
         self.overruns = [(Timed(when), size) for when, size in run.get("overruns", [])]
         self.core_resets = [(f, r) for kind, f, r in run.get("resets", []) if kind == "core"]
+        # Every presented sample from this edge on is 0 on all branches
+        self.quiet = Timed(run["quiet"]) if "quiet" in run else None
 
         self.events = {}
         self.start_edges = []
@@ -129,6 +131,8 @@ class Stimulus:
                 self._check_future(timed, name)
         for timed in self.missing:
             self._check_future(timed, name)
+        if self.quiet is not None:
+            self._check_future(self.quiet, name)
 
     def _check_future(self, timed, name):
         if timed.base == name:
@@ -191,6 +195,10 @@ class Stimulus:
                 signal_i = -signal_i
                 signal_q = -signal_q
             values.append((sat12(signal_i + noise_i), sat12(signal_q + noise_q)))
+        if self.quiet is not None:
+            quiet = self.quiet.resolve(self.events)
+            if quiet is not None and edge >= quiet:
+                values = [(0, 0)] * 4
         if presented:
             self.pilot = pilot_step(self.pilot)
             self.last_presented = edge

@@ -59,6 +59,7 @@ def stimulus_by_text(run, slots, start_commands=()):
     steps = dict(run.get("steps", []))
     overruns = dict(run.get("overruns", []))
     missing = set(run.get("missing", []))
+    quiet = run.get("quiet")
     edge = run.get("s0", 400)
     last_presented = None
     out = []
@@ -83,6 +84,8 @@ def stimulus_by_text(run, slots, start_commands=()):
             sign = -1 if chip else 1
             values.append((max(-2048, min(2047, sign * si + ni)),
                            max(-2048, min(2047, sign * sq + nq))))
+        if quiet is not None and edge >= quiet:
+            values = [(0, 0)] * 4
         if presented:
             pilot = ((pilot << 1) & 0x7FFF) | (((pilot >> 14) ^ (pilot >> 13)) & 1)
             last_presented = edge
@@ -259,11 +262,88 @@ class StimulusTest(unittest.TestCase):
                 self.assertEqual(slot.values, values)
         self.assertEqual(stimulus.Stimulus(run).next_slot().edge, 400)
 
+    def test_quiet(self):
+        run = dict(end=4000, f0=0x01234567, quiet=1203, missing=[200])
+        expected = stimulus_by_text(run, 600)
+        source = stimulus.Stimulus(run)
+        for edge, presented, values in expected:
+            slot = source.next_slot()
+            self.assertEqual((slot.edge, slot.presented), (edge, presented))
+            if presented:
+                self.assertEqual(slot.values, values)
+            self.assertEqual(all(value == (0, 0) for value in slot.values), edge >= 1203)
+
     def test_table(self):
         self.assertEqual(stimulus.TABLE[0], 6)
         self.assertEqual(stimulus.TABLE[255], 2047)
         self.assertEqual(stimulus.sine_cosine(0), (6, 2047))
         self.assertEqual(stimulus.sine_cosine(512), (-6, -2047))
+
+
+class LoopTest(unittest.TestCase):
+    """Loop arithmetic of the specification, section 5."""
+
+    def start(self, gain, seed=0x40000000):
+        model = Model(dict(end=0))
+        model.registers["LOOP_GAIN"] = gain
+        model.tracking = True
+        model.track_start = 0
+        model.fll = seed
+        model.pll = [0] * 4
+        model.remainder = 0
+        return model
+
+    def check_updates(self, model, errors, gain):
+        kf, ki = gain & 15, (gain >> 8) & 15
+        fll_alone = model.fll
+        pll_alone = [0] * 4
+        for edge, (phase_errors, freq_errors) in enumerate(errors, start=1):
+            model._loop_update(edge, phase_errors, freq_errors)
+            words = [(model.fll + pll) & MASK32 for pll in model.pll]
+            # The NCO words of loops in which fll integrates E alone
+            fll_alone = (fll_alone + (sum(freq_errors) << kf)) & MASK32
+            pll_alone = [(pll + (error << ki)) & MASK32
+                         for pll, error in zip(pll_alone, phase_errors)]
+            self.assertEqual(words, [(fll_alone + pll) & MASK32 for pll in pll_alone])
+            # The pll_b sum to R, so fll is the mean rounded down while no
+            # pll_b leaves the signed 32-bit range
+            self.assertIn(model.remainder, range(4))
+            self.assertEqual(sum(model.pll) & MASK32, model.remainder)
+            steps = [stilt_model.signed((word - model.fll) & MASK32, 32) for word in words]
+            if all(abs(step) < 1 << 29 for step in steps):
+                self.assertEqual(sum(steps), model.remainder)
+                self.assertEqual(sum(steps) // 4, 0)
+            self.assertEqual(model.dmd_loads[-1], (edge + 2, "dmd_freq", model.fll))
+        return fll_alone
+
+    def test_random_errors(self):
+        generator = np.random.default_rng(11)
+        for gain in (0x81A, 0x406, 0x888, 0x000, 0xF0F, 0x301):
+            errors = [([int(e) for e in generator.integers(-20000, 20000, 4)],
+                       [int(e) for e in generator.integers(-32768, 32767, 4)])
+                      for _ in range(300)]
+            self.check_updates(self.start(gain), errors, gain)
+
+    def test_steady_bias(self):
+        # Phase errors with a steady bias and frequency errors against it
+        # move fll and the pll_b apart without the mean step; with it, fll
+        # stays with the NCO words
+        gain = 0x406
+        errors = [([3, 4, 5, 6], [-1, 0, 0, 0] if n % 2 else [0, 0, 0, 0]) for n in range(5000)]
+        model = self.start(gain)
+        fll_alone = self.check_updates(model, errors, gain)
+        # fll without the mean step would sit 5,000 mean steps of
+        # (3 + 4 + 5 + 6) * 16 / 4 below the NCO words
+        self.assertEqual(stilt_model.signed(model.fll - fll_alone, 32), 5000 * 72)
+
+    def test_remainder_carried(self):
+        model = self.start(0x000)
+        model._loop_update(1, [1, 1, 1, 0], [0, 0, 0, 0])
+        self.assertEqual((model.remainder, model.fll), (3, 0x40000000))
+        model._loop_update(2, [1, 0, 0, 0], [0, 0, 0, 0])
+        self.assertEqual((model.remainder, model.fll), (0, 0x40000001))
+        model._loop_update(3, [-1, 0, 0, 0], [0, 0, 0, 0])
+        self.assertEqual((model.remainder, model.fll), (3, 0x40000000))
 
 
 class EngineTest(unittest.TestCase):

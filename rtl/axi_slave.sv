@@ -5,6 +5,7 @@
 module axi_slave (
   input  logic        aclk,
   input  logic        arst_n,
+  input  logic        valid_rst_n,
   input  logic        rst_n,
 
   // AXI4-Lite
@@ -163,8 +164,11 @@ module axi_slave (
   logic w_held_next;
   logic idle_next;
 
-  assign bvalid_next  = write_respond | (axi_bvalid & ~axi_bready);
-  assign rvalid_next  = read_respond | (axi_rvalid & ~axi_rready);
+  logic bvalid_held;
+  logic rvalid_held;
+
+  assign bvalid_next  = write_respond | (bvalid_held & ~axi_bready);
+  assign rvalid_next  = read_respond | (rvalid_held & ~axi_rready);
   assign aw_held_next = (aw_held | aw_take) & ~write_issue;
   assign w_held_next  = (w_held | w_take) & ~write_issue;
 
@@ -179,9 +183,9 @@ module axi_slave (
       axi_awready  <= 1'b0;
       axi_wready   <= 1'b0;
       axi_arready  <= 1'b0;
-      axi_bvalid   <= 1'b0;
+      bvalid_held  <= 1'b0;
       axi_bresp    <= OKAY;
-      axi_rvalid   <= 1'b0;
+      rvalid_held  <= 1'b0;
       axi_rresp    <= OKAY;
       axi_rdata    <= '0;
       aw_held      <= 1'b0;
@@ -209,20 +213,29 @@ module axi_slave (
         read_wanted <= 1'b0;
       end
 
+      bvalid_held <= bvalid_next;
       if (write_respond) begin
-        axi_bvalid <= 1'b1;
-        axi_bresp  <= (core_lost | werr) ? SLVERR : OKAY;
-      end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        axi_bresp <= (core_lost | werr) ? SLVERR : OKAY;
       end
 
+      rvalid_held <= rvalid_next;
       if (read_respond) begin
-        axi_rvalid <= 1'b1;
-        axi_rresp  <= (core_lost | rerr) ? SLVERR : OKAY;
-        axi_rdata  <= core_lost ? 32'd0 : rdata;
-      end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        axi_rresp <= (core_lost | rerr) ? SLVERR : OKAY;
+        axi_rdata <= core_lost ? 32'd0 : rdata;
       end
+    end
+  end
+
+  // Response valids at the port. Their reset asserts as aresetn falls, as
+  // AXI requires, while the copies above keep the readies low until the
+  // rest of the slave enters reset.
+  always_ff @(posedge aclk or negedge valid_rst_n) begin
+    if (!valid_rst_n) begin
+      axi_bvalid <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      axi_bvalid <= bvalid_next;
+      axi_rvalid <= rvalid_next;
     end
   end
 

@@ -10,7 +10,7 @@ module dmd_out (
   input  logic             out_update,
   input  logic             out_handoff,
   input  logic             out_track,
-  input  logic [31:0]      fll,
+  input  logic [31:0]      loop_freq,
   input  logic [3:0][15:0] nco_corr,
   input  logic [3:0]       peak_rate,
   input  logic [7:0]       peak_bin,
@@ -54,7 +54,7 @@ module dmd_out (
       dmd_rate <= '0;
       dmd_bin  <= '0;
     end else begin
-      dmd_freq <= fll;
+      dmd_freq <= loop_freq;
       dmd_corr <= nco_corr;
       if (out_handoff) begin
         dmd_rate <= peak_rate;

@@ -234,8 +234,16 @@ module map_ctrl import stilt_pkg::*; (
     .gated_clk   (pipe_clk)
   );
 
+  // A START or STOP drops every operation in flight, so that no map write
+  // and no candidate of an ended acquisition follows its end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queue_valid <= '0;
+      s1_valid    <= '0;
+      s2_valid    <= '0;
+      s3_valid    <= '0;
+      s4_valid    <= '0;
+    end else if (acq_end) begin
       queue_valid <= '0;
       s1_valid    <= '0;
       s2_valid    <= '0;

@@ -80,6 +80,21 @@ module stilt_acq import stilt_pkg::*; (
     .rst_out_n (axi_rst_n)
   );
 
+  // The AXI response valids must be low from the fall of aresetn, so their
+  // reset asserts at once and is released through two stages like axi_rst_n
+  logic [1:0] response_chain;
+  logic       response_rst_n;
+
+  always_ff @(posedge aclk or negedge aresetn) begin
+    if (!aresetn) begin
+      response_chain <= '0;
+    end else begin
+      response_chain <= {response_chain[0], 1'b1};
+    end
+  end
+
+  assign response_rst_n = test_mode ? aresetn : response_chain[1];
+
   // ---------------------------------------------------------------------------
   // Samples
   // ---------------------------------------------------------------------------
@@ -352,7 +367,7 @@ module stilt_acq import stilt_pkg::*; (
   logic        out_update;
   logic        out_handoff;
   logic        out_track;
-  logic [31:0] fll;
+  logic [31:0] loop_freq;
   logic        tracking;
   logic [31:0] seed_freq;
   logic [15:0] segments;
@@ -384,7 +399,7 @@ module stilt_acq import stilt_pkg::*; (
     .out_update     (out_update),
     .out_handoff    (out_handoff),
     .out_track      (out_track),
-    .fll            (fll),
+    .loop_freq      (loop_freq),
     .tracking       (tracking),
     .seed_freq      (seed_freq),
     .segments       (segments)
@@ -399,7 +414,7 @@ module stilt_acq import stilt_pkg::*; (
     .out_update  (out_update),
     .out_handoff (out_handoff),
     .out_track   (out_track),
-    .fll         (fll),
+    .loop_freq   (loop_freq),
     .nco_corr    (nco_corr),
     .peak_rate   (peak_rate),
     .peak_bin    (peak_bin),
@@ -439,6 +454,7 @@ module stilt_acq import stilt_pkg::*; (
   axi_slave u_axi (
     .aclk        (aclk),
     .arst_n      (axi_rst_n),
+    .valid_rst_n (response_rst_n),
     .rst_n       (rst_n),
     .axi_awaddr  (axi_awaddr),
     .axi_awvalid (axi_awvalid),

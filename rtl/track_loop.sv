@@ -37,7 +37,7 @@ module track_loop (
   output logic              out_update,
   output logic              out_handoff,
   output logic              out_track,
-  output logic [31:0]       fll,
+  output logic [31:0]       loop_freq,
   output logic              tracking,
   output logic [31:0]       seed_freq,
   output logic [15:0]       segments
@@ -196,7 +196,11 @@ module track_loop (
   logic [3:0][15:0] capture_freq;
   logic [31:0]      error_step;
   logic [3:0][31:0] phase_step;
+  logic [31:0]      common_step;
+  logic [1:0]       common_rest;
+  logic [1:0]       remainder;
   logic [3:0][15:0] combine_phase;
+  logic [31:0]      fll;
   logic [3:0][31:0] pll;
   logic [3:0][15:0] corr;
 
@@ -257,21 +261,37 @@ module track_loop (
     .gated_clk   (combine_clk)
   );
 
+  // The mean of the four phase steps moves into fll, so that fll stays the
+  // NCOs' mean frequency. Without it fll and the pll_b integrate a
+  // discriminator bias in opposite directions without bound. The remainder
+  // of the division by four is carried to the next update, so the pll_b
+  // always sum to it. Until the first update after a hand-off it is 0. The
+  // carry needs combine edges two or more apart, and discriminator outputs
+  // are at least 16 edges apart.
   logic [17:0] error;
+  logic [17:0] phase_error;
+  logic [33:0] common_sum;
 
   assign error = 18'($signed(capture_freq[0])) + 18'($signed(capture_freq[1]))
                + 18'($signed(capture_freq[2])) + 18'($signed(capture_freq[3]));
+  assign phase_error = 18'($signed(capture_phase[0])) + 18'($signed(capture_phase[1]))
+                     + 18'($signed(capture_phase[2])) + 18'($signed(capture_phase[3]));
+  assign common_sum  = (34'($signed(phase_error)) << ki) + 34'(tracking ? remainder : 2'd0);
 
   always_ff @(posedge combine_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_step    <= '0;
       phase_step    <= '0;
+      common_step   <= '0;
+      common_rest   <= '0;
       combine_phase <= '0;
     end else begin
       error_step <= 32'($signed(error)) << kf;
       for (int b = 0; b < 4; b++) begin
         phase_step[b] <= 32'($signed(capture_phase[b])) << ki;
       end
+      common_step   <= 32'($signed(common_sum) >>> 2);
+      common_rest   <= common_sum[1:0];
       combine_phase <= capture_phase;
     end
   end
@@ -289,19 +309,24 @@ module track_loop (
     .gated_clk   (loop_clk)
   );
 
+  // The gate opens with tracking low only for the hand-off, so the seed is
+  // selected by tracking, a register, and not by the late decision
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fll  <= '0;
-      pll  <= '0;
-      corr <= '0;
-    end else if (handoff) begin
-      fll  <= seed;
-      pll  <= '0;
-      corr <= '0;
+      fll       <= '0;
+      pll       <= '0;
+      corr      <= '0;
+      remainder <= '0;
+    end else if (!tracking) begin
+      fll       <= seed;
+      pll       <= '0;
+      corr      <= '0;
+      remainder <= '0;
     end else begin
-      fll <= fll + error_step;
+      fll       <= fll + error_step + common_step;
+      remainder <= common_rest;
       for (int b = 0; b < 4; b++) begin
-        pll[b]  <= pll[b] + phase_step[b];
+        pll[b]  <= pll[b] + phase_step[b] - common_step;
         corr[b] <= combine_phase[b] << kp;
       end
     end
@@ -334,11 +359,14 @@ module track_loop (
     end
   end
 
+  // loop_freq is fll as the NCO words were formed, for the demodulator
   always_ff @(posedge nco_clk or negedge rst_n) begin
     if (!rst_n) begin
-      nco_freq <= '0;
-      nco_corr <= '0;
+      nco_freq  <= '0;
+      nco_corr  <= '0;
+      loop_freq <= '0;
     end else begin
+      loop_freq <= fll;
       for (int b = 0; b < 4; b++) begin
         if (base_load) begin
           nco_freq[b] <= base_load_freq;

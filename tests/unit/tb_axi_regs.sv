@@ -77,8 +77,13 @@ module tb_axi_regs;
   logic        core_up;
   logic        irq_level;
 
+  // The response valids are cleared as aresetn falls and released with the
+  // rest of the AXI side (Stilt-ACQ interface, section 5.2)
+  logic valid_rst_n;
+  assign valid_rst_n = aresetn && axi_rst_n;
+
   axi_slave u_axi (
-    .aclk (aclk), .arst_n (axi_rst_n), .rst_n (rst_n),
+    .aclk (aclk), .arst_n (axi_rst_n), .valid_rst_n (valid_rst_n), .rst_n (rst_n),
     .axi_awaddr (awaddr), .axi_awvalid (awvalid), .axi_awready (awready),
     .axi_wdata (wdata), .axi_wstrb (wstrb), .axi_wvalid (wvalid), .axi_wready (wready),
     .axi_bresp (bresp), .axi_bvalid (bvalid), .axi_bready (bready),
