@@ -197,7 +197,7 @@ module track_loop (
   logic [31:0]      error_step;
   logic [3:0][31:0] phase_step;
   logic [31:0]      common_step;
-  logic [1:0]       common_rest;
+  logic [1:0]       common_low;
   logic [1:0]       remainder;
   logic [3:0][15:0] combine_phase;
   logic [31:0]      fll;
@@ -261,46 +261,51 @@ module track_loop (
     .gated_clk   (combine_clk)
   );
 
-  // The mean of the four phase steps moves into fll, so that fll stays the
-  // NCOs' mean frequency. Without it fll and the pll_b integrate a
-  // discriminator bias in opposite directions without bound. The remainder
-  // of the division by four is carried to the next update, so the pll_b
-  // always sum to it. Until the first update after a hand-off it is 0. The
-  // carry needs combine edges two or more apart, and discriminator outputs
-  // are at least 16 edges apart.
   logic [17:0] error;
   logic [17:0] phase_error;
-  logic [33:0] common_sum;
+  logic [33:0] phase_sum;
 
   assign error = 18'($signed(capture_freq[0])) + 18'($signed(capture_freq[1]))
                + 18'($signed(capture_freq[2])) + 18'($signed(capture_freq[3]));
   assign phase_error = 18'($signed(capture_phase[0])) + 18'($signed(capture_phase[1]))
                      + 18'($signed(capture_phase[2])) + 18'($signed(capture_phase[3]));
-  assign common_sum  = (34'($signed(phase_error)) << ki) + 34'(tracking ? remainder : 2'd0);
+  assign phase_sum   = 34'($signed(phase_error)) << ki;
 
   always_ff @(posedge combine_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_step    <= '0;
       phase_step    <= '0;
       common_step   <= '0;
-      common_rest   <= '0;
+      common_low    <= '0;
       combine_phase <= '0;
     end else begin
       error_step <= 32'($signed(error)) << kf;
       for (int b = 0; b < 4; b++) begin
         phase_step[b] <= 32'($signed(capture_phase[b])) << ki;
       end
-      common_step   <= 32'($signed(common_sum) >>> 2);
-      common_rest   <= common_sum[1:0];
+      common_step   <= 32'($signed(phase_sum) >>> 2);
+      common_low    <= phase_sum[1:0];
       combine_phase <= capture_phase;
     end
   end
 
-  // Cycle 3, loop filter
-  logic filter_load;
-  logic loop_clk;
+  // Cycle 3, loop filter. The mean of the four phase steps moves into fll,
+  // so that fll stays the NCOs' mean frequency. Without it fll and the pll_b
+  // integrate a discriminator bias in opposite directions without bound.
+  // The remainder of the division by four is carried to the next update, so
+  // the pll_b always sum to it.
+  logic       filter_load;
+  logic       loop_clk;
+  logic [2:0] low_sum;
+  logic       mean_carry;
 
-  assign filter_load = filter_apply | handoff;
+  assign low_sum    = 3'(common_low) + 3'(remainder);
+  assign mean_carry = low_sum[2];
+
+  // The gate opens at every decision, so that its enable does not wait for
+  // the neighbor check. Without a detection the loop registers then take a
+  // seed that no output reads before the next hand-off loads it again.
+  assign filter_load = filter_apply | decide;
 
   clock_gate u_loop_gate (
     .clk         (clk),
@@ -309,8 +314,8 @@ module track_loop (
     .gated_clk   (loop_clk)
   );
 
-  // The gate opens with tracking low only for the hand-off, so the seed is
-  // selected by tracking, a register, and not by the late decision
+  // The gate opens with tracking low only at a decision, so the seed is
+  // selected by tracking, a register, and not by the late acceptance
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       fll       <= '0;
@@ -323,10 +328,10 @@ module track_loop (
       corr      <= '0;
       remainder <= '0;
     end else begin
-      fll       <= fll + error_step + common_step;
-      remainder <= common_rest;
+      fll       <= fll + error_step + common_step + 32'(mean_carry);
+      remainder <= low_sum[1:0];
       for (int b = 0; b < 4; b++) begin
-        pll[b]  <= pll[b] + phase_step[b] - common_step;
+        pll[b]  <= pll[b] + phase_step[b] - common_step - 32'(mean_carry);
         corr[b] <= combine_phase[b] << kp;
       end
     end
