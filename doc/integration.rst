@@ -81,7 +81,8 @@ are clocked in assertion as well as release (section 3).
 
 Both resets are active low and asynchronous at the ports. Each passes a
 synchronizer of its own clock in assertion and release, so every register
-changes only at a clock edge. The table gives the minimum lengths (Stilt-ACQ
+changes only at a clock edge, except ``axi_bvalid`` and ``axi_rvalid``,
+which are cleared as ``aresetn`` falls. The table gives the minimum lengths (Stilt-ACQ
 interface, section 5).
 
 =========== ========= ================ ===================================
@@ -100,8 +101,9 @@ the core is in reset. A request that the core had not answered is answered
 with SLVERR, and ready rises again only after the core has left reset.
 Samples presented while the core is in reset are ignored.
 
-``aresetn`` alone returns the AXI side to idle, with every valid output and
-every ready output low during the reset. The core and the crossing toggles
+``aresetn`` alone returns the AXI side to idle. ``axi_bvalid`` and
+``axi_rvalid`` are low from the fall of ``aresetn``, and every ready output
+from the second ``aclk`` edge with ``aresetn`` low. The core and the crossing toggles
 are unchanged. A request already passed to the core is executed and its
 response discarded, and no new request is accepted until that response has
 arrived.
@@ -219,8 +221,11 @@ in it. The SoC may use Metal1 to Metal5 inside the keep-out.
 Over the rest of the block every metal layer is taken. The top routes
 signals up to TopMetal1, its grid uses TopMetal1 and TopMetal2, and the
 strips obstruct Metal1 to TopMetal1, so the SoC routes no signal over the
-block. Note that the top's LEF obstructs all seven layers over the whole
-die, the keep-out included, so the abstract does not show the keep-out.
+block outside the keep-out. The top's LEF obstructs all seven metal layers
+over the die, except Metal1 to Metal5 and their vias over the keep-out,
+where only the TopMetal1 and TopMetal2 obstructions remain. Its OVERLAP
+obstruction is the die less the keep-out, so a placer that reads the
+rectilinear outline can place the fuse bank's cells in the square.
 
 6 Supply and IR drop
 ====================
@@ -370,15 +375,20 @@ pin order     views/<level>_pin_order.txt        pins by edge with layer,
 ============= ================================== =============================
 
 Both abstracts differ from those of release 1.2. The table gives them as
-built in the release run of version 2.0.
+built in the release run of version 2.0, with the top's keep-out opened
+since (``make load-views`` checks it with scripts/check_abstract.py).
 
 ============== =================== ========================= ==================
 level          size (um)           pins                      obstruction
 ============== =================== ========================= ==================
 ``stilt_acq``  4,014.24 x 2,007.18 signals on Metal3 (west   Metal1 to
                                    and east) and Metal4      TopMetal2 over the
-                                   (south), supply on        whole die
-                                   TopMetal2 (section 6)
+                                   (south), supply on        die, Metal1 to
+                                   TopMetal2 (section 6)     Metal5 open over
+                                                             the keep-out;
+                                                             OVERLAP outline of
+                                                             the die less the
+                                                             keep-out
 ``acq_branch`` 2,895.36 x 483.84   25 west and 168 east on   Metal1 to
                                    Metal3 at 1.26 um pitch,  TopMetal1 over the
                                    supply as 38 VDD and 38   strip, y 3.15 to

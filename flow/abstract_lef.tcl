@@ -114,3 +114,98 @@ proc write_open_abstract {path def_file} {
   close $handle
   puts "Abstract open on TopMetal1: $strap_count straps, [llength $pin_boxes] pin shapes"
 }
+
+# Top abstract. The fuse-bank keep-out at the north-east corner belongs to
+# the SoC below TopMetal1, so Metal1 to Metal5 and their vias are cut out of
+# every obstruction over it, and an OVERLAP outline of the die less the
+# keep-out lets the SoC place cells there. TopMetal1 and TopMetal2 stay
+# obstructed over the whole die.
+proc write_top_abstract {path} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[block] getDieArea]
+  set open_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
+
+  # Keep-out: the Metal1 obstruction at the die's north-east corner
+  set keep_out {}
+  foreach obstruction [[block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal1"
+        && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      lappend keep_out [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  if {[llength $keep_out] != 1} {
+    fail "expected one Metal1 keep-out obstruction at the die's north-east corner, found [llength $keep_out]"
+  }
+  lassign [lindex $keep_out 0] kx0 ky0 kx1 ky1
+  set die_x0 [expr {[$die xMin] / double($dbu)}]
+  set die_y0 [expr {[$die yMin] / double($dbu)}]
+
+  write_abstract_lef -bloat_occupied_layers $path.full
+  set handle [open $path.full]
+  set lines [split [read $handle] \n]
+  close $handle
+  file delete $path.full
+
+  # Rectangles on the open layers lose their overlap with the keep-out
+  set kept {}
+  set section ""
+  set layer ""
+  set cut 0
+  set pieces 0
+  foreach line $lines {
+    set words [regsub -all {[;]} [string trim $line] " ; "]
+    set word [lindex $words 0]
+    if {$word in {OBS PIN}} {
+      set section $word
+      set layer ""
+    } elseif {$section eq "OBS" && $word eq "END"} {
+      lappend kept "    LAYER OVERLAP ;"
+      lappend kept [format "      RECT %.3f %.3f %.3f %.3f ;" $die_x0 $die_y0 $kx1 $ky0]
+      lappend kept [format "      RECT %.3f %.3f %.3f %.3f ;" $die_x0 $ky0 $kx0 $ky1]
+      set section ""
+    } elseif {$section eq "PIN" && $word eq "END" && [llength $words] == 2} {
+      set section ""
+    } elseif {$section ne "" && $word eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$word in {PORT END}} {
+      set layer ""
+    } elseif {$section ne "" && $layer in $open_layers} {
+      if {$word ne "RECT" || [llength $words] != 6 || [lindex $words 5] ne ";"} {
+        fail "cannot cut the keep-out from '[string trim $line]' on $layer"
+      }
+      lassign [lrange $words 1 4] x0 y0 x1 y1
+      if {$x1 <= $kx0 || $x0 >= $kx1 || $y1 <= $ky0 || $y0 >= $ky1} {
+        lappend kept $line
+        continue
+      }
+      if {$section eq "PIN"} {
+        fail "a pin shape on $layer overlaps the keep-out: [string trim $line]"
+      }
+      incr cut
+      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+      foreach piece [list \
+          [list $x0 $y0 $x1 [expr {min($y1, $ky0)}]] \
+          [list $x0 [expr {max($y0, $ky1)}] $x1 $y1] \
+          [list $x0 [expr {max($y0, $ky0)}] [expr {min($x1, $kx0)}] [expr {min($y1, $ky1)}]] \
+          [list [expr {max($x0, $kx1)}] [expr {max($y0, $ky0)}] $x1 [expr {min($y1, $ky1)}]]] {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 - $px0 > 1e-6 && $py1 - $py0 > 1e-6} {
+          lappend kept [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $px0 $py0 $px1 $py1]
+          incr pieces
+        }
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  if {!$cut} {
+    fail "no obstruction on Metal1 to Metal5 crossed the keep-out, so the abstract was not as expected"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  puts [format "Abstract open on Metal1 to Metal5 over the keep-out (x %.3f to %.3f, y %.3f to %.3f um): %d obstructions cut into %d" \
+    $kx0 $kx1 $ky0 $ky1 $cut $pieces]
+}

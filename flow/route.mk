@@ -129,7 +129,8 @@ final:  $(level_dir)/final.odb $(level_dir)/final.gds
 views:  $(level_views)
 
 # The level's LEF and Liberty in a fresh session, placed in a scratch design
-# and timed through, one corner at a time
+# and timed through, one corner at a time, and the top's abstract open over
+# the keep-out
 load-views: $(level_views)
 	@status=0; \
 	for corner in slow typ fast; do \
@@ -145,6 +146,7 @@ load-views: $(level_views)
 	    status=1; \
 	  fi; \
 	done; \
+	$(if $(filter stilt_acq,$(LEVEL)),scripts/check_abstract.py $(level_dir)/views/$(LEVEL).lef || status=1;) \
 	exit $$status
 
 # Stage databases stay when make reaches them only through the chain

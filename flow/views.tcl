@@ -20,11 +20,11 @@ file mkdir $view_dir
 if {$view eq "layout"} {
   read_physical_views
   read_db $out_dir/final.odb
+  source $flow_dir/abstract_lef.tcl
   if {$level eq "acq_branch"} {
-    source $flow_dir/abstract_lef.tcl
     write_branch_abstract $view_dir/$level.lef $out_dir/final.def
   } else {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+    write_top_abstract $view_dir/$level.lef
   }
 
   # The SPEF names the antenna diodes, so it belongs to the netlist that

@@ -28,3 +28,4 @@ checks-cases:
 	BUILD_ROOT=$(BUILD_ROOT) tests/cases/kit_layer_bad/run.sh
 	BUILD_ROOT=$(BUILD_ROOT) tests/cases/scan_shift_bad/run.sh
 	BUILD_ROOT=$(BUILD_ROOT) tests/cases/port_results_bad/run.sh
+	tests/cases/abstract_keep_out_bad/run.sh
