@@ -460,6 +460,14 @@ C6   serious  Flat timing of the stacked top (commit The ECO sizes up drivers on
               +0.043 ns: the ECO repaired setup only electrical round.
               on the estimate, before legalization
               and the reroute.
+C7   serious  The tree stage of the first top with   The seed is selected by        Tree stage of ba0da08's top:
+              release 2.1's RTL read -0.878 ns on    ``tracking``, a register; the  -0.051 ns (run record of release
+              231 loop registers: the neighbor       loop gate opens at every       2.1, section 2); the bench is
+              check's acceptance selected the seed   decision; the mean step's      unchanged.
+              in fll, every pll_b and corr, and then carry moves to the filter
+              opened the loop gate; the LOOP_GAIN    cycle.
+              write reached ``common_step`` through
+              the remainder add (-0.38 ns).
 ==== ======== ====================================== ============================== ==================================
 
 8 Findings after release 2.0

@@ -39,6 +39,21 @@ mode (setup +0.220 ns, hold +0.106 ns), the port skew limit (0.260 ns
 against 0.5 ns) and the die area goal (8,057,302 um2 against at most
 8,125,000 um2). Every view in section 9 is taken from that layout.
 
+Release 2.1 changes the RTL of the top (``dmd_freq`` is the NCO words'
+mean and is SEED_FREQ at the hand-off strobe, and the AXI response valids
+clear as ``aresetn`` falls, as the interface document gives) and opens
+the keep-out in the top's abstract (section 5). Its layout is not signed
+off (Run record: release 2.1), and the figures of these notes are release
+2.0's unless a sentence says otherwise. Its floorplan sizes the die from
+the top's cell area, which the loop filter grew, so the die is 4,021.92 x
+2,010.96 um (8,087,920 um2) and the keep-out 502.74 um square, at x
+3,519.18 to 4,021.92 um and y 1,508.22 to 2,010.96 um. In release 2.1's
+placed layout the south pins and the west rows of ``u_branch0`` and
+``u_branch1`` keep their places, the east pins move 7.68 um east with the
+die edge, the west rows of ``u_branch2`` and ``u_branch3`` move 3.78 um
+north, ``smp_valid`` moves 1.68 um north, and the straps on the 75.60 um
+pitch reach y 2,003.16 um with one more VSS strap.
+
 The top's sign-off times the branches by their Liberty views, so its
 slacks on paths across the branch edge rest on the models (section 10).
 Its antenna check does not cover the nets into the branch inputs, because

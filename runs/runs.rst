@@ -256,6 +256,23 @@ stilt_acq   ECO, release run of   +0.040    0         +0.074    --         0    
             dfa2c1f
 stilt_acq   sign-off, release     +0.220    0         +0.106    --         0     564,075      SIGNOFF PASS
             run of dfa2c1f
+acq_branch  sign-off, release     +0.347    0         +0.075    --         0     401,529      SIGNOFF FAIL
+            2.1 bench                                                                           (mutants, control 13
+                                                                                                of 20), then listed
+stilt_acq   clock tree, seed      -0.878    -163.1    +0.063    --         --    --           release_2.1.rst
+            selected by the
+            decision
+stilt_acq   global route          -1.454    -307.3    +0.035    --         --    --           release_2.1.rst
+                                                                                                (stopped)
+stilt_acq   clock tree, 2a184ef   -0.817    -6.989    +0.085    --         --    --           release_2.1.rst
+                                                                                                (stopped)
+stilt_acq   clock tree, ba0da08   -0.051    -0.051    +0.066    --         --    --           release_2.1.rst
+stilt_acq   global route, repair  +0.015    0         +0.032    0 (48      --    --           release_2.1.rst
+                                                                iter.)
+stilt_acq   route, ba0da08        -0.729    -9.756    -0.124    --         0     --           release_2.1.rst
+stilt_acq   ECO, legalized (623   -0.426    -2.130    +0.100    --         --    --           release_2.1.rst
+            cells, up to 1,106
+            um moved)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage

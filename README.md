@@ -13,8 +13,10 @@ AXI4-Lite. The design holds 16 SRAM macros.
 
 ## Results
 
-The table gives the specification's targets against the measured results.
-Every figure is from the release run of version 2.0: `make signoff` in a
+The table gives the specification's targets against the measured results
+of the last signed-off layout, release 2.0; release 2.1 changes the RTL
+and is not signed off yet (Release 2.1, below). Every figure is from the
+release run of version 2.0: `make signoff` in a
 clean clone at commit dfa2c1f (runs/release_2.0.rst), on the stacked
 outline. The sign-off figures are `signoff run`'s, the flow figures the
 route stage's own reports, and the project's checks ran inside `make
@@ -48,6 +50,40 @@ signoff`.
 | views | every view loads in a fresh session and times | every view built, its SPEF fully annotated at three corners, and loaded and timed at three corners at both levels | make views load-views, release run |
 | mutants | 26 of 30, 14 of 20 | both levels pass (top 27 of 30 and 19 of 20, branch 26 of 30 and 14 of 20) | sign-off, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, release run |
+
+## Release 2.1
+
+Version 2.1 mends five faults of release 2.0 (design review, section 8;
+runs/release_2.1.rst). Four are RTL changes in the top's own modules,
+made after RTL freeze for failing cases found by directed simulation; the
+fifth is in the view step. Each has a check that fails on release 2.0:
+
+| fault | change | check |
+|---|---|---|
+| A START just after the top captured a beat of the final dwell's sweep left that beat in the next acquisition's peak and hand-off | a START or STOP drops every map operation in flight | `test=stop` |
+| `dmd_freq` walked off the carrier (166 to 276 bin/s) while every NCO held it | the mean phase step moves into fll, so `dmd_freq` is the four NCO words' mean rounded down (specification, section 5) | the tracking runs' `dmd_freq` against the model, and the step of `dmd_freq` at every update |
+| `dmd_freq` at the hand-off strobe already carried an update filtered at B+41 | `dmd_freq` takes fll as the NCO words were formed | `test=track` |
+| `axi_bvalid` and `axi_rvalid` stayed high for two `aclk` edges after `aresetn` fell | their reset asserts as `aresetn` falls, released through two stages | `test=reset_axi`, `test=reset_both` |
+| the top's abstract obstructed Metal1 to Metal5 over the fuse-bank keep-out | the keep-out is cut out of those layers and an OVERLAP outline of the die less the keep-out is added | scripts/check_abstract.py in `make load-views`, bad inputs in tests/cases |
+
+For the SoC, release 2.1 changes the meaning of `dmd_freq` and its value
+at the hand-off strobe, clears the two response valids as `aresetn`
+falls, and opens the keep-out in the top's abstract. Ports, registers and
+cycle timing are otherwise those of release 2.0. The interface document
+also gives thirteen cycle outcomes that it did not state before (issue
+29's corrections, design unchanged).
+
+Release 2.1 is not signed off. Its sources pass CI and `signoff run
+--only lock,design,bench,coverage,mutants` at the top. Its branch is
+release 2.0's layout and gives SIGNOFF OPEN, with the control mutants
+listed (State). Its top was routed with no DRC violation, but the ECO
+left setup at -0.426 ns after legalizing its repairs (one cell moved 1.1
+mm) and was still rerouting when this landed (runs/release_2.1.rst). The
+floorplan sizes the die from the top's cell area, and the loop filter
+grew, so release 2.1's die is 4,021.92 x 2,010.96 um against 4,014.24 x
+2,007.18 um, and some pin rows and straps move by up to 7.68 um
+(integration notes, section 1). The delivered layout and every figure of
+the results table remain release 2.0's.
 
 ## Release 2.0
 
@@ -131,14 +167,21 @@ not run.
 ## State
 
 RTL freeze is declared at commit 6f924c2. A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Commits 2a184ef and ba0da08
+change the top's RTL after freeze: the first for four failing cases of
+release 2.0, the second for the tree stage's timing report of that RTL
+(runs/release_2.1.rst).
 
 Closed:
 - The specification, interface, test plan, review table and integration
   notes (doc/).
 - The reference model, the RTL at full size with all 16 SRAMs, the kit
   layer for IHP and sky130, and the 12-run testbench, which passes with
-  mutants and coverage at both levels.
+  coverage at both levels and with mutants at the top; the branch's
+  control mutants are listed (below).
+- Release 2.1's RTL, bench and abstract: the five faults of release 2.0
+  (design review, section 8) are mended, each with a check that fails on
+  release 2.0, and the interface gives the cycle outcomes it lacked.
 - Constraints by mode and the flow from RTL to GDS and hand-off views at
   both levels, through `make`. Every repair stage loads both corners with
   sign-off's RC scale and 5% OCV. The top's clock wires take a model fitted
@@ -173,7 +216,29 @@ Closed:
   branch and of the top's floorplan at both outlines (the check fails its
   bad case for either outline), and release 1.2's two-row dies.
 
-Open (signoff/pending holds only the two-row top's crossings):
+Open (signoff/pending holds the branch's control mutants and the two-row
+top's crossings):
+- The branch's mutants check catches 13 of its 20 control mutants, one
+  fewer than it needs, with release 2.0's branch RTL and release 2.1's
+  bench (signoff/pending). The seven survivors were each written into the
+  RTL by hand and pass every run of release 2.0's bench too, and none
+  changes the top's ports by reading. Release 2.0's record had 14; why
+  this run draws or judges one control mutant otherwise was not traced.
+- `dmd_freq` is the mean of the NCO words only while no pll_b leaves the
+  signed 32-bit range, that is, while the four NCO words stay within half
+  the frequency range of each other (design review T2). After a branch has
+  run a full lap away from the others it is off by a multiple of 2^30
+  until the next hand-off; the NCO words are not affected.
+- The bench's checks of release 2.1's faults do not repeat the failing
+  cases word for word: the START cut uses the carrier's peak entry in the
+  stop run, not rate 8 and group 3 of random samples; the drift is checked
+  through `dmd_freq` against the model and the step rule at each update,
+  not by an 88,000-cycle clean tone; the B+41 update uses LOOP_GAIN 0x81A,
+  not 0x888. The step rule checks nothing where KF is 0, and is skipped
+  where KP is above 2.
+- Between the first `aclk` edge with `aresetn` low and the second, the
+  ready outputs keep their value, as in release 2.0 (interface, section
+  5.2); only the two response valids are cleared at once.
 - The top's supply grid: 39 TopMetal1 supply stubs in the row channels
   overlap a TopMetal2 strap by less than a via and get none (PDN-0110 in
   the grid stage's log), and the row channel between `u_branch0` and
