@@ -99,9 +99,11 @@ Routed, run C read::
 
 Release 2.0's ECO legalized its repairs with setup -0.110 ns. Here one
 cell moved 1.1 mm to find room, which points at a full region around the
-repaired paths; where it is was not read. The ECO's reroute had started
-with 20,600 violations in its first pass when this record was written,
-so release 2.1's layout has no sign-off yet.
+repaired paths; where it is was not read. The ECO's reroute of 645 nets
+started at 20,600 violations and reached none after about 35 minutes;
+the route after its first antenna round (22 nets) stood at 75 violations
+at 2026-12-27T00:07Z, when this record was written, so release 2.1's
+layout has no ECO figure and no sign-off yet.
 
 3 Sign-off
 ==========
@@ -140,6 +142,11 @@ CI                        ``.ci/run`` in a clean clone of b57f9c2 with an
   2.0's.
 - The ECO's 1.1 mm legalization move and the band's higher crossing
   count were not traced to a place or a cause.
+- In release 2.1's grid the VDD TopMetal2 strap of the middle row channel
+  is 2.00 um wide at y 994.00 um, on the channel's south edge, where
+  release 2.0's was 4.00 um wide at the channel's centre (read from the
+  placed DEF); its cause in the grid script and its effect on IR drop
+  were not examined.
 - The bench's checks of the five faults do not repeat the failing cases
   word for word (README, State).
 - The branch's seven surviving control mutants were judged unobservable
