@@ -65,7 +65,12 @@ if {$step eq "global"} {
   # OpenROAD's abstract of a branch has no antenna values, so the checker
   # cannot see the gates behind a branch input or the wires that a branch
   # output drives. A diode goes beside each branch input and beside each
-  # gate that a branch drives.
+  # gate that a branch drives. The stacked strips have their pins on the
+  # east and west edges. Placed above the strip instead, as for the
+  # two-row outline's north and south pins, the diodes of release 2.1's
+  # strips gathered at the mouths of the row channels, up to 240 um from
+  # their pins, and their wires ran along the band's edge into those
+  # mouths, where the global route overflowed (runs/release_2.1.rst).
   set diode_master [[ord::get_db] findMaster $diode_cell]
   set diode_count 0
   proc add_diode {net x y {prefix edge_diode}} {
@@ -88,8 +93,16 @@ if {$step eq "global"} {
       if {[$iterm isInputSignal]} {
         # Beside the pin, just outside the branch edge that holds it
         set pin [$iterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {[$pin yMin] == [$box yMin] ? [$box yMin] - 8000 : [$box yMax] + 4000}]
+        if {[$pin xMax] >= [$box xMax]} {
+          set x [expr {[$box xMax] + 1000}]
+          set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } elseif {[$pin xMin] <= [$box xMin]} {
+          set x [expr {[$box xMin] - 3000}]
+          set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } else {
+          set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          set y [expr {[$pin yMin] == [$box yMin] ? [$box yMin] - 8000 : [$box yMax] + 4000}]
+        }
         add_diode $net $x $y
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {

@@ -213,6 +213,25 @@ foreach index {0 1 2} {
   create_blockage -region [list $strip_x0 $y0 $strip_x1 $y1] -max_density 10
 }
 
+# The two outer row channels take no cells at all. Release 2.1's first
+# placement (run C, commit ba0da08) put port registers of the branches
+# (cfg_data, cfg_addr, nco_freq, u_psum.data_q, u_regs.slope) into the
+# channel between the two south strips, under the 10% cap on average but
+# packed toward the band. A three-iteration global route of that placement
+# overflowed 154 times, all within x 2,800 to 2,950 um and y 450 to 600
+# um, where release 2.0's placement overflowed twice, and its full global
+# route took 48 iterations. With only the channel's last 160 um blocked the
+# registers moved west along it and 32 overflows stayed at its mouth
+# (runs/release_2.1.rst). The strips have no pins on their long edges, so
+# an outer channel serves only cells placed in it; the few nets between the
+# west column and the band, and the clock trunk, keep the middle channel.
+foreach index {0 2} {
+  set y0 [expr {[lindex $strip_y $index] + $branch_height}]
+  set y1 [lindex $strip_y [expr {$index + 1}]]
+  odb::dbBlockage_create [block] [expr {round($strip_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($strip_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 # Keep-out for the fuse bank: no cells, and no routing on Metal1 to Metal5
 odb::dbBlockage_create [block] [expr {round($keep_out_x0 * $dbu)}] [expr {round($keep_out_y0 * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
