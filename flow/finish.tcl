@@ -12,6 +12,10 @@ load_checkpoint $out_dir/eco.odb slow
 
 # Plain fill only: the kit's decap cells break M1.b beside routed Metal1
 filler_placement $filler_cells
+if {$level eq "stilt_acq" && [info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "stacked"} {
+  source $flow_dir/stilt_acq/channel_straps.tcl
+  add_channel_straps
+}
 global_connect
 check_placement -verbose -report_file_name $out_dir/reports/final_check_placement.rpt
 check_grid
