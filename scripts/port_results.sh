@@ -66,11 +66,16 @@ else
     | make -s --no-print-directory -f flow/flow.mk -f - print-ref-files | tr ' ' '\n' | sed '/^$/d')
   [[ ${#ihp_rtl[@]} -gt 0 && ${#sky130_rtl[@]} -gt 0 ]] || fail "RTL file lists not readable"
 
-  # A netlist older than its sources is not judged
+  # A netlist older than its own level's sources is not judged. The
+  # branch's netlist is held to the branch's RTL alone, since its stages
+  # are not run again when only the top's RTL changes.
+  mapfile -t branch_rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/acq_branch.json"))["files"]))')
+  [[ ${#branch_rtl[@]} -gt 0 ]] || fail "branch RTL file list not readable"
   for source in "${ihp_rtl[@]}" flow/synth.tcl; do
-    for netlist in "${ihp_netlists[@]}"; do
-      [[ "$source" -nt "$netlist" ]] && fail "$netlist is older than $source (make synth or the routing stages)"
-    done
+    [[ "$source" -nt "${ihp_netlists[0]}" ]] && fail "${ihp_netlists[0]} is older than $source (make synth or the routing stages)"
+  done
+  for source in "${branch_rtl[@]}" flow/synth.tcl; do
+    [[ "$source" -nt "${ihp_netlists[1]}" ]] && fail "${ihp_netlists[1]} is older than $source (make synth or the routing stages)"
   done
   for source in "${sky130_rtl[@]}" flow/ref_synth.tcl; do
     [[ "$source" -nt "$sky130_netlist" ]] && fail "$sky130_netlist is older than $source (make ref)"
