@@ -51,6 +51,7 @@ $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/groute.odb FORCE
 $(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/eco.odb FORCE
 	@$(STAGE) finish $(BUILD_ROOT)/$* \
 	  -i $< $(FLOW_DIR)/finish.tcl $(common_scripts) $(call route_branch_inputs,$*) \
+	     $(if $(filter stilt_acq,$*),$(FLOW_DIR)/stilt_acq/channel_straps.tcl) \
 	  -o $@ $(BUILD_ROOT)/$*/final.def $(BUILD_ROOT)/$*/final.v $(BUILD_ROOT)/$*/final_nominal.spef -- \
 	  $(call route_env,$*) $(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl
 

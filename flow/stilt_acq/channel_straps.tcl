@@ -20,7 +20,6 @@ proc add_channel_straps {} {
   set strap_layer [$tech findLayer TopMetal2]
   set stub_layer [$tech findLayer TopMetal1]
   set spacing [expr {round(2.0 * $dbu)}]
-  set via_height [expr {round(2.0 * $dbu)}]
   set core [$block getCoreArea]
 
   # Row channels between the stacked strips
@@ -36,19 +35,25 @@ proc add_channel_straps {} {
   }
   set strips [lsort -integer -index 0 $strips]
 
-  # A TopMetal1 to TopMetal2 via of the grid
+  # The grid's TopMetal1 to TopMetal2 via with the lowest TopMetal2 pad, so
+  # that the pad stays inside a narrow strap
   set strap_via NULL
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
+  set via_height 0
+  foreach via [$block getVias] {
+    set pad_height 0
+    set layers {}
+    foreach box [$via getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+      if {[$box getTechLayer] eq $strap_layer} {
+        set pad_height [$box getDY]
+      }
+    }
+    if {"TopMetal1" ni $layers || "TopMetal2" ni $layers} {
       continue
     }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via6_7_2200_* [[$box getBlockVia] getName]]} {
-          set strap_via [$box getBlockVia]
-          break
-        }
-      }
+    if {$strap_via eq "NULL" || $pad_height < $via_height} {
+      set strap_via $via
+      set via_height $pad_height
     }
   }
   if {$strap_via eq "NULL"} {
@@ -134,7 +139,7 @@ proc add_channel_straps {} {
           set best $part
         }
       }
-      if {$best eq {} || [lindex $best 1] - [lindex $best 0] < $via_height + 200} {
+      if {$best eq {} || [lindex $best 1] - [lindex $best 0] < $via_height} {
         puts [format "Channel straps: no room for %s in the channel at y %.2f um" $name [expr {$channel_y0 / double($dbu)}]]
         continue
       }
