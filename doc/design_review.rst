@@ -468,6 +468,18 @@ C7   serious  The tree stage of the first top with   The seed is selected by    
               opened the loop gate; the LOOP_GAIN    cycle.
               write reached ``common_step`` through
               the remainder add (-0.38 ns).
+C8   serious  Release 2.1's first routed top (run    The outer row channels take    Run F (2d54ff4): global route at
+              C) needed 48 global-route iterations   no cells; each branch-edge     no overflow at its 6th iteration,
+              and read -0.729 ns routed: branch      diode goes beside its pin,     repaired +0.241 ns, ECO -0.015
+              port registers packed the south row    just outside the strip's east  ns, sign-off +0.030 ns (run
+              channel's mouth, and the diodes of     or west edge.                  record of release 2.1, sections 3
+              the strips' east-edge pins were                                       and 4).
+              placed above each strip, at the
+              channels' mouths.
+C9   serious  The grid cut the middle row channel's  The finish stage adds a        Top sign-off's IR check: VDD
+              VDD strap to 2 um on the channel's     channel's missing strap, with  0.20% against 2.75% (run record
+              edge, off its TopMetal1 stubs: VDD     a via on every TopMetal1 shape of release 2.1, section 5).
+              drop 2.75% at sign-off (1.0% allowed). of the net that it crosses.
 ==== ======== ====================================== ============================== ==================================
 
 8 Findings after release 2.0

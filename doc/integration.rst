@@ -17,42 +17,38 @@ hypothesis-map SRAMs. The SoC sees only the top. Its ports, registers and
 cycle timing are given in the Stilt-ACQ interface document, and its function
 in the Stilt-ACQ specification.
 
-Release 2.0 is built on the stacked outline (Stilt-ACQ specification,
-section 8.1). The four branches are strips of 2,895.36 x 483.84 um stacked
-from the south. A 35.04 um west column holds the sample pipe, and one east
-column holds the band, the map column and the AXI strip. The top die is
-4,014.24 x 2,007.18 um (8,057,302 um2).
+Release 2.1 is built on the same stacked outline as release 2.0
+(Stilt-ACQ specification, section 8.1). The four branches are strips of
+2,895.36 x 483.84 um stacked from the south. A 35.04 um west column holds
+the sample pipe, and one east column holds the band, the map column and the
+AXI strip. The top die is 4,021.92 x 2,010.96 um (8,087,920 um2).
 
-Compared with release 1.2, release 2.0 changes the die, the pin positions
-and the abstract at the SoC boundary. The die was 4,218.72 x 2,109.24 um
-and its keep-out 527.31 um square, against 501.79 um now. Every pin moves,
-and ``clk`` and ``rst_n`` move from the west edge to the south edge. The
-supply straps of the top's abstract change as well (sections 5, 6 and 9).
-The ports, their budgets and their cycle timing are those of release 1.2.
-An SoC floorplan made for release 1.2 must therefore be redone.
+Compared with release 2.0, release 2.1 changes the die, some pin positions,
+the supply straps and the abstract at the SoC boundary. The die grew from
+4,014.24 x 2,007.18 um by 7.68 um in width and 3.78 um in height, because
+the floorplan sizes the outline from the top's cell area and the loop
+filter grew. Its keep-out grew from 501.79 to 502.74 um square. The east
+pins move 7.68 um east with the die edge, the west pins of ``u_branch2``
+and ``u_branch3`` move 3.78 um north and ``smp_valid`` 1.68 um north. The
+south pins and the west pins of ``u_branch0`` and ``u_branch1`` keep their
+positions (section 5). The supply straps change as well (section 6), and
+the top's abstract now leaves Metal1 to Metal5 open over the keep-out
+(section 9). ``dmd_freq`` now gives the mean of the four NCO words, and
+``axi_bvalid`` and ``axi_rvalid`` are cleared as ``aresetn`` falls
+(Stilt-ACQ interface, sections 1.3 and 5.2). The other ports, their budgets
+and their cycle timing are those of release 2.0. An SoC floorplan made for
+release 2.0 must be brought to the new die, pins and straps.
 
-Both levels are signed off in the release run of version 2.0 (Run record:
-release 2.0), commit dfa2c1f. The partition gave SIGNOFF PASS (setup
-+0.347 ns, hold +0.075 ns), and so did the top: DRC, LVS, antenna, IR
-drop, power, clocks, electrical limits, setup and hold at every corner and
-mode (setup +0.220 ns, hold +0.106 ns), the port skew limit (0.260 ns
-against 0.5 ns) and the die area goal (8,057,302 um2 against at most
-8,125,000 um2). Every view in section 9 is taken from that layout.
-
-Release 2.1 changes the RTL of the top (``dmd_freq`` is the NCO words'
-mean and is SEED_FREQ at the hand-off strobe, and the AXI response valids
-clear as ``aresetn`` falls, as the interface document gives) and opens
-the keep-out in the top's abstract (section 5). Its layout is not signed
-off (Run record: release 2.1), and the figures of these notes are release
-2.0's unless a sentence says otherwise. Its floorplan sizes the die from
-the top's cell area, which the loop filter grew, so the die is 4,021.92 x
-2,010.96 um (8,087,920 um2) and the keep-out 502.74 um square, at x
-3,519.18 to 4,021.92 um and y 1,508.22 to 2,010.96 um. In release 2.1's
-placed layout the south pins and the west rows of ``u_branch0`` and
-``u_branch1`` keep their places, the east pins move 7.68 um east with the
-die edge, the west rows of ``u_branch2`` and ``u_branch3`` move 3.78 um
-north, ``smp_valid`` moves 1.68 um north, and the straps on the 75.60 um
-pitch reach y 2,003.16 um with one more VSS strap.
+Both levels are signed off on the development build of commit 43b4819
+with the finish stage of commit 603f808 (Run record: release 2.1). No
+release run of version 2.1 was made. The partition gave SIGNOFF PASS
+(setup +0.347 ns, hold +0.075 ns) with its control-mutant row removed, and
+the top gave SIGNOFF PASS in DRC, LVS, antenna, IR drop, power, clocks,
+electrical limits, setup and hold at every corner and mode (setup +0.030 ns,
+hold +0.103 ns), the port skew limit (0.275 ns against 0.5 ns)
+and the die area goal (8,087,920 um2 against at most 8,125,000 um2). Flat
+timing on the flow's extraction misses setup by 0.015 ns at the slow
+corner (section 10). Every view in section 9 is taken from that layout.
 
 The top's sign-off times the branches by their Liberty views, so its
 slacks on paths across the branch edge rest on the models (section 10).
@@ -168,11 +164,11 @@ derated by 5% early and late. In ``func`` the sign-off holds ``scan_en`` and
 
 Each delay counts from the mean arrival of its clock at the top's
 registers, as the sign-off measures it, and not from the clock pin. At the
-slow corner this arrival is 2.826 ns for ``clk`` and 2.808 ns for ``aclk``
-(top sign-off, release 2.0). Every register on a
-port path lies within 0.260 ns of it (``u_core_reset.chain[7]`` is the
-farthest), inside the 0.5 ns allowance. The Liberty views time every port
-against its clock pin, so they include the arrival.
+slow corner this arrival is 2.897 ns for ``clk`` and 2.716 ns
+for ``aclk`` (top sign-off, release 2.1). Every register on a port path
+lies within 0.275 ns of it in ``func`` (``u_track.phase_step[109]`` is
+the farthest), inside the 0.5 ns allowance. The Liberty views time every
+port against its clock pin, so they include the arrival.
 
 5 Floorplan, pins and keep-out
 ==============================
@@ -192,40 +188,43 @@ south  under the east column, from west to east: the test ports,
        ``irq``
 ====== ==================================================================
 
-The table sets the sizes and pin rows of release 2.0 against those of
-release 1.2. The release 2.0 column gives the layout of its release run. Positions are pin centres, and the pin order view gives every
-pin's position, clock and budget (section 9).
+The table sets the sizes and pin rows of release 2.1 against those of
+release 2.0. The release 2.0 column gives the layout of its release run,
+and the release 2.1 column the layout of release 2.1's development build.
+Positions are pin centres, and the pin order view gives every pin's
+position, clock and budget (section 9).
 
 ========== ================================ =================================
-item       release 1.2                      release 2.0
+item       release 2.0                      release 2.1
 ========== ================================ =================================
-die        4,218.72 x 2,109.24 um           4,014.24 x 2,007.18 um
-           (8,898,293 um2)                  (8,057,302 um2)
-keep-out   527.31 um square, x 3,691.41 to  501.79 um square, x 3,512.45 to
-           4,218.72 um, y 1,581.93 to       4,014.24 um, y 1,505.39 to
-           2,109.24 um                      2,007.18 um
-west pins  99 on Metal3 at 1.26 um pitch,   97 on Metal3 at 1.26 um pitch,
-           y 992.88 to 1,116.36 um          in four rows of 24 at y 235.20
-                                            to 264.18, 737.52 to 766.50,
-                                            1,240.26 to 1,269.24 and
-                                            1,743.42 to 1,772.40 um, and
-                                            ``smp_valid`` at y 1,003.80 um
+die        4,014.24 x 2,007.18 um           4,021.92 x 2,010.96 um
+           (8,057,302 um2)                  (8,087,920 um2)
+keep-out   501.79 um square, x 3,512.45 to  502.74 um square, x 3,519.18 to
+           4,014.24 um, y 1,505.39 to       4,021.92 um, y 1,508.22 to
+           2,007.18 um                      2,010.96 um
+west pins  97 on Metal3 at 1.26 um pitch,   97 on Metal3 at 1.26 um pitch,
+           in four rows of 24 at y 235.20   in four rows of 24 at y 235.20
+           to 264.18, 737.52 to 766.50,     to 264.18, 737.52 to 766.50,
+           1,240.26 to 1,269.24 and         1,244.04 to 1,273.02 and
+           1,743.42 to 1,772.40 um, and     1,747.20 to 1,776.18 um, and
+           ``smp_valid`` at y 1,003.80 um   ``smp_valid`` at y 1,005.48 um
 east pins  111 on Metal3 at 1.26 um pitch,  111 on Metal3 at 1.26 um pitch,
-           y 723.66 to 862.26 um            y 935.34 to 1,073.94 um
-south pins 82 test pins on Metal4 at 1.92   199 on Metal4 at 1.92 um pitch,
-           um pitch, x 1,482.72 to          x 2,965.44 to 3,345.60 um, with
-           1,638.24 um, and 115 AXI, clock  the 82 test pins up to 3,120.96
-           and reset pins, x 3,131.04 to    um, ``clk``, ``rst_n``,
-           3,349.92 um                      ``aclk`` and ``aresetn`` at
-                                            3,122.88 to 3,128.64 um, and
-                                            the 113 AXI and ``irq`` pins
-                                            from 3,130.56 um
+           y 935.34 to 1,073.94 um          y 935.34 to 1,073.94 um
+south pins 199 on Metal4 at 1.92 um pitch,  199 on Metal4 at 1.92 um pitch,
+           x 2,965.44 to 3,345.60 um, with  x 2,965.44 to 3,345.60 um, with
+           the 82 test pins up to 3,120.96  the 82 test pins up to 3,120.96
+           um, ``clk``, ``rst_n``,          um, ``clk``, ``rst_n``,
+           ``aclk`` and ``aresetn`` at      ``aclk`` and ``aresetn`` at
+           3,122.88 to 3,128.64 um, and     3,122.88 to 3,128.64 um, and
+           the 113 AXI and ``irq`` pins     the 113 AXI and ``irq`` pins
+           from 3,130.56 um                 from 3,130.56 um
 ========== ================================ =================================
 
 The outline goal of the top's limits is at most 8,125,000 um2. Release
 1.2's die missed it, because the two-row floorplans tried at that size did
 not route (Run record: top floorplans at the outline goal). The stacked die
-meets it (Run record: stacked branch strips at the outline goal).
+meets it (Run record: stacked branch strips at the outline goal), at
+8,057,302 um2 in release 2.0 and 8,087,920 um2 in release 2.1.
 
 The keep-out at the north-east corner is left for the SoC's fuse bank. Its
 side is a quarter of the die height. It holds no cells and no rows, and the
@@ -247,27 +246,38 @@ rectilinear outline can place the fuse bank's cells in the square.
 
 The block has one supply pair at 1.20 V nominal (1.08 V at the slow
 corner, 1.32 V at the fast corner). The SRAM supplies are joined to it
-inside. The supply pins of release 2.0 are listed below, each strap by its
+inside. The supply pins of release 2.1 are listed below, each strap by its
 centre.
 
 ====== =========== ========================================================
 pin    layer       shapes
 ====== =========== ========================================================
-VDD    TopMetal2   29 horizontal straps, 4.00 um wide: 26 at 75.60 um
-                   pitch from y 75.36 to 1,965.36 um, one at y 1,039.39
-                   um, and two in row channels at y 502.00 and 1,010.00 um
-VSS    TopMetal2   28 horizontal straps, 4.00 um wide: 26 at 75.60 um
-                   pitch from y 37.56 to 1,927.56 um, one at y 1,001.59
-                   um, and one in a row channel at y 1,502.00 um
+VDD    TopMetal2   30 horizontal straps: 26 at 75.60 um pitch from y 75.36
+                   to 1,965.36 um and one at y 1,041.28 um, 4.00 um wide,
+                   one in the south row channel at y 502.00 um, 4.00 um
+                   wide, and two in the middle row channel, at y 994.00 um
+                   (2.00 um wide, on the channel's south edge) and at y
+                   998.24 um (2.48 um wide)
+VSS    TopMetal2   30 horizontal straps: 27 at 75.60 um pitch from y 37.56
+                   to 2,003.16 um and one at y 1,003.48 um, 4.00 um wide,
+                   one in the north row channel at y 1,502.00 um, 4.00 um
+                   wide, and one in the south row channel at y 496.58 um,
+                   2.84 um wide
 ====== =========== ========================================================
 
-The straps on the 75.60 um pitch and those at y 1,001.59 and 1,039.39 um
-run across the core from x 9.60 to 4,004.64 um. On the pitch, VDD and VSS
-alternate every 37.80 um. The three row-channel straps cover the strips
-only, the VDD ones from x 9.60 to 3,010.50 um and the VSS one from x 22.10
-to 2,972.70 um. Release 1.2 had 27 VDD and 28 VSS straps, every one on the
-pitch across its wider die. The IR analysis holds every pin shape at the
-supply, so the SoC's grid must join every strap of both nets.
+The straps on the 75.60 um pitch and those at y 496.58, 998.24, 1,003.48
+and 1,041.28 um run across the core from x 9.60 to 4,012.32 um. On the
+pitch, VDD and VSS alternate every 37.80 um. The other row-channel straps
+cover the strips only, the VDD ones from x 9.60 to 3,010.50 um and the VSS
+one from x 22.10 to 2,972.70 um. The grid cuts the middle channel's VDD
+strap to 2.00 um on the channel's edge, where it reaches none of the
+channel's TopMetal1 stubs, so the finish stage adds the strap at y 998.24
+um, and the VSS strap at y 496.58 um in the south channel, which had none.
+Against release 2.0, the straps across the core reach 7.68 um further
+east, the VSS strap at y 2,003.16 um is added, the two straps off the pitch
+lie 1.89 um further north, and the row channels' straps are those above.
+The IR analysis holds every pin shape at the supply, so the SoC's grid
+must join every strap of both nets.
 
 Inside the top, its own TopMetal1 straps (2.20 um wide, VDD and VSS
 37.80 um apart) cover the west and east columns, the keep-out included,
@@ -284,15 +294,15 @@ shares and the measured drops.
 ============== ======= ================== ================== ==================
 level          share   VSS                VDD                run
 ============== ======= ================== ================== ==================
-``acq_branch`` 1.5%    0.065% (0.78 mV)   0.055% (0.66 mV)   branch sign-off
-``stilt_acq``  1.0%    0.358% (4.30 mV)   0.164% (1.96 mV)   top sign-off
-added          2.5%    0.423% (5.08 mV)   0.218% (2.62 mV)   ``make ir-levels``
+``acq_branch`` 1.5%    0.065%             0.055%             branch sign-off
+``stilt_acq``  1.0%    0.114%             0.213%             top sign-off
+added          2.5%    0.179%             0.268%             ``make ir-levels``
 ============== ======= ================== ================== ==================
 
-The figures are those of the release run of version 2.0, and the added
-drop is the sum of the two sign-off drops. The top's worst VSS drop lies in the row channel between
-``u_branch0`` and ``u_branch1`` (x 1,577.72 um, y 499.26 um), and its worst
-VDD drop in map channel B (x 3,562.80 um, y 941.22 um). The drop in the
+The figures are those of the development build, and the added drop is
+the sum of the two sign-off drops. The top's worst VSS drop lies at x
+3,152.88 um, y 15.51 um, in the AXI strip, and its worst VDD drop at x
+1,539.60 um, y 1,009.26 um, in the middle row channel. The drop in the
 SoC's own grid up to the TopMetal2 straps is not included in any of these
 figures. No dynamic drop was analysed.
 
@@ -305,20 +315,21 @@ its extracted parasitics, in ``func`` at the typical corner
 activity comes from the testbench's sustained workload run
 (``test=workload``), 2.94 ms of operation simulated without cell delays, so
 glitch power is left out. Every pin was annotated from that run. The table
-gives the figures of the release run of version 2.0.
+gives the figures of the development build.
 
-============== ========== =================================================
-level          power      run
-============== ========== =================================================
-``acq_branch`` 14.00 mW   branch sign-off
-``stilt_acq``  70.51 mW   top sign-off, in which each branch counts at the
-                          14.00 mW of its own run (56.0 mW for four)
-============== ========== =================================================
+============== ============== =============================================
+level          power          run
+============== ============== =============================================
+``acq_branch`` 14.00 mW       branch sign-off
+``stilt_acq``  72.31 mW       top sign-off, in which each branch counts at
+                              the 14.00 mW of its own run
+                              (56.00 mW for four)
+============== ============== =============================================
 
-The top's own cells and map macros take the remaining 14.52 mW. These
-figures are estimates, because they rest on the typical corner alone and
-on activity without cell delays. Power was not computed at the slow or
-fast corner, nor with activity from a simulation with cell delays.
+The top's own cells and map macros take the remaining 16.31 mW. These
+figures are estimates, because they rest on the typical corner alone and on
+activity without cell delays. Power was not computed at the slow or fast
+corner, nor with activity from a simulation with cell delays.
 
 8 Scan
 ======
@@ -328,30 +339,31 @@ clock gate through its test enable and passes both resets straight from
 their ports, and ``scan_en`` selects the scan input of every scan flop. Both
 must be low in functional operation. The chains are stitched by location
 after placement, and no chain mixes ``clk`` and ``aclk``. The table gives
-their lengths (scan chain reports of the release run of version 2.0).
+their lengths (scan chain reports of release 2.1's development build, the
+branch's unchanged from release 2.0).
 
 ============= ============== ======== ==========================================
 port bits     level          clock    flops per chain
 ============= ============== ======== ==========================================
-0 to 6        ``stilt_acq``  ``clk``  572, except 573 at bits 3 and 6
-7             ``stilt_acq``  ``aclk`` 117
+0 to 6        ``stilt_acq``  ``clk``  582, except 581 at bit 0
+7             ``stilt_acq``  ``aclk`` 121
 8 to 15       ``u_branch0``  ``clk``  277 at even bits, 278 at odd bits
 16 to 23      ``u_branch1``  ``clk``  277 at even bits, 278 at odd bits
 24 to 31      ``u_branch2``  ``clk``  277 at even bits, 278 at odd bits
 32 to 39      ``u_branch3``  ``clk``  277 at even bits, 278 at odd bits
 ============= ============== ======== ==========================================
 
-The top holds 4,123 scan flops and each branch 2,220, 13,003 in all. The
-longest chain takes 573 shift cycles, 22.92 us at the 40 ns shift period.
-In the release run of version 2.0 the scan shift simulation
-(``make scan-shift``) shifted every chain through its reported length on
-the final netlists. It does not check timing.
+The top holds 4,194 scan flops and each branch 2,220, 13,074 in all. The
+longest chain takes 582 shift cycles, 23.28 us at the 40 ns shift period.
+In the development build of commit 43b4819 the scan shift simulation
+(``make scan-shift``) on the final netlists shifted every chain through
+its reported length. It does
+not check timing.
 
 The test ports are timed at 16 ns input and output delay in ``shift``, on
 ``aclk`` for bit 7 and on ``clk`` for the others. Capture is not a mode of
-the sign-off. The worst hold slack in ``shift`` is +0.106 ns at the fast
-corner, on a scan path between two flops of ``u_regs`` (top sign-off,
-release 2.0).
+the sign-off. The worst hold slack in ``shift`` is +0.103 ns at the
+fast corner (top sign-off, release 2.1).
 
 9 Hand-off views
 ================
@@ -389,14 +401,15 @@ pin order     views/<level>_pin_order.txt        pins by edge with layer,
                                                  ``func`` delays
 ============= ================================== =============================
 
-Both abstracts differ from those of release 1.2. The table gives them as
-built in the release run of version 2.0, with the top's keep-out opened
-since (``make load-views`` checks it with scripts/check_abstract.py).
+The table gives both abstracts of release 2.1, the top's from the layout
+of release 2.1's development build and the branch's, which is unchanged,
+as built in the release run of version 2.0 (``make load-views`` checks the
+top's keep-out with scripts/check_abstract.py).
 
 ============== =================== ========================= ==================
 level          size (um)           pins                      obstruction
 ============== =================== ========================= ==================
-``stilt_acq``  4,014.24 x 2,007.18 signals on Metal3 (west   Metal1 to
+``stilt_acq``  4,021.92 x 2,010.96 signals on Metal3 (west   Metal1 to
                                    and east) and Metal4      TopMetal2 over the
                                    (south), supply on        die, Metal1 to
                                    TopMetal2 (section 6)     Metal5 open over
@@ -412,11 +425,11 @@ level          size (um)           pins                      obstruction
                                    pitch
 ============== =================== ========================= ==================
 
-In release 1.2 the top was 4,218.72 x 2,109.24 um with 27 VDD straps, and
-the branch 1,530.72 x 926.10 um with TopMetal1 open between its supply
-straps for the top's north-south nets. At the SoC boundary the size, every
-pin position and the supply straps change, so no view of release 1.2 can
-stand in for a view of release 2.0.
+In release 2.0 the top was 4,014.24 x 2,007.18 um with 28 VSS straps, and
+its abstract obstructed Metal1 to Metal5 over the keep-out as well. At the
+SoC boundary the size, the east pins, the two northern west pin rows,
+``smp_valid``, the supply straps and the keep-out's obstruction change, so
+no view of release 2.0 can stand in for a view of release 2.1.
 
 Each Liberty view is written in a session that loads its corner alone,
 because with several corners loaded every view takes the slow
@@ -429,12 +442,12 @@ The SPEF of each corner is the nominal extraction with its capacitance
 scaled by the spread of the kit's other rule sets. The extractor writes no
 net that has no wire, such as an unloaded ``Q_N`` or an unused input port,
 so the views stage adds an empty ``D_NET`` for each of them (2,011 in a
-branch and 3,709 at the top in the release run of version 2.0).
+branch and 3,749 at the top in the development build of commit 43b4819).
 The SPEF names the antenna diodes and belongs to views/<level>.v. The
 stage then reads that netlist and SPEF in plain OpenSTA and fails unless
 ``report_parasitic_annotation`` finds every driver annotated (report
-reports/views_annotation_<corner>.rpt). On that build every driver of both
-levels was annotated at all three corners.
+reports/views_annotation_<corner>.rpt). On that build the check found
+every driver annotated at both levels and all three corners.
 
 The SDC of each mode is the committed SDC read with ``SIGNOFF_MODE`` set,
 on the final database at the slow corner, and written again by
@@ -448,8 +461,8 @@ south to north and the north and south edges from west to east.
 corner's Liberty view in a fresh OpenROAD session, places the level in a
 scratch design and fails unless a path runs from an input port into it and
 from it to a register and to an output port, at each corner. In the
-release run of version 2.0 it passed at both levels and all three
-corners.
+development build of commit 43b4819 it passed at both levels and all
+three corners.
 
 The GDS is not copied into views/. The corners are listed below.
 
@@ -479,32 +492,32 @@ setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
 The first table gives the worst slack of the whole design in the flat run
-of the release run of version 2.0, with the flow's extraction scaled per
+of the development build of commit 43b4819, with the flow's extraction scaled per
 corner.
 
-========= ========= ============ ============
-mode      corner    setup (ns)   hold (ns)
-========= ========= ============ ============
-``func``  slow      0.022        0.146
-``func``  typ       2.286        0.087
-``func``  fast      3.097        0.037
-``shift`` slow      15.879       0.146
-``shift`` typ       19.054       0.087
-``shift`` fast      20.813       0.037
-========= ========= ============ ============
+========= ========= ================= =================
+mode      corner    setup (ns)        hold (ns)
+========= ========= ================= =================
+``func``  slow      -0.015            +0.228
+``func``  typ       +2.354            +0.110
+``func``  fast      +3.101            +0.043
+``shift`` slow      +15.417           +0.228
+``shift`` typ       +18.777           +0.110
+``shift`` fast      +20.611           +0.043
+========= ========= ================= =================
 
-In ``func`` the worst setup path at the slow corner lies inside
-``u_branch3``'s pilot wipe-off (``wiped_q[3]`` to ``cross_product[23]``),
-at the typical and fast corners it runs from ``u_wipe.pilot[2]`` of
-``u_branch3`` to ``scan_out[34]``, and in ``shift`` from ``rst_n`` to a
-map bank's read clock gate. The worst hold path is a partial-sum bit from
-``u_branch3`` into ``u_psum`` in every case (``psum_data[37]`` at the slow
-and typical corners, ``psum_data[35]`` at the fast corner). Every net is
-annotated and every case passes.
+In ``func`` the worst setup path at the slow corner runs from
+``u_core_reset.chain[7]`` to the enable of the configuration clock gate
+(``u_regs.u_config_gate``), and misses by 0.015 ns on this extraction.
+At the typical and fast corners it runs from ``u_branch3``'s scan chain to
+``scan_out[32]``, and in ``shift`` from ``rst_n`` to the same clock gate.
+The worst hold path runs from ``u_branch2``'s ``psum_data[32]`` register to
+``u_psum.data_q[112]`` at the fast corner. The run found no unannotated
+net, and one failing case, ``func`` at the slow corner.
 
 The flow's extraction reads long paths of the top more slowly than the
-sign-off's own. The route stage's ECO read +0.040 ns on the flow's
-extraction where the top's sign-off reads +0.220 ns, and in the
+sign-off's own. The route stage's ECO read -0.015 ns on the flow's
+extraction where the top's sign-off reads +0.030 ns, and in the
 development build of commit 3cf2e00 the register read path from
 ``req_raddr[2]`` to ``rdata[7]`` read -0.109 ns flat against +0.043 ns at
 sign-off. An SoC that times the top on its SPEF views will therefore see
@@ -512,34 +525,34 @@ less setup slack than the sign-off figures of section 1.
 
 The next table gives the worst path across the branch edge in each case,
 its slack on the Liberty view, and the range of the model error over the
-20 compared paths of each check (release run of version 2.0).
+20 compared paths of each check (development build of commit 43b4819).
 
-========= ========= ======= ========== ============= =================
-mode      corner    check   flat (ns)  Liberty (ns)  error range (ns)
-========= ========= ======= ========== ============= =================
-``func``  slow      setup   0.674      1.098         +0.101 to +0.424
-``func``  slow      hold    0.146      0.254         -0.165 to +0.114
-``func``  typ       setup   2.286      2.355         +0.065 to +0.254
-``func``  typ       hold    0.087      0.169         -0.107 to +0.084
-``func``  fast      setup   3.097      3.154         +0.053 to +0.159
-``func``  fast      hold    0.037      0.100         -0.048 to +0.067
-``shift`` slow      setup   16.380     16.642        +0.006 to +0.409
-``shift`` slow      hold    0.146      0.254         -0.008 to +0.230
-``shift`` typ       setup   19.269     19.412        +0.006 to +0.216
-``shift`` typ       hold    0.087      0.169         -0.006 to +0.151
-``shift`` fast      setup   20.886     20.955        -0.010 to +0.102
-``shift`` fast      hold    0.037      0.100         +0.027 to +0.114
-========= ========= ======= ========== ============= =================
+========= ========= ======= ================= ================= =================
+mode      corner    check   flat (ns)         Liberty (ns)      error range (ns)
+========= ========= ======= ================= ================= =================
+``func``  slow      setup   +0.987            +1.383            +0.138 to +0.396
+``func``  slow      hold    +0.341            +0.456            -0.082 to +0.156
+``func``  typ       setup   +2.354            +2.453            +0.073 to +0.233
+``func``  typ       hold    +0.160            +0.245            -0.022 to +0.117
+``func``  fast      setup   +3.101            +3.179            +0.065 to +0.145
+``func``  fast      hold    +0.043            +0.103            +0.031 to +0.079
+``shift`` slow      setup   +16.498           +16.698           -0.058 to +0.321
+``shift`` slow      hold    +0.341            +0.456            +0.087 to +0.340
+``shift`` typ       setup   +19.387           +19.480           -0.045 to +0.162
+``shift`` typ       hold    +0.160            +0.245            +0.065 to +0.242
+``shift`` fast      setup   +21.002           +21.037           -0.045 to +0.078
+``shift`` fast      hold    +0.043            +0.103            +0.052 to +0.177
+========= ========= ======= ================= ================= =================
 
 The model's setup and hold constraints at a branch input are single values
 that do not depend on the input slew, the reset pin included, where the
 flat run checks recovery and removal. A top net that reaches a branch pin
 with a slow edge is therefore timed optimistically. At the slow corner this
-reaches 0.424 ns of setup in ``func`` and 0.409 ns in ``shift``, both at
-the core reset's recovery at ``disc_freq[2]`` of ``u_branch0``. Paths out
-of a branch are modelled optimistically in hold, by up to 0.23 ns in
-``shift`` at the slow corner, the partial sums into ``u_psum`` included.
-An integrator who times the top on the Liberty views should keep at least
-0.43 ns of setup margin and 0.23 ns of hold margin across the branch edge,
+reaches 0.396 ns of setup in ``func`` and 0.321 ns in ``shift``, at the
+reset pin of ``u_branch2``'s ``disc_freq[2]`` register and at the scan
+input of ``u_branch1``'s ``u_power.power[8]`` register. Paths out of a
+branch are modelled optimistically in hold, by up to 0.340 ns in ``shift``
+at the slow corner, the partial sums into ``u_psum`` included. An
+integrator who times the top on the Liberty views should keep at least
+0.40 ns of setup margin and 0.35 ns of hold margin across the branch edge,
 or time it flat.
-

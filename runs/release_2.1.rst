@@ -50,7 +50,7 @@ in tests/cases, one of them in the form of release 2.0's abstract.
 =============
 
 The branch was laid out once from an empty build folder, with release
-2.0's flow and RTL, and the top three times. Setup is the flow's worst
+2.0's flow and RTL, and the top four times. Setup is the flow's worst
 slack in ``func`` at the slow corner, TNS its total, hold at the fast
 corner.
 
@@ -63,6 +63,10 @@ B: 2a184ef                      -0.817 ns,   --           stopped at global
                                 TNS -6.99                 route
 C: ba0da08                      -0.051 ns,   +0.015 ns    routed, ECO still
                                 TNS -0.051   after repair running at landing
+                                             (48 iter.)
+F: 2d54ff4 (outer row channels  -0.353 ns,   +0.241 ns    routed, ECO at
+blocked, diodes beside the      TNS -1.707   after repair -0.015 ns, 0 DRC
+strips' pins)                                (6 iter.)
 =============================== ============ ============ ==================
 
 In run A the neighbor check's acceptance selected the seed in fll, in
@@ -101,53 +105,166 @@ Release 2.0's ECO legalized its repairs with setup -0.110 ns. Here one
 cell moved 1.1 mm to find room, which points at a full region around the
 repaired paths; where it is was not read. The ECO's reroute of 645 nets
 started at 20,600 violations and reached none after about 35 minutes;
-the route after its first antenna round (22 nets) stood at 75 violations
-at 2026-12-27T00:07Z, when this record was written, so release 2.1's
-layout has no ECO figure and no sign-off yet.
+its antenna round was still routing when the session ended, so run C has
+no ECO figure and was not signed off.
 
-3 Sign-off
+3 Congestion at the row channels' mouths
+========================================
+
+Release 2.0's placement was made again from commit dfa2c1f (4 threads, a
+scratch build folder), and each placement was given a three-iteration
+global route with the clock ideal and the branch-edge diodes in place:
+
+=============================== ============ ==================================
+placement                       overflow     where
+=============================== ============ ==================================
+release 2.0 (dfa2c1f)           2            --
+run C                           154          x 2,800 to 2,950 um, y 450 to 600
+                                             um (south row channel's mouth)
+D: last 160 um of the outer     32           the same mouth
+row channels blocked
+E: outer row channels blocked   12           x 2,900 to 2,950 um, y 950 to
+                                             1,050 um (middle channel's mouth)
+E, clock tree built             80           the middle channel's mouth
+=============================== ============ ==================================
+
+In run C the placer had put registers that drive the branches' inputs
+(``cfg_data``, ``cfg_addr``, ``cfg_valid``, ``nco_freq``,
+``u_psum.data_q``, ``u_regs.slope``) into the south row channel, under
+its 10% cap over the channel's length but packed toward the band. The
+strips have no pins on their long edges, so an outer channel serves only
+the cells placed in it. In D the registers moved west along the channel
+and the overflow stayed at its mouth. Commit 2d54ff4 blocks both outer
+channels, and the middle one keeps the clock trunk and the few nets
+between the west column and the band.
+
+E's full global route stood at 17 overflows after 51 iterations and was
+stopped. The middle channel's east end held 41 branch-edge diodes (23 in
+release 2.0). The flow put each diode above the strip that holds its pin,
+as for the two-row outline's north and south pins, but the stacked
+strips' pins are on their east and west edges, so the diodes of up to
+240 um of pins gathered at the channel mouths, with their wires along the
+band's edge. Commit 2d54ff4 puts each one beside its pin, just outside
+the strip's edge.
+
+4 Run F
+=======
+
+Run F is the development build of commit 2d54ff4 (d3d501a changes only
+signoff/pending), with the branch of release 2.0 rebuilt to the same
+views byte for byte. Its placed top passes the floorplan check (band 746
+of 961, map channels 175 and 221 of 355, 51.2% of the area left). The
+route stage ran beside the branch's route and sign-off, so its time is
+not comparable with release 2.0's.
+
+=================== ============ ============ ==========================
+stage               run C        run F        release 2.0 (release run)
+=================== ============ ============ ==========================
+place               -1.482 ns    +0.101 ns    --
+clock tree          -0.051 ns    -0.353 ns    --
+global route        48 iter.,    6 iter.,     134 s
+                    1,387 s      295 s
+repaired            +0.015 ns    +0.241 ns    --
+routed              -0.729 ns,   -0.425 ns,   -0.075 ns, hold -0.121 ns
+                    hold -0.124  hold -0.372
+ECO, legalized      -0.426 ns    -0.275 ns    -0.110 ns
+ECO, rerouted       --           -0.346 ns    --
+ECO, late sizing    --           -0.015 ns,   +0.040 ns, hold +0.074 ns
+                                 hold +0.076
+=================== ============ ============ ==========================
+
+The first detailed route reached no violation at its tenth iteration
+(20,774, 8,919, 7,674, 267, 4, then one until the stubborn-tiles pass),
+and its antenna rounds gave 129 and 7 nets diodes. The ECO's setup
+repair read::
+
+    FIGURES eco_hold   setup -0.189 ns  tns -0.189 ns  hold 0.100 ns
+    FIGURES eco_repair setup -0.275 ns  tns -0.275 ns  hold 0.100 ns
+    legalized 746 cells, farthest move 967.2 um
+    FIGURES eco        setup -0.346 ns  tns -0.346 ns  hold 0.076 ns
+    FIGURES eco_sized  setup 0.083 ns  tns 0.000 ns  hold 0.076 ns
+    FIGURES eco_late   setup -0.015 ns  tns -0.015 ns  hold 0.076 ns
+
+The routed misses before the ECO were the configuration clock gate's
+enable (a chain from the AXI strip at y 30 um through y 888 and 374 um
+to the gate at y 832 um, -0.425 ns) and the map's candidate tree between
+the two map channels (-0.24 ns). Legalization again moved one cell
+close to a millimetre. Which cell it was was not read; repeaters that
+repair plans over a strip and that can no longer go into an outer
+channel would move that far, but this was not checked.
+
+5 Channel supply straps
+=======================
+
+Run F's first top sign-off failed its IR check alone: a VDD drop of
+2.75% (1.0% allowed) at x 1,543 um in the middle row channel. The grid
+had cut that channel's VDD TopMetal2 strap to 2.00 um on the channel's
+south edge (y 993.00 to 995.00 um), where it overlaps none of the
+channel's TopMetal1 stubs, so the channel's cells took VDD along the
+Metal1 rails from its ends. In release 2.0 the same strap was 4.00 um
+wide at y 1,008 to 1,012 um; the channel grew by one row in release 2.1.
+The finish stage now adds, for each channel and net without a strap
+across its stubs, a TopMetal2 strap in the widest free part of the stubs'
+span with a via on every TopMetal1 shape of the net that it crosses
+(fa48cc2): VDD at y 997.00 to 999.48 um in the middle channel (54 vias)
+and VSS at y 495.16 to 498.00 um in the south channel (53 vias). Its
+first version took a via whose 3.21 um TopMetal2 pad stood out of the
+2.48 um strap, and sign-off's DRC read 214 TM2.a and 188 TM2.b
+violations there; 603f808 takes the 2.0 um via. The drop fell to 0.20%
+(VDD) and 0.11% (VSS) on the first version.
+
+6 Sign-off
 ==========
 
-Release 2.1's top is not signed off. What ran on release 2.1 is:
+Sign-off ran on the development build of 43b4819 with the finish stage
+of 603f808. Release 2.1 has no release run (``make signoff`` in a clean
+clone).
 
 ========================= ==================================================
 step                      result
 ========================= ==================================================
-``acq_branch`` sign-off   SIGNOFF FAIL on mutants alone (control 13 of 20,
-                          14 needed), every other check passed, record
-                          included: setup +0.347 ns, hold +0.075 ns, the
-                          figures of release 2.0; the row is now listed
-                          (signoff/pending), which makes it SIGNOFF OPEN
-``stilt_acq`` sources     ``signoff run --only lock,design,bench,coverage,
-                          mutants``: all passed (bench 16 of 16, coverage
-                          with the two listed exclusions, mutants 27 of 30
-                          and 19 of 20)
-crossings of the placed   ``signoff run --only crossings`` on the placed
-top                       database of run A: passed, the
-                          response valids' synchronizer taken as a reset
-                          chain of ``aresetn``
-abstract keep-out         the new abstract of the grid-stage database
-                          passes scripts/check_abstract.py (5 obstructions
-                          cut into 10)
-CI                        ``.ci/run`` in a clean clone of b57f9c2 with an
-                          empty HOME: CI: PASS
+``acq_branch`` sign-off   SIGNOFF PASS with the control-mutant row removed
+                          (30 passed, record included): setup +0.347 ns,
+                          hold +0.075 ns, mutants 26 of 30 and 14 of 20
+                          (mutant 103 proved equivalent); an earlier run
+                          of the same build left 103 undecided (13 of 20)
+``stilt_acq`` sign-off    SIGNOFF PASS, 30 passed, goals included, record
+                          written by ``--record`` (runs/signoff.csv):
+                          setup +0.030 ns, hold +0.103 ns, port skew
+                          0.275 ns (``clk``) and 0.112 ns (``aclk``),
+                          clock slew 52.6 ps, IR 0.213% (VDD) and 0.114%
+                          (VSS), 72.31 mW, DRC and LVS clean
+flat timing               misses setup at func/slow by 0.015 ns
+                          (``u_core_reset.chain[7]`` to the configuration
+                          clock gate's enable) on the flow's extraction;
+                          every other mode and corner passes, hold
+                          +0.043 ns (fast), no unannotated net
+port results              PASS: 1,757 ``dmd_*`` changes and 4,096 map
+                          reads against the model, 0 differences
+scan shift, four-state,   PASS
+kit layer
+floorplan check           PASS at both placed levels: top 51.2% of the
+                          area left, band 746 of 961
+view load test            PASS at both levels and three corners, and the
+                          top's abstract passes scripts/check_abstract.py
+IR across the levels      PASS: 0.179% (VSS) and 0.268% (VDD) of 2.5%,
+                          from the sign-off drops of both levels
+CI                        ``.ci/run`` in clean clones of 43b4819 and
+                          603f808 with an
+                          empty HOME: CI: PASS; the branch's mutants check
+                          read 13 of 20 there (listed, SIGNOFF PARTIAL)
 ========================= ==================================================
 
-4 Not checked
+7 Not checked
 =============
 
-- No sign-off, flat timing, port results, scan shift, IR across the
-  levels or view load test ran on release 2.1's layout, which was not
-  finished. The figures of the README's results table are release
-  2.0's.
-- The ECO's 1.1 mm legalization move and the band's higher crossing
-  count were not traced to a place or a cause.
-- In release 2.1's grid the VDD TopMetal2 strap of the middle row channel
-  is 2.00 um wide at y 994.00 um, on the channel's south edge, where
-  release 2.0's was 4.00 um wide at the channel's centre (read from the
-  placed DEF); its cause in the grid script and its effect on IR drop
-  were not examined.
+- No release run of version 2.1 was made; every figure is from the
+  development build.
+- The flat-timing miss at func/slow (-0.015 ns) was not repaired.
+- The ECO's near-millimetre legalization moves (runs C and F) were not
+  traced to a cell.
 - The bench's checks of the five faults do not repeat the failing cases
   word for word (README, State).
-- The branch's seven surviving control mutants were judged unobservable
-  by reading and by simulating each on the bench, not by proof.
+- The branch's six surviving control mutants, and mutant 103 where its
+  proof times out, were judged unobservable by reading and by simulating
+  each on the bench, not by proof.

@@ -273,6 +273,21 @@ stilt_acq   route, ba0da08        -0.729    -9.756    -0.124    --         0    
 stilt_acq   ECO, legalized (623   -0.426    -2.130    +0.100    --         --    --           release_2.1.rst
             cells, up to 1,106
             um moved)
+stilt_acq   placement, outer row  +0.101    0         -0.542    12 (3      --    --           release_2.1.rst
+            channels blocked,                                   iter.)
+            2d54ff4
+stilt_acq   clock tree, 2d54ff4   -0.353    -1.707    +0.083    --         --    --           release_2.1.rst
+stilt_acq   global route, repair, +0.241    0         +0.094    0 (6       --    --           release_2.1.rst
+            2d54ff4                                             iter.)
+stilt_acq   route, 2d54ff4        -0.425    -3.016    -0.372    --         0     --           release_2.1.rst
+stilt_acq   ECO after its late    -0.015    -0.015    +0.076    --         0     --           release_2.1.rst
+            round, 2d54ff4
+stilt_acq   sign-off, 43b4819     +0.030    0         +0.103    --         0     595,820      SIGNOFF PASS, --record
+            with the channel
+            straps of 603f808
+acq_branch  sign-off, release     +0.347    0         +0.075    --         0     401,529      SIGNOFF PASS with the
+            2.1 bench, row                                                                      control row removed
+            removed                                                                             (14 of 20)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -289,6 +304,9 @@ The four map macros (600,410 um2) and the branches are not in it.
 2 Pictures
 ==========
 
+stilt_acq_release_2.1_route.png is the top's layout in release 2.1, drawn
+by flow/route_picture.py from the GDS of the development build of commit
+43b4819 with the finish stage of 603f808.
 stilt_acq_release_2.0_route.png is the top's layout in release 2.0,
 drawn by flow/route_picture.py from the GDS of the release run of commit
 dfa2c1f. The earlier layout pictures are acq_branch_place.png,
