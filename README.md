@@ -73,11 +73,14 @@ cycle timing are otherwise those of release 2.0. The interface document
 also gives thirteen cycle outcomes that it did not state before (issue
 29's corrections, design unchanged).
 
-Release 2.1's layout is the development build of commit 43b4819
-(runs/release_2.1.rst). On it `acq_branch` gave SIGNOFF PASS (30 passed,
-record included) with the control-mutant row removed, and `stilt_acq`
-gave SIGNOFF PASS (30 passed, record written by --record, goals included). The top was laid out four times (runs A, B, C and
-F), and against release 2.0 its flow changes in three places:
+Release 2.1's layout is the development build of commit 43b4819 with
+the finish stage of 603f808 (runs/release_2.1.rst). On it `acq_branch`
+gave SIGNOFF PASS (30 passed, record included) with the control-mutant
+row removed; the row is listed again as a tool row, since CI on a loaded
+machine caught one mutant fewer (State). `stilt_acq` gave SIGNOFF PASS
+(30 passed, goals included, record written by `--record`). The top was
+laid out four times (runs A, B, C and F), and against release 2.0 its
+flow changes in three places:
 
 - The two outer row channels take no cells. The placer had packed
   registers that drive the branches' inputs into the south channel's
@@ -92,8 +95,7 @@ F), and against release 2.0 its flow changes in three places:
   and sign-off read a VDD drop of 2.75% there (1.0% allowed).
 
 No release run (`make signoff` in a clean clone) of version 2.1 was made,
-so the results above are from the development build, as listed in the
-table's run column. Flat timing misses setup by 0.015 ns at func/slow on
+so every figure of the results table is from the development build. Flat timing misses setup by 0.015 ns at func/slow on
 the flow's extraction (State, Open). The floorplan sizes the die from
 the top's cell area, and the loop filter grew, so release 2.1's die is
 4,021.92 x 2,010.96 um against 4,014.24 x 2,007.18 um, and some pin rows
