@@ -517,18 +517,99 @@ proc upsize_electrical_misses {margin} {
 # read -0.109 ns on an aclk request through the register read mux, whose
 # sg13g2_buf_1 repeaters drove 104 to 115 fF. Sign-off read +0.043 ns on
 # that path, flat timing on the flow's extraction -0.109 ns. Where routed
-# setup is under the margin, drivers on the failing paths are sized up in
-# place, and the changed nets are routed again with the electrical round.
+# setup is under the margin, long nets of fixed-size drivers on the failing
+# paths are buffered, or else the paths' drivers are sized up in place, and
+# the changed nets are routed again with the electrical round.
 set late_setup_margin 0.05
-set test_inputs [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_inputs
-set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-unset_case_analysis $test_inputs
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
-set late_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-set late_setup [expr {$routed_setup < $late_setup_margin}]
-if {$level ne "acq_branch" && ($late_electrical || $late_setup)} {
+# Sizing cannot help a driver that has no larger size. On the release 2.1
+# development build (commit 603f808) the late round left routed setup at
+# -0.015 ns on the flow's extraction: an sg13g2_nand3_1, the family's only
+# size, drove the configuration clock gate's enable 457 um away (125 fF,
+# 1.75 ns slew). On each path under the margin, every net longer than
+# min_length um whose driver is a logic cell at its largest size gets a
+# buffer beside its driver that takes every load. Returns the count.
+proc buffer_fixed_drivers {margin min_length round} {
+  global dbu
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_inputs
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![fixed_driver $master]} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$length >= $min_length} {
+        dict set nets [$net getName] [list $net $length]
+      }
+    }
+  }
+  unset_case_analysis $test_inputs
+  set count 0
+  dict for {name entry} $nets {
+    lassign $entry net length
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {"NULL" in $loads} {
+      fail "net $name: a load not found in the timer"
+    }
+    incr count
+    set net_option [expr {[llength $loads] > 1 ? [list -net $name] : {}}]
+    insert_buffer {*}$net_option -load_pins $loads -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name eco_fixed_${round}_$count -net_name eco_fixed_net_${round}_$count
+    puts [format "ECO: buffered %d loads of %s (%.0f um) behind %s %s" [llength $loads] $name $length \
+      [[$driver getMaster] getName] [$driver getName]]
+  }
+  puts "ECO: fixed-size drivers buffered on late paths: $count"
+  return $count
+}
+
+# A round that still leaves routed setup under zero is followed by one
+# more, with the same steps on the new extraction.
+set test_inputs [get_ports {scan_en test_mode}]
+for {set late_round 1} {$late_round <= 2} {incr late_round} {
+  set_case_analysis 0 $test_inputs
+  set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis $test_inputs
+
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
+  set late_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+  if {$late_round == 1} {
+    set late_setup [expr {$routed_setup < $late_setup_margin}]
+  } else {
+    set late_setup [expr {$routed_setup < 0}]
+  }
+  if {$level eq "acq_branch" || !($late_electrical || $late_setup)} {
+    break
+  }
+  set label [expr {$late_round == 1 ? "eco_late" : "eco_late$late_round"}]
   set routed_masters [dict create]
   foreach inst [[block] getInsts] {
     dict set routed_masters [$inst getName] [[$inst getMaster] getName]
@@ -540,22 +621,31 @@ if {$level ne "acq_branch" && ($late_electrical || $late_setup)} {
     }
   }
   global_route -start_incremental
-  if {$late_setup} {
-    set_case_analysis 0 $test_inputs
-    repair_timing -setup -setup_margin $late_setup_margin -skip_buffering -skip_gate_cloning \
-      -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 10
-    unset_case_analysis $test_inputs
-    slack_line eco_sized $eco_figures
-  }
   if {$late_electrical} {
     upsize_electrical_misses 5
+  }
+  # A buffered net keeps its long extracted wire in the timer until it is
+  # routed again, so a round that buffers sizes nothing, and the next round
+  # sizes on the new extraction
+  if {$late_setup} {
+    set buffered [buffer_fixed_drivers $late_setup_margin 100.0 $late_round]
+    set handle [open $eco_figures a]
+    puts $handle [format "round %d: fixed-size drivers buffered on paths under the margin: %d" $late_round $buffered]
+    close $handle
+    if {!$buffered} {
+      set_case_analysis 0 $test_inputs
+      repair_timing -setup -setup_margin $late_setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 10
+      unset_case_analysis $test_inputs
+      slack_line [expr {$late_round == 1 ? "eco_sized" : "eco_sized$late_round"}] $eco_figures
+    }
   }
   lassign [legalize_changed] changed farthest
   set handle [open $eco_figures a]
   puts $handle [format "after the reroute: %d cells changed, farthest move %.1f um" [llength $changed] $farthest]
   close $handle
-  reroute_changed $changed eco_late
+  reroute_changed $changed $label
   read_routed_parasitics $out_dir/eco.odb eco
-  slack_line eco_late $eco_figures
+  slack_line $label $eco_figures
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
 }
