@@ -226,6 +226,8 @@ from the next update.
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. After
 IRQ_STATUS AND IRQ_ENABLE changes at edge X, ``irq`` rises at the first
 ``aclk`` edge at or after X+2, or falls at the first at or after X+3.
+When the core enters reset at edge R, ``irq`` falls at the first ``aclk``
+edge after R.
 
 4 Operation
 ===========

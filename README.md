@@ -70,8 +70,8 @@ For the SoC, release 2.1 changes the meaning of `dmd_freq` and its value
 at the hand-off strobe, clears the two response valids as `aresetn`
 falls, and opens the keep-out in the top's abstract. Ports, registers and
 cycle timing are otherwise those of release 2.0. The interface document
-also gives thirteen cycle outcomes that it did not state before (issue
-29's corrections, design unchanged).
+also states thirteen cycle outcomes that it did not give before; the
+design is unchanged by them.
 
 Release 2.1's layout is the development build of commit 43b4819 with
 the finish stage of 603f808 (runs/release_2.1.rst). On it `acq_branch`
