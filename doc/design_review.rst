@@ -480,6 +480,13 @@ C9   serious  The grid cut the middle row channel's  The finish stage adds a    
               VDD strap to 2 um on the channel's     channel's missing strap, with  0.20% against 2.75% (run record
               edge, off its TopMetal1 stubs: VDD     a via on every TopMetal1 shape of release 2.1, section 5).
               drop 2.75% at sign-off (1.0% allowed). of the net that it crosses.
+C10  moderate Flat timing of release 2.1's top (run  The late round buffers, on     Release run of 6b134c3: ECO +0.090
+              F) missed setup by 0.015 ns at         paths under 0.05 ns of routed  ns, flat timing +0.022 ns at
+              func/slow: an ``sg13g2_nand3_1``,      setup, each net over 100 um    func/slow, sign-off +0.200 ns (run
+              which has no larger size, drove the    whose driver is a logic cell   record of release 2.1, sections 6
+              configuration clock gate's enable 471  at its largest size.           and 7).
+              um away, and the late round could only
+              size.
 ==== ======== ====================================== ============================== ==================================
 
 8 Findings after release 2.0

@@ -39,16 +39,16 @@ the top's abstract now leaves Metal1 to Metal5 open over the keep-out
 and their cycle timing are those of release 2.0. An SoC floorplan made for
 release 2.0 must be brought to the new die, pins and straps.
 
-Both levels are signed off on the development build of commit 43b4819
-with the finish stage of commit 603f808 (Run record: release 2.1). No
-release run of version 2.1 was made. The partition gave SIGNOFF PASS
-(setup +0.347 ns, hold +0.075 ns) with its control-mutant row removed, and
-the top gave SIGNOFF PASS in DRC, LVS, antenna, IR drop, power, clocks,
-electrical limits, setup and hold at every corner and mode (setup +0.030 ns,
-hold +0.103 ns), the port skew limit (0.275 ns against 0.5 ns)
-and the die area goal (8,087,920 um2 against at most 8,125,000 um2). Flat
-timing on the flow's extraction misses setup by 0.015 ns at the slow
-corner (section 10). Every view in section 9 is taken from that layout.
+Both levels were signed off in the release run of commit 6b134c3 (Run
+record: release 2.1). The partition passed every check (setup +0.347 ns,
+hold +0.075 ns) but its control mutants, which stay open under a tool row,
+so its verdict is SIGNOFF OPEN. The top passed DRC, LVS, antenna, IR drop,
+power, clocks, electrical limits, setup and hold at every corner and mode
+(setup +0.200 ns, hold +0.104 ns), the port skew limit (0.275 ns against
+0.5 ns) and the die area goal (8,087,920 um2 against at most 8,125,000
+um2), and its verdict is SIGNOFF OPEN only because it reads the
+partition's. Flat timing passes at every corner and mode (section 10).
+Every view in section 9 is taken from that layout.
 
 The top's sign-off times the branches by their Liberty views, so its
 slacks on paths across the branch edge rest on the models (section 10).
@@ -165,7 +165,7 @@ derated by 5% early and late. In ``func`` the sign-off holds ``scan_en`` and
 Each delay counts from the mean arrival of its clock at the top's
 registers, as the sign-off measures it, and not from the clock pin. At the
 slow corner this arrival is 2.897 ns for ``clk`` and 2.716 ns
-for ``aclk`` (top sign-off, release 2.1). Every register on a port path
+for ``aclk`` (top sign-off, release run of release 2.1). Every register on a port path
 lies within 0.275 ns of it in ``func`` (``u_track.phase_step[109]`` is
 the farthest), inside the 0.5 ns allowance. The Liberty views time every
 port against its clock pin, so they include the arrival.
@@ -189,8 +189,7 @@ south  under the east column, from west to east: the test ports,
 ====== ==================================================================
 
 The table sets the sizes and pin rows of release 2.1 against those of
-release 2.0. The release 2.0 column gives the layout of its release run,
-and the release 2.1 column the layout of release 2.1's development build.
+release 2.0. Each column gives the layout of its release's release run.
 Positions are pin centres, and the pin order view gives every pin's
 position, clock and budget (section 9).
 
@@ -299,7 +298,7 @@ level          share   VSS                VDD                run
 added          2.5%    0.179%             0.268%             ``make ir-levels``
 ============== ======= ================== ================== ==================
 
-The figures are those of the development build, and the added drop is
+The figures are those of the release run, and the added drop is
 the sum of the two sign-off drops. The top's worst VSS drop lies at x
 3,152.88 um, y 15.51 um, in the AXI strip, and its worst VDD drop at x
 1,539.60 um, y 1,009.26 um, in the middle row channel. The drop in the
@@ -315,7 +314,7 @@ its extracted parasitics, in ``func`` at the typical corner
 activity comes from the testbench's sustained workload run
 (``test=workload``), 2.94 ms of operation simulated without cell delays, so
 glitch power is left out. Every pin was annotated from that run. The table
-gives the figures of the development build.
+gives the figures of the release run.
 
 ============== ============== =============================================
 level          power          run
@@ -339,7 +338,7 @@ clock gate through its test enable and passes both resets straight from
 their ports, and ``scan_en`` selects the scan input of every scan flop. Both
 must be low in functional operation. The chains are stitched by location
 after placement, and no chain mixes ``clk`` and ``aclk``. The table gives
-their lengths (scan chain reports of release 2.1's development build, the
+their lengths (scan chain reports of release 2.1's release run, the
 branch's unchanged from release 2.0).
 
 ============= ============== ======== ==========================================
@@ -355,15 +354,15 @@ port bits     level          clock    flops per chain
 
 The top holds 4,194 scan flops and each branch 2,220, 13,074 in all. The
 longest chain takes 582 shift cycles, 23.28 us at the 40 ns shift period.
-In the development build of commit 43b4819 the scan shift simulation
+In the release run of commit 6b134c3 the scan shift simulation
 (``make scan-shift``) on the final netlists shifted every chain through
 its reported length. It does
 not check timing.
 
 The test ports are timed at 16 ns input and output delay in ``shift``, on
 ``aclk`` for bit 7 and on ``clk`` for the others. Capture is not a mode of
-the sign-off. The worst hold slack in ``shift`` is +0.103 ns at the
-fast corner (top sign-off, release 2.1).
+the sign-off. The worst hold slack in ``shift`` is +0.104 ns at the
+fast corner (top sign-off, release run of release 2.1).
 
 9 Hand-off views
 ================
@@ -402,7 +401,7 @@ pin order     views/<level>_pin_order.txt        pins by edge with layer,
 ============= ================================== =============================
 
 The table gives both abstracts of release 2.1, the top's from the layout
-of release 2.1's development build and the branch's, which is unchanged,
+of release 2.1's release run and the branch's, which is unchanged,
 as built in the release run of version 2.0 (``make load-views`` checks the
 top's keep-out with scripts/check_abstract.py).
 
@@ -442,7 +441,7 @@ The SPEF of each corner is the nominal extraction with its capacitance
 scaled by the spread of the kit's other rule sets. The extractor writes no
 net that has no wire, such as an unloaded ``Q_N`` or an unused input port,
 so the views stage adds an empty ``D_NET`` for each of them (2,011 in a
-branch and 3,749 at the top in the development build of commit 43b4819).
+branch and 3,749 at the top in the release run of commit 6b134c3).
 The SPEF names the antenna diodes and belongs to views/<level>.v. The
 stage then reads that netlist and SPEF in plain OpenSTA and fails unless
 ``report_parasitic_annotation`` finds every driver annotated (report
@@ -461,8 +460,8 @@ south to north and the north and south edges from west to east.
 corner's Liberty view in a fresh OpenROAD session, places the level in a
 scratch design and fails unless a path runs from an input port into it and
 from it to a register and to an output port, at each corner. In the
-development build of commit 43b4819 it passed at both levels and all
-three corners.
+release run of commit 6b134c3 it passed at both levels and all three
+corners.
 
 The GDS is not copied into views/. The corners are listed below.
 
@@ -492,32 +491,32 @@ setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
 The first table gives the worst slack of the whole design in the flat run
-of the development build of commit 43b4819, with the flow's extraction scaled per
-corner.
+of the release run of commit 6b134c3, with the flow's extraction scaled
+per corner.
 
 ========= ========= ================= =================
 mode      corner    setup (ns)        hold (ns)
 ========= ========= ================= =================
-``func``  slow      -0.015            +0.228
+``func``  slow      +0.022            +0.229
 ``func``  typ       +2.354            +0.110
 ``func``  fast      +3.101            +0.043
-``shift`` slow      +15.417           +0.228
-``shift`` typ       +18.777           +0.110
-``shift`` fast      +20.611           +0.043
+``shift`` slow      +15.916           +0.229
+``shift`` typ       +19.075           +0.110
+``shift`` fast      +20.847           +0.043
 ========= ========= ================= =================
 
-In ``func`` the worst setup path at the slow corner runs from
-``u_core_reset.chain[7]`` to the enable of the configuration clock gate
-(``u_regs.u_config_gate``), and misses by 0.015 ns on this extraction.
-At the typical and fast corners it runs from ``u_branch3``'s scan chain to
-``scan_out[32]``, and in ``shift`` from ``rst_n`` to the same clock gate.
-The worst hold path runs from ``u_branch2``'s ``psum_data[32]`` register to
-``u_psum.data_q[112]`` at the fast corner. The run found no unannotated
-net, and one failing case, ``func`` at the slow corner.
+In ``func`` the worst setup path at the slow corner lies inside
+``u_branch2``, from ``u_wipe.wiped_q[3]`` to ``u_wipe.cross_product[23]``.
+At the typical and fast corners it runs from ``u_branch3``'s
+``u_fft.twiddle_first[7]`` register to ``scan_out[32]``, and in ``shift``
+from ``rst_n`` to the enable of the tracking loop's capture clock gate
+(``u_track.u_capture_gate``). The worst hold path runs from ``u_branch2``'s
+``psum_data[32]`` register to ``u_psum.data_q[112]`` at the fast corner.
+The run found no unannotated net and no failing case.
 
 The flow's extraction reads long paths of the top more slowly than the
-sign-off's own. The route stage's ECO read -0.015 ns on the flow's
-extraction where the top's sign-off reads +0.030 ns, and in the
+sign-off's own. The route stage's ECO reads +0.090 ns on the flow's
+extraction where the top's sign-off reads +0.200 ns, and in the
 development build of commit 3cf2e00 the register read path from
 ``req_raddr[2]`` to ``rdata[7]`` read -0.109 ns flat against +0.043 ns at
 sign-off. An SoC that times the top on its SPEF views will therefore see
@@ -525,33 +524,33 @@ less setup slack than the sign-off figures of section 1.
 
 The next table gives the worst path across the branch edge in each case,
 its slack on the Liberty view, and the range of the model error over the
-20 compared paths of each check (development build of commit 43b4819).
+20 compared paths of each check (release run of commit 6b134c3).
 
 ========= ========= ======= ================= ================= =================
 mode      corner    check   flat (ns)         Liberty (ns)      error range (ns)
 ========= ========= ======= ================= ================= =================
-``func``  slow      setup   +0.987            +1.383            +0.138 to +0.396
-``func``  slow      hold    +0.341            +0.456            -0.082 to +0.156
+``func``  slow      setup   +0.987            +1.382            +0.138 to +0.395
+``func``  slow      hold    +0.342            +0.457            -0.081 to +0.157
 ``func``  typ       setup   +2.354            +2.453            +0.073 to +0.233
-``func``  typ       hold    +0.160            +0.245            -0.022 to +0.117
-``func``  fast      setup   +3.101            +3.179            +0.065 to +0.145
-``func``  fast      hold    +0.043            +0.103            +0.031 to +0.079
-``shift`` slow      setup   +16.498           +16.698           -0.058 to +0.321
-``shift`` slow      hold    +0.341            +0.456            +0.087 to +0.340
-``shift`` typ       setup   +19.387           +19.480           -0.045 to +0.162
-``shift`` typ       hold    +0.160            +0.245            +0.065 to +0.242
-``shift`` fast      setup   +21.002           +21.037           -0.045 to +0.078
-``shift`` fast      hold    +0.043            +0.103            +0.052 to +0.177
+``func``  typ       hold    +0.160            +0.245            -0.020 to +0.117
+``func``  fast      setup   +3.101            +3.179            +0.066 to +0.150
+``func``  fast      hold    +0.043            +0.103            +0.033 to +0.080
+``shift`` slow      setup   +16.501           +16.700           -0.058 to +0.320
+``shift`` slow      hold    +0.342            +0.457            +0.087 to +0.339
+``shift`` typ       setup   +19.387           +19.480           -0.045 to +0.161
+``shift`` typ       hold    +0.160            +0.245            +0.065 to +0.241
+``shift`` fast      setup   +21.003           +21.038           -0.043 to +0.078
+``shift`` fast      hold    +0.043            +0.103            +0.052 to +0.178
 ========= ========= ======= ================= ================= =================
 
 The model's setup and hold constraints at a branch input are single values
 that do not depend on the input slew, the reset pin included, where the
 flat run checks recovery and removal. A top net that reaches a branch pin
 with a slow edge is therefore timed optimistically. At the slow corner this
-reaches 0.396 ns of setup in ``func`` and 0.321 ns in ``shift``, at the
+reaches 0.395 ns of setup in ``func`` and 0.320 ns in ``shift``, at the
 reset pin of ``u_branch2``'s ``disc_freq[2]`` register and at the scan
 input of ``u_branch1``'s ``u_power.power[8]`` register. Paths out of a
-branch are modelled optimistically in hold, by up to 0.340 ns in ``shift``
+branch are modelled optimistically in hold, by up to 0.339 ns in ``shift``
 at the slow corner, the partial sums into ``u_psum`` included. An
 integrator who times the top on the Liberty views should keep at least
 0.40 ns of setup margin and 0.35 ns of hold margin across the branch edge,

@@ -213,32 +213,84 @@ first version took a via whose 3.21 um TopMetal2 pad stood out of the
 violations there; 603f808 takes the 2.0 um via. The drop fell to 0.20%
 (VDD) and 0.11% (VSS) on the first version.
 
-6 Sign-off
-==========
+6 Late round: drivers without a larger size
+===========================================
 
-Sign-off ran on the development build of 43b4819 with the finish stage
-of 603f808. Release 2.1 has no release run (``make signoff`` in a clean
-clone).
+Run F's late round sized up the paths under 0.05 ns of routed setup, but
+flat timing, on the flow's extraction, still read -0.015 ns on the
+configuration clock gate's enable::
+
+    FIGURES eco        setup -0.346 ns  tns -0.346 ns  hold 0.076 ns
+    FIGURES eco_sized  setup 0.083 ns  tns 0.000 ns  hold 0.076 ns
+    FIGURES eco_late   setup -0.015 ns  tns -0.015 ns  hold 0.076 ns
+
+The path's last cell, the ``sg13g2_nand3_1`` ``_44322_``, drove the
+gate's enable 471 um away (125 fF, 1.75 ns of slew, 1.53 ns of delay),
+and the kit has no larger NAND3. Sizing could only work upstream, on a
+buffer whose new net the timer saw without wire. Commit 7ec5271 buffers,
+on each path under the margin, every net over 100 um whose driver is a
+logic cell at its largest size, with an ``sg13g2_buf_4`` beside the
+driver that takes every load. A round that buffers sizes nothing, since
+the buffered net keeps its long extracted wire in the timer until it is
+routed again, and a round that still leaves routed setup under zero is
+followed by one more. Applied by hand to run F's ECO database, with the
+reroute left out, the procedure chose that one net and nothing else.
+
+The development build's route stage was run again from run F's global
+route with 7ec5271 (7,414 s, beside the release run). It
+is run F's up to the late round, which buffered the enable and mended
+12 slew and capacitance misses as before (13 cells, 35 nets rerouted)::
+
+    round 1: fixed-size drivers buffered on paths under the margin: 1
+    after the reroute: 13 cells changed, farthest move 9.5 um
+    FIGURES eco_late   setup 0.090 ns  tns 0.000 ns  hold 0.076 ns
+
+No second round ran.
+
+The ECO's repair was repeated up to its legalization in a scratch session
+on the routed database, with the same extraction and the legalizer's
+moves printed. It gives the same figures as the route stage (746 cells,
+farthest 967.2 um). The eight moves over 870 um are ``sg13g2_buf_8``
+repeaters (``wire12743`` to ``wire12746`` and ``wire13481`` to
+``wire13484``) on four repeater chains between the west column and the
+band. Design repair planned them on straight lines over the branch
+strips, and the legalizer put each at the strip's nearest end, at x 33 um
+or x 2,945 to 2,964 um. The second repair round then placed a second
+repeater beside each one. The next moves are 272 um and under 131 um.
+
+7 Release run
+=============
+
+The release run is ``make signoff`` (8 flow threads) in a clean clone of
+commit 6b134c3, with an empty build folder and an empty HOME, on the
+project's machine. It started at 2026-12-27T07:47:50Z and exited 0 after
+14,843 s, at 11:55:13Z, with no failed step. Beside it ran the
+development build's route stage of section 6 and CI. Its branch views
+equal the development build's byte for byte, and so do the top's
+synthesis netlist, placement, tree, global route and ECO databases.
 
 ========================= ==================================================
 step                      result
 ========================= ==================================================
-``acq_branch`` sign-off   SIGNOFF PASS with the control-mutant row removed
-                          (30 passed, record included): setup +0.347 ns,
-                          hold +0.075 ns, mutants 26 of 30 and 14 of 20
-                          (mutant 103 proved equivalent); an earlier run
-                          of the same build left 103 undecided (13 of 20)
-``stilt_acq`` sign-off    SIGNOFF PASS, 30 passed, goals included, record
-                          written by ``--record`` (runs/signoff.csv):
-                          setup +0.030 ns, hold +0.103 ns, port skew
-                          0.275 ns (``clk``) and 0.112 ns (``aclk``),
-                          clock slew 52.6 ps, IR 0.213% (VDD) and 0.114%
-                          (VSS), 72.31 mW, DRC and LVS clean
-flat timing               misses setup at func/slow by 0.015 ns
-                          (``u_core_reset.chain[7]`` to the configuration
-                          clock gate's enable) on the flow's extraction;
-                          every other mode and corner passes, hold
-                          +0.043 ns (fast), no unannotated net
+``acq_branch`` flow       route stage 1,840 s; the views equal release
+                          2.0's
+``acq_branch`` sign-off   SIGNOFF OPEN, 28 passed, open: mutants. Setup
+                          +0.347 ns, hold +0.075 ns, IR 0.065% (VSS),
+                          14.00 mW; control mutants 13 of 20 with mutant
+                          103 undecided, under its tool row
+``stilt_acq`` flow        route stage 7,306 s; ECO as in section 6, routed
+                          setup +0.090 ns, hold +0.076 ns, 0 DRC
+``stilt_acq`` sign-off    SIGNOFF OPEN, 29 passed, open: levels (the
+                          branch's report says OPEN). Setup +0.200 ns
+                          (``u_map.pair[78]`` to ``u_map.best[40]``), hold
+                          +0.104 ns, port skew 0.275 ns (``clk``) and
+                          0.112 ns (``aclk``), clock slew 52.6 ps, IR
+                          0.213% (VDD) and 0.114% (VSS), 72.31 mW, DRC and
+                          LVS clean, mutants 27 of 30 and 19 of 20,
+                          coverage 100% and 99.9%, record and goals passed
+flat timing               PASS at every corner and mode: setup +0.022 ns
+                          at func/slow (inside ``u_branch2``), hold
+                          +0.043 ns (fast), every net annotated
 port results              PASS: 1,757 ``dmd_*`` changes and 4,096 map
                           reads against the model, 0 differences
 scan shift, four-state,   PASS
@@ -247,24 +299,35 @@ floorplan check           PASS at both placed levels: top 51.2% of the
                           area left, band 746 of 961
 view load test            PASS at both levels and three corners, and the
                           top's abstract passes scripts/check_abstract.py
-IR across the levels      PASS: 0.179% (VSS) and 0.268% (VDD) of 2.5%,
-                          from the sign-off drops of both levels
-CI                        ``.ci/run`` in clean clones of 43b4819 and
-                          603f808 with an
-                          empty HOME: CI: PASS; the branch's mutants check
-                          read 13 of 20 there (listed, SIGNOFF PARTIAL)
+IR across the levels      PASS: 0.179% (VSS) and 0.268% (VDD) of 2.5%
+CI                        ``.ci/run`` in a clean clone of 6b134c3 with an
+                          empty HOME: CI: PASS in 2,305 s; the branch's
+                          mutants check read 13 of 20 there (listed,
+                          SIGNOFF PARTIAL)
 ========================= ==================================================
 
-7 Not checked
+The top's sign-off setup rose from +0.030 ns on run F's layout, where
+its worst path ended at the configuration clock gate's enable, to
++0.200 ns on a path of the map's candidate tree.
+Its record check passed against the figures recorded from run F (the
+slack bound is 0.174 ns). The branch's sign-off run of
+the previous build proved mutant 103 equivalent (14 of 20) and this one
+did not, so neither level reads SIGNOFF PASS while the tool row stands.
+
+8 Not checked
 =============
 
-- No release run of version 2.1 was made; every figure is from the
-  development build.
-- The flat-timing miss at func/slow (-0.015 ns) was not repaired.
-- The ECO's near-millimetre legalization moves (runs C and F) were not
-  traced to a cell.
+- Neither level reads SIGNOFF PASS in the release run. The branch's
+  mutants check is open under its tool row (mutant 103 undecided), and
+  the top's levels check is open because of it.
+- The repeaters that design repair plans over the strips are legalized at
+  the strips' ends (section 6). The flow does not keep them off the
+  strips, and run C's moves were not traced.
 - The bench's checks of the five faults do not repeat the failing cases
   word for word (README, State).
 - The branch's six surviving control mutants, and mutant 103 where its
   proof times out, were judged unobservable by reading and by simulating
-  each on the bench, not by proof.
+  each against the unmutated design with stimulus aimed at it (a STOP
+  while the branch waits for its first sample, START during a transform
+  or sweep, a core reset during a sweep, map reads after a STOP), not by
+  proof. No stimulus at the top's ports told any of them apart.

@@ -288,6 +288,16 @@ stilt_acq   sign-off, 43b4819     +0.030    0         +0.103    --         0    
 acq_branch  sign-off, release     +0.347    0         +0.075    --         0     401,529      SIGNOFF PASS with the
             2.1 bench, row                                                                      control row removed
             removed                                                                             (14 of 20)
+stilt_acq   ECO, late round with  +0.090    0         +0.076    --         0     --           release_2.1.rst
+            fixed-size drivers
+            buffered, 7ec5271
+acq_branch  sign-off, release     +0.347    0         +0.075    --         0     401,529      SIGNOFF OPEN (mutants,
+            run of 6b134c3                                                                      control 13 of 20, tool
+                                                                                                row)
+stilt_acq   ECO, release run of   +0.090    0         +0.076    --         0     --           release_2.1.rst
+            6b134c3
+stilt_acq   sign-off, release     +0.200    0         +0.104    --         0     595,831      SIGNOFF OPEN (levels),
+            run of 6b134c3                                                                      --record
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -305,8 +315,8 @@ The four map macros (600,410 um2) and the branches are not in it.
 ==========
 
 stilt_acq_release_2.1_route.png is the top's layout in release 2.1, drawn
-by flow/route_picture.py from the GDS of the development build of commit
-43b4819 with the finish stage of 603f808.
+by flow/route_picture.py from the GDS of the release run of commit
+6b134c3.
 stilt_acq_release_2.0_route.png is the top's layout in release 2.0,
 drawn by flow/route_picture.py from the GDS of the release run of commit
 dfa2c1f. The earlier layout pictures are acq_branch_place.png,

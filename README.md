@@ -14,18 +14,18 @@ AXI4-Lite. The design holds 16 SRAM macros.
 ## Results
 
 The table gives the specification's targets against the measured results
-of release 2.1's layout, the development build of commit 43b4819 with
-the finish stage of 603f808 (runs/release_2.1.rst). The branch's layout is
-release 2.0's, rebuilt to the same views byte for byte. The sign-off
-figures are `signoff run`'s, the flow figures the route stage's own
-reports, and the project's checks are `make project-checks` and `make
-ir-levels` on that build. No release run of version 2.1 was made; release
-2.0's release-run figures are in runs/release_2.0.rst.
+of release 2.1's release run, `make signoff` in a clean clone of commit
+6b134c3 (runs/release_2.1.rst). The branch's layout is release 2.0's,
+rebuilt to the same views byte for byte. The sign-off figures are `signoff
+run`'s, the flow figures the route stage's own reports, and the project's
+checks those of `make signoff`. Neither level reads SIGNOFF PASS there: the
+branch's control mutants are open under a tool row, and the top's levels
+check is open because of it (State, Open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.347 ns, hold +0.075 ns; top: setup +0.030 ns, hold +0.103 ns | sign-off of each level |
-| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.022 / +0.052 ns against +0.347 / +0.075 ns; top -0.015 / +0.076 ns against +0.030 / +0.103 ns | route stage reports |
+| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.347 ns, hold +0.075 ns; top: setup +0.200 ns, hold +0.104 ns | sign-off of each level |
+| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.022 / +0.052 ns against +0.347 / +0.075 ns; top +0.090 / +0.076 ns against +0.200 / +0.104 ns | route stage reports |
 | sweep throughput | sweep_cycles * lanes <= 65,536 | 32,768 * 2 = 65,536 | bench, workload run |
 | sweep lanes | 2, 4 or 8, nearest the planned size | 2 | runs/first_synthesis.rst |
 | size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 22,835 top, 105,283 in all (logic cells) | sign-off size checks |
@@ -36,8 +36,8 @@ ir-levels` on that build. No release run of version 2.1 was made; release
 | keep-out | no cells, no routing below TopMetal1 | 502.74 um square, no cells; Metal1 to Metal5 obstructed in the layout, open to the SoC in the abstract | floorplan check, abstract check |
 | row channels | at least 18.9 um between the strips | 18.90, 22.68 and 18.90 um; the two outer channels take no cells | floorplan check |
 | static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.065% (VSS), top 0.213% (VDD), 0.114% (VSS) at sign-off; added by make ir-levels from both sign-offs 0.179% (VSS) and 0.268% (VDD) | sign-off of each level, make ir-levels |
-| flat timing | every level's netlist and SPEF, all corners and modes | misses setup at func/slow by 0.015 ns (`u_core_reset.chain[7]` to the configuration clock gate's enable) on the flow's extraction; every other corner and mode passes; hold +0.043 ns (fast); every net annotated | make flat-timing |
-| timing models | the branch's Liberty views against flat timing | setup error +0.138 to +0.396 ns (slow), +0.073 to +0.233 ns (typ), +0.065 to +0.145 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.082 to +0.156 ns (slow, func) and up to +0.340 ns (slow, shift) | make flat-timing |
+| flat timing | every level's netlist and SPEF, all corners and modes | passes at every corner and mode; setup +0.022 ns at func/slow (inside `u_branch2`), hold +0.043 ns (fast); every net annotated | make flat-timing |
+| timing models | the branch's Liberty views against flat timing | setup error +0.138 to +0.395 ns (slow), +0.073 to +0.233 ns (typ), +0.066 to +0.150 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.081 to +0.157 ns (slow, func) and up to +0.339 ns (slow, shift) | make flat-timing |
 | clock slew | 150 ps at the typical corner | met at both levels; top worst 52.6 ps | sign-off of each level |
 | port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.275 ns at `u_track.phase_step[109]` (`clk`, slow corner, func), 0.112 ns on `aclk` | sign-off of each level |
 | electrical | Liberty's slew, capacitance and fanout limits | met at both levels | sign-off of each level |
@@ -48,7 +48,7 @@ ir-levels` on that build. No release run of version 2.1 was made; release
 | scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift |
 | four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff |
 | views | every view loads in a fresh session and times | every view built, its SPEF fully annotated at three corners, and loaded and timed at three corners at both levels; the top's abstract leaves the keep-out open | make views load-views |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20; branch 26 of 30 and 14 of 20 in its sign-off run, 13 of 20 in CI on a loaded machine (State) | sign-off, CI |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20; branch 26 of 30, and 13 of 20 in the release run and in CI, 14 of 20 in a sign-off run that proved mutant 103 equivalent (State) | sign-off, CI |
 | coverage | 90% of lines and branches | branch 100% and 100%, top 100% and 99.9% | sign-off |
 
 ## Release 2.1
@@ -73,14 +73,14 @@ cycle timing are otherwise those of release 2.0. The interface document
 also states thirteen cycle outcomes that it did not give before; the
 design is unchanged by them.
 
-Release 2.1's layout is the development build of commit 43b4819 with
-the finish stage of 603f808 (runs/release_2.1.rst). On it `acq_branch`
-gave SIGNOFF PASS (30 passed, record included) with the control-mutant
-row removed; the row is listed again as a tool row, since CI on a loaded
-machine caught one mutant fewer (State). `stilt_acq` gave SIGNOFF PASS
-(30 passed, goals included, record written by `--record`). The top was
-laid out four times (runs A, B, C and F), and against release 2.0 its
-flow changes in three places:
+Release 2.1's release run is `make signoff` in a clean clone of commit
+6b134c3 (runs/release_2.1.rst). It exited 0 after 14,843 s with no failed
+step. `acq_branch` gave SIGNOFF OPEN (28 passed, open: mutants, under its
+tool row), and `stilt_acq` SIGNOFF OPEN (29 passed, open: levels, which
+reads the branch's verdict; record and goals passed). Every other check of
+both levels and every project check passed, flat timing included. The top
+was laid out five times (runs A, B, C, F and the release run), and
+against release 2.0 its flow changes in four places:
 
 - The two outer row channels take no cells. The placer had packed
   registers that drive the branches' inputs into the south channel's
@@ -93,10 +93,12 @@ flow changes in three places:
 - The finish stage adds a row channel's missing supply strap. The grid
   had cut the middle channel's VDD strap to 2 um on the channel's edge,
   and sign-off read a VDD drop of 2.75% there (1.0% allowed).
+- The ECO's late round buffers long nets of drivers that have no larger
+  size. An `sg13g2_nand3_1` drove the configuration clock gate's enable
+  471 um away, and flat timing missed setup there by 0.015 ns; the
+  routed top now reads +0.090 ns in the flow and +0.200 ns at sign-off.
 
-No release run (`make signoff` in a clean clone) of version 2.1 was made,
-so every figure of the results table is from the development build. Flat timing misses setup by 0.015 ns at func/slow on
-the flow's extraction (State, Open). The floorplan sizes the die from
+The floorplan sizes the die from
 the top's cell area, and the loop filter grew, so release 2.1's die is
 4,021.92 x 2,010.96 um against 4,014.24 x 2,007.18 um, and some pin rows
 and straps move by up to 7.68 um (integration notes, sections 1, 5 and 6).
@@ -206,8 +208,10 @@ Closed:
   the branch edges and at SRAM inputs on long nets. The route stage runs
   the ECO (flow/eco.tcl) in its own session, in the chain to GDS: it moves
   loads off hold cells on setup paths where hold allows, repairs, and runs
-  a late round on the rerouted extraction that sizes up drivers on paths
-  under 0.05 ns of setup and mends slew and capacitance.
+  a late round on the rerouted extraction that mends slew and capacitance
+  and, on paths under 0.05 ns of setup, buffers long nets of drivers that
+  have no larger size or else sizes up drivers, with one more round while
+  setup stays under zero.
 - Hand-off views of each level (`make views`): LEF, Liberty per corner,
   netlists with and without physical cells, SPEF per corner with every net
   annotated, SDC per mode and, for the top, the pin order with each port's
@@ -217,10 +221,10 @@ Closed:
   signed off, SIGNOFF PASS at `acq_branch` and at `stilt_acq`, with the
   top's die inside the goal, and every project check passes
   (runs/release_2.0.rst).
-- Release 2.1's layout (development build of commit 43b4819): both levels
-  signed off, the branch with the control-mutant row removed (Release
-  2.1, above), and every project check passes except flat timing at
-  func/slow (below).
+- Release 2.1's release run (commit 6b134c3): every check of both levels
+  passes but the branch's control mutants, open under their tool row, and
+  the top's levels check, which reads that verdict; every project check
+  passes, flat timing included (Release 2.1, above).
 - The antenna concern of a stricter reading of the kit's deck (gates in
   the branch's FFT macro behind address nets of 318 to 370 um, ratios up
   to 264 against 200 in release 1.1) is fixed in the layout: SRAM inputs on
@@ -238,26 +242,27 @@ Closed:
 
 Open (signoff/pending holds the branch's control mutants, as a tool row,
 and the two-row top's crossings):
-- Flat timing on the flow's SPEF views misses setup at func/slow by
-  0.015 ns, from `u_core_reset.chain[7]` to the configuration clock
-  gate's enable; the top's sign-off, on its own extraction, reads
-  +0.030 ns. The path starts near the south edge at y 30 um, runs up
-  to y 888 um and back to the gate at y 832 um, and a `sg13g2_nand3_1`
-  drives its last 460 um. It was not repaired, so `make signoff` lists
-  project-checks as failed.
-- Whether the branch's mutants check passes depends on the machine's
-  load: the check proves mutant 103 (`ps_wr_bank` without reset)
-  equivalent only within about a minute. The branch's sign-off run beside
-  one flow proved it and caught 14 of 20 control mutants; CI on a loaded
-  machine left it undecided (13 of 20, 14 needed). The row is listed as a
-  tool row so that CI passes there, and a sign-off that proves the mutant
-  then fails on the row. The six other survivors change nothing at the
-  top's ports by reading, and each, written into the RTL by hand, passed
-  every run of release 2.0's bench.
-- The bench runs take 45 to 55 s together on a loaded machine; the
+- Neither level reads SIGNOFF PASS, because the branch's mutants check
+  depends on the machine's load. It proves mutant 103 (`ps_wr_bank`
+  without reset) equivalent only within a fixed limit; the proof that
+  succeeded took 11.5 s of its 20 s of CPU. One branch sign-off beside a
+  flow proved it and caught 14 of 20 control mutants; CI and the release
+  run left it undecided (13 of 20, 14 needed). The row is listed as a tool
+  row, so a sign-off that proves the mutant fails on the row, and the
+  top's levels check is open whenever the branch's verdict is. The six
+  other survivors change nothing at the top's ports: each passes every
+  bench run, and simulation against the unmutated design, with stimulus
+  aimed at each, told none of them apart there.
+- The bench runs take 45 to 63 s together on a loaded machine; the
   mutants check advises 40 s, and notes it.
-- The route stage's ECO legalized up to 746 cells and moved one close to
-  a millimetre (run F); which cell and why was not read.
+- The route stage's ECO legalizes 746 cells, and eight of them move 870
+  to 970 um: `sg13g2_buf_8` repeaters that design repair planned on four
+  long repeater chains between the west column and the band, on straight
+  lines over the branch strips. The legalizer puts each at the strip's
+  nearest end (x 33 um or x 2,945 to 2,964 um), where the second repair
+  round adds another beside it, so each of those chains carries two
+  repeaters in one place. Routed timing and the electrical limits are met
+  with them; the repair does not yet keep repeaters off the strips.
 - `dmd_freq` is the mean of the NCO words only while no pll_b leaves the
   signed 32-bit range, that is, while the four NCO words stay within half
   the frequency range of each other (design review T2). After a branch has
@@ -279,11 +284,11 @@ and the two-row top's crossings):
   channel both nets, and the top's worst drop is 0.213% (VDD) at sign-off.
 - The flow's extraction reads paths more slowly than sign-off's own: the
   route stage's figures are +0.022 ns against sign-off's +0.347 ns in the
-  branch and +0.040 against +0.220 ns at the top, and on the register
-  read path of commit 3cf2e00 -0.109 against +0.043 ns. Flat timing,
-  which reads the flow's SPEF views, passes at func/slow by 0.022 ns, on a
-  path inside `u_branch3`. Why the two extractions differ was not
-  traced.
+  branch and +0.090 against +0.200 ns at the top in release 2.1, and on
+  the register read path of commit 3cf2e00 -0.109 against +0.043 ns. Flat
+  timing, which reads the flow's SPEF views, passes at func/slow by
+  0.022 ns, on a path inside `u_branch2`. Why the two extractions differ
+  was not traced.
 - The map's clock gates split per pair (review finding M3) were written
   and tried: the locked testbench passed, and at the goal they cut the
   corridor's load by about 150 nets, but at the routed outline the
