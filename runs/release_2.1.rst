@@ -310,7 +310,9 @@ The top's sign-off setup rose from +0.030 ns on run F's layout, where
 its worst path ended at the configuration clock gate's enable, to
 +0.200 ns on a path of the map's candidate tree.
 Its record check passed against the figures recorded from run F (the
-slack bound is 0.174 ns). The branch's sign-off run of
+slack bound is 0.174 ns). A second top sign-off of the release run's
+build, with ``--record``, gave the same verdict and figures and wrote them
+to runs/signoff.csv. The branch's sign-off run of
 the previous build proved mutant 103 equivalent (14 of 20) and this one
 did not, so neither level reads SIGNOFF PASS while the tool row stands.
 

@@ -296,8 +296,8 @@ acq_branch  sign-off, release     +0.347    0         +0.075    --         0    
                                                                                                 row)
 stilt_acq   ECO, release run of   +0.090    0         +0.076    --         0     --           release_2.1.rst
             6b134c3
-stilt_acq   sign-off, release     +0.200    0         +0.104    --         0     595,831      SIGNOFF OPEN (levels),
-            run of 6b134c3                                                                      --record
+stilt_acq   sign-off, release     +0.200    0         +0.104    --         0     595,831      SIGNOFF OPEN (levels);
+            run of 6b134c3                                                                      again with --record
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
