@@ -303,7 +303,9 @@ IR across the levels      PASS: 0.179% (VSS) and 0.268% (VDD) of 2.5%
 CI                        ``.ci/run`` in a clean clone of 6b134c3 with an
                           empty HOME: CI: PASS in 2,305 s; the branch's
                           mutants check read 13 of 20 there (listed,
-                          SIGNOFF PARTIAL)
+                          SIGNOFF PARTIAL). In local CI of a221a39 it
+                          proved mutant 103 (14 of 20) and noted that the
+                          pending row can go
 ========================= ==================================================
 
 The top's sign-off setup rose from +0.030 ns on run F's layout, where

@@ -48,7 +48,7 @@ check is open because of it (State, Open).
 | scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift |
 | four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff |
 | views | every view loads in a fresh session and times | every view built, its SPEF fully annotated at three corners, and loaded and timed at three corners at both levels; the top's abstract leaves the keep-out open | make views load-views |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20; branch 26 of 30, and 13 of 20 in the release run and in CI, 14 of 20 in a sign-off run that proved mutant 103 equivalent (State) | sign-off, CI |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20; branch 26 of 30, and 13 of 20 in the release run and in one CI run, 14 of 20 in runs that proved mutant 103 equivalent (State) | sign-off, CI |
 | coverage | 90% of lines and branches | branch 100% and 100%, top 100% and 99.9% | sign-off |
 
 ## Release 2.1
@@ -246,10 +246,11 @@ and the two-row top's crossings):
   depends on the machine's load. It proves mutant 103 (`ps_wr_bank`
   without reset) equivalent only within a fixed limit; the proof that
   succeeded took 11.5 s of its 20 s of CPU. One branch sign-off beside a
-  flow proved it and caught 14 of 20 control mutants; CI and the release
-  run left it undecided (13 of 20, 14 needed). The row is listed as a tool
-  row, so a sign-off that proves the mutant fails on the row, and the
-  top's levels check is open whenever the branch's verdict is. The six
+  flow proved it and caught 14 of 20 control mutants, as did local CI of
+  commit a221a39, where the check then noted that the row can go; local
+  CI of 6b134c3 and the release run left it undecided (13 of 20, 14
+  needed). The row is listed as a tool row, and the top's levels check is
+  open whenever the branch's verdict is. The six
   other survivors change nothing at the top's ports: each passes every
   bench run, and simulation against the unmutated design, with stimulus
   aimed at each, told none of them apart there.
