@@ -7,7 +7,7 @@ PYTHON  ?= python3
 THREADS ?= 8
 
 .PHONY: all model model-test bench test signoff signoff-branch flow-top signoff-top project-checks floorplan-checks signoff-fast clean-build \
-        step-signoff-branch step-flow-top step-signoff-top step-project-checks step-ir-levels
+        step-signoff-branch step-flow-top step-signoff-top step-project-checks step-gds-antenna step-ir-levels
 
 all: test
 
@@ -50,7 +50,7 @@ test: model-test bench
 # that one run shows every miss. The branch's sign-off runs beside the
 # top's flow, which needs only the branch's views (the flow's 8 threads and
 # BRANCH_JOBS checks fill the 15 cores of the project's machine), and the
-# project's checks run beside the top's sign-off.
+# project's checks and the GDS antenna check run beside the top's sign-off.
 BRANCH_JOBS ?= 7
 
 # Sign-off reports of a level, the two-row outline's in
@@ -58,7 +58,7 @@ BRANCH_JOBS ?= 7
 signoff_dir = build/signoff/$(if $(filter stacked,$(OUTLINE)),,$(OUTLINE)_)$(1)
 signoff_out = $(if $(filter stacked,$(OUTLINE)),,--out $(call signoff_dir,$(1)))
 
-signoff_steps  := signoff-branch flow-top signoff-top project-checks ir-levels
+signoff_steps  := signoff-branch flow-top signoff-top project-checks gds-antenna ir-levels
 signoff_failed  = $(BUILD_ROOT)/signoff_failed.txt
 
 signoff:
@@ -66,7 +66,7 @@ signoff:
 	@mkdir -p $(BUILD_ROOT) && rm -f $(signoff_failed)
 	@status=0; \
 	$(MAKE) -j2 -k step-signoff-branch step-flow-top || status=1; \
-	$(MAKE) -j2 -k step-signoff-top step-project-checks || status=1; \
+	$(MAKE) -j3 -k step-signoff-top step-project-checks step-gds-antenna || status=1; \
 	$(MAKE) step-ir-levels || status=1; \
 	if [ $$status -ne 0 ]; then \
 	  echo "make signoff: failed: $$(tr '\n' ' ' < $(signoff_failed))"; \

@@ -59,18 +59,21 @@ set diode_cell sg13g2_antennanp
 if {$step eq "global"} {
 
   # ------------------------------------------------------------------------
-  # Diodes at the branch edges
+  # Diodes at the edges of hardened blocks and SRAMs
   # ------------------------------------------------------------------------
 
-  # OpenROAD's abstract of a branch has no antenna values, so the checker
-  # cannot see the gates behind a branch input or the wires that a branch
-  # output drives. A diode goes beside each branch input and beside each
-  # gate that a branch drives. The stacked strips have their pins on the
-  # east and west edges. Placed above the strip instead, as for the
-  # two-row outline's north and south pins, the diodes of release 2.1's
-  # strips gathered at the mouths of the row channels, up to 240 um from
-  # their pins, and their wires ran along the band's edge into those
-  # mouths, where the global route overflowed (runs/release_2.1.rst).
+  # The kit's antenna rule counts a diode or a driver only from the metal
+  # that joins it to the gate. OpenROAD's check sees no gate behind a
+  # branch input (the branch's abstract has no antenna values), no wire
+  # inside a branch or an SRAM, and no driver outside a branch. Measured
+  # on the GDS with the macros' metal and gates, a net into a branch input
+  # can therefore break the rule while check_antennas passes, and a new
+  # route moves such faults to other nets. Every such net gets diodes at
+  # both ends instead: at the top beside each branch input and beside each
+  # gate that a branch drives, in the branch beside each gate that a
+  # branch input drives, and at both levels beside each SRAM input, whose
+  # own wire inside the macro takes up to 41% of the limit, more than the
+  # margin of antenna repair. Clock nets count as well as signal nets.
   set diode_master [[ord::get_db] findMaster $diode_cell]
   set diode_count 0
   proc add_diode {net x y {prefix edge_diode}} {
@@ -80,6 +83,16 @@ if {$step eq "global"} {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
   }
+  proc diode_net {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}}]
+  }
+
+  # Top: the stacked strips have their pins on the east and west edges.
+  # Placed above the strip instead, as for the two-row outline's north and
+  # south pins, the diodes of release 2.1's strips gathered at the mouths
+  # of the row channels, up to 240 um from their pins, and their wires ran
+  # along the band's edge into those mouths, where the global route
+  # overflowed (runs/release_2.1.rst).
   foreach branch [macro_insts] {
     if {[[$branch getMaster] getName] ne "acq_branch"} {
       continue
@@ -87,7 +100,7 @@ if {$step eq "global"} {
     set box [$branch getBBox]
     foreach iterm [$branch getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {![diode_net $net]} {
         continue
       }
       if {[$iterm isInputSignal]} {
@@ -117,21 +130,28 @@ if {$step eq "global"} {
   set edge_diodes $diode_count
   puts "Branch edge diodes: $edge_diodes"
 
-  # ------------------------------------------------------------------------
-  # Diodes at SRAM inputs on long nets
-  # ------------------------------------------------------------------------
+  # Branch: beside each gate that an input port drives. The top's diode
+  # beside the pin joins the net on the top's metal, which the router may
+  # reach above the layers of the branch's own wire to the gate.
+  if {$level eq "acq_branch"} {
+    foreach bterm [[block] getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || ![diode_net $net]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set load_box [[$load getInst] getBBox]
+          add_diode $net [$load_box xMax] [$load_box yMin] input_diode
+        }
+      }
+    }
+  }
+  set input_diodes [expr {$diode_count - $edge_diodes}]
+  puts "Input port diodes: $input_diodes"
 
-  # A stricter reading of the kit's antenna deck, which gives a gate no
-  # credit for a driver that only a higher layer joins, found six gates
-  # inside the branch's FFT macro (u_fft.u_work.u_macro), 40 um in from
-  # its address pins, at ratios up to 264 against 200 on Metal3 and up
-  # (branch of release 1.1, commit 435aeb1). The macro alone passes that
-  # reading, and the address nets at those pins span 318 to 370 um.
-  # check_antennas, the kit's deck and signoff's antenna check pass them,
-  # since the driver joins the net on a higher layer. Each SRAM input whose net spans more
-  # than the reach gets a diode beside its pin, just outside the macro's
-  # halo, so that the router joins it to the pin on the low layers.
-  set sram_diode_reach 150.0
+  # SRAMs: beside each input pin, just outside the macro's halo, so that
+  # the router joins the diode to the pin on the low layers
   set sram_halo 12.0
   foreach macro [macro_insts] {
     if {[[$macro getMaster] getName] eq "acq_branch"} {
@@ -140,24 +160,7 @@ if {$step eq "global"} {
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
-        continue
-      }
-      set xs {}
-      set ys {}
-      foreach other [$net getITerms] {
-        set other_box [$other getBBox]
-        lappend xs [$other_box xMin] [$other_box xMax]
-        lappend ys [$other_box yMin] [$other_box yMax]
-      }
-      foreach bterm [$net getBTerms] {
-        set other_box [$bterm getBBox]
-        lappend xs [$other_box xMin] [$other_box xMax]
-        lappend ys [$other_box yMin] [$other_box yMax]
-      }
-      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-      if {$span <= $sram_diode_reach} {
+      if {![diode_net $net] || ![$iterm isInputSignal]} {
         continue
       }
       set pin [$iterm getBBox]
@@ -175,7 +178,7 @@ if {$step eq "global"} {
       add_diode $net $x $y sram_diode
     }
   }
-  puts "SRAM input diodes: [expr {$diode_count - $edge_diodes}]"
+  puts "SRAM input diodes: [expr {$diode_count - $edge_diodes - $input_diodes}]"
 
   if {$diode_count} {
     global_connect

@@ -13,7 +13,7 @@ FLAT_CORNERS  ?= slow typ fast
 IR_BRANCH_MA ?= 121
 IR_TOP_MA    ?= 70
 
-.PHONY: flat-timing ir-levels postroute-cases
+.PHONY: flat-timing ir-levels postroute-cases gds-antenna
 
 # ---------------------------------------------------------------------------
 # Trial on placed levels
@@ -84,3 +84,23 @@ postroute-cases:
 	BUILD_ROOT=$(BUILD_ROOT) tests/cases/flat_timing_bad/run.sh
 	BUILD_ROOT=$(BUILD_ROOT) tests/cases/views_annotation_bad/run.sh
 	BUILD_ROOT=$(BUILD_ROOT) tests/cases/ir_levels_bad/run.sh
+
+# Antenna ratios of each level's GDS, with the metal and gates inside its
+# macros, by the kit's antenna deck read strictly (scripts/gds_antenna.sh).
+# OpenROAD's check and signoff's do not see these nets. The top's GDS takes
+# over half an hour.
+GDS_ANTENNA_THREADS ?= 4
+GDS_ANTENNA_TIMEOUT ?= 7200
+
+gds-antenna:
+	@status=0; \
+	for level in acq_branch stilt_acq; do \
+	  timeout $(GDS_ANTENNA_TIMEOUT) scripts/gds_antenna.sh $(BUILD_ROOT)/$$level/final.gds $$level \
+	    $(POSTROUTE_DIR)/gds_antenna/$$level $(GDS_ANTENNA_THREADS); \
+	  result=$$?; \
+	  if [ $$result -ne 0 ]; then \
+	    echo "FAIL gds antenna $$level (exit $$result)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
