@@ -70,10 +70,10 @@ if {$step eq "global"} {
   # can therefore break the rule while check_antennas passes, and a new
   # route moves such faults to other nets. Every such net gets diodes at
   # both ends instead: at the top beside each branch input and beside each
-  # gate that a branch drives, in the branch beside each gate that a
-  # branch input drives, and at both levels beside each SRAM input, whose
-  # own wire inside the macro takes up to 41% of the limit, more than the
-  # margin of antenna repair. Clock nets count as well as signal nets.
+  # gate that a branch drives, at both levels beside each gate that an
+  # input port drives and beside each SRAM input, whose own wire inside
+  # the macro takes up to 41% of the limit, more than the margin of
+  # antenna repair. Clock nets count as well as signal nets.
   set diode_master [[ord::get_db] findMaster $diode_cell]
   set diode_count 0
   proc add_diode {net x y {prefix edge_diode}} {
@@ -130,20 +130,20 @@ if {$step eq "global"} {
   set edge_diodes $diode_count
   puts "Branch edge diodes: $edge_diodes"
 
-  # Branch: beside each gate that an input port drives. The top's diode
-  # beside the pin joins the net on the top's metal, which the router may
-  # reach above the layers of the branch's own wire to the gate.
-  if {$level eq "acq_branch"} {
-    foreach bterm [[block] getBTerms] {
-      set net [$bterm getNet]
-      if {[$bterm getIoType] ne "INPUT" || ![diode_net $net]} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          set load_box [[$load getInst] getBBox]
-          add_diode $net [$load_box xMax] [$load_box yMin] input_diode
-        }
+  # Each level is a hardened block to its parent (the branch to the top,
+  # the top to the SoC), whose abstract has no antenna values: beside each
+  # gate that an input port drives. The parent's diode beside the pin joins
+  # the net on the parent's metal, which the router may reach above the
+  # layers of the level's own wire to the gate.
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || ![diode_net $net]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        set load_box [[$load getInst] getBBox]
+        add_diode $net [$load_box xMax] [$load_box yMin] input_diode
       }
     }
   }
