@@ -591,13 +591,24 @@ proc buffer_fixed_drivers {margin min_length round} {
   return $count
 }
 
-# A round that still leaves routed setup under zero is followed by one
-# more, with the same steps on the new extraction.
+# Sizing speeds up the short paths through a sized cell too. On the
+# release 2.2 development build (commit 3cbbcfc) the late round sized an
+# sg13g2_inv_1 up for its 218 fF load, and a map read register's short path
+# through it then missed hold: -0.049 ns on the flow's extraction, -0.008
+# ns at sign-off (fast corner). Each round therefore repairs hold after
+# its changes, at a margin that leaves alone the endpoints that the round
+# did not touch (the ECO's routed hold before the late round read +0.040
+# ns there).
+set late_hold_margin 0.03
+
+# A round that still leaves routed setup or hold under zero is followed by
+# one more, with the same steps on the new extraction.
 set test_inputs [get_ports {scan_en test_mode}]
 for {set late_round 1} {$late_round <= 2} {incr late_round} {
   set_case_analysis 0 $test_inputs
   set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   unset_case_analysis $test_inputs
+  set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
   set late_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
@@ -606,7 +617,8 @@ for {set late_round 1} {$late_round <= 2} {incr late_round} {
   } else {
     set late_setup [expr {$routed_setup < 0}]
   }
-  if {$level eq "acq_branch" || !($late_electrical || $late_setup)} {
+  set late_hold [expr {$routed_hold < 0}]
+  if {$level eq "acq_branch" || !($late_electrical || $late_setup || $late_hold)} {
     break
   }
   set label [expr {$late_round == 1 ? "eco_late" : "eco_late$late_round"}]
@@ -640,6 +652,8 @@ for {set late_round 1} {$late_round <= 2} {incr late_round} {
       slack_line [expr {$late_round == 1 ? "eco_sized" : "eco_sized$late_round"}] $eco_figures
     }
   }
+  repair_timing -hold -hold_margin $late_hold_margin -max_buffer_percent 5
+  slack_line [expr {$late_round == 1 ? "eco_late_hold" : "eco_late_hold$late_round"}] $eco_figures
   lassign [legalize_changed] changed farthest
   set handle [open $eco_figures a]
   puts $handle [format "after the reroute: %d cells changed, farthest move %.1f um" [llength $changed] $farthest]
