@@ -546,3 +546,36 @@ T3   minor    "the mean of the four NCO words" is    The documents take each wor
               reset.
 ==== ======== ====================================== ============================== ==================================
 
+
+9 Findings after release 2.1
+============================
+
+A measurement of release 2.1's top GDS (commit f16ba23) with the kit's
+antenna deck read strictly, a diode or a driver counting only from the
+layer that joins it, found the fault A1, which neither OpenROAD's
+antenna check nor sign-off's shows. The first layout with its fix
+showed A2 at sign-off and A3 in the new check (run record of release
+2.2).
+
+==== ======== ====================================== ============================== ==================================
+id   severity failing case                           fix                            covered by
+==== ======== ====================================== ============================== ==================================
+A1   serious  ``u_branch2/cfg_data[3]`` (top net     A diode beside each gate that  ``make gds-antenna`` on both
+              ``net10126``) reached 898 on Metal4    an input port drives at both   levels' GDS, in ``make
+              against 200, with the gate and wire    levels, beside every SRAM      signoff``; its bad inputs in
+              inside the branch. The branch's        input, and, at the top,        tests/cases, in CI.
+              abstract has no gate area, and the     beside each branch input and
+              top's diode beside the pin can join    each gate that a branch
+              the net above the branch's own wire    drives; clock nets included.
+              to its gate.
+A2   serious  The ECO's late round sized an          Each late round repairs hold   Sign-off of the top and flat
+              ``sg13g2_inv_1`` up for its 218 fF     at 0.03 ns after its changes,  timing (run record of release
+              load, and a map read register's short  and a round follows while      2.2).
+              path through it missed hold: -0.008    routed hold is under zero.
+              ns at sign-off, fast corner.
+A3   moderate Two gates of the top's own nets read   None yet: OpenROAD's check     ``make gds-antenna`` fails on
+              200.2 and 200.1 against 200 on Metal4  passes both nets, and its      them; listed as a miss
+              with the strict reading, as their      repair with a 30% margin       (signoff/pending).
+              drivers join them only above Metal4.   added no diode on that
+                                                     layout.
+==== ======== ====================================== ============================== ==================================

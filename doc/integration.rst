@@ -17,6 +17,11 @@ hypothesis-map SRAMs. The SoC sees only the top. Its ports, registers and
 cycle timing are given in the Stilt-ACQ interface document, and its function
 in the Stilt-ACQ specification.
 
+Release 2.2 is release 2.1 with antenna diodes added inside both levels
+(Run record: release 2.2). Its die, pins, supply straps, abstracts' sizes
+and pins, ports, registers and cycle timing are release 2.1's; the layouts
+inside the abstracts, the hand-off views and the figures below change.
+
 Release 2.1 is built on the same stacked outline as release 2.0
 (Stilt-ACQ specification, section 8.1). The four branches are strips of
 2,895.36 x 483.84 um stacked from the south. A 35.04 um west column holds
@@ -39,21 +44,33 @@ the top's abstract now leaves Metal1 to Metal5 open over the keep-out
 and their cycle timing are those of release 2.0. An SoC floorplan made for
 release 2.0 must be brought to the new die, pins and straps.
 
-Both levels were signed off in the release run of commit 6b134c3 (Run
-record: release 2.1). The partition passed every check (setup +0.347 ns,
-hold +0.075 ns) but its control mutants, which stay open under a tool row,
-so its verdict is SIGNOFF OPEN. The top passed DRC, LVS, antenna, IR drop,
-power, clocks, electrical limits, setup and hold at every corner and mode
-(setup +0.200 ns, hold +0.104 ns), the port skew limit (0.275 ns against
-0.5 ns) and the die area goal (8,087,920 um2 against at most 8,125,000
-um2), and its verdict is SIGNOFF OPEN only because it reads the
-partition's. Flat timing passes at every corner and mode (section 10).
-Every view in section 9 is taken from that layout.
+Both levels were signed off on release 2.2's development build (commit
+6029436; Run record: release 2.2), which is not a release run in a clean
+clone. The partition passed every check (setup +0.386 ns, hold +0.009
+ns), SIGNOFF PASS. The top passed DRC, LVS, antenna, IR drop, power,
+clocks, electrical limits, setup and hold at every corner and mode (setup
++0.264 ns, hold +0.076 ns), the port skew limit (0.297 ns against 0.5 ns)
+and the die area goal (8,087,920 um2 against at most 8,125,000 um2).
+Its second sign-off, after two endpoint counts were recorded again,
+read SIGNOFF PASS. Flat timing passes at every corner and mode (section
+10). Every view in section 9 is taken from that layout.
 
 The top's sign-off times the branches by their Liberty views, so its
 slacks on paths across the branch edge rest on the models (section 10).
-Its antenna check does not cover the nets into the branch inputs, because
-the branch abstract gives no gate area.
+
+Antennas. Neither abstract carries antenna values, so an antenna check at
+the SoC sees no gate behind a top input and no driver behind a top
+output. In release 2.2 each gate that a top input drove at global route
+has an ``sg13g2_antennanp`` beside it (all 210 within 63 um of a pin of
+their net in the final layout), and each branch does the same at its own
+inputs, so the SoC's wire into a top input is protected at the gate from
+the low layers up. The SoC should put a diode beside each of its gates
+that a top output drives. ``make gds-antenna`` reads both levels' GDS,
+with the metal and gates inside their macros, by the kit's antenna deck
+read strictly (a diode or a driver counts only from the layer that joins
+it): the branch is clean, and the top has two gates of its own nets at
+200.2 and 200.1 against 200 on Metal4, where each net's driver joins only
+above Metal4 (listed in the README, State).
 
 The strip's abstract obstructs every layer up to TopMetal1, so no top net
 crosses a strip. Nets between the west and east columns run along the
@@ -164,10 +181,10 @@ derated by 5% early and late. In ``func`` the sign-off holds ``scan_en`` and
 
 Each delay counts from the mean arrival of its clock at the top's
 registers, as the sign-off measures it, and not from the clock pin. At the
-slow corner this arrival is 2.897 ns for ``clk`` and 2.716 ns
-for ``aclk`` (top sign-off, release run of release 2.1). Every register on a port path
-lies within 0.275 ns of it in ``func`` (``u_track.phase_step[109]`` is
-the farthest), inside the 0.5 ns allowance. The Liberty views time every
+slow corner this arrival is 2.942 ns for ``clk`` and 2.731 ns
+for ``aclk`` (top sign-off of release 2.2's build). Every register on a
+port path lies within 0.297 ns of it in ``func``
+(``u_peak.pair_sum_q[21]`` is the farthest), inside the 0.5 ns allowance. The Liberty views time every
 port against its clock pin, so they include the arrival.
 
 5 Floorplan, pins and keep-out
@@ -293,15 +310,16 @@ shares and the measured drops.
 ============== ======= ================== ================== ==================
 level          share   VSS                VDD                run
 ============== ======= ================== ================== ==================
-``acq_branch`` 1.5%    0.065%             0.055%             branch sign-off
-``stilt_acq``  1.0%    0.114%             0.213%             top sign-off
-added          2.5%    0.179%             0.268%             ``make ir-levels``
+``acq_branch`` 1.5%    0.065%             0.057%             branch sign-off
+``stilt_acq``  1.0%    0.162%             0.210%             top sign-off
+added          2.5%    0.227%             0.267%             ``make ir-levels``
 ============== ======= ================== ================== ==================
 
-The figures are those of the release run, and the added drop is
+The figures are those of release 2.2's build, and the added drop is
 the sum of the two sign-off drops. The top's worst VSS drop lies at x
-3,152.88 um, y 15.51 um, in the AXI strip, and its worst VDD drop at x
-1,539.60 um, y 1,009.26 um, in the middle row channel. The drop in the
+3,525.84 um, y 945.00 um, at an SRAM input diode beside the map column,
+and its worst VDD drop at x 1,551.32 um, y 1,008.81 um, in the middle row
+channel. The drop in the
 SoC's own grid up to the TopMetal2 straps is not included in any of these
 figures. No dynamic drop was analysed.
 
@@ -314,18 +332,18 @@ its extracted parasitics, in ``func`` at the typical corner
 activity comes from the testbench's sustained workload run
 (``test=workload``), 2.94 ms of operation simulated without cell delays, so
 glitch power is left out. Every pin was annotated from that run. The table
-gives the figures of the release run.
+gives the figures of release 2.2's build.
 
 ============== ============== =============================================
 level          power          run
 ============== ============== =============================================
-``acq_branch`` 14.00 mW       branch sign-off
-``stilt_acq``  72.31 mW       top sign-off, in which each branch counts at
-                              the 14.00 mW of its own run
-                              (56.00 mW for four)
+``acq_branch`` 13.99 mW       branch sign-off
+``stilt_acq``  72.35 mW       top sign-off, in which each branch counts at
+                              the 13.99 mW of its own run
+                              (55.94 mW for four)
 ============== ============== =============================================
 
-The top's own cells and map macros take the remaining 16.31 mW. These
+The top's own cells and map macros take the remaining 16.41 mW. These
 figures are estimates, because they rest on the typical corner alone and on
 activity without cell delays. Power was not computed at the slow or fast
 corner, nor with activity from a simulation with cell delays.
@@ -338,8 +356,8 @@ clock gate through its test enable and passes both resets straight from
 their ports, and ``scan_en`` selects the scan input of every scan flop. Both
 must be low in functional operation. The chains are stitched by location
 after placement, and no chain mixes ``clk`` and ``aclk``. The table gives
-their lengths (scan chain reports of release 2.1's release run, the
-branch's unchanged from release 2.0).
+their lengths (scan chain reports of release 2.2's build, which equal
+release 2.1's).
 
 ============= ============== ======== ==========================================
 port bits     level          clock    flops per chain
@@ -354,15 +372,15 @@ port bits     level          clock    flops per chain
 
 The top holds 4,194 scan flops and each branch 2,220, 13,074 in all. The
 longest chain takes 582 shift cycles, 23.28 us at the 40 ns shift period.
-In the release run of commit 6b134c3 the scan shift simulation
+In release 2.2's build the scan shift simulation
 (``make scan-shift``) on the final netlists shifted every chain through
 its reported length. It does
 not check timing.
 
 The test ports are timed at 16 ns input and output delay in ``shift``, on
 ``aclk`` for bit 7 and on ``clk`` for the others. Capture is not a mode of
-the sign-off. The worst hold slack in ``shift`` is +0.104 ns at the
-fast corner (top sign-off, release run of release 2.1).
+the sign-off. The worst hold slack in ``shift`` is +0.076 ns at the
+fast corner (top sign-off of release 2.2's build).
 
 9 Hand-off views
 ================
@@ -400,10 +418,9 @@ pin order     views/<level>_pin_order.txt        pins by edge with layer,
                                                  ``func`` delays
 ============= ================================== =============================
 
-The table gives both abstracts of release 2.1, the top's from the layout
-of release 2.1's release run and the branch's, which is unchanged,
-as built in the release run of version 2.0 (``make load-views`` checks the
-top's keep-out with scripts/check_abstract.py).
+The table gives both abstracts as built in release 2.2's build; their
+sizes, pins and obstructions are release 2.1's (``make load-views``
+checks the top's keep-out with scripts/check_abstract.py).
 
 ============== =================== ========================= ==================
 level          size (um)           pins                      obstruction
@@ -441,7 +458,7 @@ The SPEF of each corner is the nominal extraction with its capacitance
 scaled by the spread of the kit's other rule sets. The extractor writes no
 net that has no wire, such as an unloaded ``Q_N`` or an unused input port,
 so the views stage adds an empty ``D_NET`` for each of them (2,011 in a
-branch and 3,749 at the top in the release run of commit 6b134c3).
+branch and 3,749 at the top in release 2.2's build).
 The SPEF names the antenna diodes and belongs to views/<level>.v. The
 stage then reads that netlist and SPEF in plain OpenSTA and fails unless
 ``report_parasitic_annotation`` finds every driver annotated (report
@@ -459,9 +476,8 @@ south to north and the north and south edges from west to east.
 ``make load-views LEVEL=<level>`` loads the kit, the level's LEF and one
 corner's Liberty view in a fresh OpenROAD session, places the level in a
 scratch design and fails unless a path runs from an input port into it and
-from it to a register and to an output port, at each corner. In the
-release run of commit 6b134c3 it passed at both levels and all three
-corners.
+from it to a register and to an output port, at each corner. In release
+2.2's build it passed at both levels and all three corners.
 
 The GDS is not copied into views/. The corners are listed below.
 
@@ -491,32 +507,34 @@ setup and for hold). The error of the model is its slack less the flat
 slack, so a positive error is optimistic.
 
 The first table gives the worst slack of the whole design in the flat run
-of the release run of commit 6b134c3, with the flow's extraction scaled
-per corner.
+of release 2.2's build (commit 6029436), with the flow's extraction
+scaled per corner.
 
 ========= ========= ================= =================
 mode      corner    setup (ns)        hold (ns)
 ========= ========= ================= =================
-``func``  slow      +0.022            +0.229
-``func``  typ       +2.354            +0.110
-``func``  fast      +3.101            +0.043
-``shift`` slow      +15.916           +0.229
-``shift`` typ       +19.075           +0.110
-``shift`` fast      +20.847           +0.043
+``func``  slow      +0.088            +0.183
+``func``  typ       +2.415            +0.102
+``func``  fast      +3.156            +0.038
+``shift`` slow      +15.617           +0.183
+``shift`` typ       +18.887           +0.102
+``shift`` fast      +20.575           +0.038
 ========= ========= ================= =================
 
 In ``func`` the worst setup path at the slow corner lies inside
-``u_branch2``, from ``u_wipe.wiped_q[3]`` to ``u_wipe.cross_product[23]``.
-At the typical and fast corners it runs from ``u_branch3``'s
-``u_fft.twiddle_first[7]`` register to ``scan_out[32]``, and in ``shift``
-from ``rst_n`` to the enable of the tracking loop's capture clock gate
-(``u_track.u_capture_gate``). The worst hold path runs from ``u_branch2``'s
-``psum_data[32]`` register to ``u_psum.data_q[112]`` at the fast corner.
-The run found no unannotated net and no failing case.
+``u_branch0``, from ``u_wipe.wiped_q[7]`` to ``u_wipe.cross_product[23]``.
+At the typical corner it runs from ``u_branch3``'s
+``u_sweep.last_segment[12]`` register to ``scan_out[36]``, at the fast
+corner from its ``u_fft.twiddle_first[7]`` register to ``scan_out[32]``,
+and in ``shift`` from ``rst_n`` to the configuration clock gate's enable
+(``u_regs.u_config_gate``; at the fast corner to the reset pin of
+``dmd_track``). The worst hold path runs from ``u_branch1``'s
+``psum_data[19]`` register to ``u_psum.data_q[59]``. The run found no
+unannotated net and no failing case.
 
 The flow's extraction reads long paths of the top more slowly than the
-sign-off's own. The route stage's ECO reads +0.090 ns on the flow's
-extraction where the top's sign-off reads +0.200 ns, and in the
+sign-off's own. The route stage's ECO reads +0.093 ns on the flow's
+extraction where the top's sign-off reads +0.264 ns, and in the
 development build of commit 3cf2e00 the register read path from
 ``req_raddr[2]`` to ``rdata[7]`` read -0.109 ns flat against +0.043 ns at
 sign-off. An SoC that times the top on its SPEF views will therefore see
@@ -524,34 +542,34 @@ less setup slack than the sign-off figures of section 1.
 
 The next table gives the worst path across the branch edge in each case,
 its slack on the Liberty view, and the range of the model error over the
-20 compared paths of each check (release run of commit 6b134c3).
+20 compared paths of each check (release 2.2's build, commit 6029436).
 
 ========= ========= ======= ================= ================= =================
 mode      corner    check   flat (ns)         Liberty (ns)      error range (ns)
 ========= ========= ======= ================= ================= =================
-``func``  slow      setup   +0.987            +1.382            +0.138 to +0.395
-``func``  slow      hold    +0.342            +0.457            -0.081 to +0.157
-``func``  typ       setup   +2.354            +2.453            +0.073 to +0.233
-``func``  typ       hold    +0.160            +0.245            -0.020 to +0.117
-``func``  fast      setup   +3.101            +3.179            +0.066 to +0.150
-``func``  fast      hold    +0.043            +0.103            +0.033 to +0.080
-``shift`` slow      setup   +16.501           +16.700           -0.058 to +0.320
-``shift`` slow      hold    +0.342            +0.457            +0.087 to +0.339
-``shift`` typ       setup   +19.387           +19.480           -0.045 to +0.161
-``shift`` typ       hold    +0.160            +0.245            +0.065 to +0.241
-``shift`` fast      setup   +21.003           +21.038           -0.043 to +0.078
-``shift`` fast      hold    +0.043            +0.103            +0.052 to +0.178
+``func``  slow      setup   +0.760            +1.104            +0.083 to +0.344
+``func``  slow      hold    +0.183            +0.309            -0.004 to +0.155
+``func``  typ       setup   +2.415            +2.491            +0.069 to +0.175
+``func``  typ       hold    +0.102            +0.195            +0.013 to +0.098
+``func``  fast      setup   +3.156            +3.219            +0.053 to +0.115
+``func``  fast      hold    +0.038            +0.112            +0.028 to +0.076
+``shift`` slow      setup   +16.643           +16.711           -0.114 to +0.344
+``shift`` slow      hold    +0.183            +0.309            +0.123 to +0.327
+``shift`` typ       setup   +19.456           +19.493           -0.064 to +0.174
+``shift`` typ       hold    +0.102            +0.195            +0.091 to +0.218
+``shift`` fast      setup   +21.003           +21.015           -0.050 to +0.080
+``shift`` fast      hold    +0.038            +0.112            +0.073 to +0.165
 ========= ========= ======= ================= ================= =================
 
 The model's setup and hold constraints at a branch input are single values
 that do not depend on the input slew, the reset pin included, where the
 flat run checks recovery and removal. A top net that reaches a branch pin
 with a slow edge is therefore timed optimistically. At the slow corner this
-reaches 0.395 ns of setup in ``func`` and 0.320 ns in ``shift``, at the
-reset pin of ``u_branch2``'s ``disc_freq[2]`` register and at the scan
-input of ``u_branch1``'s ``u_power.power[8]`` register. Paths out of a
-branch are modelled optimistically in hold, by up to 0.339 ns in ``shift``
-at the slow corner, the partial sums into ``u_psum`` included. An
+reaches 0.344 ns of setup in ``func`` and in ``shift``, at the scan input
+of ``u_branch1``'s ``u_sweep.read_data[120]`` register. Hold across the
+branch edge is modelled optimistically by up to 0.327 ns in ``shift`` at
+the slow corner, from ``rst_n`` to the reset pin of ``u_branch1``'s
+``u_fft.g_slot[3].slot_word[14]`` register. An
 integrator who times the top on the Liberty views should keep at least
 0.40 ns of setup margin and 0.35 ns of hold margin across the branch edge,
 or time it flat.

@@ -298,6 +298,21 @@ stilt_acq   ECO, release run of   +0.090    0         +0.076    --         0    
             6b134c3
 stilt_acq   sign-off, release     +0.200    0         +0.104    --         0     595,831      SIGNOFF OPEN (levels);
             run of 6b134c3                                                                      again with --record
+acq_branch  global route, repair,  -0.709    -8.558    +0.021    0          --    --           release_2.2.rst
+            diodes of 3cbbcfc
+acq_branch  ECO, 3cbbcfc          +0.088    0         +0.004    --         0     --           release_2.2.rst
+acq_branch  sign-off, 3cbbcfc     +0.386    0         +0.009    --         0     405,497      SIGNOFF PASS (control
+                                                                                                14 of 20)
+stilt_acq   global route, repair, -0.221    -1.005    -0.015    0 (5       --    --           release_2.2.rst
+            diodes of 3cbbcfc                                   iter.)
+stilt_acq   route, 3cbbcfc        -0.572    -0.980    -0.333    --         0     --           release_2.2.rst
+stilt_acq   ECO after its late    +0.093    0         -0.049    --         0     --           release_2.2.rst
+            round, 3cbbcfc
+stilt_acq   sign-off, 3cbbcfc     +0.263    0         -0.008    --         0     --           slack failed (hold)
+stilt_acq   ECO after its late    +0.093    0         +0.040    --         0     --           release_2.2.rst
+            round with hold
+            repair, 6029436
+stilt_acq   sign-off, 6029436     +0.264    0         +0.076    --         0     603,056      SIGNOFF PASS (second run)
 =========== ===================== ========= ========= ========= ========== ===== ============ ==========================
 
 Rows marked "this table" are the flow's own figures from the stage
@@ -314,6 +329,9 @@ The four map macros (600,410 um2) and the branches are not in it.
 2 Pictures
 ==========
 
+stilt_acq_release_2.2_route.png is the top's layout in release 2.2, drawn
+by flow/route_picture.py from the GDS of the development build of commit
+6029436 (release_2.2.rst).
 stilt_acq_release_2.1_route.png is the top's layout in release 2.1, drawn
 by flow/route_picture.py from the GDS of the release run of commit
 6b134c3.

@@ -18,7 +18,7 @@ stilt_acq,bench_sweep_lanes,2
 stilt_acq,cell_area_um2,595831
 stilt_acq,core_area_um2,7.98879e+06
 stilt_acq,die_area_um2,8.08792e+06
-stilt_acq,excepted_endpoints,14
+stilt_acq,excepted_endpoints,18
 stilt_acq,exceptions,6
 stilt_acq,hold_slack_ns,0.103633
 stilt_acq,max_delays_ns,8.68
@@ -27,5 +27,5 @@ stilt_acq,power_mw,72.3117
 stilt_acq,setup_slack_ns,0.200073
 stilt_acq,sweep_lane_cycles,65536
 stilt_acq,synth_cells,24469
-stilt_acq,timed_endpoints,27352
+stilt_acq,timed_endpoints,27354
 stilt_acq,wire_length_um,3.19859e+06

@@ -9,47 +9,100 @@ hypotheses, picks and checks the peak, and hands off to frequency- and
 phase-lock loops that steer all four NCOs. Control and map readout use
 AXI4-Lite. The design holds 16 SRAM macros.
 
-![stilt_acq routed](runs/stilt_acq_release_2.1_route.png)
+![stilt_acq routed](runs/stilt_acq_release_2.2_route.png)
 
 ## Results
 
 The table gives the specification's targets against the measured results
-of release 2.1's release run, `make signoff` in a clean clone of commit
-6b134c3 (runs/release_2.1.rst). The branch's layout is release 2.0's,
-rebuilt to the same views byte for byte. The sign-off figures are `signoff
-run`'s, the flow figures the route stage's own reports, and the project's
-checks those of `make signoff`. Neither level reads SIGNOFF PASS there: the
-branch's control mutants are open under a tool row, and the top's levels
-check is open because of it (State, Open).
+of release 2.2's build (runs/release_2.2.rst): the flow of both levels at
+commit 6029436 from a build folder emptied at the start, its sign-off of
+each level and the project's checks (the steps of `make signoff`, run one
+by one). Both levels read SIGNOFF PASS. The sign-off figures are `signoff run`'s, the flow
+figures the route stage's own reports. The project's GDS antenna check
+fails at the top on two gates (Release 2.2, State).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.347 ns, hold +0.075 ns; top: setup +0.200 ns, hold +0.104 ns | sign-off of each level |
-| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.022 / +0.052 ns against +0.347 / +0.075 ns; top +0.090 / +0.076 ns against +0.200 / +0.104 ns | route stage reports |
+| core clock | 8.680 ns at the slow corner with 5% OCV and 0.3 ns uncertainty | branch: setup +0.386 ns, hold +0.009 ns; top: setup +0.264 ns, hold +0.076 ns | sign-off of each level |
+| flow against sign-off | the flow's routed figure close to sign-off's | branch +0.088 / +0.004 ns against +0.386 / +0.009 ns; top +0.093 / +0.040 ns against +0.264 / +0.076 ns | route stage reports |
 | sweep throughput | sweep_cycles * lanes <= 65,536 | 32,768 * 2 = 65,536 | bench, workload run |
 | sweep lanes | 2, 4 or 8, nearest the planned size | 2 | runs/first_synthesis.rst |
 | size | at most 32,000 cells per branch and 28,000 at the top (the plan as corrected after the first synthesis at `SWEEP_LANES` = 2, held by the locked limits) | 20,612 branch, 22,835 top, 105,283 in all (logic cells) | sign-off size checks |
 | tracking round trip | at most 10 cycles | 5 cycles at every phase of `smp_valid` | bench, track run |
 | branch outline | 52% utilization, die at most 1,420,000 um2 | strip of 2,895.36 x 483.84 um (1,400,891 um2), 52.0% at the floorplan, 53.5% placed | floorplan check |
-| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,021.92 x 2,010.96 um (8,087,920 um2), 49.5% at the floorplan, 51.2% placed | floorplan check and sign-off goals |
-| crossings | the stacked top's cuts within the budgets that the global router's capacity gives (specification, section 8.1) | band 746 against 961, the map channels 175 and 221 against 355, the west column's edge 106 against 126 | floorplan check of the placed top |
+| top outline | 2:1, 50% of the area left to the top, die at most 8,125,000 um2 | 4,021.92 x 2,010.96 um (8,087,920 um2), 51.2% placed | floorplan check and sign-off goals |
+| crossings | the stacked top's cuts within the budgets that the global router's capacity gives (specification, section 8.1) | band 751 against 961, the map channels 180 and 222 against 355, the west column's edge 106 against 126 | floorplan check of the placed top |
 | keep-out | no cells, no routing below TopMetal1 | 502.74 um square, no cells; Metal1 to Metal5 obstructed in the layout, open to the SoC in the abstract | floorplan check, abstract check |
 | row channels | at least 18.9 um between the strips | 18.90, 22.68 and 18.90 um; the two outer channels take no cells | floorplan check |
-| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.065% (VSS), top 0.213% (VDD), 0.114% (VSS) at sign-off; added by make ir-levels from both sign-offs 0.179% (VSS) and 0.268% (VDD) | sign-off of each level, make ir-levels |
-| flat timing | every level's netlist and SPEF, all corners and modes | passes at every corner and mode; setup +0.022 ns at func/slow (inside `u_branch2`), hold +0.043 ns (fast); every net annotated | make flat-timing |
-| timing models | the branch's Liberty views against flat timing | setup error +0.138 to +0.395 ns (slow), +0.073 to +0.233 ns (typ), +0.066 to +0.150 ns (fast) in func over the 20 worst setup paths across the branch edge, hold -0.081 to +0.157 ns (slow, func) and up to +0.339 ns (slow, shift) | make flat-timing |
-| clock slew | 150 ps at the typical corner | met at both levels; top worst 52.6 ps | sign-off of each level |
-| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; top worst 0.275 ns at `u_track.phase_step[109]` (`clk`, slow corner, func), 0.112 ns on `aclk` | sign-off of each level |
+| static IR drop | 2.5% per rail (1.5% branch, 1.0% top) | branch 0.065% (VSS), top 0.210% (VDD), 0.162% (VSS) at sign-off; added by make ir-levels from both sign-offs 0.227% (VSS) and 0.267% (VDD) | sign-off of each level, make ir-levels |
+| flat timing | every level's netlist and SPEF, all corners and modes | passes at every corner and mode; setup +0.088 ns at func/slow (inside `u_branch0`), hold +0.038 ns (fast); every net annotated | make flat-timing |
+| timing models | the branch's Liberty views against flat timing | largest setup error 0.344 ns (slow), 0.175 ns (typ), 0.115 ns (fast) in func over the 20 worst setup paths across the branch edge; largest hold error 0.155 ns (slow, func) and 0.327 ns (slow, shift) | make flat-timing |
+| clock slew | 150 ps at the typical corner | met at both levels; branch worst 100.4 ps, top 54.6 ps | sign-off of each level |
+| port skew | registers on port paths within 0.5 ns of the mean | met at both levels; branch 0.409 ns, top 0.297 ns at `u_peak.pair_sum_q[21]` (`clk`, slow corner, func), 0.112 ns on `aclk` | sign-off of each level |
 | electrical | Liberty's slew, capacitance and fanout limits | met at both levels | sign-off of each level |
 | DRC, LVS | clean | clean at both levels | sign-off of each level |
-| antenna | signoff's antenna check | clean at both levels; the top's check does not see the nets into the branch inputs, whose abstract has no gate area | sign-off of each level |
-| power | at the sustained workload | top 72.31 mW (branch 14.00 mW each), typical corner (estimate: typical corner and zero-delay activity) | sign-off |
+| antenna | antennas, among sign-off's checks | signoff's antenna check clean at both levels; `make gds-antenna` (the kit's deck read strictly, macros' metal and gates included): branch clean, top 200.2 and 200.1 against 200 on two gates, listed | sign-off of each level, make gds-antenna |
+| power | at the sustained workload | top 72.35 mW (branch 13.99 mW each), typical corner (estimate: typical corner and zero-delay activity) | sign-off |
 | port results | IHP netlists equal the sky130 reference on the workload | equal: 1,757 `dmd_*` changes and 4,096 map reads against the model, 0 differences, on the routed IHP netlists of both levels and the sky130 reference | make port-results |
 | scan | every chain shifts | 8 chains per branch and 40 at the top shift their full length | make scan-shift |
 | four-state, kit layer | no unknown control output after reset; only the kit layer differs between the builds | pass | make four-state kit-layer-diff |
 | views | every view loads in a fresh session and times | every view built, its SPEF fully annotated at three corners, and loaded and timed at three corners at both levels; the top's abstract leaves the keep-out open | make views load-views |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20; branch 26 of 30, and 13 of 20 in the release run and in one CI run, 14 of 20 in runs that proved mutant 103 equivalent (State) | sign-off, CI |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20; branch 26 of 30 and 14 of 20 (mutant 103 proved equivalent in this build's sign-off; State) | sign-off, CI |
 | coverage | 90% of lines and branches | branch 100% and 100%, top 100% and 99.9% | sign-off |
+
+## Release 2.2
+
+Version 2.2 mends an antenna fault of release 2.1's layout (design
+review, section 9; runs/release_2.2.rst). Measured on the top's GDS with
+the metal and gates inside its macros, by the kit's antenna deck read
+strictly (a diode or a driver counts only from the layer that joins it to
+the gate), the net into `u_branch2/cfg_data[3]` reached 898 on Metal4
+against 200. Neither OpenROAD's antenna check nor signoff's sees the
+gates and wires inside a branch. RTL, floorplans and constraints are
+release 2.1's; the flow changes in two places:
+
+- Global route puts an `sg13g2_antennanp` beside each gate that an input
+  port drives, at both levels, beside every SRAM input (before: only on
+  nets over 150 um), and at the top beside each branch input and each
+  gate that a branch drives, clock nets included: 831 diodes in the
+  branch and 2,120 at the top.
+- The ECO's late round repairs hold after its changes. On the first top
+  layout with the diodes it had sized an inverter up for its load, and a
+  short path through it missed hold by 0.008 ns at sign-off.
+
+`make gds-antenna` runs the strict reading of the kit's deck on both
+levels' GDS and fails on any item; `make signoff` runs it beside the
+top's sign-off. On release 2.2's layout the branch's GDS is clean and the
+fault is gone from the top's, but two gates of the top's own nets read
+200.2 and 200.1 against 200 on Metal4, where each net's driver joins only
+above Metal4. OpenROAD's check passes them, so the flow's antenna repair
+does not act on them. They are listed in signoff/pending and below
+(State, Open).
+
+Release 2.2's results come from a development build, not a release run
+in a clean clone: the session's build folder started empty, the branch
+and the top were laid out from committed files (commit 3cbbcfc; the top
+again with 6029436, whose change the branch's route stage repeated to
+the same databases and views byte for byte), and each step of `make
+signoff` was run on its own. `acq_branch` read SIGNOFF PASS (30 passed,
+mutant 103 proved equivalent, 14 of 20 control mutants). `stilt_acq`'s
+first sign-off of this layout passed every check but `record`, whose
+endpoint counts rose (14 to 18 excepted, 27,352 to 27,354 timed); the
+reset ports, which the two exceptions name, each drive one new diode,
+which accounts for them if each diode's pin counts under both. The two
+counts were written to runs/signoff.csv by `signoff run --record --only
+constrained,exceptions`; the other
+recorded figures are release 2.1's, which this layout meets within the
+record's bounds. A second sign-off of the same build then read SIGNOFF PASS (31 passed, record included), with the same figures. Every project check passed but
+`gds-antenna` at the top.
+
+For the SoC, release 2.2 changes only the layouts inside both abstracts:
+ports, pins, die, straps, registers and cycle timing are release 2.1's.
+Each gate that a top input drove at global route has a diode beside it
+(all within 63 um of a pin of their net in the final layout), so the
+SoC's wire into an input is protected at the gate; the SoC still needs a
+diode beside each of its gates that a top output drives (integration
+notes, section 1).
 
 ## Release 2.1
 
@@ -204,14 +257,15 @@ Closed:
   both levels, through `make`. Every repair stage loads both corners with
   sign-off's RC scale and 5% OCV. The top's clock wires take a model fitted
   to the extraction of a routed top, and keep it at global route. The tree
-  stage buffers registers hung on trunk nets. Global route puts diodes at
-  the branch edges and at SRAM inputs on long nets. The route stage runs
+  stage buffers registers hung on trunk nets. Global route puts diodes
+  beside the gates that input ports drive, beside every SRAM input and,
+  at the top, at the branch edges. The route stage runs
   the ECO (flow/eco.tcl) in its own session, in the chain to GDS: it moves
   loads off hold cells on setup paths where hold allows, repairs, and runs
   a late round on the rerouted extraction that mends slew and capacitance
   and, on paths under 0.05 ns of setup, buffers long nets of drivers that
-  have no larger size or else sizes up drivers, with one more round while
-  setup stays under zero.
+  have no larger size or else sizes up drivers, then repairs hold, with
+  one more round while setup or hold stays under zero.
 - Hand-off views of each level (`make views`): LEF, Liberty per corner,
   netlists with and without physical cells, SPEF per corner with every net
   annotated, SDC per mode and, for the top, the pin order with each port's
@@ -225,12 +279,15 @@ Closed:
   passes but the branch's control mutants, open under their tool row, and
   the top's levels check, which reads that verdict; every project check
   passes, flat timing included (Release 2.1, above).
-- The antenna concern of a stricter reading of the kit's deck (gates in
-  the branch's FFT macro behind address nets of 318 to 370 um, ratios up
-  to 264 against 200 in release 1.1) is fixed in the layout: SRAM inputs on
-  nets over 150 um get a diode beside the pin, and the same reading of the
-  new branch marks nothing. It was run by hand as an analysis; the project
-  keeps no check of its own for it (runs/acq_branch_route.rst, section 8).
+- Release 2.2's build (commit 6029436): the antenna fault of release 2.1
+  is mended. Both levels read SIGNOFF PASS (the top on its second
+  sign-off, after two endpoint counts were recorded again). Every project
+  check passes but the GDS antenna check at the top (Open).
+- `make gds-antenna`: the kit's antenna deck, made strict at run time in
+  the build folder, on both levels' GDS with the macros' metal and gates.
+  Its bad inputs (tests/cases/gds_antenna_bad, in CI) are four generated
+  layouts, one of which the kit's own deck passes, three bad reports and
+  a missing deck.
 - Six two-row floorplans at the goal outline were built and judged at
   global route (runs/stilt_acq_outline.rst, runs/stilt_acq_map_column.rst).
   `make ... LEVEL=stilt_acq TOP_OUTLINE=goal` still builds the rearranged
@@ -241,23 +298,34 @@ Closed:
   bad case for either outline), and release 1.2's two-row dies.
 
 Open (signoff/pending holds the branch's control mutants, as a tool row,
-and the two-row top's crossings):
-- Neither level reads SIGNOFF PASS, because the branch's mutants check
-  depends on the machine's load. It proves mutant 103 (`ps_wr_bank`
-  without reset) equivalent only within a fixed limit; the proof that
-  succeeded took 11.5 s of its 20 s of CPU. One branch sign-off beside a
-  flow proved it and caught 14 of 20 control mutants, as did local CI of
-  commit a221a39, where the check then noted that the row can go; local
-  CI of 6b134c3 and the release run left it undecided (13 of 20, 14
-  needed). The row is listed as a tool row, and the top's levels check is
-  open whenever the branch's verdict is. The six
+the top's GDS antenna miss and the two-row top's crossings):
+- `make gds-antenna` fails at the top on two gates of the top's own nets:
+  200.2 on a gate of `u_map.pair[19]_reg` (x 3,162.26 um, y 951.60 um)
+  and 200.1 on a gate of `_40406_` (x 3,058.79 um, y 709.57 um), against
+  200 on Metal4, with each net's driver joined only above Metal4 (both
+  layouts of the top in release 2.2). OpenROAD's antenna check passes
+  them and its repair with a 30% margin added no diode, so the flow has
+  no step that acts on them yet.
+- Release 2.2 has no release run: its figures come from the development
+  build (Release 2.2, above), and `signoff run --release` was not run.
+- The branch's mutants check depends on the machine's load. It proves
+  mutant 103 (`ps_wr_bank` without reset) equivalent only within a fixed
+  limit; the proof that succeeded took 11.5 s of its 20 s of CPU. Release
+  2.2's branch sign-off and local CI of commit 3cbbcfc proved it (14 of
+  20 control mutants, SIGNOFF PASS, with a note that the row can go), as
+  did one earlier sign-off and CI of a221a39; CI of 6b134c3 and release
+  2.1's release run left it undecided (13 of 20, 14 needed), and the
+  branch then read SIGNOFF OPEN. The row stays as a tool row, and the
+  top's levels check is open whenever the branch's verdict is. The six
   other survivors change nothing at the top's ports: each passes every
   bench run, and simulation against the unmutated design, with stimulus
   aimed at each, told none of them apart there.
 - The bench runs take 45 to 63 s together on a loaded machine; the
   mutants check advises 40 s, and notes it.
-- The route stage's ECO legalizes 746 cells, and eight of them move 870
-  to 970 um: `sg13g2_buf_8` repeaters that design repair planned on four
+- The route stage's ECO legalizes 776 cells in release 2.2's build, the
+  farthest moved 995.3 um; which cells moved was not traced there. In
+  release 2.1's build it legalized 746, and eight moved 870 to 970 um:
+  `sg13g2_buf_8` repeaters that design repair planned on four
   long repeater chains between the west column and the band, on straight
   lines over the branch strips. The legalizer puts each at the strip's
   nearest end (x 33 um or x 2,945 to 2,964 um), where the second repair
@@ -345,7 +413,8 @@ Verilator. Other targets:
 | `make load-views LEVEL=acq_branch` | the level's LEF and Liberty loaded in a fresh session and timed through |
 | `make checks` | the project's own checks (four-state simulation, kit layer, scan shift, port results) |
 | `make flat-timing ir-levels` | flat timing across the levels and IR drop added across them |
-| `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, the project's own checks and the view load test, then IR drop across the levels; after the branch's flow every step runs even where an earlier one failed, and the target ends with the list of failed steps and exits non-zero if there is one |
+| `make gds-antenna` | antenna ratios of both levels' GDS, with the metal and gates inside their macros, by the kit's antenna deck read strictly (scripts/gds_antenna.sh; the top takes about 20 minutes at 4 threads) |
+| `make signoff` | every level from a clean checkout to GDS and views (in build/LEVEL/views), the sign-off of each, the project's own checks, the view load test and the GDS antenna check, then IR drop across the levels; after the branch's flow every step runs even where an earlier one failed, and the target ends with the list of failed steps and exits non-zero if there is one |
 | `make signoff-fast` | `signoff run` of sources, bench, coverage and mutants at both levels |
 | `OUTLINE=two_row` | on any flow or sign-off target, release 1.2's two-row outline in build/two_row (sign-off reports in build/signoff/two_row_NAME, the project's checks' work in build/two_row/checks and build/two_row/postroute); the default is `stacked`, the outline at the goal |
 
