@@ -575,7 +575,8 @@ A2   serious  The ECO's late round sized an          Each late round repairs hol
               ns at sign-off, fast corner.
 A3   moderate Two gates of the top's own nets read   None yet: OpenROAD's check     ``make gds-antenna`` fails on
               200.2 and 200.1 against 200 on Metal4  passes both nets, and its      them; listed as a miss
-              with the strict reading, as their      repair with a 30% margin       (signoff/pending).
-              drivers join them only above Metal4.   added no diode on that
-                                                     layout.
+              with the strict reading, which fit     repair with a 30% margin       (signoff/pending).
+              ``net7352`` and ``net9023``, 343 and   added no diode on that
+              580 um of Metal4 from repair           layout.
+              repeaters joined above Metal4.
 ==== ======== ====================================== ============================== ==================================

@@ -171,10 +171,27 @@ Metal4's). Run 1's top read the same four gate shapes and ratios. The
 shapes are the two transistors' gates of one input of
 ``u_map.pair[19]_reg`` (``sg13g2_sdfrbp_1``) and of one input of
 ``_40406_`` (``sg13g2_a21oi_1``), found on the final database by the
-shapes' places; which input of each was not traced. The ratio counts
-Metal1 to Metal4 of the part of the net that those layers join to the
-gate, and that part holds no source or drain area, so each driver joins
-its net only above Metal4. The fault of release 2.1, 898 on the net into
+shapes' places. Metal4 gives almost all of each ratio (169.6 and 198.3).
+Of the cells' data inputs in the final DEF (the clock pin's net was not
+read), two nets carry long Metal4 runs, both two-pin nets of design
+repair's repeaters; the other inputs carry none, except ``net9691`` on
+``_40406_/A2`` with 33.6 um among nine gates. The gates are taken to lie
+on these two nets, which their ratios fit, but the nets were not traced
+from the shapes:
+
+=============== =================================== ============================
+net             pins                                routed length (um)
+=============== =================================== ============================
+``net7352``     ``u_map.pair[19]_reg/D``,           Metal2 39.5, Metal3 12.0,
+                ``place7352/X`` (``sg13g2_buf_8``)  Metal4 342.8, Metal5 4.2
+``net9023``     ``_40406_/B1``,                     Metal2 0.4, Metal3 93.0,
+                ``place9023/X`` (``sg13g2_buf_1``)  Metal4 580.0, Metal5 4.3
+=============== =================================== ============================
+
+The strict reading finds no source or drain area in the part of each net
+that Metal1 to Metal4 join to the gate, so each driver would join its
+net only through the short Metal5 piece; where that piece lies was not
+read. The fault of release 2.1, 898 on the net into
 ``u_branch2/cfg_data[3]``, is gone, and no net into a branch input or an
 SRAM input is marked.
 

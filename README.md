@@ -300,10 +300,11 @@ Closed:
 Open (signoff/pending holds the branch's control mutants, as a tool row,
 the top's GDS antenna miss and the two-row top's crossings):
 - `make gds-antenna` fails at the top on two gates of the top's own nets:
-  200.2 on a gate of `u_map.pair[19]_reg` (x 3,162.26 um, y 951.60 um)
-  and 200.1 on a gate of `_40406_` (x 3,058.79 um, y 709.57 um), against
-  200 on Metal4, with each net's driver joined only above Metal4 (both
-  layouts of the top in release 2.2). OpenROAD's antenna check passes
+  200.2 on a gate of `u_map.pair[19]_reg` and 200.1 on one of `_40406_`,
+  against 200 on Metal4, in both layouts of the top in release 2.2. They
+  fit the inputs' two-pin repeater nets `net7352` (D, 342.8 um of Metal4)
+  and `net9023` (B1, 580.0 um), whose drivers the strict reading finds
+  joined only above Metal4 (runs/release_2.2.rst, section 4). OpenROAD's antenna check passes
   them and its repair with a 30% margin added no diode, so the flow has
   no step that acts on them yet.
 - Release 2.2 has no release run: its figures come from the development
